@@ -1,0 +1,24 @@
+// Alignment buffer macro, 256 words of 128 bits
+//
+// read_data is valid only in the cycle after a read (enable high, write low),
+// so the caller must capture it in that cycle.
+
+module bfn_align_sram (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
