@@ -1,0 +1,73 @@
+// Fabric half of the configuration crossing
+//
+// A write to any configuration register marks a snapshot as pending. Once the
+// previous snapshot has been acknowledged, the whole register set is copied
+// into the held word and the request toggle flips, so the core always receives
+// one consistent snapshot. While the core is in reset the toggle is held at zero
+// and a snapshot stays pending, so that the core gets one as soon as it is out
+// of reset. A fabric reset leaves the toggle and the held word alone, and a
+// snapshot already on its way still arrives.
+
+module ctl_config_sender #(
+  parameter int WIDTH = 47
+) (
+  input  logic             fabric_clk,
+  input  logic             logic_reset_n,
+  input  logic             scan_en,
+  input  logic             core_in_reset,
+  input  logic             config_write,
+  input  logic [WIDTH-1:0] config_word,
+  output logic             request,
+  output logic [WIDTH-1:0] held_word,
+  input  logic             acknowledge
+);
+
+  logic acknowledge_sync;
+  logic busy;
+  logic pending;
+  logic send;
+  logic held_clk;
+
+  bfn_sync2 u_acknowledge_sync (
+    .clk (fabric_clk),
+    .d   (acknowledge),
+    .q   (acknowledge_sync)
+  );
+
+  assign busy = request ^ acknowledge_sync;
+  assign send = pending & ~busy & ~core_in_reset & logic_reset_n;
+
+  // pending snapshot
+  always_ff @(posedge fabric_clk) begin
+    if (core_in_reset) begin
+      pending <= 1'b1;
+    end else if (!logic_reset_n) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= config_write | (pending & ~send);
+    end
+  end
+
+  // request toggle, cleared only by the core reset
+  always_ff @(posedge fabric_clk) begin
+    if (core_in_reset) begin
+      request <= 1'b0;
+    end else begin
+      request <= request ^ send;
+    end
+  end
+
+  // held snapshot, never reset
+  bfn_clock_gate u_held_gate (
+    .clk       (fabric_clk),
+    .rst_n     (1'b1),
+    .enable    (send),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_word <= config_word;
+  end
+
+endmodule
