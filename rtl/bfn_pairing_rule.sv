@@ -1,0 +1,60 @@
+// Pairing decision for one local subcarrier against the upstream head
+
+module bfn_pairing_rule (
+  input  logic       local_sym,
+  input  logic [3:0] local_index,
+  input  logic       chain_head,
+  input  logic       link_up,
+  input  logic       synced,
+  input  logic       junk,
+  input  logic       complete,
+  input  logic       skip,
+  input  logic       head_start,
+  input  logic [3:0] head_index,
+
+  output logic       normal,
+  output logic       done,
+  output logic       pair,
+  output logic       discard,
+  output logic       set_skip
+);
+
+  logic [3:0] distance;
+  logic       older;
+  logic       equal;
+  logic       slot_start;
+  logic       zero_mode;
+  logic       active;
+  logic       skip_drop;
+  logic       misaligned;
+  logic       drop_head;
+  logic       zero;
+
+  // distance is taken modulo 16 as a signed 4-bit number
+  assign distance = head_index - local_index;
+  assign older = distance[3];
+  assign equal = (distance == 4'd0);
+
+  // Before the first upstream slot start only a local slot start waits for it.
+  assign slot_start = local_sym & (local_index == 4'd0);
+  assign zero_mode = ~link_up | chain_head | (~synced & ~slot_start);
+  assign normal = link_up & ~chain_head & synced;
+
+  assign active = normal & ~junk & complete;
+  assign skip_drop = skip & ~head_start;
+  assign misaligned = equal & (head_start != local_sym);
+  assign drop_head = older | skip_drop | misaligned;
+
+  assign discard = active & drop_head;
+  assign set_skip = active & ~older & ~skip_drop & misaligned;
+  assign pair = active & ~drop_head & equal;
+
+  // A local subcarrier inside a symbol that is being skipped adds zero at
+  // once, because no later upstream subcarrier can pair with it.
+  assign zero = zero_mode
+              | (active & ~drop_head & ~equal)
+              | (normal & ~junk & ~complete & skip & ~local_sym);
+
+  assign done = pair | zero;
+
+endmodule
