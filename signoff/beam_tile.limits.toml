@@ -1,0 +1,28 @@
+# beam_tile partition, limits of the block implementation specification
+
+kind = "block"
+kit = "asap7"
+
+# cell ceiling, twice the tile's estimate of 24,000
+cells = 48000
+
+# static IR drop, the tile's share of 3% per rail
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+# clocks
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.889
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
