@@ -491,16 +491,21 @@ module bfn_sequencer #(
   logic        head_active;
   logic        head_start;
 
+  logic [1:0] head_pointer;
+
+  // pointers run 0 to 2, so their fourth code selects entry 0
+  assign head_pointer = (read_pointer == 2'd3) ? 2'd0 : read_pointer;
+
   assign head_valid = count != 2'd0;
-  assign head_data = entry_data[read_pointer];
-  assign head_beat = entry_beat[read_pointer];
-  assign head_first = entry_first[read_pointer];
-  assign head_sym = entry_sym[read_pointer];
-  assign head_slot = entry_slot[read_pointer];
-  assign head_sym_index = entry_sym_index[read_pointer];
-  assign head_bank = entry_bank[read_pointer];
-  assign head_group = entry_group[read_pointer];
-  assign head_active = entry_active[read_pointer];
+  assign head_data = entry_data[head_pointer];
+  assign head_beat = entry_beat[head_pointer];
+  assign head_first = entry_first[head_pointer];
+  assign head_sym = entry_sym[head_pointer];
+  assign head_slot = entry_slot[head_pointer];
+  assign head_sym_index = entry_sym_index[head_pointer];
+  assign head_bank = entry_bank[head_pointer];
+  assign head_group = entry_group[head_pointer];
+  assign head_active = entry_active[head_pointer];
   assign head_start = head_valid & head_first;
 
   // The admission terms are worked out for the beat that will be at the head

@@ -100,7 +100,9 @@ module bfn_weight_loader (
 
   assign write_window = write_age != 2'd0;
 
-  // new load
+  // A new load starts a cycle after the wanted set is found in neither
+  // register, so the tag compare has a cycle of its own.
+  logic start_request;
   logic start;
   logic shadow_written;
   logic restart;
@@ -111,7 +113,16 @@ module bfn_weight_loader (
                                 active_valid, active_bank, active_group, active_mask);
   assign want_in_shadow = holds(want_bank, want_group, want_mask,
                                 shadow_valid, shadow_bank, shadow_group, shadow_mask);
-  assign start = want_valid & ~want_in_active & ~want_in_shadow;
+  assign start_request = want_valid & ~want_in_active & ~want_in_shadow & ~start;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      start <= 1'b0;
+    end else begin
+      start <= start_request;
+    end
+  end
+
   assign shadow_written = write_window & shadow_valid & (shadow_bank == write_bank) & (shadow_group == write_group);
   assign restart = start | shadow_written;
 
@@ -198,7 +209,7 @@ module bfn_weight_loader (
     end
   end
 
-  assign wt_beat_valid = capture_valid & ~restart;
+  assign wt_beat_valid = capture_valid;
   assign wt_beat_tile = capture_tile;
   assign wt_beat_index = {capture_half, capture_beat};
   assign wt_beat_data = read_data[64 * capture_beat +: 64];
