@@ -289,7 +289,7 @@ class Node:
             if data & STATUS_FRAMING:
                 self.framing = False
             return True
-        return False
+        return addr == PARAM
 
     def weights(self, bank, group, tile):
         result = []

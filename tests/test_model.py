@@ -275,6 +275,8 @@ class Registers(unittest.TestCase):
         self.assertIsNone(node.read(model.weight_address(0, 0, 0, 0)))
         self.assertIsNone(node.read(0x0018))
         self.assertFalse(node.write(0x0018, 1))
+        self.assertTrue(node.write(model.PARAM, 0))
+        self.assertEqual(node.read(model.PARAM), 0x0810)
 
 
 class CommittedCases(unittest.TestCase):
