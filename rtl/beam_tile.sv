@@ -1,11 +1,11 @@
 // Beam tile, one beam of the node
 //
-// Each beat brings two antennas, which are multiplied by their weights from the
-// active register in two stages and added into 38-bit I and Q sums, and beat 7
-// completes a sum that is rounded half-up into the result register. The loader
-// fills the shadow register during a PRB group, and bc_swap on beat 0 of the
-// next group copies it to the active register. Every register group sits behind
-// its own clock gate under a root gate, and all their enables are registered here.
+// Each beat brings two antennas, whose samples and weights are registered at the
+// tile input, multiplied in two stages and added into 38-bit I and Q sums. Beat 7
+// completes a sum, which is rounded half-up into the result register. The loader
+// fills the shadow register during a PRB group, and bc_swap on beat 0 of the next
+// group copies it to the active register. Every register group sits behind its
+// own clock gate under a root gate, and all their enables are registered here.
 
 module beam_tile (
   input  logic        core_clk,
@@ -35,7 +35,9 @@ module beam_tile (
   logic sum_done;
   logic stage2_last;
 
-  // enables and weight beat, on the free-running clock
+  // Enables and weight beat, on the free-running clock. The input register
+  // loads for every beat that bc_enable_next announced, so the top must keep
+  // it low ahead of a bubble to hold the operands.
   logic        beat_enable;
   logic        busy;
   logic        busy_next;
@@ -64,7 +66,7 @@ module beam_tile (
     end else begin
       beat_enable <= bc_enable_next;
       busy <= busy_next;
-      input_swap <= bc_swap & bc_valid;
+      input_swap <= bc_swap;
       load_valid <= wt_valid;
     end
   end
@@ -101,7 +103,10 @@ module beam_tile (
     end
   end
 
-  // Shadow and active weights, 64 bits for each beat
+  // Shadow and active weights, 64 bits for each beat. A weight beat reaches
+  // the shadow two edges after it arrives, so the last beat of a set must come
+  // at least two cycles before the bc_swap that takes the set, and the first
+  // beat of the next set no earlier than the cycle of that bc_swap.
   logic [63:0] shadow_weights [8];
   logic [63:0] active_weights [8];
 
@@ -142,10 +147,26 @@ module beam_tile (
     assign active_weights[part] = active_word;
   end
 
-  // Tile input register, the multipliers' sample operands
+  // Tile input register, the multipliers' operands: two samples and their
+  // weights. The active register takes a new set two edges after the beat
+  // that swaps it in, so that beat (beat 0) and the beat right after it
+  // (beat 1) take their weights straight from the shadow.
   logic        input_clk;
+  logic [63:0] weight_next;
   logic [63:0] sample;
-  logic [2:0]  input_beat;
+  logic [63:0] weight;
+  logic        input_first;
+  logic        input_last;
+
+  always_comb begin
+    if (bc_swap) begin
+      weight_next = shadow_weights[0];
+    end else if (input_swap) begin
+      weight_next = shadow_weights[1];
+    end else begin
+      weight_next = active_weights[bc_beat];
+    end
+  end
 
   bfn_clock_gate u_input_gate (
     .clk       (root_clk),
@@ -157,17 +178,10 @@ module beam_tile (
 
   always_ff @(posedge input_clk) begin
     sample <= bc_data;
-    input_beat <= bc_beat;
+    weight <= weight_next;
+    input_first <= bc_beat == 3'd0;
+    input_last <= bc_beat == 3'd7;
   end
-
-  // The active register takes the shadow one edge after beat 0 of a new group
-  // has entered the input register, so that beat reads its weights straight
-  // from the shadow.
-  logic        use_shadow;
-  logic [63:0] weight;
-
-  assign use_shadow = input_swap & input_valid;
-  assign weight = use_shadow ? shadow_weights[0] : active_weights[input_beat];
 
   // Stage 1, products split at the weight's byte boundary
   logic stage1_clk;
@@ -183,8 +197,8 @@ module beam_tile (
   );
 
   always_ff @(posedge stage1_clk) begin
-    stage1_first <= input_beat == 3'd0;
-    stage1_last <= input_beat == 3'd7;
+    stage1_first <= input_first;
+    stage1_last <= input_last;
   end
 
   // Products of each antenna: 0 is xi*wi, 1 is xq*wq, 2 is xi*wq, 3 is xq*wi.
