@@ -1,0 +1,184 @@
+rumonge-bfn design review
+=========================
+
+The plan was reviewed twice against the block implementation specification,
+each time from the requirements and the plan alone, by working concrete cases
+through it. Rows R1 to R12 come from the plan review and rows S1 to S6 from the
+second review. Every fault below was shown by its case, and the plan and the
+interface specification were changed as the fix column says. Runs named
+``test=...`` are testbench runs, and results stay "to be run" until the run
+has been made on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 22 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - R1
+     - A node reset after sending half a subcarrier leaves orphan words and
+       stale credits, so the chain stalls or the next buffer overflows.
+     - high
+     - Registered online levels at each link end. While a link is down the
+       sender holds no credits and the receiver empties its buffer, and at
+       link-up the receiver returns its depth.
+     - ``test=core_reset``, ``test=neighbour_reset``
+     - to be run
+   * - R2
+     - Separately reset halves of a toggle crossing invent or lose a write,
+       and chain-head mode is lost with the core's copy.
+     - high
+     - Each reset is carried into the other domain. Core-side accesses during
+       a core reset get ERROR, and the whole configuration is sent again after
+       a core reset.
+     - ``test=core_reset``, ``test=fabric_reset``, ``test=registers``
+     - to be run
+   * - R3
+     - With synchronous resets a port completes a transfer in the cycle reset
+       asserts, and registers behind a closed clock gate never see the reset.
+     - high
+     - The reset synchronizer output is ANDed into every handshake output,
+       clock-gate wrappers force their enable during reset, resets last at
+       least 32 cycles.
+     - ``test=core_reset``, ``test=fabric_reset``, the four-state reset
+       simulation
+     - to be run
+   * - R4
+     - The first beat of a slot that switches banks is accepted before its
+       marker is seen, so group 0 runs on the old bank.
+     - high
+     - Admission at the input register after the markers are known. The beat
+       waits there during the reload.
+     - ``test=workload``, ``test=vectors`` (full_load)
+     - to be run
+   * - R5
+     - The kit's SRAM models OR writes into old data and read X when not
+       selected, so a reused FIFO row or a rewritten bank reads wrong.
+     - high
+     - Own simulation models with overwrite and one-cycle read data behind
+       each wrapper, and every read registered in that cycle.
+     - ``test=workload``, ``test=vectors`` (full_load), the testbench on the
+       netlists in sign-off
+     - to be run
+   * - R6
+     - A clock trunk from the west edge puts the east link registers 200 to
+       290 ps after the antenna registers, far outside the 44 ps window.
+     - high
+     - One buffered run to the middle of the spine, then a balanced tree to
+       every tile and both ends, aiming at half the window.
+     - sign-off clocks check on the top's clock-tree database, SS and FF
+     - to be run
+   * - R7
+     - Holding the pipeline on a gap in ``ant_valid`` leaves the last
+       subcarrier of a symbol waiting for the next symbol.
+     - medium
+     - A valid bit travels with each beat, and the stages after the
+       accumulator run on their own valid.
+     - ``test=gaps``
+     - to be run
+   * - R8
+     - Pairing upstream words by count never recovers once an upstream symbol
+       is one subcarrier short.
+     - medium
+     - Symbol tags in the alignment buffer and realignment (now replaced by
+       the pairing of S1).
+     - ``test=slip``, ``test=vectors`` (slip)
+     - to be run
+   * - R9
+     - With 7 words a subcarrier, the last word waits for a partner that never
+       comes, and a depth of 1024 credits overfills the buffer.
+     - medium
+     - Every subcarrier starts on a double word, and the depth is 896 words at
+       13 and 14 tiles.
+     - ``scripts/sim_odd_tiles.sh`` at 13 and 14 tiles
+     - to be run
+   * - R10
+     - The credit and online ports fell under the 50% rule, 134 ps short of
+       the link data crossing the same die.
+     - medium
+     - Every link port takes the 578 ps link budget, as the interface
+       specification states.
+     - sign-off sdc check
+     - to be run
+   * - R11
+     - The 311 ps inside a link port were stated before margins, which leave
+       about 225 ps.
+     - low
+     - The plan states 225 ps, and each link port has one register within
+       about 50 um of its pin.
+     - sign-off port budgets at SS, the floorplan check
+     - to be run
+   * - R12
+     - With one source point per bump the SRAM blocks reach about 4.5% drop
+       against the top's 2.5%.
+     - low
+     - C4 bump pads on M9 modelled along the strap under each pad, and a
+       denser M8 and M9 mesh over the SRAM blocks.
+     - sign-off ir check at the top
+     - to be run
+   * - S1
+     - An upstream symbol one subcarrier short makes the last local
+       subcarrier take the next symbol's first one, and the address check
+       then realigns one symbol too far for good.
+     - high
+     - Symbol index on the link, and the pairing rule applied at every
+       subcarrier, which adds zero for that one subcarrier.
+     - ``test=slip``, ``test=vectors`` (slip), the model's unit test
+     - to be run
+   * - S2
+     - A node reset near a symbol boundary, with upstream leading by 120
+       subcarriers, pairs every later symbol with the next upstream one and
+       shows no error.
+     - high
+     - Symbol index on the link and pairing by index. After a reset the
+       receiver starts at an upstream slot start.
+     - ``test=core_reset``, ``test=neighbour_reset``, ``test=skew``
+     - to be run
+   * - S3
+     - After a 32-cycle reset, credits in flight on a 40-cycle link arrive
+       after the restart, so the sender holds more credits than the receiver
+       has room for.
+     - high
+     - Each online level stays low for 256 cycles after reset, longer than
+       the specified maximum link round trip of 192 cycles, and words and
+       credits are ignored meanwhile.
+     - ``test=neighbour_reset``, ``test=core_reset``
+     - to be run
+   * - S4
+     - After a core reset in mid-slot the rest of the slot runs on the bank
+       chosen for the next slot, and the beat counter can restart mid
+       subcarrier.
+     - high
+     - Antenna beats after a core reset are dropped until one carries
+       ``ant_slot``, and every counter and the bank start from that beat.
+     - ``test=core_reset``, ``test=vectors`` (full_load), the model's unit
+       test
+     - to be run
+   * - S5
+     - A fabric reset reaches running core logic asynchronously and can load
+       a mask in part or leave a flop metastable.
+     - medium
+     - Both edges of a reset carried into the other domain are synchronized.
+       A fabric reset leaves each request toggle at the synchronized
+       acknowledge once any transfer on its way has completed, so no transfer
+       is invented or split.
+     - ``test=fabric_reset``, sign-off clock-domain crossing check
+     - to be run
+   * - S6
+     - A write addressed while the fabric is in reset is lost, yet answered
+       OKAY when the reset ends.
+     - medium
+     - A register that the fabric reset does not clear records the address
+       phase, and the slave answers it with ERROR after the reset.
+     - ``test=fabric_reset``, with the bus model driving ``ahb_hready``
+       itself
+     - to be run
+
+Two review points were not accepted as faults. A reading claimed that clock
+insertion delay eats the link budgets (R6), but port budgets count from the
+mean clock arrival, so only the spread between port registers matters. All six
+cases of the second review held for the plan as written.

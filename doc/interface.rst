@@ -1,0 +1,692 @@
+rumonge-bfn interface specification
+===================================
+
+The node takes 16 antennas' frequency-domain samples on its antenna input,
+forms one beam sum per tile, adds the partial sums that arrive on the upstream
+link, and sends the result on the downstream link. Software configures it over
+an AHB-Lite slave on ``fabric_clk``. Everything else runs on ``core_clk``.
+This document gives what is seen at the ports and registers, in enough detail
+to write a testbench from it. The arithmetic is in the reference model
+(``model/bfn_model.py``), and the sizes, budgets and floorplan are in the
+rumonge-bfn plan.
+
+``NUM_TILES`` is 16 (12 to 16 are accepted), and a subcarrier takes
+``NUM_PAIRS`` link words, NUM_TILES / 2 rounded up. Cycles are ``core_clk``
+cycles unless a clock is named.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 8 12 50
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.125 GHz, west edge at the spine
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, held for at least 32 cycles
+   * - ``ant_valid``
+     - in
+     - 1
+     - core_clk
+     - a beat is on ``ant_data``
+   * - ``ant_ready``
+     - out
+     - 1
+     - core_clk
+     - the input register can take a beat, 0 in core reset
+   * - ``ant_data``
+     - in
+     - 64
+     - core_clk
+     - antenna 2k in [31:0], antenna 2k+1 in [63:32], I low and Q high in each
+   * - ``ant_sym``
+     - in
+     - 1
+     - core_clk
+     - the beat is beat 0 of the first subcarrier of a symbol
+   * - ``ant_slot``
+     - in
+     - 1
+     - core_clk
+     - the beat starts a slot (and so a symbol)
+   * - ``up_valid``
+     - in
+     - 1
+     - core_clk
+     - an upstream word is on ``up_data``
+   * - ``up_sym``
+     - in
+     - 1
+     - core_clk
+     - the word is the first of a symbol
+   * - ``up_sym_index``
+     - in
+     - 4
+     - core_clk
+     - symbol number within the slot, valid with ``up_sym``
+   * - ``up_data``
+     - in
+     - 128
+     - core_clk
+     - beam 2p in [63:0], beam 2p+1 in [127:64], I low and Q high in each
+   * - ``up_credit``
+     - out
+     - 1
+     - core_clk
+     - one pulse returns one word credit to the upstream node, never in core reset
+   * - ``up_tx_online``
+     - in
+     - 1
+     - core_clk
+     - the upstream node's sending end is up
+   * - ``up_rx_online``
+     - out
+     - 1
+     - core_clk
+     - this node's receiving end is up, 0 in core reset
+   * - ``dn_valid``
+     - out
+     - 1
+     - core_clk
+     - a downstream word is on ``dn_data``, 0 in core reset
+   * - ``dn_sym``
+     - out
+     - 1
+     - core_clk
+     - the word is the first of a symbol
+   * - ``dn_sym_index``
+     - out
+     - 4
+     - core_clk
+     - symbol number within the slot, valid with ``dn_sym``
+   * - ``dn_data``
+     - out
+     - 128
+     - core_clk
+     - as ``up_data``
+   * - ``dn_credit``
+     - in
+     - 1
+     - core_clk
+     - one pulse returns one word credit from the downstream node
+   * - ``dn_rx_online``
+     - in
+     - 1
+     - core_clk
+     - the downstream node's receiving end is up
+   * - ``dn_tx_online``
+     - out
+     - 1
+     - core_clk
+     - this node's sending end is up, 0 in core reset
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     - AHB-Lite clock, 250 MHz, asynchronous to ``core_clk``
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - async
+     - fabric reset, active low, held for at least 32 ``fabric_clk`` cycles
+   * - ``ahb_hsel``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hready``
+     - in
+     - 1, 2, 1, 1
+     - fabric_clk
+     - AHB-Lite slave select and transfer control
+   * - ``ahb_haddr[15:0]``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``
+     - in
+     - 16, 3, 3, 4
+     - fabric_clk
+     - address and attributes (``hburst`` and ``hprot`` are ignored)
+   * - ``ahb_hwdata[31:0]``
+     - in
+     - 32
+     - fabric_clk
+     - write data
+   * - ``ahb_hrdata[31:0]``
+     - out
+     - 32
+     - fabric_clk
+     - read data
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - fabric_clk
+     - 0 while the data phase waits and in fabric reset
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - fabric_clk
+     - 1 for ERROR
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift, which opens every clock gate, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - NUM_TILES+6
+     -
+     - chains 0 to NUM_TILES-1 run through tile t, the next five are the top's
+       core chains and the last is the fabric chain
+
+The antenna ports are on the west edge, both links on the east edge, and the
+AHB-Lite, fabric clock and scan ports on the south edge. Every link port, the
+credits and online levels included, has the link budget of the plan (578 ps
+outside), and every link port has one register next to its pin. ``dn_valid``,
+``dn_sym``, ``dn_sym_index``, ``dn_data``, ``up_credit``, ``ant_ready`` and the
+online levels come straight from registers. ``dn_sym``, ``dn_sym_index`` and
+``dn_data`` are undefined while ``dn_valid`` is low.
+
+No port accepts or completes a transfer while the logic behind it is in reset.
+The reset synchronizer's output is ANDed into ``ant_ready``, ``dn_valid``,
+``up_credit`` and the online levels, and into ``ahb_hreadyout`` on the fabric
+side, so these outputs are 0 from the moment the reset is asserted, even in
+the middle of a cycle.
+
+Antenna input
+-------------
+
+A subcarrier is eight beats. Beat k carries antennas 2k and 2k+1. A beat is
+transferred in a cycle with ``ant_valid`` and ``ant_ready`` both high. Gaps in
+``ant_valid`` are allowed anywhere, and a beat is never taken back.
+
+``ant_ready`` is high when the input register is free, the configuration has
+arrived from the register file after the last core reset, and ``CTRL.run`` is
+set. Clearing ``run`` stops the input at a beat boundary within 64 cycles of
+the write, loses nothing, and setting it again resumes where the input stopped.
+
+Admission happens at the input register. A beat 0 waits there, with
+``ant_ready`` low, until its subcarrier can run through the pipeline without a
+stall:
+
+- the weights of its PRB group are in the tiles' shadow or active registers,
+- its upstream pairing is decided (see Link protocol), and
+- ``NUM_PAIRS`` downstream credits are free, which are then reserved for it.
+
+Beats 1 to 7 follow without waiting. A beat 0 that starts a slot with a bank
+switch, or a symbol that starts before SYMBOL_LEN subcarriers were counted,
+waits while group 0 is loaded from the bank in use, about 130 cycles. While
+the downstream link is down no credits are free, so the antenna input stops.
+
+Markers
+~~~~~~~
+
+``ant_sym`` and ``ant_slot`` are looked at only on beat 0. A beat with
+``ant_slot`` starts a slot and a symbol, with or without ``ant_sym``. At a slot
+start the symbol index becomes 0 and the bank in use becomes ``CTRL.next_bank``.
+At any other symbol start the index counts up by one, modulo 16. Subcarriers
+within a symbol are counted from 0, and subcarrier s belongs to PRB group
+s / 216. A marker on beats 1 to 7 is ignored, and sets ``STATUS.framing``.
+
+A subcarrier whose number within its symbol reaches SYMBOL_LEN is taken in
+and dropped (all eight beats), with no downstream words and no upstream words
+used, and it sets ``STATUS.framing``. A symbol shorter than SYMBOL_LEN is
+allowed and needs no flag.
+
+Restart after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a core reset, beats are taken in and dropped until one carries
+``ant_slot``, even while the source is in the middle of a subcarrier. That beat
+is beat 0 of subcarrier 0 of symbol 0, the bank in use is chosen from it, and
+every counter starts there. The rest of an interrupted slot is never computed,
+so it can never use the wrong bank.
+
+Link protocol
+-------------
+
+Both links follow one protocol. The node is the receiver on the upstream link
+and the sender on the downstream link.
+
+Words and credits
+~~~~~~~~~~~~~~~~~
+
+A subcarrier is ``NUM_PAIRS`` words in beam-pair order. At 13 tiles the upper
+half of the last word is beam 13, which does not exist, and it carries the
+upstream value through unchanged. The first word of a symbol carries the
+``sym`` flag and the symbol index. As a sender the node sends the words of a
+subcarrier in consecutive cycles, and as a receiver it accepts gaps between
+them.
+
+One credit stands for one word. The sender may send a word only while it holds
+a credit, and it reserves ``NUM_PAIRS`` credits when a subcarrier is admitted.
+The receiver returns a credit pulse for every word it frees, whether the word
+was read out or discarded. It keeps a count of the credits it owes and sends
+one pulse per cycle while the count is not zero. A credit pulse and a word can
+occur in the same cycle on one link, and both take effect. The sender never
+holds more credits than the receiver's depth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - NUM_TILES
+     - receiver depth in words (each subcarrier starts on a 256-bit double word)
+   * - 16 or 15
+     - 1024
+   * - 14 or 13
+     - 896
+   * - 12
+     - 1020
+
+Online levels and link-up
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each end drives a registered online level (``up_rx_online``, ``dn_tx_online``).
+It is low while the core domain is in reset. After the core leaves reset it
+stays low for ``LINK_HOLDOFF`` = 256 more cycles and then rises. The holdoff is longer than the specified maximum link
+round trip of 192 cycles, so every credit and word that was in flight when one
+end went down has arrived, and been ignored, before that end counts again. The
+levels do not depend on ``CTRL.run``.
+
+From one end's view the link is up while its own level and the received level
+of the other end are both high. While it is down the sender holds zero credits
+and sends nothing, and ignores credit pulses. The receiver empties its buffer,
+owes no credits, and ignores words. When the link comes up the receiver owes
+its depth, which it returns one pulse per cycle, and the sender starts from
+zero credits. ``STATUS`` shows both links' state.
+
+After the link comes up, after a core reset and after chain-head mode ends,
+the receiver discards words (returning their credits) until a word that
+carries ``up_sym`` with ``up_sym_index`` 0, the start of a slot. From that word
+on it keeps words and tags every buffered subcarrier with the ``sym`` flag of
+its first word and the index of the last ``up_sym`` word. An ``up_sym`` on a
+word that is not the first of a subcarrier is ignored and sets ``STATUS.slip``.
+We synchronize on a slot start, not on any symbol start, because a restarted
+node always resumes at a slot start and a node that waits for ``ant_slot``
+would otherwise hold up to a slot of stale upstream symbols.
+
+Pairing by symbol index
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every local subcarrier carries its own ``sym`` flag and symbol index. When it
+is admitted, the node decides what to add to it:
+
+- in chain-head mode, zero,
+- while the receiver has not yet found its slot start, zero, without waiting,
+- otherwise the node waits until the head of the buffer holds a whole
+  subcarrier and applies the table below, repeating it after each discard.
+
+So a node whose upstream link is down keeps running on its own sums, and
+waits for upstream words only while the upstream stream is synchronized and
+lags behind.
+
+The distance d is (upstream index - local index) modulo 16, taken as a signed
+4-bit number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - head of the buffer
+     - action
+   * - older (d < 0)
+     - discard it, return its credits, set slip, look again
+   * - newer (d > 0)
+     - add zero, keep it, set slip
+   * - same index, both start a symbol or neither does
+     - pair, adding it with saturation and freeing it
+   * - same index, it starts a symbol and the local one does not
+     - add zero, keep it, set slip
+   * - same index, the local one starts a symbol and it does not
+     - discard it, return its credits, set slip, look again
+
+The check runs at every subcarrier, so a symbol that arrives one subcarrier
+short costs that one subcarrier, and a lost ``up_sym`` or a lost upstream
+symbol costs one symbol. The signed distance assumes 14 symbols per slot and
+a skew of less than 7 symbols across a slot start, which the 128-subcarrier
+skew limit ensures. ``dn_sym`` and ``dn_sym_index`` always carry the local
+symbol markers.
+
+Chain head
+~~~~~~~~~~
+
+With ``CTRL.chain_head`` set the node adds zero to every subcarrier. Its
+receiver discards every word at arrival and returns its credit, so a head
+node with a live upstream link stalls nothing. A change of ``chain_head`` takes
+effect at a symbol start, as the masks do.
+
+Register map
+------------
+
+The slave takes single 32-bit transfers. ``NONSEQ`` and ``SEQ`` are handled
+alike, ``IDLE`` and ``BUSY`` get a zero-wait OKAY, and ``hburst`` and ``hprot``
+are ignored. A transfer with another ``hsize``, with ``haddr[1:0]`` not zero, to
+an unmapped address, or that the access column forbids gets the two-cycle ERROR
+response (``hreadyout`` 0 and ``hresp`` 1, then both 1) and changes nothing.
+Register reads and writes have no wait states, apart from the WEIGHTS write
+noted below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 12 48
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0000
+     - CTRL
+     - RW
+     - 0x0
+     - [0] chain_head, [1] run, [2] next_bank, other bits read 0
+   * - 0x0004
+     - BEAM_MASK
+     - RW
+     - 0xFFFF
+     - [15:0] beam t enabled, bits NUM_TILES and up read 0
+   * - 0x0008
+     - GROUP_MASK
+     - RW
+     - 0xFFFF
+     - [15:0] PRB group g active
+   * - 0x000C
+     - SYMBOL_LEN
+     - RW
+     - 3456
+     - [11:0] subcarriers per symbol, 1 to 3456
+   * - 0x0010
+     - STATUS
+     - RO, W1C
+     - 0x0
+     - see below
+   * - 0x0014
+     - PARAM
+     - RO
+     - constant
+     - [4:0] NUM_TILES, [15:8] NUM_PAIRS
+   * - 0x8000 to 0xFFFC
+     - WEIGHTS
+     - WO
+     - none
+     - one weight, I [15:0] and Q [31:16], Q1.15
+
+.. list-table:: STATUS
+   :header-rows: 1
+   :widths: 10 20 12 58
+
+   * - bit
+     - name
+     - access
+     - meaning
+   * - 0
+     - slip
+     - W1C
+     - the upstream pairing discarded a subcarrier or added zero to a kept one
+   * - 1
+     - core_in_reset
+     - RO
+     - the core domain is in reset, as seen through a synchronizer
+   * - 2
+     - up_link_up
+     - RO
+     - the upstream link is up
+   * - 3
+     - dn_link_up
+     - RO
+     - the downstream link is up
+   * - 4
+     - bank_in_use
+     - RO
+     - bank chosen at the last slot start, 0 after a core reset
+   * - 5
+     - framing
+     - W1C
+     - an antenna marker off beat 0, or a subcarrier past SYMBOL_LEN
+
+Writes to PARAM are ignored. A write to STATUS clears the W1C bits written with
+1 and ignores the rest. When an event sets a sticky bit in the cycle that a
+write clears it, the bit stays set. The core-side bits reach STATUS through
+synchronizers, a few ``fabric_clk`` cycles late. SYMBOL_LEN reads back as
+written, and values 0 and above 3456 act as 3456.
+
+When registers take effect
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to CTRL, BEAM_MASK, GROUP_MASK or SYMBOL_LEN sends the whole set of
+these registers to the core as one snapshot. It reaches the core within 64
+cycles of the write's data phase. If a snapshot is still on its way, the next
+one follows it with the values then current, so the core may skip
+intermediate values but always ends with the last ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - field
+     - takes effect
+   * - CTRL.run
+     - when the snapshot arrives, at a beat boundary
+   * - CTRL.chain_head, BEAM_MASK, GROUP_MASK, SYMBOL_LEN
+     - at the next symbol start admitted after the snapshot arrives
+   * - CTRL.next_bank
+     - at the next slot start admitted after the snapshot arrives
+
+A symbol or slot start admitted in the cycle that the snapshot arrives may use
+either the old or the new values, so software must write at least 64 cycles
+ahead of the start that it aims at. Every subcarrier of a symbol uses one set
+of masks.
+
+Weights
+~~~~~~~
+
+The word address of a weight is {bank, group[3:0], tile[3:0], antenna[3:0]},
+so the byte address is 0x8000 plus that number times four. A weight set is one
+bank and group, 16 tiles by 16 antennas. Writes go through a staging line of
+seven words, one for each value 0 to 6 of antenna[2:0]. A write at
+antenna[2:0] = 7 takes the seven staged words and its own into the SRAM row
+{bank, group, tile, antenna[3]}. The line keeps the last word written at each
+position, whatever its row, so software must write positions 0 to 6 of a row
+before position 7, in any order. The staging line is not reset.
+
+The write at position 7 copies the row into a held row, which crosses to the
+core while the next row is staged. One row can be on its way at a time, so a position-7 write waits (``hreadyout`` low) while the
+previous row has not yet been taken by the core, at most 16 ``fabric_clk``
+cycles while the core runs. The other WEIGHTS writes have no wait states.
+Tiles at or above NUM_TILES exist in the address map, and their weights are
+stored and never used. SRAM contents survive both resets.
+
+Software writes the bank that is not in use and then selects it with
+``CTRL.next_bank`` for the next slot.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - AHB row write in the cycle the loader reads the same SRAM
+     - The loader goes first, and the row is written in the next free cycle.
+       The loader reads at most one row in four cycles, so the row waits at
+       most one cycle.
+   * - AHB write to the bank in use while the loader reads it
+     - The row is written, and sets loaded after the write use it. A set being
+       loaded at that time may hold old and new rows, each row whole.
+   * - AHB write to the bank chosen for the next slot, crossing the slot start
+     - as a write to the bank in use once the slot start is admitted
+   * - mask, SYMBOL_LEN or chain_head write against a symbol start
+     - It takes effect at the next start after the snapshot arrives. A start
+       in the arrival cycle may take either.
+   * - next_bank write against a slot start
+     - the same rule, at slot starts
+   * - credit pulse and word in one cycle
+     - both count
+   * - credit pulse in the cycle a subcarrier is admitted
+     - counted, and whether it helps that admission is free
+   * - STATUS clear and a new event in one cycle
+     - the bit stays set
+   * - link going down during a subcarrier
+     - The sender stops at once and drops the rest of the subcarrier and every
+       word produced while the link is down. The receiver discards the partial
+       subcarrier with the rest of its buffer.
+   * - upstream ``up_sym`` word arriving in the cycle an admission decides
+       "not yet synchronized"
+     - free, so that subcarrier may get zero or its partner
+   * - any AHB access while the core is in reset (see Resets)
+     - ERROR for WEIGHTS and for writes to CTRL, BEAM_MASK, GROUP_MASK and
+       SYMBOL_LEN, OKAY for reads and STATUS writes
+   * - address phase accepted while the fabric is in reset
+     - ERROR after the reset ends
+
+Resets
+------
+
+Each reset is asserted asynchronously through its synchronizer and released
+synchronously, and must be held for at least 32 cycles of its own clock. A
+reset carried into the other domain passes through a two-flop synchronizer on
+both edges, so it never reaches running logic asynchronously.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+The datapath stops. Beats in the input register and the pipeline are lost, and
+the downstream words of a subcarrier being sent stop with it. ``ant_ready``,
+``dn_valid``, ``up_credit`` and both online levels go low, so both links go
+down and the neighbours drop their partial subcarriers. The alignment buffer
+and the credit counts are cleared. The register file and the weight SRAMs keep
+their contents.
+
+``STATUS.core_in_reset`` reads 1 from two or three ``fabric_clk`` cycles after
+``core_rst_n`` falls until two or three cycles after the core's reset
+synchronizer releases. An access whose address phase sees it set gets ERROR if
+it is a WEIGHTS access or a write to CTRL, BEAM_MASK, GROUP_MASK or SYMBOL_LEN,
+and nothing changes. Reads and STATUS writes get OKAY. Because the flag is
+synchronized, an access in the first ``fabric_clk`` cycle after ``core_rst_n``
+rises still gets ERROR, so software should poll the flag before it writes.
+A position-7 write that is waiting for the previous row when the core enters
+reset gets ERROR. The row that was on its way is dropped, although its write
+got OKAY, so software must write the last row before a core reset again.
+
+After the reset the fabric side sends the whole configuration across again.
+``ant_ready`` can rise once it has arrived and ``run`` is set. The online
+levels rise after the holdoff, each link restarts as above, and the antenna
+input drops beats until ``ant_slot``.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+The register file and the AHB slave return to their reset values, and the
+sticky STATUS bits are cleared. The datapath keeps running on the
+configuration it holds, and no snapshot crosses until the next register write.
+That write sends the whole register file, most of it at reset values, so
+software should rewrite the configuration in one series of writes that ends
+with CTRL. A fabric reset leaves the request toggles and held data of the
+crossings alone, so a weight row or snapshot that is on its way when the reset
+asserts is completed by the core, whole and once. The staging line must be
+written in full again.
+
+The slave's logic stays in reset for the two synchronizer stages and one
+more register after ``fabric_rst_n`` rises, and ``ahb_hreadyout`` is 0 until it
+is out. A flop that the reset does not clear records whether a transfer was
+addressed to the slave (``hsel`` with ``htrans[1]`` while ``hready`` is high) in
+the last address phase. When the slave leaves reset with such a transfer
+pending, whether its address phase came before the reset or during it, the
+slave finishes it with the ERROR response. An address phase at the first or
+second ``fabric_clk`` edge after ``fabric_rst_n`` rises always falls in the
+reset and gets ERROR, and from the fourth edge on transfers are served
+normally.
+
+Both resets
+~~~~~~~~~~~
+
+Everything starts from its reset values. The weight SRAMs keep their contents,
+but software must treat them as unknown after power-up.
+
+Beam tile ports
+---------------
+
+The tile is hardened once and placed NUM_TILES times. Tile t computes beam t.
+All its pins are on the edge that faces the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 8 66
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, registered at the top from the core reset
+   * - ``bc_valid``
+     - in
+     - 1
+     - a beat is on ``bc_data``
+   * - ``bc_beat``
+     - in
+     - 3
+     - beat number 0 to 7 within the subcarrier
+   * - ``bc_data``
+     - in
+     - 64
+     - two antenna samples, as ``ant_data``
+   * - ``bc_swap``
+     - in
+     - 1
+     - with beat 0 of the first subcarrier of a new PRB group, the shadow
+       weights become active for this subcarrier
+   * - ``bc_enable_next``
+     - in
+     - 1
+     - the beam is enabled for the beat that arrives on ``bc_*`` in the next
+       cycle, registered in the tile next to the clock gates it drives
+   * - ``wt_valid``
+     - in
+     - 1
+     - a 64-bit weight beat for this tile
+   * - ``wt_index``
+     - in
+     - 3
+     - which 64-bit part of the 512-bit shadow register (antennas 2i and 2i+1)
+   * - ``wt_data``
+     - in
+     - 64
+     - weight of antenna 2i in [31:0], antenna 2i+1 in [63:32], I low and Q high
+   * - ``res_valid``
+     - out
+     - 1
+     - one-cycle pulse: ``res_data`` holds a new beam sum
+   * - ``res_data``
+     - out
+     - 64
+     - rounded beam sum, I [31:0], Q [63:32], held until the next sum and at
+       least 8 cycles
+   * - ``scan_en``
+     - in
+     - 1
+     - opens every clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 1
+     - the tile's scan chain
+
+If beat 7 of a subcarrier is on ``bc_data`` in cycle C, ``res_valid`` pulses
+and ``res_data`` holds the sum from cycle C+5, after the input register, weight
+select with the first multiplier stage, the second stage with the complex sum,
+the accumulation and the rounding. When a beat arrives with its enable low, the tile does nothing for it and its multiplier
+operand registers keep their values. The top adds zero for a disabled beam, so
+the tile's ``res_data`` is then don't-care but must not toggle.
