@@ -159,7 +159,8 @@ def index_distance(upstream_index, local_index):
 
 
 def pairing_decision(local_sym, local_index, head_sym, head_index):
-    """Return 'pair', 'zero' (add zero, keep the head) or 'discard' (drop the head)."""
+    """Return 'pair', 'zero' (add zero, keep the head), 'discard' (drop the head)
+    or 'skip' (drop the head and the rest of its symbol)."""
     distance = index_distance(head_index, local_index)
     if distance < 0:
         return "discard"
@@ -167,9 +168,7 @@ def pairing_decision(local_sym, local_index, head_sym, head_index):
         return "zero"
     if head_sym == local_sym:
         return "pair"
-    if local_sym:
-        return "discard"
-    return "zero"
+    return "skip"
 
 
 def upstream_subcarriers(words, num_tiles):
@@ -379,6 +378,7 @@ def run_case(num_tiles, ahb_ops, ant_beats, up_words):
     per_subcarrier = words_per_subcarrier(num_tiles)
     upstream, marker_slip = upstream_subcarriers(up_words, num_tiles)
     head = 0
+    skip = False
     downstream = []
     problems = []
 
@@ -416,13 +416,24 @@ def run_case(num_tiles, ahb_ops, ant_beats, up_words):
         while len(beams) < 2 * per_subcarrier:
             beams.append((0, 0))
 
+        # The receiver is taken as synchronized from the first upstream slot
+        # start, which the testbench sends before the first antenna beat.
         partner = None
         if not local["cfg"]["chain_head"]:
             while True:
+                if head < len(upstream) and skip and not upstream[head]["sym"]:
+                    head += 1
+                    continue
                 if head >= len(upstream):
+                    if skip and not local["sym"]:
+                        break
                     raise CaseError("upstream stream ends before local subcarrier at beat %d is decided" % number)
                 decision = pairing_decision(local["sym"], local["index"], upstream[head]["sym"], upstream[head]["index"])
-                if decision == "discard":
+                if decision in ("discard", "skip"):
+                    if upstream[head]["sym"]:
+                        skip = False
+                    if decision == "skip":
+                        skip = True
                     head += 1
                     node.slip = True
                     continue
@@ -430,6 +441,8 @@ def run_case(num_tiles, ahb_ops, ant_beats, up_words):
                     node.slip = True
                 else:
                     partner = upstream[head]["words"]
+                    if upstream[head]["sym"]:
+                        skip = False
                     head += 1
                 break
 

@@ -179,9 +179,9 @@ class Pairing(unittest.TestCase):
         self.assertEqual(model.pairing_decision(True, 3, True, 3), "pair")
         self.assertEqual(model.pairing_decision(False, 3, False, 3), "pair")
         self.assertEqual(model.pairing_decision(False, 3, True, 4), "zero")
-        self.assertEqual(model.pairing_decision(False, 3, True, 3), "zero")
+        self.assertEqual(model.pairing_decision(False, 3, True, 3), "skip")
         self.assertEqual(model.pairing_decision(True, 3, False, 2), "discard")
-        self.assertEqual(model.pairing_decision(True, 3, False, 3), "discard")
+        self.assertEqual(model.pairing_decision(True, 3, False, 3), "skip")
 
     def test_slot_wrap(self):
         self.assertEqual(model.pairing_decision(True, 0, False, 13), "discard")
@@ -220,6 +220,10 @@ class Pairing(unittest.TestCase):
     def test_missing_upstream_symbol(self):
         result = self.run_stream([(0, 4, True), (2, 4, True)])
         self.assertEqual(result, [0, 1, 2, 3, 0, 0, 0, 0, 2000, 2001, 2002, 2003])
+
+    def test_upstream_symbol_that_starts_late_is_skipped(self):
+        result = self.run_stream([(0, 4, True), (1, 2, True), (1, 4, True), (2, 4, True)])
+        self.assertEqual(result, [0, 1, 2, 3, 1000, 1001, 0, 0, 2000, 2001, 2002, 2003])
 
     def test_receiver_waits_for_slot_start(self):
         result = self.run_stream([(5, 4, True), (0, 4, True), (1, 4, True), (2, 4, True)])
