@@ -316,14 +316,15 @@ Pairing by symbol index
 Every local subcarrier carries its own ``sym`` flag and symbol index. When it
 is admitted, the node decides what to add to it:
 
-- in chain-head mode, zero,
-- while the receiver has not yet found its slot start, zero, without waiting,
+- in chain-head mode, or while the upstream link is down, zero,
+- while the receiver has not yet found its slot start, zero without waiting,
+  except that a local slot start waits for the upstream one,
 - otherwise the node waits until the head of the buffer holds a whole
   subcarrier and applies the table below, repeating it after each discard.
 
-So a node whose upstream link is down keeps running on its own sums, and
-waits for upstream words only while the upstream stream is synchronized and
-lags behind.
+So a node whose upstream link is down keeps running on its own sums, and it
+waits for upstream words only at a slot start after a restart or while a
+synchronized upstream stream lags behind.
 
 The distance d is (upstream index - local index) modulo 16, taken as a signed
 4-bit number.
@@ -340,16 +341,17 @@ The distance d is (upstream index - local index) modulo 16, taken as a signed
      - add zero, keep it, set slip
    * - same index, both start a symbol or neither does
      - pair, adding it with saturation and freeing it
-   * - same index, it starts a symbol and the local one does not
-     - add zero, keep it, set slip
-   * - same index, the local one starts a symbol and it does not
-     - discard it, return its credits, set slip, look again
+   * - same index, one of the two starts a symbol and the other does not
+     - discard it and, as they arrive, the rest of its symbol up to the next
+       upstream symbol start, set slip, look again
 
-The check runs at every subcarrier, so a symbol that arrives one subcarrier
-short costs that one subcarrier, and a lost ``up_sym`` or a lost upstream
-symbol costs one symbol. The signed distance assumes 14 symbols per slot and
-a skew of less than 7 symbols across a slot start, which the 128-subcarrier
-skew limit ensures. ``dn_sym`` and ``dn_sym_index`` always carry the local
+While the rest of a symbol is being discarded, a local subcarrier that does
+not start a symbol gets zero without waiting. The check runs at every
+subcarrier, so a symbol that arrives one subcarrier short costs that one
+subcarrier, an extra subcarrier costs nothing, and a lost ``up_sym`` or a lost
+upstream symbol costs one symbol. The signed distance assumes 14 symbols per
+slot and a skew of less than 7 symbols across a slot start, which the
+128-subcarrier skew limit ensures. ``dn_sym`` and ``dn_sym_index`` always carry the local
 symbol markers.
 
 Chain head
