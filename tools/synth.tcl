@@ -1,0 +1,33 @@
+# Synthesis of one level, on the settings that the Makefile exports
+
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
+file mkdir $out
+set_thread_count $::env(THREADS)
+
+# slow corner of every flavour, then the macros' views
+foreach lib [concat $::env(LIBS_SS) $::env(SYNTH_MACRO_LIBS)] {
+    read_liberty $lib
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Registers stay as written, in the polarity of the RTL, so that the
+# equivalence and sign-off checks pair them by name.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+set boxes {}
+foreach box $::env(SYNTH_BLACKBOXES) {
+    lappend boxes -blackbox $box
+}
+read_rtl -top $top {*}$boxes {*}$::env(SYNTH_FILES)
+
+# The constraints source the sign-off helper for their port budgets.
+read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
+
+# The stages guide the equivalence check of the layout's netlists.
+synthesize -stages $out/stages
+report_results
+report_cell_usage
+write_netlist $out/synth.v
