@@ -515,6 +515,8 @@ module bfn_sequencer #(
   logic        use_second;
   logic        candidate_valid;
   logic        candidate_first;
+  logic        candidate_sym;
+  logic [3:0]  candidate_sym_index;
   logic        candidate_bank;
   logic [3:0]  candidate_group;
   logic        candidate_active;
@@ -531,6 +533,8 @@ module bfn_sequencer #(
     if (use_head) begin
       candidate_valid = 1'b1;
       candidate_first = 1'b1;
+      candidate_sym = head_sym;
+      candidate_sym_index = head_sym_index;
       candidate_bank = head_bank;
       candidate_group = head_group;
       candidate_active = head_active;
@@ -538,6 +542,8 @@ module bfn_sequencer #(
     end else if (use_second) begin
       candidate_valid = 1'b1;
       candidate_first = entry_first[second_pointer];
+      candidate_sym = entry_sym[second_pointer];
+      candidate_sym_index = entry_sym_index[second_pointer];
       candidate_bank = entry_bank[second_pointer];
       candidate_group = entry_group[second_pointer];
       candidate_active = entry_active[second_pointer];
@@ -545,6 +551,8 @@ module bfn_sequencer #(
     end else begin
       candidate_valid = port_write;
       candidate_first = port_first;
+      candidate_sym = port_sym_start;
+      candidate_sym_index = tag_sym_index;
       candidate_bank = tag_bank;
       candidate_group = tag_group;
       candidate_active = tag_active;
@@ -581,14 +589,37 @@ module bfn_sequencer #(
     end
   end
 
+  // The grant is decided at the east end from adm_sym and adm_sym_index and
+  // comes back as adm_take. Those ports and a copy of the ready register have
+  // no other load, so they can be placed beside the chain and the loop
+  // crosses the die once.
+  logic request_valid;
+  logic request_sym;
+  logic [3:0] request_sym_index;
+  logic request_ready;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+      request_sym <= 1'b0;
+      request_sym_index <= 4'd0;
+      request_ready <= 1'b0;
+    end else begin
+      request_valid <= candidate_valid & candidate_first & ~(use_head & take);
+      request_sym <= candidate_sym;
+      request_sym_index <= candidate_sym_index;
+      request_ready <= candidate_ready & ~(use_head & take);
+    end
+  end
+
   // admission
   assign take = adm_grant & ready_q;
   assign pop = head_valid & (~head_first | take);
 
-  assign adm_valid = head_start;
-  assign adm_sym = head_sym;
-  assign adm_sym_index = head_sym_index;
-  assign adm_take = take;
+  assign adm_valid = request_valid;
+  assign adm_sym = request_sym;
+  assign adm_sym_index = request_sym_index;
+  assign adm_take = adm_grant & request_ready;
 
   // the admitted subcarrier
   logic [15:0] departure_enable;
