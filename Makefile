@@ -1,0 +1,70 @@
+# rumonge-bfn: synthesis, layout and checks of the tile and the top
+
+THREADS ?= 4
+BUILD   ?= build
+STAGE   := scripts/stage.sh
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+# ASAP7 kit as the flow installation lays it out
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+# threshold flavours of the cells; SLVT may be added, up to 28% of the cells
+VT_FLAVOURS ?= RVT LVT
+kit_libs = $(foreach vt,$(VT_FLAVOURS), \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+vt_tag = $(patsubst SLVT,SL,$(patsubst LVT,L,$(patsubst RVT,R,$(1))))
+LIBS_SS   := $(strip $(call kit_libs,SS))
+LIBS_FF   := $(strip $(call kit_libs,FF))
+LIBS_TT   := $(strip $(call kit_libs,TT))
+CELL_LEFS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+
+# Flops without a scan twin, scan flops (swapped in after the floorplan),
+# negative-edge flops and latches stay out of synthesis and repair.
+DONT_USE_CELLS := SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# helper for port budgets against the mean clock arrival
+SDC_HELPER_DIR := /opt/signoff
+
+# These settings reach every tool, and a change of any of them redoes the stages.
+STAGE_ENV := PLATFORM_DIR TECH_LEF CELL_LEFS LIBS_SS LIBS_FF LIBS_TT DONT_USE_CELLS SDC_HELPER_DIR
+export THREADS STAGE_ENV $(STAGE_ENV)
+
+FLOW_COMMON := flow/common.tcl tools/tools.mk
+
+# One layout stage of a level: $(call pnr_stage,LEVEL,FLOW_DIR,STAGE,INPUTS,OUTPUTS[,SCRIPT])
+# runs flow/FLOW_DIR/SCRIPT.tcl (default STAGE) on the level's settings and constraints.
+stage_script = flow/$(2)/$(if $(6),$(6),$(3)).tcl
+pnr_stage = $(STAGE) -d $(BUILD)/$(1) -n $(3) \
+    -i "$(stage_script) flow/$(2)/settings.tcl $($(1)_SDC) $(FLOW_COMMON) $(4)" -o "$(5)" -- \
+    env FLOW_LEVEL=$(1) FLOW_STAGE=$(3) FLOW_BUILD=$(BUILD)/$(1) FLOW_SDC=$($(1)_SDC) \
+        FLOW_SETTINGS=flow/$(2)/settings.tcl $(PNR_RUN) $(stage_script)
+
+# Synthesis of a level: $(call synth_stage,LEVEL,FILES,BLACKBOXES,MACRO_LIBS)
+synth_stage = $(STAGE) -d $(BUILD)/$(1) -n synth \
+    -i "$(2) $(4) $($(1)_SDC) tools/synth.tcl tools/tools.mk" -o "$(BUILD)/$(1)/synth.v" -- \
+    env SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$($(1)_SDC) \
+        SYNTH_BLACKBOXES="$(3)" SYNTH_MACRO_LIBS="$(4)" $(SYNTH_RUN)
+
+# Floorplan and scan targets of a level: $(call floorplan_check,LEVEL,FLOW_DIR,DATABASE)
+floorplan_check = $(STAGE) -d $(BUILD)/$(1) -n floorplan_check -o "" \
+    -i "scripts/check_floorplan.tcl flow/$(2)/settings.tcl $(3)" -- \
+    env CHECK_LEVEL=$(1) CHECK_DB=$(3) CHECK_SETTINGS=flow/$(2)/settings.tcl $(PNR_RUN) scripts/check_floorplan.tcl
+
+include flow/tile.mk
+-include flow/top.mk
+
+# Every level from the committed sources, and the checks that CI runs; the
+# top's make include adds its own targets to both lists.
+.PHONY: all ci test-checks
+all: tile $(TOP_ALL)
+ci: ci-tile $(TOP_CI)
+test-checks: test-check-floorplan test-flow-checks $(TOP_TEST_CHECKS)
