@@ -1,0 +1,281 @@
+# Floorplan and scan check of a placed level, and of the flow's settings for it
+#
+#   CHECK_LEVEL=beam_tile CHECK_DB=build/beam_tile/placed.odb \
+#   CHECK_SETTINGS=flow/tile/settings.tcl <router> -exit scripts/check_floorplan.tcl
+#
+# Each rule that fails prints a line "check_floorplan: FAIL rule: detail", and
+# the run exits 1. A level that has no row in the table below fails too.
+
+# Targets of each level, from the block implementation specification
+# (Floorplan) and the plan (Clocks, gating and test). Utilization counts
+# cells, taps and macros over the core.
+set targets {
+    beam_tile {
+        utilization  {0.56 0.60}
+        aspect       {1.5 0.01}
+        pin_edges    {top}
+        pin_layers   {M5}
+        top_layer    M5
+        supply_layer M5
+        keepout_um   0.5
+        macros       {}
+        scan_chains  {{scan_in scan_out core_clk}}
+        scan_max     2000
+    }
+}
+
+set level $::env(CHECK_LEVEL)
+set failures 0
+proc fail {rule detail} {
+    puts "check_floorplan: FAIL $rule: $detail"
+    incr ::failures
+}
+proc pass {rule detail} {
+    puts "check_floorplan: pass $rule: $detail"
+}
+if {![dict exists $targets $level]} {
+    puts "check_floorplan: FAIL level: no targets for $level"
+    exit 1
+}
+set target [dict get $targets $level]
+
+# the flow's settings for the level
+source $::env(CHECK_SETTINGS)
+lassign [dict get $target utilization] least most
+if {$utilization < $least || $utilization > $most} {
+    fail settings "utilization $utilization outside $least to $most"
+}
+lassign [dict get $target aspect] want tolerance
+if {abs($aspect - $want) > $tolerance} {
+    fail settings "aspect $aspect, not $want"
+}
+if {$pin_edge ni [dict get $target pin_edges] || $pin_layer ni [dict get $target pin_layers]} {
+    fail settings "pins on $pin_edge $pin_layer, not [dict get $target pin_edges] [dict get $target pin_layers]"
+}
+foreach range [list $signal_layers $clock_layers] {
+    if {[lindex [split $range -] end] ne [dict get $target top_layer]} {
+        fail settings "routing layers $range do not end at [dict get $target top_layer]"
+    }
+}
+if {$top_layer ne [dict get $target top_layer]} {
+    fail settings "top layer $top_layer, not [dict get $target top_layer]"
+}
+if {$scan_max_length > [dict get $target scan_max]} {
+    fail settings "chains of up to $scan_max_length flops, over [dict get $target scan_max]"
+}
+if {$scan_chains ne [dict get $target scan_chains]} {
+    fail settings "chains $scan_chains, not [dict get $target scan_chains]"
+}
+
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+proc um {value} { expr {double($value) / $::dbu} }
+proc layer_number {name} { [$::tech findLayer $name] getRoutingLevel }
+
+# outline and utilization
+set width [um [$die dx]]
+set height [um [$die dy]]
+if {abs($width / $height - $want) > $tolerance} {
+    fail aspect "die $width x $height um, [format %.3f [expr {$width / $height}]] against $want"
+} else {
+    pass aspect "die $width x $height um"
+}
+set area 0.0
+set unplaced 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {![$inst isPlaced]} { incr unplaced }
+}
+set used [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
+if {$used < $least || $used > $most} {
+    fail utilization "[format %.1f [expr {100 * $used}]]% outside [expr {100 * $least}] to [expr {100 * $most}]%"
+} else {
+    pass utilization "[format %.1f [expr {100 * $used}]]% of the core"
+}
+if {$unplaced} { fail placement "$unplaced instances are not placed" }
+
+# keep-out between the core rows and the die edge, and macros
+set keepout [expr {round([dict get $target keepout_um] * $dbu)}]
+set inside 0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$die xMin] + $keepout || [$box yMin] < [$die yMin] + $keepout ||
+        [$box xMax] > [$die xMax] - $keepout || [$box yMax] > [$die yMax] - $keepout} {
+        fail keepout "[$inst getName] lies within [dict get $target keepout_um] um of the die edge"
+    } else {
+        incr inside
+    }
+}
+pass keepout "$inside instances clear of the edge band"
+set macros {}
+foreach inst [$block getInsts] {
+    if {[$inst isBlock]} { lappend macros [[$inst getMaster] getName] [$inst getOrient] }
+}
+set allowed [dict get $target macros]
+foreach {name orient} $macros {
+    if {![dict exists $allowed $name] || $orient ni [dict get $allowed $name]} {
+        fail macros "$name in $orient is not allowed here"
+    }
+}
+pass macros "[expr {[llength $macros] / 2}] macros"
+
+# pins: signal pins on their edge and layer, supply pins on their layer
+set edges [dict create top [$die yMax] bottom [$die yMin] left [$die xMin] right [$die xMax]]
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$supply} {
+                if {$layer ne [dict get $target supply_layer]} {
+                    fail pins "supply pin $name on $layer, not [dict get $target supply_layer]"
+                }
+                continue
+            }
+            if {$layer ni [dict get $target pin_layers]} {
+                fail pins "$name on $layer, not [dict get $target pin_layers]"
+            }
+            set on_edge 0
+            foreach edge [dict get $target pin_edges] {
+                set at [dict get $edges $edge]
+                switch $edge {
+                    top - bottom { if {[$box yMin] == $at || [$box yMax] == $at} { set on_edge 1 } }
+                    left - right { if {[$box xMin] == $at || [$box xMax] == $at} { set on_edge 1 } }
+                }
+            }
+            if {!$on_edge} { fail pins "$name is not on the [dict get $target pin_edges] edge" }
+        }
+    }
+    if {!$supply} { incr signal_pins }
+    if {[llength [$bterm getBPins]] == 0} { fail pins "$name has no pin" }
+}
+pass pins "$signal_pins signal pins checked"
+
+# routing layers: nothing of the level above its top layer
+set top_level [layer_number [dict get $target top_layer]]
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            set layer [$box getTechLayer]
+            if {[$layer getRoutingLevel] > $top_level} {
+                fail layers "supply wire of [$net getName] on [$layer getName]"
+                break
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach box [$wire getBBoxes] {
+            if {[$box getTechLayer] eq "NULL"} continue
+            if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+                fail layers "[$net getName] is routed above [dict get $target top_layer]"
+                break
+            }
+        }
+    }
+}
+pass layers "nothing above [dict get $target top_layer]"
+
+# scan: each chain from its input port through SI pins to its output port,
+# within one clock domain, and every flop on a chain
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} { set input [$driver getFirstInput] }
+        set net [$input getNet]
+    }
+    return ""
+}
+# scan inputs and ports that a net reaches through buffers alone
+proc reach {net {depth 0}} {
+    set pins {}
+    set ports [lmap bterm [$net getBTerms] { $bterm getName }]
+    if {$depth > 32} { return [list $pins $ports] }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend pins $iterm
+        } elseif {[regexp {^(BUF|HB)} [$master getName]]} {
+            lassign [reach [[[$iterm getInst] getFirstOutput] getNet] [expr {$depth + 1}]] more_pins more_ports
+            lappend pins {*}$more_pins
+            lappend ports {*}$more_ports
+        }
+    }
+    return [list $pins $ports]
+}
+set flops {}
+set registers 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set clocked 0
+    set gate 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "CLOCK" && [$mterm getIoType] eq "INPUT"} { set clocked 1 }
+        if {[$mterm getName] eq "GCLK"} { set gate 1 }
+    }
+    if {$clocked && !$gate} {
+        incr registers
+        if {[$master findMTerm SI] ne "NULL"} { lappend flops [$inst getName] } else { fail scan "[$inst getName] ([$master getName]) is no scan flop" }
+    }
+}
+set on_chain {}
+foreach chain [dict get $target scan_chains] {
+    lassign $chain scan_in scan_out clock
+    set bterm [$block findBTerm $scan_in]
+    if {$bterm eq "NULL"} { fail scan "no port $scan_in"; continue }
+    set net [$bterm getNet]
+    set length 0
+    set ended 0
+    set seen {}
+    while {$net ne "NULL" && $length <= [llength $flops]} {
+        lassign [reach $net] pins ports
+        if {$scan_out in $ports} {
+            set ended 1
+            break
+        }
+        if {[llength $pins] != 1} {
+            if {[llength $pins] > 1} { fail scan "chain $scan_in forks at net [$net getName]" }
+            break
+        }
+        set inst [[lindex $pins 0] getInst]
+        if {[dict exists $seen [$inst getName]]} { fail scan "chain $scan_in loops at [$inst getName]"; break }
+        dict set seen [$inst getName] 1
+        incr length
+        lappend on_chain [$inst getName]
+        if {[clock_root $inst] ne $clock} {
+            fail scan "[$inst getName] on chain $scan_in is clocked by [clock_root $inst], not $clock"
+        }
+        set net [[$inst findITerm QN] getNet]
+    }
+    if {!$ended} { fail scan "chain $scan_in does not reach $scan_out" }
+    if {$length > [dict get $target scan_max]} {
+        fail scan "chain $scan_in has $length flops, over [dict get $target scan_max]"
+    }
+    pass scan "chain $scan_in to $scan_out: $length flops on $clock"
+}
+set missing [expr {[llength $flops] - [llength [lsort -unique $on_chain]]}]
+if {$missing} { fail scan "$missing scan flops are on no chain" }
+pass scan "$registers registers, [llength $flops] scan flops"
+
+if {$failures} {
+    puts "check_floorplan: $level FAILED, $failures faults"
+    exit 1
+}
+puts "check_floorplan: $level passed"
