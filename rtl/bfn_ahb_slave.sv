@@ -52,7 +52,6 @@ module bfn_ahb_slave (
   logic       row_send;
   logic       row_stall;
   logic       data_phase;
-  logic       data_phase_next;
   logic       data_write;
   logic       data_weight;
   logic [5:0] data_select;
@@ -60,6 +59,7 @@ module bfn_ahb_slave (
   logic       address_clk;
   logic [2:0] response;
   logic [2:0] response_next;
+  logic [2:0] address_response;
 
   // address decode
   assign address_accept = ahb_hready & ahb_hsel & ahb_htrans[1];
@@ -86,10 +86,10 @@ module bfn_ahb_slave (
   assign row_stall = last_word & (row_busy | row_send);
 
   // data-phase flag, not reset
-  assign data_phase_next = ahb_hready ? ahb_hsel & ahb_htrans[1] : data_phase;
-
   always_ff @(posedge fabric_clk) begin
-    data_phase <= data_phase_next;
+    if (ahb_hready) begin
+      data_phase <= ahb_hsel & ahb_htrans[1];
+    end
   end
 
   // data-phase registers, loaded at each accepted address phase
@@ -120,10 +120,28 @@ module bfn_ahb_slave (
 
   // response
   always_comb begin
+    if (!address_accept) begin
+      address_response = RESPONSE_OKAY;
+    end else if (access_error) begin
+      address_response = RESPONSE_ERROR_FIRST;
+    end else if (row_stall) begin
+      address_response = RESPONSE_WAIT;
+    end else begin
+      address_response = RESPONSE_OKAY;
+    end
+  end
+
+  // The first cycle out of reset already takes address phases. A data phase
+  // that began during reset has lost its address and is answered ERROR.
+  always_comb begin
     response_next = response;
     case (response)
       RESPONSE_RESET: begin
-        response_next = data_phase_next ? RESPONSE_ERROR_FIRST : RESPONSE_OKAY;
+        if (data_phase) begin
+          response_next = RESPONSE_ERROR_FIRST;
+        end else begin
+          response_next = address_response;
+        end
       end
       RESPONSE_WAIT: begin
         if (core_in_reset) begin
@@ -137,15 +155,7 @@ module bfn_ahb_slave (
       end
       default: begin
         if (ahb_hready) begin
-          if (!address_accept) begin
-            response_next = RESPONSE_OKAY;
-          end else if (access_error) begin
-            response_next = RESPONSE_ERROR_FIRST;
-          end else if (row_stall) begin
-            response_next = RESPONSE_WAIT;
-          end else begin
-            response_next = RESPONSE_OKAY;
-          end
+          response_next = address_response;
         end
       end
     endcase

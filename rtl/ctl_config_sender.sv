@@ -4,9 +4,10 @@
 // previous snapshot has been acknowledged, the whole register set is copied
 // into the held word and the request toggle flips, so the core always receives
 // one consistent snapshot. While the core is in reset the toggle is held at zero
-// and a snapshot stays pending, so that the core gets one as soon as it is out
-// of reset. A fabric reset leaves the toggle and the held word alone, and a
-// snapshot already on its way still arrives.
+// and a resend is marked, which survives a fabric reset, so that the core gets
+// a snapshot as soon as both domains are out of reset. A fabric reset leaves
+// the toggle and the held word alone, and a snapshot already on its way still
+// arrives.
 
 module ctl_config_sender #(
   parameter int WIDTH = 47
@@ -24,7 +25,8 @@ module ctl_config_sender #(
 
   logic acknowledge_sync;
   logic busy;
-  logic pending;
+  logic write_pending;
+  logic resend;
   logic send;
   logic held_clk;
 
@@ -35,16 +37,24 @@ module ctl_config_sender #(
   );
 
   assign busy = request ^ acknowledge_sync;
-  assign send = pending & ~busy & ~core_in_reset & logic_reset_n;
+  assign send = (write_pending | resend) & ~busy & ~core_in_reset & logic_reset_n;
 
-  // pending snapshot
+  // A write during a send leaves it pending, because the held word took the
+  // register file from before the write.
+  always_ff @(posedge fabric_clk) begin
+    if (!logic_reset_n) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= config_write | (write_pending & ~send);
+    end
+  end
+
+  // resend after a core reset, not cleared by the fabric reset
   always_ff @(posedge fabric_clk) begin
     if (core_in_reset) begin
-      pending <= 1'b1;
-    end else if (!logic_reset_n) begin
-      pending <= 1'b0;
-    end else begin
-      pending <= config_write | (pending & ~send);
+      resend <= 1'b1;
+    end else if (send) begin
+      resend <= 1'b0;
     end
   end
 

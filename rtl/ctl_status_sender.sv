@@ -1,11 +1,16 @@
 // Core half of the status crossing
 //
 // Slip and framing pulses flip one toggle each, and the link and bank levels
-// are registered, so that every signal that crosses leaves a flop. The toggles
-// are cleared by the fabric reset as seen in the core, and a core reset leaves
-// them alone, so neither reset makes the fabric see an event.
+// are registered, so that every signal that crosses leaves a flop. A toggle
+// holds each level for HOLD_CYCLES, so that the fabric samples it, and pulses
+// that arrive meanwhile flip it once when the hold ends. Two pulses could
+// otherwise flip it back before the fabric saw the first, and both would be
+// lost. The toggles are cleared by the fabric reset as seen in the core, and a
+// core reset leaves them alone, so neither reset makes the fabric see an event.
 
-module ctl_status_sender (
+module ctl_status_sender #(
+  parameter int HOLD_CYCLES = 15
+) (
   input  logic core_clk,
   input  logic core_reset_n,
   input  logic fabric_reset_in_core_n,
@@ -21,14 +26,47 @@ module ctl_status_sender (
   output logic bank_in_use
 );
 
-  // event toggles
+  localparam int COUNT_WIDTH = $clog2(HOLD_CYCLES + 1);
+
+  logic                   slip_pending;
+  logic                   framing_pending;
+  logic [COUNT_WIDTH-1:0] slip_hold;
+  logic [COUNT_WIDTH-1:0] framing_hold;
+  logic                   slip_flip;
+  logic                   framing_flip;
+
+  assign slip_flip = (slip_pending | st_slip) & (slip_hold == '0);
+  assign framing_flip = (framing_pending | st_framing) & (framing_hold == '0);
+
+  // slip toggle
   always_ff @(posedge core_clk) begin
     if (!fabric_reset_in_core_n) begin
       slip_toggle <= 1'b0;
-      framing_toggle <= 1'b0;
+      slip_pending <= 1'b0;
+      slip_hold <= '0;
+    end else if (slip_flip) begin
+      slip_toggle <= ~slip_toggle;
+      slip_pending <= 1'b0;
+      slip_hold <= COUNT_WIDTH'(HOLD_CYCLES);
     end else begin
-      slip_toggle <= slip_toggle ^ st_slip;
-      framing_toggle <= framing_toggle ^ st_framing;
+      slip_pending <= slip_pending | st_slip;
+      slip_hold <= slip_hold - COUNT_WIDTH'(slip_hold != '0);
+    end
+  end
+
+  // framing toggle
+  always_ff @(posedge core_clk) begin
+    if (!fabric_reset_in_core_n) begin
+      framing_toggle <= 1'b0;
+      framing_pending <= 1'b0;
+      framing_hold <= '0;
+    end else if (framing_flip) begin
+      framing_toggle <= ~framing_toggle;
+      framing_pending <= 1'b0;
+      framing_hold <= COUNT_WIDTH'(HOLD_CYCLES);
+    end else begin
+      framing_pending <= framing_pending | st_framing;
+      framing_hold <= framing_hold - COUNT_WIDTH'(framing_hold != '0);
     end
   end
 
