@@ -8,19 +8,25 @@
 
 # Targets of each level, from the block implementation specification
 # (Floorplan) and the plan (Clocks, gating and test). Utilization counts
-# cells, taps and macros over the core.
+# cells, taps and macros over the core. Pins are held by port pattern, the
+# first that matches, to an edge and a layer. Macros are held by cell to
+# their orientations. Each chain is {scan_in scan_out clock}, and every
+# register but those that scan_exempt names is on one. The settings
+# named are those of the level's settings file that the rules below read.
 set targets {
     beam_tile {
         utilization  {0.56 0.60}
         aspect       {1.5 0.01}
-        pin_edges    {top}
-        pin_layers   {M5}
+        pins         {* {top M5}}
         top_layer    M5
         supply_layer M5
         keepout_um   0.5
         macros       {}
         scan_chains  {{scan_in scan_out core_clk}}
         scan_max     2000
+        scan_exempt  {}
+        settings     {utilization aspect pin_edge pin_layer signal_layers clock_layers top_layer
+                      scan_max_length scan_chains}
     }
 }
 
@@ -38,34 +44,51 @@ if {![dict exists $targets $level]} {
     exit 1
 }
 set target [dict get $targets $level]
+lassign [dict get $target utilization] least most
+lassign [dict get $target aspect] want tolerance
+set pin_places [lmap {pattern place} [dict get $target pins] { set place }]
 
 # the flow's settings for the level
 source $::env(CHECK_SETTINGS)
-lassign [dict get $target utilization] least most
-if {$utilization < $least || $utilization > $most} {
-    fail settings "utilization $utilization outside $least to $most"
-}
-lassign [dict get $target aspect] want tolerance
-if {abs($aspect - $want) > $tolerance} {
-    fail settings "aspect $aspect, not $want"
-}
-if {$pin_edge ni [dict get $target pin_edges] || $pin_layer ni [dict get $target pin_layers]} {
-    fail settings "pins on $pin_edge $pin_layer, not [dict get $target pin_edges] [dict get $target pin_layers]"
-}
-foreach range [list $signal_layers $clock_layers] {
-    if {[lindex [split $range -] end] ne [dict get $target top_layer]} {
-        fail settings "routing layers $range do not end at [dict get $target top_layer]"
+foreach name [dict get $target settings] {
+    if {![info exists $name]} {
+        fail settings "$name is not set"
+        continue
+    }
+    set value [set $name]
+    switch $name {
+        utilization {
+            if {$value < $least || $value > $most} { fail settings "utilization $value outside $least to $most" }
+        }
+        aspect {
+            if {abs($value - $want) > $tolerance} { fail settings "aspect $value, not $want" }
+        }
+        pin_edge {
+            if {$value ni [lmap place $pin_places { lindex $place 0 }]} { fail settings "pins on the $value edge" }
+        }
+        pin_layer {
+            if {$value ni [lmap place $pin_places { lindex $place 1 }]} { fail settings "pins on $value" }
+        }
+        signal_layers - clock_layers {
+            if {[lindex [split $value -] end] ne [dict get $target top_layer]} {
+                fail settings "$name $value do not end at [dict get $target top_layer]"
+            }
+        }
+        top_layer {
+            if {$value ne [dict get $target top_layer]} { fail settings "top layer $value, not [dict get $target top_layer]" }
+        }
+        scan_max_length {
+            if {$value > [dict get $target scan_max]} { fail settings "chains of up to $value flops, over [dict get $target scan_max]" }
+        }
+        scan_chains {
+            if {$value ne [dict get $target scan_chains]} { fail settings "chains $value, not [dict get $target scan_chains]" }
+        }
+        default {
+            fail settings "no rule for $name"
+        }
     }
 }
-if {$top_layer ne [dict get $target top_layer]} {
-    fail settings "top layer $top_layer, not [dict get $target top_layer]"
-}
-if {$scan_max_length > [dict get $target scan_max]} {
-    fail settings "chains of up to $scan_max_length flops, over [dict get $target scan_max]"
-}
-if {$scan_chains ne [dict get $target scan_chains]} {
-    fail settings "chains $scan_chains, not [dict get $target scan_chains]"
-}
+pass settings "[llength [dict get $target settings]] settings read"
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -125,12 +148,18 @@ foreach {name orient} $macros {
 }
 pass macros "[expr {[llength $macros] / 2}] macros"
 
-# pins: signal pins on their edge and layer, supply pins on their layer
+# pins: signal pins on the edge and layer of their pattern, supply pins on their layer
 set edges [dict create top [$die yMax] bottom [$die yMin] left [$die xMin] right [$die xMax]]
 set signal_pins 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+    set place ""
+    foreach {pattern where} [dict get $target pins] {
+        if {[string match $pattern $name]} { set place $where; break }
+    }
+    if {!$supply && $place eq ""} { fail pins "$name matches no pattern"; continue }
+    lassign $place edge layer_wanted
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             set layer [[$box getTechLayer] getName]
@@ -140,18 +169,15 @@ foreach bterm [$block getBTerms] {
                 }
                 continue
             }
-            if {$layer ni [dict get $target pin_layers]} {
-                fail pins "$name on $layer, not [dict get $target pin_layers]"
+            if {$layer ne $layer_wanted} {
+                fail pins "$name on $layer, not $layer_wanted"
             }
-            set on_edge 0
-            foreach edge [dict get $target pin_edges] {
-                set at [dict get $edges $edge]
-                switch $edge {
-                    top - bottom { if {[$box yMin] == $at || [$box yMax] == $at} { set on_edge 1 } }
-                    left - right { if {[$box xMin] == $at || [$box xMax] == $at} { set on_edge 1 } }
-                }
+            set at [dict get $edges $edge]
+            switch $edge {
+                top - bottom { set on_edge [expr {[$box yMin] == $at || [$box yMax] == $at}] }
+                left - right { set on_edge [expr {[$box xMin] == $at || [$box xMax] == $at}] }
             }
-            if {!$on_edge} { fail pins "$name is not on the [dict get $target pin_edges] edge" }
+            if {!$on_edge} { fail pins "$name is not on the $edge edge" }
         }
     }
     if {!$supply} { incr signal_pins }
@@ -202,7 +228,9 @@ proc clock_root {inst} {
     }
     return ""
 }
-# scan inputs and ports that a net reaches through buffers alone
+# Scan inputs and ports that a net reaches through buffers alone. A
+# hardened block's scan_in counts as a scan input; its chain is the
+# block's own check.
 proc reach {net {depth 0}} {
     set pins {}
     set ports [lmap bterm [$net getBTerms] { $bterm getName }]
@@ -210,7 +238,8 @@ proc reach {net {depth 0}} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set master [[$iterm getInst] getMaster]
-        if {[[$iterm getMTerm] getName] eq "SI"} {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI" || ([$master getType] eq "BLOCK" && $pin eq "scan_in")} {
             lappend pins $iterm
         } elseif {[regexp {^(BUF|HB)} [$master getName]]} {
             lassign [reach [[[$iterm getInst] getFirstOutput] getNet] [expr {$depth + 1}]] more_pins more_ports
@@ -224,6 +253,7 @@ set flops {}
 set registers 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK" || [lsearch -glob [dict get $target scan_exempt] [$inst getName]] >= 0} continue
     set clocked 0
     set gate 0
     foreach mterm [$master getMTerms] {
@@ -257,6 +287,10 @@ foreach chain [dict get $target scan_chains] {
         set inst [[lindex $pins 0] getInst]
         if {[dict exists $seen [$inst getName]]} { fail scan "chain $scan_in loops at [$inst getName]"; break }
         dict set seen [$inst getName] 1
+        if {[[$inst getMaster] getType] eq "BLOCK"} {
+            set net [[$inst findITerm scan_out] getNet]
+            continue
+        }
         incr length
         lappend on_chain [$inst getName]
         if {[clock_root $inst] ne $clock} {
