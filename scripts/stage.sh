@@ -51,7 +51,8 @@ digest() {
     done
 }
 
-sum=$(digest "$@" | sha256sum | cut -d' ' -f1)
+listing=$(digest "$@") || exit 1
+sum=$(printf '%s\n' "$listing" | sha256sum | cut -d' ' -f1)
 
 current=yes
 for output in $outputs; do
