@@ -80,8 +80,8 @@ module bfn_control_tb;
   end
 
   // design
-  logic         fabric_rst_n = 1'b0;
-  logic         core_rst_n = 1'b0;
+  logic         fabric_rst_n = 1'b1;
+  logic         core_rst_n = 1'b1;
   logic         scan_en = 1'b0;
   logic         hsel = 1'b0;
   logic [15:0]  haddr = '0;
@@ -163,6 +163,20 @@ module bfn_control_tb;
     end
   endfunction
 
+  // register file model, and every state it took since the core last agreed
+  config_t model = CONFIG_RESET;
+  config_t history[$];
+  int      history_floor = 0;
+  int      config_changes = 0;
+  config_t cfg_last;
+  bit      cfg_valid_last = 1'b0;
+
+  // The register file returns to its reset values with a fabric reset.
+  always @(negedge fabric_rst_n) begin
+    model = CONFIG_RESET;
+    history.push_back(model);
+  end
+
   // AHB master, with a second slave that answers every transfer not for the block
   transfer_t requests[$];
   result_t   results[$];
@@ -179,6 +193,10 @@ module bfn_control_tb;
 
   always @(posedge fabric_clk) begin
     if (hready) begin
+      if (data_valid && data_ours && !hresp && data_transfer.write && data_transfer.address <= SYMBOL_LEN) begin
+        model = apply_write(model, data_transfer.address, data_transfer.data);
+        history.push_back(model);
+      end
       if (data_valid) begin
         results.push_back('{select: data_transfer.select, write: data_transfer.write, address: data_transfer.address, size: data_transfer.size,
                             data: data_transfer.data, error: data_ours && hresp, read_data: hrdata,
@@ -341,13 +359,6 @@ module bfn_control_tb;
     end
   end
 
-  // register file model, and every state it took since the core last agreed
-  config_t model = CONFIG_RESET;
-  config_t history[$];
-  int      history_floor = 0;
-  int      config_changes = 0;
-  config_t cfg_last;
-  bit      cfg_valid_last = 1'b0;
 
   function automatic config_t apply_write(config_t state, bit [15:0] address, bit [31:0] data);
     config_t next = state;
@@ -365,22 +376,13 @@ module bfn_control_tb;
     return next;
   endfunction
 
-  // Each completed write that the block answered OKAY changes the model.
-  task automatic record_writes();
-    foreach (results[index]) begin
-      if (results[index].select && results[index].write && !results[index].error
-          && results[index].address <= SYMBOL_LEN) begin
-        model = apply_write(model, results[index].address, results[index].data);
-        history.push_back(model);
-      end
-    end
-  endtask
 
   // A configuration change in the core must be one whole state of the register
   // file, no older than the last one the core showed.
   always @(posedge core_clk) begin
     if (cfg_valid && (!cfg_valid_last || cfg !== cfg_last)) begin
-      int found = -1;
+      int found;
+      found = -1;
       for (int index = history.size() - 1; index >= history_floor; index--) begin
         if (history[index] === cfg) begin
           found = index;
@@ -523,11 +525,10 @@ module bfn_control_tb;
     end
   endtask
 
-  // Runs the queued transfers and feeds the OKAY configuration writes to the model.
+  // Runs the queued transfers.
   task automatic run_queue();
     results.delete();
     wait_bus_idle();
-    record_writes();
   endtask
 
   // tests
@@ -750,15 +751,9 @@ module bfn_control_tb;
     // writes spaced wider than a handshake, each seen in the core
     for (int round = 0; round < 6; round++) begin
       write_register(GROUP_MASK, 32'(16'h1111 * (round + 1)));
-      record_single(GROUP_MASK, 32'(16'h1111 * (round + 1)));
       wait_core_config("spaced writes");
     end
     end_test("config_crossing");
-  endtask
-
-  task automatic record_single(bit [15:0] address, bit [31:0] data);
-    model = apply_write(model, address, data);
-    history.push_back(model);
   endtask
 
   task automatic pulse_slip();
@@ -855,7 +850,6 @@ module bfn_control_tb;
       bit [15:0] address = random_config_address();
       bit [31:0] data = random_config_data(address);
       write_register(address, data);
-      record_single(address, data);
       wait_core_config("parity");
     end
     if (dut.u_row_sender.request != row_parity) begin
@@ -956,7 +950,6 @@ module bfn_control_tb;
     if (okay_rows == 0 || okay_rows == 12) begin
       fail($sformatf("the write stream did not cross the end of the core reset (%0d rows)", okay_rows));
     end
-    record_writes();
     wait_core_config("after a core reset");
     wait_rows(okay_rows, "after a core reset");
     core_cycles(200);
@@ -1045,8 +1038,6 @@ module bfn_control_tb;
     fabric_cycles(4);
 
     // The register file restarts from its reset values, the core keeps its own.
-    model = CONFIG_RESET;
-    history.push_back(model);
     check_register(CTRL, 32'h0);
     check_register(GROUP_MASK, 32'h0000_FFFF);
     check_register(STATUS, 32'h0);
@@ -1066,7 +1057,6 @@ module bfn_control_tb;
 
     // The next write sends the whole reset-valued register file.
     write_register(SYMBOL_LEN, 32'd432);
-    record_single(SYMBOL_LEN, 32'd432);
     wait_core_config("first write after a fabric reset");
   endtask
 
@@ -1077,7 +1067,6 @@ module bfn_control_tb;
 
     // an address phase for the block, accepted while another slave was ready
     write_register(CTRL, 32'h5);
-    record_single(CTRL, 32'h5);
     wait_core_config("before reset");
     results.delete();
     queue_transfer(1'b1, CTRL, 32'h0, WORD, 1'b0);
@@ -1091,8 +1080,6 @@ module bfn_control_tb;
     off_edge_delay();
     fabric_rst_n = 1'b1;
     wait_bus_idle();
-    model = CONFIG_RESET;
-    history.push_back(model);
     expect_equal("results around the reset", 256'(results.size()), 256'd3);
     expect_equal("address phase in reset answered ERROR", 256'(results[1].error), 256'd1);
     expect_equal("read in the second ERROR cycle", 256'({results[2].error, results[2].read_data}), 256'd0);
@@ -1131,12 +1118,13 @@ module bfn_control_tb;
     // rises at the second edge after it and the logic reset at the third. An
     // address phase taken at that third edge is answered ERROR, one taken at
     // the fourth edge, while hreadyout is still low, is an ordinary access.
-    for (int late = 0; late < 2; late++) begin
+    for (int late = 0; late < 3; late++) begin
+      bit [15:0] address = late == 2 ? 16'h0018 : GROUP_MASK;
       queue_transfer(1'b1, CTRL, 32'h0, WORD, 1'b0);
-      queue_transfer(1'b1, GROUP_MASK, 32'h0000_00F0 + 32'(late));
+      queue_transfer(1'b1, address, 32'h0000_00F0 + 32'(late));
       queue_transfer(1'b0, GROUP_MASK, 32'h0);
       @(negedge fabric_clk);
-      while (!(address_valid && address_transfer.select && address_transfer.address == GROUP_MASK)) begin
+      while (!(address_valid && address_transfer.select && address_transfer.address == address)) begin
         @(negedge fabric_clk);
       end
       other_ready = 1'b0;
@@ -1147,22 +1135,22 @@ module bfn_control_tb;
       results.delete();
       off_edge_delay();
       fabric_rst_n = 1'b1;
-      fabric_cycles(2 + late);
+      fabric_cycles(late == 0 ? 2 : 3);
       other_ready <= 1'b1;
       wait_bus_idle();
-      model = CONFIG_RESET;
-      history.push_back(model);
       expect_equal("results after the reset", 256'(results.size()), 256'd3);
       if (late == 0) begin
         expect_equal("write taken in the last reset cycle", 256'(results[1].error), 256'd1);
         expect_equal("read after it", 256'({results[2].error, results[2].read_data}), 256'h0000_FFFF);
-      end else begin
+      end else if (late == 1) begin
         expect_equal("write taken in the first cycle out of reset", 256'(results[1].error), 256'd0);
         expect_equal("read after it", 256'({results[2].error, results[2].read_data}), 256'h0000_00F1);
-        record_single(GROUP_MASK, 32'h0000_00F1);
+        wait_core_config("write in the first cycle out of reset");
+      end else begin
+        expect_equal("unmapped write in the first cycle out of reset", 256'(results[1].error), 256'd1);
+        expect_equal("read after it", 256'({results[2].error, results[2].read_data}), 256'h0000_FFFF);
       end
     end
-    wait_core_config("write in the first cycle out of reset");
     end_test("address_in_reset");
   endtask
 
@@ -1179,7 +1167,6 @@ module bfn_control_tb;
   task automatic test_both_resets();
     begin_test("both_resets");
     write_register(CTRL, 32'h7);
-    record_single(CTRL, 32'h7);
     wait_core_config("before both resets");
     off_edge_delay();
     core_rst_n = 1'b0;
@@ -1191,15 +1178,30 @@ module bfn_control_tb;
     off_edge_delay();
     core_rst_n = 1'b1;
     fabric_cycles(4);
-    model = CONFIG_RESET;
-    history.push_back(model);
     wait_core_config("after both resets");
     check_register(CTRL, 32'h0);
     end_test("both_resets");
   endtask
 
+  // Control outputs are known once both resets have acted.
+  bit outputs_known = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (outputs_known && $isunknown({cfg_valid, cfg, wrow_valid, core_reset_n})) begin
+      fail("unknown core-side control output");
+    end
+  end
+
+  always @(posedge fabric_clk) begin
+    if (outputs_known && $isunknown({hreadyout, hresp})) begin
+      fail("unknown AHB response");
+    end
+  end
+
   // main sequence
   initial begin
+    fabric_rst_n = 1'b0;
+    core_rst_n = 1'b0;
     history.push_back(CONFIG_RESET);
     fabric_cycles(RESET_CYCLES);
     off_edge_delay();
@@ -1213,6 +1215,7 @@ module bfn_control_tb;
       core_rst_n = 1'b1;
     end
     fabric_cycles(12);
+    outputs_known = 1'b1;
 
     test_reset_values();
     test_registers();
