@@ -1,0 +1,109 @@
+# rumonge_bfn, functional mode (ps, fF)
+
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name core_clk -period 889 [get_ports core_clk]
+create_clock -name fabric_clk -period 4000 [get_ports fabric_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAMs have only a typical view, so they carry 10% in place of 5%.
+set sram_cells [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# Functional mode holds the scan enable low, so shift paths and the clock
+# gates' test pins are not timed here. The enable reaches both clocks'
+# registers, so the layout flow keeps it held too and repairs shift paths on
+# the shift constraints.
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+set core_outside [at_mean_arrival core_clk]
+set fabric_outside [at_mean_arrival fabric_clk]
+
+# antenna input
+set antenna_inputs [get_ports {ant_valid ant_data[*] ant_sym ant_slot}]
+set_input_delay {*}$core_outside -max 400 $antenna_inputs
+set_input_delay {*}$core_outside -min 0 $antenna_inputs
+set_output_delay {*}$core_outside -max 400 [get_ports ant_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports ant_ready]
+
+# upstream link
+set upstream_inputs [get_ports {up_valid up_sym up_sym_index[*] up_data[*] up_tx_online}]
+set upstream_outputs [get_ports {up_credit up_rx_online}]
+set_input_delay {*}$core_outside -max 578 $upstream_inputs
+set_input_delay {*}$core_outside -min 0 $upstream_inputs
+set_output_delay {*}$core_outside -max 578 $upstream_outputs
+set_output_delay {*}$core_outside -min 0 $upstream_outputs
+
+# downstream link
+set downstream_inputs [get_ports {dn_credit dn_rx_online}]
+set downstream_outputs [get_ports {dn_valid dn_sym dn_sym_index[*] dn_data[*] dn_tx_online}]
+set_input_delay {*}$core_outside -max 578 $downstream_inputs
+set_input_delay {*}$core_outside -min 0 $downstream_inputs
+set_output_delay {*}$core_outside -max 578 $downstream_outputs
+set_output_delay {*}$core_outside -min 0 $downstream_outputs
+
+# AHB-Lite, 45% of the fabric period
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_input_delay {*}$fabric_outside -max 1800 $ahb_inputs
+set_input_delay {*}$fabric_outside -min 0 $ahb_inputs
+set_output_delay {*}$fabric_outside -max 1800 $ahb_outputs
+set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
+
+# scan ports, half of their chain's clock period
+# The last chain runs on the fabric clock and every other chain on the core clock.
+set chains [llength [get_ports {scan_in[*]}]]
+set fabric_chain [expr {$chains - 1}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < $fabric_chain} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_outside -max 444.5 [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max 444.5 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$fabric_outside -max 2000 [get_ports "scan_in\[$fabric_chain\]"]
+set_input_delay {*}$fabric_outside -min 0 [get_ports "scan_in\[$fabric_chain\]"]
+set_output_delay {*}$fabric_outside -max 2000 [get_ports "scan_out\[$fabric_chain\]"]
+set_output_delay {*}$fabric_outside -min 0 [get_ports "scan_out\[$fabric_chain\]"]
+
+# resets
+# Both resets are asserted asynchronously and feed only reset synchronizers,
+# whose release is synchronous. Each gets a zero input delay on its own clock,
+# so that the bound counts from the pin, and one core period bounds the raw
+# reset's spread over the synchronizers of both domains. Hold does not apply
+# to an asynchronous edge.
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$fabric_outside 0 [get_ports fabric_rst_n]
+set raw_resets [get_ports {core_rst_n fabric_rst_n}]
+set_max_delay 889 -ignore_clock_latency -from $raw_resets
+set_false_path -hold -from $raw_resets
+
+# clock-domain crossings
+# Each crossing ends in the first stage of a two-flop synchronizer (request and
+# acknowledge toggles, status, and each reset carried into the other domain),
+# or in a core register that captures data held by the fabric side. The
+# handshake holds that data for at least two core cycles after the toggle, so
+# one core period on these paths keeps it settled ahead of the capture, and
+# hold does not apply between asynchronous clocks.
+set synchronizer_inputs [get_pins {*.sync_first*/D}]
+set held_captures [get_pins {u_control.u_config_receiver.config_word*/D u_control.u_row_receiver.*row_word*/D u_control.u_row_receiver.wrow_row*/D}]
+set_max_delay 889 -ignore_clock_latency -from [get_clocks fabric_clk] -to $synchronizer_inputs
+set_max_delay 889 -ignore_clock_latency -from [get_clocks core_clk] -to $synchronizer_inputs
+set_max_delay 889 -ignore_clock_latency -from [get_clocks fabric_clk] -to $held_captures
+set_false_path -hold -from [get_clocks fabric_clk] -to $synchronizer_inputs
+set_false_path -hold -from [get_clocks core_clk] -to $synchronizer_inputs
+set_false_path -hold -from [get_clocks fabric_clk] -to $held_captures
