@@ -1,0 +1,69 @@
+# rumonge_bfn: synthesis with the tiles as black boxes, floorplan, scan and placement
+
+TOP           := rumonge_bfn
+TOP_DIR       := $(BUILD)/$(TOP)
+TOP_RTL       ?= $(sort $(wildcard rtl/*.sv))
+rumonge_bfn_SDC := constraints/rumonge_bfn.func.sdc
+
+# The tile enters as its abstract and its slow-corner timing view, written
+# from the tile's placed database.
+TOP_TILE_LEF  ?= $(TOP_DIR)/beam_tile.lef
+TOP_TILE_LIB  ?= $(TOP_DIR)/beam_tile_ss.lib
+TOP_SRAMS     := fakeram7_256x256 fakeram_256x128
+TOP_SRAM_LIBS := $(foreach ram,$(TOP_SRAMS),$(LIB_DIR)/$(ram).lib)
+TOP_MACRO_LEFS := $(foreach ram,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(ram).lef) $(TOP_TILE_LEF)
+TOP_MACRO_LIBS := $(TOP_SRAM_LIBS) $(TOP_TILE_LIB)
+export TOP_MACRO_LEFS TOP_MACRO_LIBS
+
+TOP_FLOW := flow/top/geometry.tcl flow/top/load.tcl $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS)
+TOP_FLOORPLAN := $(TOP_FLOW) flow/top/clock_plan.tcl flow/top/pins.tcl flow/top/grid.tcl
+
+.PHONY: top top-tile-views top-synth top-floorplan top-scan top-place top-stitch top-placed top-checks \
+        top-bumps top-picture ci-top
+
+top: top-placed
+
+# The reset synchronizers need DFFASRHQNx1, the kit's only flop with an
+# asynchronous clear.
+top-synth: private export DONT_USE_CELLS := $(filter-out DFFASRHQN*,$(DONT_USE_CELLS))
+top-synth:
+	@$(call synth_stage,$(TOP),$(TOP_RTL),beam_tile,$(TOP_SRAM_LIBS))
+
+top-tile-views: tile-placed
+	@$(STAGE) -d $(TOP_DIR) -n tile_views \
+	    -i "flow/top/tile_views.tcl $(beam_tile_SDC) $(FLOW_COMMON) $(TILE_DIR)/placed.odb" \
+	    -o "$(TOP_DIR)/beam_tile.lef $(TOP_DIR)/beam_tile_ss.lib" -- \
+	    env FLOW_LEVEL=$(TOP) FLOW_STAGE=tile_views FLOW_BUILD=$(TOP_DIR) FLOW_SETTINGS=flow/top/settings.tcl \
+	        TILE_DB=$(TILE_DIR)/placed.odb TILE_SDC=$(beam_tile_SDC) $(PNR_RUN) flow/top/tile_views.tcl
+
+top-floorplan: top-synth $(if $(filter $(TOP_DIR)/beam_tile.lef,$(TOP_TILE_LEF)),top-tile-views)
+	@$(call pnr_stage,$(TOP),top,floorplan,$(TOP_FLOORPLAN) $(TOP_DIR)/synth.v,$(TOP_DIR)/floorplan.odb)
+
+top-scan: top-floorplan
+	@$(call pnr_stage,$(TOP),top,scan,$(TOP_FLOW) $(TOP_DIR)/floorplan.odb,$(TOP_DIR)/scan.odb)
+
+top-place: top-scan
+	@$(call pnr_stage,$(TOP),top,place,$(TOP_FLOW) $(TOP_DIR)/scan.odb,$(TOP_DIR)/place.odb)
+
+top-stitch: top-place
+	@$(call pnr_stage,$(TOP),top,stitch,$(TOP_FLOW) $(TOP_DIR)/place.odb,$(TOP_DIR)/stitch.odb $(TOP_DIR)/stitch.v)
+
+top-placed: top-stitch
+	@$(call pnr_stage,$(TOP),top,placed,$(TOP_FLOW) $(TOP_DIR)/stitch.odb,$(TOP_DIR)/placed.odb $(TOP_DIR)/placed.def)
+
+top-checks: top-stitch
+	@$(call pnr_stage,$(TOP),top,checks,$(TOP_FLOW) $(TOP_DIR)/stitch.odb,$(TOP_DIR)/reports/checks.faults.rpt)
+
+# supply feed points under the bump pads, for the sign-off configuration
+top-bumps: top-floorplan
+	@$(call pnr_stage,$(TOP),top,bumps,$(TOP_FLOW) $(TOP_DIR)/floorplan.odb,$(TOP_DIR)/bumps.toml)
+
+# picture of the placed top, drawn by OpenROAD's own viewer
+top-picture: top-placed
+	@$(STAGE) -d $(TOP_DIR) -n picture -i "flow/top/picture.tcl $(TOP_DIR)/placed.def" -o "$(TOP_DIR)/placed.png" -- \
+	    env QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(TOP_DIR) openroad -exit -no_splash flow/top/picture.tcl
+
+ci-top: top-checks
+
+TOP_ALL := top
+TOP_CI := top-synth

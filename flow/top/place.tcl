@@ -1,0 +1,44 @@
+# rumonge_bfn global placement, timing driven, with the tiles and SRAMs fixed
+
+source flow/common.tcl
+source flow/top/geometry.tcl
+source flow/top/load.tcl
+top_load scan
+
+# Link port registers go into the port strip beside their pins, and the
+# antenna input registers into the spine's west end beside theirs.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_west [top_um [$core xMin]]
+set core_east [top_um [$core xMax]]
+set link_registers [top_port_region link_ports [top_ports {up_* dn_*}] \
+    [expr {$core_east - $port_strip}] $core_east $port_register_reach]
+set antenna_registers [top_port_region antenna_ports [top_ports {ant_*}] \
+    $core_west [expr {$core_west + $antenna_register_reach}] $spine_height]
+flow_figure link_port_registers [llength $link_registers]
+flow_figure antenna_port_registers [llength $antenna_registers]
+
+# The AHB-Lite slave, the register file and the fabric halves of the
+# crossings sit in the south band below the macros, west of the middle, near
+# their pins. Their registers are found by the clock that they run on.
+set band_top 1e9
+foreach inst [$block getInsts] {
+    if {[$inst isBlock]} { set band_top [expr {min($band_top, [lindex [top_box $inst] 1] - $macro_halo_y)}] }
+}
+set fabric_registers {}
+foreach inst [flow_scan_flops] {
+    if {[flow_clock_root $inst] eq "fabric_clk"} { lappend fabric_registers $inst }
+}
+set region [odb::dbRegion_create $block fabric_band]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$core xMin] [$core yMin] [expr {([$core xMin] + [$core xMax]) / 2}] [top_dbu $band_top]
+foreach inst $fabric_registers {
+    $region addInst $inst
+}
+flow_figure fabric_band_registers [llength $fabric_registers]
+
+buffer_ports
+global_placement -timing_driven -density $place_density
+
+flow_report_timing
+flow_save

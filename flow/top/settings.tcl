@@ -1,0 +1,59 @@
+# rumonge_bfn floorplan, layers and scan
+
+# 3:2 outline, wider than tall
+set aspect 1.5
+set core_margin 2.16
+
+# Tile array: four rows of four, two rows on each side of the spine, north
+# rows flipped so that every tile's pin edge faces the spine. Spine and row
+# channels take whole rows up to these heights.
+set spine_height 12.0
+set row_channel 12.0
+
+# Tiles have no pins on their sides and the top crosses them on M6 and M7,
+# so the channels between columns only keep the tiles' edges apart.
+set column_channel 3.024
+
+# Each SRAM block is two mirror pairs with their pins facing a channel that
+# holds the wrapper logic, one pair below the spine and one above it.
+set weight_channel 21.6
+set align_channel 17.28
+
+# Logic strips across the array's height: sequencer and broadcast head west
+# of the tiles, collection east of them, and the link port registers at the
+# east edge. Each keeps rows over 14 um after the macro halos.
+set west_strip 17.28
+set east_strip 17.28
+set port_strip 17.28
+
+# row halos around macros, and the shortest row piece that keeps its taps
+set macro_halo_x 1.08
+set macro_halo_y 0.54
+set row_min_width 14.0
+
+# Macro origins stay on a grid that is both the site width and the M5 pitch,
+# and SRAMs on one that is both the row height and the M4 pitch, so that
+# every macro pin lies on a routing track.
+set tile_grid_x 0.432
+set sram_grid_y 2.16
+
+# Link port registers stand within this distance of their pins; antenna
+# input registers stay in the spine's west end.
+set port_register_reach 50.0
+set antenna_register_reach 40.0
+
+# top logic may fill the free rows to this share
+set max_utilization 0.50
+
+# signals route M2 to M7; M8 and M9 carry only the supply
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_layer M7
+
+set place_density 0.50
+
+# scan: chains below NUM_TILES pass through the tiles, the next five are the
+# top's core chains and the last is the fabric chain
+set core_chains 5
+set scan_band 2.7
+set scan_max_length 2000
