@@ -3,7 +3,10 @@
 // A write to any configuration register marks a snapshot as pending. Once the
 // previous snapshot has been acknowledged, the whole register set is copied
 // into the held word and the request toggle flips, so the core always receives
-// one consistent snapshot. While the core is in reset the toggle is held at zero
+// one consistent snapshot. The toggle flips one cycle after the copy, and only
+// if the fabric reset had not asserted by then, so that a register file that a
+// reset close to a clock edge left half written is never sent. While the core
+// is in reset the toggle is held at zero
 // and a resend is marked, which survives a fabric reset, so that the core gets
 // a snapshot as soon as both domains are out of reset. A fabric reset leaves
 // the toggle and the held word alone, and a snapshot already on its way still
@@ -13,6 +16,7 @@ module ctl_config_sender #(
   parameter int WIDTH = 47
 ) (
   input  logic             fabric_clk,
+  input  logic             fabric_reset_n,
   input  logic             logic_reset_n,
   input  logic             scan_en,
   input  logic             core_in_reset,
@@ -28,6 +32,7 @@ module ctl_config_sender #(
   logic write_pending;
   logic resend;
   logic send;
+  logic commit;
   logic held_clk;
 
   bfn_sync2 u_acknowledge_sync (
@@ -36,7 +41,7 @@ module ctl_config_sender #(
     .q   (acknowledge_sync)
   );
 
-  assign busy = request ^ acknowledge_sync;
+  assign busy = (request ^ acknowledge_sync) | commit;
   assign send = (write_pending | resend) & ~busy & ~core_in_reset & logic_reset_n;
 
   // A write during a send leaves it pending, because the held word took the
@@ -53,9 +58,15 @@ module ctl_config_sender #(
   always_ff @(posedge fabric_clk) begin
     if (core_in_reset) begin
       resend <= 1'b1;
-    end else if (send) begin
+    end else if (commit) begin
       resend <= 1'b0;
     end
+  end
+
+  // This is the one flop that samples the asynchronously asserted reset, and it
+  // settles before the toggle uses it.
+  always_ff @(posedge fabric_clk) begin
+    commit <= send & fabric_reset_n;
   end
 
   // request toggle, cleared only by the core reset
@@ -63,7 +74,7 @@ module ctl_config_sender #(
     if (core_in_reset) begin
       request <= 1'b0;
     end else begin
-      request <= request ^ send;
+      request <= request ^ commit;
     end
   end
 

@@ -4,11 +4,15 @@
 // the staging line, the word itself and the row number into the held row and
 // flips the request toggle, so the next row can be staged while this one
 // crosses. The slave holds a write of word 7 while the previous row has not
-// been taken by the core. The toggle is cleared only by the core reset, which
-// drops a row on its way, and the held row is never reset.
+// been taken by the core. The toggle flips two cycles after the copy, and only
+// if the fabric reset had not asserted by the cycle after it, because a reset
+// close to the completing edge can leave the held row half written. The toggle
+// is cleared only by the core reset, which drops a row on its way, and the held
+// row is never reset.
 
 module ctl_row_sender (
   input  logic         fabric_clk,
+  input  logic         fabric_reset_n,
   input  logic         scan_en,
   input  logic         core_in_reset,
   input  logic         weight_write,
@@ -26,6 +30,8 @@ module ctl_row_sender (
 
   logic        acknowledge_sync;
   logic        send;
+  logic        commit_first;
+  logic        commit_second;
   logic [6:0]  stage_clk;
   logic [8:0]  held_clk;
   logic [31:0] row_word [8];
@@ -36,7 +42,7 @@ module ctl_row_sender (
     .q   (acknowledge_sync)
   );
 
-  assign row_busy = request ^ acknowledge_sync;
+  assign row_busy = (request ^ acknowledge_sync) | commit_first | commit_second;
   assign send = weight_write & (weight_offset == LAST_OFFSET);
 
   // staging line, one gate per word
@@ -91,12 +97,19 @@ module ctl_row_sender (
     held_row <= weight_row;
   end
 
+  // Only commit_second samples the asynchronously asserted reset, and it
+  // settles before the toggle uses it.
+  always_ff @(posedge fabric_clk) begin
+    commit_first <= send;
+    commit_second <= commit_first & fabric_reset_n;
+  end
+
   // request toggle
   always_ff @(posedge fabric_clk) begin
     if (core_in_reset) begin
       request <= 1'b0;
     end else begin
-      request <= request ^ send;
+      request <= request ^ commit_second;
     end
   end
 

@@ -413,8 +413,8 @@ module bfn_control_tb;
   int row_captures = 0;
 
   always @(posedge fabric_clk) begin
-    config_sends += int'(dut.u_config_sender.send);
-    row_sends += int'(dut.u_row_sender.send);
+    config_sends += int'(dut.u_config_sender.commit);
+    row_sends += int'(dut.u_row_sender.commit_second);
   end
 
   always @(posedge core_clk) begin
@@ -1113,6 +1113,34 @@ module bfn_control_tb;
     core_cycles(1000);
     expect_equal("rows taken", 256'(rows_taken.size()), 256'd2);
     row_delay = 2;
+
+    // A fabric reset that asserts in the data phase of a write stops it: the
+    // write is answered ERROR after the reset and has no effect.
+    rows_taken.delete();
+    for (int kind = 0; kind < 2; kind++) begin
+      bit [15:0] address = kind == 0 ? weight_address(10'h31, 7) : CTRL;
+      int        changes_before = config_changes;
+      if (kind == 0) begin
+        queue_row(10'h31, random_row_data());
+      end else begin
+        queue_transfer(1'b1, CTRL, 32'h6);
+      end
+      queue_transfer(1'b0, CTRL, 32'h0);
+      results.delete();
+      while (!(data_ours && data_transfer.address == address)) begin
+        @(negedge fabric_clk);
+      end
+      fabric_rst_n = 1'b0;
+      fabric_cycles(RESET_CYCLES);
+      off_edge_delay();
+      fabric_rst_n = 1'b1;
+      wait_bus_idle();
+      expect_equal("write stopped by the reset", 256'(results[results.size() - 2].error), 256'd1);
+      expect_equal("read after it", 256'(results[results.size() - 1].read_data), 256'd0);
+      core_cycles(100);
+      expect_equal("rows taken after a stopped word 7", 256'(rows_taken.size()), 256'd0);
+      expect_equal("snapshots after a stopped write", 256'(config_changes - changes_before), 256'd0);
+    end
 
     // The fabric reset is released off an edge, so the synchronizer output
     // rises at the second edge after it and the logic reset at the third. An
