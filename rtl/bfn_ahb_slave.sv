@@ -4,8 +4,9 @@
 // registers answer with zero wait states. Every error is decided in the address
 // phase and answered with the two-cycle ERROR response. A write of the last word
 // of a weight row waits while the previous row is still on its way to the core.
-// The data-phase flag is not reset, so that an address phase accepted while the
-// fabric domain is in reset is still answered, with ERROR, once reset ends.
+// The data-phase flag is not cleared by the fabric reset alone, so that an
+// address phase accepted while the fabric domain is in reset is still answered,
+// with ERROR, once reset ends.
 
 module bfn_ahb_slave (
   input  logic        fabric_clk,
@@ -85,9 +86,12 @@ module bfn_ahb_slave (
   assign row_send = weight_write & (weight_offset == LAST_OFFSET);
   assign row_stall = last_word & (row_busy | row_send);
 
-  // data-phase flag, not reset
+  // The bus may hold hready low through a whole reset, so the flag is cleared
+  // while both domains are in reset, or it would have no value after power-up.
   always_ff @(posedge fabric_clk) begin
-    if (ahb_hready) begin
+    if (!logic_reset_n && core_in_reset) begin
+      data_phase <= 1'b0;
+    end else if (ahb_hready) begin
       data_phase <= ahb_hsel & ahb_htrans[1];
     end
   end

@@ -51,6 +51,7 @@ module bfn_control #(
   // resets
   logic fabric_reset_n;
   logic fabric_logic_reset_n;
+  logic core_logic_reset_n;
   logic fabric_reset_in_core_n;
   logic core_in_reset;
 
@@ -101,6 +102,7 @@ module bfn_control #(
     .fabric_reset_n         (fabric_reset_n),
     .fabric_logic_reset_n   (fabric_logic_reset_n),
     .core_reset_n           (core_reset_n),
+    .core_logic_reset_n     (core_logic_reset_n),
     .fabric_reset_in_core_n (fabric_reset_in_core_n),
     .core_in_reset          (core_in_reset)
   );
@@ -203,8 +205,9 @@ module bfn_control #(
     .WIDTH      (CONFIG_WIDTH),
     .RESET_WORD (CONFIG_RESET)
   ) u_config_receiver (
-    .core_clk     (core_clk),
-    .core_reset_n (core_reset_n),
+    .core_clk      (core_clk),
+    .core_reset_n  (core_reset_n),
+    .logic_reset_n (core_logic_reset_n),
     .scan_en      (scan_en),
     .request      (config_request),
     .held_word    (config_held),
@@ -221,8 +224,9 @@ module bfn_control #(
   assign cfg_symbol_len = core_config[46:35];
 
   ctl_row_receiver u_row_receiver (
-    .core_clk     (core_clk),
-    .core_reset_n (core_reset_n),
+    .core_clk      (core_clk),
+    .core_reset_n  (core_reset_n),
+    .logic_reset_n (core_logic_reset_n),
     .scan_en      (scan_en),
     .request      (row_request),
     .held_row     (held_row),
@@ -236,7 +240,7 @@ module bfn_control #(
 
   ctl_status_sender u_status_sender (
     .core_clk               (core_clk),
-    .core_reset_n           (core_reset_n),
+    .logic_reset_n          (core_logic_reset_n),
     .fabric_reset_in_core_n (fabric_reset_in_core_n),
     .st_slip                (st_slip),
     .st_framing             (st_framing),

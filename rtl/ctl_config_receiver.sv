@@ -12,6 +12,7 @@ module ctl_config_receiver #(
 ) (
   input  logic             core_clk,
   input  logic             core_reset_n,
+  input  logic             logic_reset_n,
   input  logic             scan_en,
   input  logic             request,
   input  logic [WIDTH-1:0] held_word,
@@ -31,7 +32,7 @@ module ctl_config_receiver #(
     .q   (request_sync)
   );
 
-  assign capture = (request_sync ^ acknowledge) & core_reset_n;
+  assign capture = (request_sync ^ acknowledge) & logic_reset_n;
 
   // seen copy, returned as the acknowledge toggle
   always_ff @(posedge core_clk) begin
@@ -41,14 +42,14 @@ module ctl_config_receiver #(
   // configuration registers
   bfn_clock_gate u_config_gate (
     .clk       (core_clk),
-    .rst_n     (core_reset_n),
+    .rst_n     (logic_reset_n),
     .enable    (capture),
     .scan_en   (scan_en),
     .gated_clk (config_clk)
   );
 
   always_ff @(posedge config_clk) begin
-    if (!core_reset_n) begin
+    if (!logic_reset_n) begin
       config_word <= RESET_WORD;
       valid <= 1'b0;
     end else begin

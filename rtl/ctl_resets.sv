@@ -1,9 +1,9 @@
 // Reset synchronizers of both domains, and each reset carried into the other
 //
-// Each raw reset is asserted asynchronously through its synchronizer. The
-// fabric logic takes its reset from one more register, so that its flops and
-// the fabric half of every crossing see the assertion on a clock edge and agree
-// on the cycle. A reset carried into the other domain passes through a plain
+// Each raw reset is asserted asynchronously through its synchronizer. The logic
+// of each domain takes its reset from one more register, so that its flops see
+// the assertion on a clock edge and agree on the cycle, and the synchronizer
+// output itself only drives the gates that stop handshake outputs at once. A reset carried into the other domain passes through a plain
 // two-flop synchronizer, so it never asserts asynchronously into a running
 // domain.
 
@@ -15,6 +15,7 @@ module ctl_resets (
   output logic fabric_reset_n,
   output logic fabric_logic_reset_n,
   output logic core_reset_n,
+  output logic core_logic_reset_n,
   output logic fabric_reset_in_core_n,
   output logic core_in_reset
 );
@@ -38,6 +39,10 @@ module ctl_resets (
     .rst_in_n  (core_rst_n),
     .rst_out_n (core_reset_n)
   );
+
+  always_ff @(posedge core_clk) begin
+    core_logic_reset_n <= core_reset_n;
+  end
 
   // carried resets
   bfn_sync2 u_fabric_reset_to_core (

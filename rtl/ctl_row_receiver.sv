@@ -9,6 +9,7 @@
 module ctl_row_receiver (
   input  logic         core_clk,
   input  logic         core_reset_n,
+  input  logic         logic_reset_n,
   input  logic         scan_en,
   input  logic         request,
   input  logic [9:0]   held_row,
@@ -31,18 +32,18 @@ module ctl_row_receiver (
     .q   (request_sync)
   );
 
-  assign capture = (request_sync ^ acknowledge) & ~row_valid & core_reset_n;
+  assign capture = (request_sync ^ acknowledge) & ~row_valid & logic_reset_n;
 
   // seen copy, returned as the acknowledge toggle
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n || capture) begin
+    if (!logic_reset_n || capture) begin
       acknowledge <= request_sync;
     end
   end
 
   // row handshake with the datapath
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!logic_reset_n) begin
       row_valid <= 1'b0;
     end else if (capture) begin
       row_valid <= 1'b1;

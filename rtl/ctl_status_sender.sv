@@ -12,7 +12,7 @@ module ctl_status_sender #(
   parameter int HOLD_CYCLES = 15
 ) (
   input  logic core_clk,
-  input  logic core_reset_n,
+  input  logic logic_reset_n,
   input  logic fabric_reset_in_core_n,
   input  logic st_slip,
   input  logic st_framing,
@@ -72,7 +72,7 @@ module ctl_status_sender #(
 
   // levels
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!logic_reset_n) begin
       up_link_up <= 1'b0;
       dn_link_up <= 1'b0;
       bank_in_use <= 1'b0;

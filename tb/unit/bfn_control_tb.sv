@@ -1224,12 +1224,19 @@ module bfn_control_tb;
     if (outputs_known && $isunknown({hreadyout, hresp})) begin
       fail("unknown AHB response");
     end
+    // An if statement hides an unknown flag in RTL, where gates would not.
+    if (outputs_known && $isunknown(dut.u_ahb_slave.data_phase)) begin
+      fail("unknown data-phase flag");
+    end
   end
 
   // main sequence
+  // The bus holds hready low through the power-up reset, as it does where
+  // hreadyout is the only slave's ready.
   initial begin
     fabric_rst_n = 1'b0;
     core_rst_n = 1'b0;
+    other_ready = 1'b0;
     history.push_back(CONFIG_RESET);
     fabric_cycles(RESET_CYCLES);
     off_edge_delay();
@@ -1243,6 +1250,7 @@ module bfn_control_tb;
       core_rst_n = 1'b1;
     end
     fabric_cycles(12);
+    other_ready = 1'b1;
     outputs_known = 1'b1;
 
     test_reset_values();
