@@ -45,6 +45,11 @@ module beam_tile (
   logic        load_valid;
   logic [2:0]  load_index;
   logic [63:0] load_data;
+  logic        swap_beat;
+
+  // The broadcast holds bc_swap through a bubble that follows beat 0, so a
+  // swap counts only with its beat.
+  assign swap_beat = bc_swap & bc_valid;
 
   // The root gate opens for any edge that a register behind it needs: a beat
   // announced or in flight, a swap, or a weight beat.
@@ -66,7 +71,7 @@ module beam_tile (
     end else begin
       beat_enable <= bc_enable_next;
       busy <= busy_next;
-      input_swap <= bc_swap;
+      input_swap <= swap_beat;
       load_valid <= wt_valid;
     end
   end
@@ -159,7 +164,7 @@ module beam_tile (
   logic        input_last;
 
   always_comb begin
-    if (bc_swap) begin
+    if (swap_beat) begin
       weight_next = shadow_weights[0];
     end else if (input_swap) begin
       weight_next = shadow_weights[1];

@@ -131,12 +131,17 @@ module beam_tile_tb;
         end
         for (int beat = 0; beat < 8; beat++) begin
           cycle_t entry;
-          if ($urandom_range(0, 3) == 0 && !(idle_swap && group == 0)) begin
+          // A bubble holds the last beat on bc_beat, bc_data and bc_swap, as
+          // the broadcast does, and mostly has no enable. Bubbles right
+          // after a swap are more frequent.
+          if ($urandom_range(0, beat == 1 && subcarrier == 0 ? 1 : 3) == 0 && !(idle_swap && group == 0)) begin
             int gap;
             gap = $urandom_range(0, 3) == 0 ? $urandom_range(3, 6) : $urandom_range(1, 2);
             for (int bubble = 0; bubble < gap; bubble++) begin
               cycle_t empty;
-              empty = idle_cycle(0);
+              empty = plan[$];
+              empty.valid = 1'b0;
+              empty.wt_valid = 1'b0;
               empty.enable = $urandom_range(0, 7) == 0;
               plan.push_back(empty);
             end
