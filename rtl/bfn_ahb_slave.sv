@@ -1,12 +1,9 @@
 // AHB-Lite slave of the control block
 //
 // Each address phase is decoded into a registered data-phase select, and
-// registers answer with zero wait states. Every error is decided in the address
-// phase and answered with the two-cycle ERROR response. A write of the last word
+// registers answer with zero wait states. Errors are decided in the address
+// phase and answered with the two-cycle ERROR response, and a write of word 7
 // of a weight row waits while the previous row is still on its way to the core.
-// The data-phase flag is not cleared by the fabric reset alone, so that an
-// address phase accepted while the fabric domain is in reset is still answered,
-// with ERROR, once reset ends.
 
 module bfn_ahb_slave (
   input  logic        fabric_clk,
@@ -86,8 +83,10 @@ module bfn_ahb_slave (
   assign row_send = weight_write & (weight_offset == LAST_OFFSET);
   assign row_stall = last_word & (row_busy | row_send);
 
-  // The bus may hold hready low through a whole reset, so the flag is cleared
-  // while both domains are in reset, or it would have no value after power-up.
+  // The fabric reset alone does not clear the data-phase flag, so a data phase
+  // that began before or during the reset is answered ERROR once it ends. The
+  // bus may hold hready low through a whole reset, so the flag is cleared while
+  // both domains are in reset, or it would have no value after power-up.
   always_ff @(posedge fabric_clk) begin
     if (!logic_reset_n && core_in_reset) begin
       data_phase <= 1'b0;

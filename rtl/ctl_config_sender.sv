@@ -2,15 +2,10 @@
 //
 // A write to any configuration register marks a snapshot as pending. Once the
 // previous snapshot has been acknowledged, the whole register set is copied
-// into the held word and the request toggle flips, so the core always receives
-// one consistent snapshot. The toggle flips one cycle after the copy, and only
-// if the fabric reset had not asserted by then, so that a register file that a
-// reset close to a clock edge left half written is never sent. While the core
-// is in reset the toggle is held at zero
-// and a resend is marked, which survives a fabric reset, so that the core gets
-// a snapshot as soon as both domains are out of reset. A fabric reset leaves
-// the toggle and the held word alone, and a snapshot already on its way still
-// arrives.
+// into the held word and the request toggle flips in the next cycle, so the
+// core always receives one consistent snapshot. The core reset holds the toggle
+// at zero and leaves a snapshot owed to the core, and a fabric reset leaves the
+// toggle and the held word alone.
 
 module ctl_config_sender #(
   parameter int WIDTH = 47
@@ -54,7 +49,7 @@ module ctl_config_sender #(
     end
   end
 
-  // resend after a core reset, not cleared by the fabric reset
+  // snapshot owed after a core reset, kept through a fabric reset
   always_ff @(posedge fabric_clk) begin
     if (core_in_reset) begin
       resend <= 1'b1;
@@ -63,8 +58,10 @@ module ctl_config_sender #(
     end
   end
 
-  // This is the one flop that samples the asynchronously asserted reset, and it
-  // settles before the toggle uses it.
+  // The toggle flips only if the fabric reset had not asserted by the cycle
+  // after the copy, because a reset close to a clock edge can leave the register
+  // file half written. This is the one flop that samples the asynchronously
+  // asserted reset, and it settles before the toggle uses it.
   always_ff @(posedge fabric_clk) begin
     commit <= send & fabric_reset_n;
   end

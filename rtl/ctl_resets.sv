@@ -1,11 +1,11 @@
 // Reset synchronizers of both domains, and each reset carried into the other
 //
-// Each raw reset is asserted asynchronously through its synchronizer. The logic
-// of each domain takes its reset from one more register, so that its flops see
-// the assertion on a clock edge and agree on the cycle, and the synchronizer
-// output itself only drives the gates that stop handshake outputs at once. A reset carried into the other domain passes through a plain
-// two-flop synchronizer, so it never asserts asynchronously into a running
-// domain.
+// Each raw reset is asserted asynchronously through its synchronizer, whose
+// output only drives the gates that stop handshake outputs at once. The logic of
+// each domain takes its reset from one more register, so that its flops see the
+// assertion on a clock edge. A reset carried into the other domain passes
+// through a plain two-flop synchronizer, so it never reaches a running domain
+// asynchronously.
 
 module ctl_resets (
   input  logic fabric_clk,

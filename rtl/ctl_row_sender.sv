@@ -1,14 +1,10 @@
 // Fabric half of the weight row crossing
 //
 // Words 0 to 6 of a row wait in the staging line. The write of word 7 copies
-// the staging line, the word itself and the row number into the held row and
-// flips the request toggle, so the next row can be staged while this one
-// crosses. The slave holds a write of word 7 while the previous row has not
-// been taken by the core. The toggle flips two cycles after the copy, and only
-// if the fabric reset had not asserted by the cycle after it, because a reset
-// close to the completing edge can leave the held row half written. The toggle
-// is cleared only by the core reset, which drops a row on its way, and the held
-// row is never reset.
+// the staging line, the word itself and the row number into the held row, and
+// the request toggle flips two cycles later, so the next row can be staged
+// while this one crosses. The toggle is cleared only by the core reset, and the
+// held row is never reset.
 
 module ctl_row_sender (
   input  logic         fabric_clk,
@@ -97,8 +93,10 @@ module ctl_row_sender (
     held_row <= weight_row;
   end
 
-  // Only commit_second samples the asynchronously asserted reset, and it
-  // settles before the toggle uses it.
+  // The toggle flips only if the fabric reset had not asserted by the cycle
+  // after the copy, because a reset close to the completing edge can leave the
+  // held row half written. Only commit_second samples the asynchronously
+  // asserted reset, and it settles before the toggle uses it.
   always_ff @(posedge fabric_clk) begin
     commit_first <= send;
     commit_second <= commit_first & fabric_reset_n;

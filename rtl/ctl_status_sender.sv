@@ -1,12 +1,9 @@
 // Core half of the status crossing
 //
 // Slip and framing pulses flip one toggle each, and the link and bank levels
-// are registered, so that every signal that crosses leaves a flop. A toggle
-// holds each level for HOLD_CYCLES, so that the fabric samples it, and pulses
-// that arrive meanwhile flip it once when the hold ends. Two pulses could
-// otherwise flip it back before the fabric saw the first, and both would be
-// lost. The toggles are cleared by the fabric reset as seen in the core, and a
-// core reset leaves them alone, so neither reset makes the fabric see an event.
+// are registered, so that every signal that crosses leaves a flop. The toggles
+// are cleared by the fabric reset as seen in the core and kept through a core
+// reset, so neither reset makes the fabric see an event.
 
 module ctl_status_sender #(
   parameter int HOLD_CYCLES = 15
@@ -35,6 +32,9 @@ module ctl_status_sender #(
   logic                   slip_flip;
   logic                   framing_flip;
 
+  // Each toggle level is held for HOLD_CYCLES so that the fabric samples it,
+  // and pulses meanwhile flip it once when the hold ends. Two quick flips would
+  // otherwise cancel before the fabric saw either.
   assign slip_flip = (slip_pending | st_slip) & (slip_hold == '0);
   assign framing_flip = (framing_pending | st_framing) & (framing_hold == '0);
 
