@@ -106,7 +106,6 @@ module beam_tile_tb;
   task automatic add_traffic(int groups, int preload_gap, bit idle_swap = 1'b0);
     int swap_cycle[$];
     int start;
-    int first_subcarrier;
     int window_start;
     int window_end;
     int chosen[$];
