@@ -158,16 +158,15 @@ module bfn_control #(
   ctl_config_sender #(
     .WIDTH (CONFIG_WIDTH)
   ) u_config_sender (
-    .fabric_clk     (fabric_clk),
-    .fabric_reset_n (fabric_reset_n),
-    .logic_reset_n  (fabric_logic_reset_n),
-    .scan_en        (scan_en),
-    .core_in_reset  (core_in_reset),
-    .config_write   (config_write),
-    .config_word    ({symbol_len, group_mask, beam_mask, next_bank, run, chain_head}),
-    .request        (config_request),
-    .held_word      (config_held),
-    .acknowledge    (config_acknowledge)
+    .fabric_clk    (fabric_clk),
+    .logic_reset_n (fabric_logic_reset_n),
+    .scan_en       (scan_en),
+    .core_in_reset (core_in_reset),
+    .config_write  (config_write),
+    .config_word   ({symbol_len, group_mask, beam_mask, next_bank, run, chain_head}),
+    .request       (config_request),
+    .held_word     (config_held),
+    .acknowledge   (config_acknowledge)
   );
 
   ctl_row_sender u_row_sender (

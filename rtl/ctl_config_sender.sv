@@ -2,8 +2,8 @@
 //
 // A write to any configuration register marks a snapshot as pending. Once the
 // previous snapshot has been acknowledged, the whole register set is copied
-// into the held word and the request toggle flips in the next cycle, so the
-// core always receives one consistent snapshot. The core reset holds the toggle
+// into the held word as the request toggle flips, so the core always receives
+// one consistent snapshot. The core reset holds the toggle
 // at zero and leaves a snapshot owed to the core, and a fabric reset leaves the
 // toggle and the held word alone.
 
@@ -11,7 +11,6 @@ module ctl_config_sender #(
   parameter int WIDTH = 47
 ) (
   input  logic             fabric_clk,
-  input  logic             fabric_reset_n,
   input  logic             logic_reset_n,
   input  logic             scan_en,
   input  logic             core_in_reset,
@@ -27,7 +26,6 @@ module ctl_config_sender #(
   logic write_pending;
   logic resend;
   logic send;
-  logic commit;
   logic held_clk;
 
   bfn_sync2 u_acknowledge_sync (
@@ -36,7 +34,12 @@ module ctl_config_sender #(
     .q   (acknowledge_sync)
   );
 
-  assign busy = (request ^ acknowledge_sync) | commit;
+  assign busy = request ^ acknowledge_sync;
+
+  // A fabric reset that asserts close to the edge of a register write reaches
+  // logic_reset_n well before it reaches the write through hreadyout and the
+  // bus, so a register file that the reset may have left half written is never
+  // copied.
   assign send = (write_pending | resend) & ~busy & ~core_in_reset & logic_reset_n;
 
   // A write during a send leaves it pending, because the held word took the
@@ -53,17 +56,9 @@ module ctl_config_sender #(
   always_ff @(posedge fabric_clk) begin
     if (core_in_reset) begin
       resend <= 1'b1;
-    end else if (commit) begin
+    end else if (send) begin
       resend <= 1'b0;
     end
-  end
-
-  // The toggle flips only if the fabric reset had not asserted by the cycle
-  // after the copy, because a reset close to a clock edge can leave the register
-  // file half written. This is the one flop that samples the asynchronously
-  // asserted reset, and it settles before the toggle uses it.
-  always_ff @(posedge fabric_clk) begin
-    commit <= send & fabric_reset_n;
   end
 
   // request toggle, cleared only by the core reset
@@ -71,7 +66,7 @@ module ctl_config_sender #(
     if (core_in_reset) begin
       request <= 1'b0;
     end else begin
-      request <= request ^ commit;
+      request <= request ^ send;
     end
   end
 

@@ -2,7 +2,7 @@
 //
 // Words 0 to 6 of a row wait in the staging line. The write of word 7 copies
 // the staging line, the word itself and the row number into the held row, and
-// the request toggle flips two cycles later, so the next row can be staged
+// the request toggle flips in the next cycle, so the next row can be staged
 // while this one crosses. The toggle is cleared only by the core reset, and the
 // held row is never reset.
 
@@ -26,8 +26,7 @@ module ctl_row_sender (
 
   logic        acknowledge_sync;
   logic        send;
-  logic        commit_first;
-  logic        commit_second;
+  logic        commit;
   logic [6:0]  stage_clk;
   logic [8:0]  held_clk;
   logic [31:0] row_word [8];
@@ -38,7 +37,7 @@ module ctl_row_sender (
     .q   (acknowledge_sync)
   );
 
-  assign row_busy = (request ^ acknowledge_sync) | commit_first | commit_second;
+  assign row_busy = (request ^ acknowledge_sync) | commit;
   assign send = weight_write & (weight_offset == LAST_OFFSET);
 
   // staging line, one gate per word
@@ -93,13 +92,13 @@ module ctl_row_sender (
     held_row <= weight_row;
   end
 
-  // The toggle flips only if the fabric reset had not asserted by the cycle
-  // after the copy, because a reset close to the completing edge can leave the
-  // held row half written. Only commit_second samples the asynchronously
-  // asserted reset, and it settles before the toggle uses it.
+  // A fabric reset close to the completing edge can leave the held row half
+  // written, but it reaches this flop through the synchronizer well before it
+  // reaches the completion through hreadyout and the bus. The row is therefore
+  // sent only if the synchronizer output was still high at the copy. The flop
+  // settles within the cycle, before the toggle uses it.
   always_ff @(posedge fabric_clk) begin
-    commit_first <= send;
-    commit_second <= commit_first & fabric_reset_n;
+    commit <= send & fabric_reset_n;
   end
 
   // request toggle
@@ -107,7 +106,7 @@ module ctl_row_sender (
     if (core_in_reset) begin
       request <= 1'b0;
     end else begin
-      request <= request ^ commit_second;
+      request <= request ^ commit;
     end
   end
 

@@ -413,8 +413,8 @@ module bfn_control_tb;
   int row_captures = 0;
 
   always @(posedge fabric_clk) begin
-    config_sends += int'(dut.u_config_sender.commit);
-    row_sends += int'(dut.u_row_sender.commit_second);
+    config_sends += int'(dut.u_config_sender.send);
+    row_sends += int'(dut.u_row_sender.commit);
   end
 
   always @(posedge core_clk) begin
@@ -1115,31 +1115,52 @@ module bfn_control_tb;
     row_delay = 2;
 
     // A fabric reset that asserts in the data phase of a write stops it: the
-    // write is answered ERROR after the reset and has no effect.
-    rows_taken.delete();
-    for (int kind = 0; kind < 2; kind++) begin
-      bit [15:0] address = kind == 0 ? weight_address(10'h31, 7) : CTRL;
+    // write is answered ERROR after the reset and has no effect. One that
+    // asserts in the cycle after the write completed lets the write reach the
+    // core.
+    for (int kind = 0; kind < 4; kind++) begin
+      bit        late = kind >= 2;
+      bit [15:0] address = kind % 2 == 0 ? weight_address(10'h31, 7) : CTRL;
+      bit [31:0] value = 32'($urandom_range(7));
       int        changes_before = config_changes;
-      if (kind == 0) begin
+      int        rows_before = rows_taken.size();
+      config_t   core_before = cfg;
+      if (kind % 2 == 0) begin
         queue_row(10'h31, random_row_data());
       end else begin
-        queue_transfer(1'b1, CTRL, 32'h6);
+        while (value == 32'({cfg.next_bank, cfg.run, cfg.chain_head})) begin
+          value = 32'($urandom_range(7));
+        end
+        queue_transfer(1'b1, CTRL, value);
       end
       queue_transfer(1'b0, CTRL, 32'h0);
       results.delete();
       while (!(data_ours && data_transfer.address == address)) begin
         @(negedge fabric_clk);
       end
+      if (late) begin
+        @(posedge fabric_clk);
+        #1.0;
+      end
       fabric_rst_n = 1'b0;
       fabric_cycles(RESET_CYCLES);
       off_edge_delay();
       fabric_rst_n = 1'b1;
       wait_bus_idle();
-      expect_equal("write stopped by the reset", 256'(results[results.size() - 2].error), 256'd1);
-      expect_equal("read after it", 256'(results[results.size() - 1].read_data), 256'd0);
       core_cycles(100);
-      expect_equal("rows taken after a stopped word 7", 256'(rows_taken.size()), 256'd0);
-      expect_equal("snapshots after a stopped write", 256'(config_changes - changes_before), 256'd0);
+      if (!late) begin
+        expect_equal("write stopped by the reset", 256'(results[results.size() - 2].error), 256'd1);
+        expect_equal("rows taken after a stopped word 7", 256'(rows_taken.size() - rows_before), 256'd0);
+        expect_equal("snapshots after a stopped write", 256'(config_changes - changes_before), 256'd0);
+      end else if (kind % 2 == 0) begin
+        expect_equal("word 7 completed before the reset", 256'(results[results.size() - 2].error), 256'd0);
+        expect_equal("rows taken after a completed word 7", 256'(rows_taken.size() - rows_before), 256'd1);
+      end else begin
+        expect_equal("write completed before the reset", 256'(results[results.size() - 2].error), 256'd0);
+        expect_equal("CTRL in the core after a completed write", 256'({cfg.next_bank, cfg.run, cfg.chain_head}),
+                     256'(value));
+      end
+      expect_equal("read after it", 256'(results[results.size() - 1].read_data), 256'd0);
     end
 
     // The fabric reset is released off an edge, so the synchronizer output
