@@ -19,8 +19,7 @@ fi
 mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 models=(sim/fakeram7_256x256.sv sim/fakeram_256x128.sv
         "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
-bench=(tb/bench_pkg.sv tb/bench_antenna_source.sv tb/bench_upstream_node.sv tb/bench_downstream_node.sv
-       tb/bench_ahb_master.sv tb/bench_scoreboard.sv tb/rumonge_bfn_tb.sv)
+bench=(-Itb tb/bench_pkg.sv tb/rumonge_bfn_tb.sv)
 
 status=0
 for tiles in "${tiles_list[@]}"; do

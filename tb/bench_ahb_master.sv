@@ -16,10 +16,10 @@ module bench_ahb_master (
   input  logic        hreadyout,
   input  logic        hresp
 );
-  import bench_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import bench_pkg::*;
 
   localparam int WAIT_LIMIT = 400;
 

@@ -7,10 +7,10 @@ module bench_antenna_source (
   output logic        sym,
   output logic        slot
 );
-  import bench_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import bench_pkg::*;
 
   // settings of the running test
   int gap_permille = 0;

@@ -9,10 +9,10 @@ module bench_downstream_node (
   output logic         dn_credit,
   output logic         dn_rx_online
 );
-  import bench_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import bench_pkg::*;
 
   localparam int HISTORY = 128;
 

@@ -144,9 +144,12 @@ package bench_pkg;
   int source_symbol = 0;
   // cycles in which the DUT held off a presented beat; the upstream node keeps to real time meanwhile
   longint local_stall_cycles = 0;
+  int max_drift = 64;
 
   function automatic longint upstream_allowance(int lead);
-    return longint'(local_position) + longint'(lead) + local_stall_cycles / 8;
+    longint drift;
+    drift = local_stall_cycles / 8;
+    return longint'(local_position) + longint'(lead) + ((drift > max_drift) ? longint'(max_drift) : drift);
   endfunction
 
   // scoreboard queue: local subcarriers whose last beat was accepted
@@ -209,6 +212,7 @@ package bench_pkg;
     local_position = 0;
     source_symbol = 0;
     local_stall_cycles = 0;
+    max_drift = 64;
     expected.delete();
   endfunction
 

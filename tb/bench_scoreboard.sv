@@ -6,10 +6,10 @@ module bench_scoreboard (
   input logic [3:0]   dn_sym_index,
   input logic [127:0] dn_data
 );
-  import bench_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import bench_pkg::*;
 
   // candidates: configuration (main or alternative) times upstream (paired or zero)
   localparam int CANDIDATES = 4;

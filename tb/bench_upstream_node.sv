@@ -12,10 +12,10 @@ module bench_upstream_node (
   output int           meta_k,
   output int           meta_p
 );
-  import bench_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import bench_pkg::*;
 
   localparam int HISTORY = 128;
 

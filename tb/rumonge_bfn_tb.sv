@@ -9,11 +9,18 @@
 `define BFN_DUT_PARAMETERS
 `endif
 
-module rumonge_bfn_tb;
-  import bench_pkg::*;
+// models around the node, found on the bench's include path
+`include "bench_antenna_source.sv"
+`include "bench_upstream_node.sv"
+`include "bench_downstream_node.sv"
+`include "bench_ahb_master.sv"
+`include "bench_scoreboard.sv"
 
+module rumonge_bfn_tb;
   timeunit 1ns;
   timeprecision 1ps;
+
+  import bench_pkg::*;
 
   parameter int NUM_TILES = 16;
   localparam int SCAN_CHAINS = NUM_TILES + 6;
@@ -818,14 +825,15 @@ module rumonge_bfn_tb;
     config_write(ADDR_SYMBOL_LEN, 32'd20);
     set_ctrl(1'b0, 1'b1, 1'b0);
     u_upstream.lead = 12;
+    max_drift = 24;
     wait_links(1'b1);
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 13; i++) begin
       g = plan_symbol(i == 0, 20, STYLE_RANDOM, STYLE_RANDOM, 0);
     end
     ups[2].length = 19;
     ups[4].length = 21;
     ups[7].mark = 1'b0;
-    u_upstream.stray_g = 10;
+    u_upstream.stray_g = 11;
 
     wait_source_at(2, 2);
     check_status(32'h0, 32'h1, "slip before any fault");
@@ -838,12 +846,11 @@ module rumonge_bfn_tb;
     reg_write(ADDR_STATUS, 32'h1);
     wait_source_at(6, 10);
     check_status(32'h0, 32'h1, "slip cleared");
-    wait_source_at(8, 10);
+    wait_source_at(8, 8);
     check_status(32'h1, 32'h1, "slip after an upstream symbol without up_sym");
     reg_write(ADDR_STATUS, 32'h1);
-    wait_source_at(9, 10);
     check_status(32'h0, 32'h1, "slip cleared");
-    wait_source_at(11, 10);
+    wait_source_at(12, 10);
     check_status(32'h1, 32'h1, "slip after an up_sym inside a subcarrier");
     reg_write(ADDR_STATUS, 32'h1);
     drain();
