@@ -26,6 +26,10 @@ LIBS_SS   := $(strip $(call kit_libs,SS))
 LIBS_FF   := $(strip $(call kit_libs,FF))
 LIBS_TT   := $(strip $(call kit_libs,TT))
 CELL_LEFS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+CELL_GDS  := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+KLAYOUT_LAYERS := $(PLATFORM_DIR)/KLayout/asap7.lyp
+PYTHON ?= python3
 
 # Flops without a scan twin, scan flops (swapped in after the floorplan),
 # negative-edge flops and latches stay out of synthesis and repair.
@@ -38,7 +42,7 @@ SDC_HELPER_DIR := /opt/signoff
 STAGE_ENV := PLATFORM_DIR TECH_LEF CELL_LEFS LIBS_SS LIBS_FF LIBS_TT DONT_USE_CELLS SDC_HELPER_DIR
 export THREADS STAGE_ENV $(STAGE_ENV)
 
-FLOW_COMMON := flow/common.tcl tools/tools.mk
+FLOW_COMMON := flow/common.tcl tools/tools.mk $(PNR_TOOL_SCRIPT)
 
 # One layout stage of a level: $(call pnr_stage,LEVEL,FLOW_DIR,STAGE,INPUTS,OUTPUTS[,SCRIPT])
 # runs flow/FLOW_DIR/SCRIPT.tcl (default STAGE) on the level's settings and constraints.

@@ -25,6 +25,17 @@ set scan_twins {
 # floorplan, layers and scan settings of the level
 source $::env(FLOW_SETTINGS)
 
+# Options that only the router in use takes on OpenROAD's commands come from
+# the tool layer, which defines tool_options; the layout scripts append
+# [flow_options COMMAND] and stay with OpenROAD's commands.
+if {[info exists ::env(PNR_TOOL_SCRIPT)] && $::env(PNR_TOOL_SCRIPT) ne ""} {
+    source $::env(PNR_TOOL_SCRIPT)
+}
+proc flow_options {command} {
+    if {[info procs ::tool_options] eq ""} { return {} }
+    return [::tool_options $command]
+}
+
 proc flow_read_kit {} {
     read_lef $::env(TECH_LEF)
     foreach lef $::env(CELL_LEFS) {
@@ -32,10 +43,20 @@ proc flow_read_kit {} {
     }
 }
 
-# one corner a session, the slow one unless named: placement is judged at SS
-proc flow_read_libs {{corner ss}} {
-    foreach lib $::env(LIBS_[string toupper $corner]) {
-        read_liberty $lib
+# The slow corner unless named: placement is judged at SS. Repairs from the
+# clock tree on see the slow and the fast corner in one session.
+proc flow_read_libs {{corners ss}} {
+    if {[llength $corners] == 1} {
+        foreach lib $::env(LIBS_[string toupper $corners]) {
+            read_liberty $lib
+        }
+    } else {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach lib $::env(LIBS_[string toupper $corner]) {
+                read_liberty -corner $corner $lib
+            }
+        }
     }
     set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -66,11 +87,17 @@ proc flow_read_sdc {} {
         rename ::$query {}
         rename ::flow_sta_$query ::$query
     }
+
+    # Behind a clock tree (a stage sets clock_tree_built) the port budgets
+    # count from the registers' mean arrival, and clocks are propagated.
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
 }
 
 # A stage starts from the database that the stage before it saved.
-proc flow_load {from {corner ss}} {
-    flow_read_libs $corner
+proc flow_load {from {corners ss}} {
+    flow_read_libs $corners
     read_db $::build_dir/$from.odb
     flow_read_sdc
     flow_wires
@@ -100,12 +127,23 @@ proc flow_report_timing {} {
     flow_figure tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
     flow_figure worst_setup_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
     flow_figure worst_hold_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    if {[llength [sta::scenes]] > 1} {
+        foreach scene [sta::scenes] {
+            set name [$scene name]
+            foreach {check delay} {setup max hold min} {
+                set path [lindex [find_timing_paths -path_delay $delay -scenes $name] 0]
+                flow_figure "${check}_${name}_ps" [format %.1f [get_property $path slack]]
+            }
+        }
+    }
 }
 
-# cells by threshold flavour, from the suffix of the kit's cell names
+# cells by threshold flavour, from the suffix of the kit's cell names; fill
+# and taps do not count
 proc flow_report_flavours {} {
     set counts [dict create R 0 L 0 SL 0]
     foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} continue
         if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
             dict incr counts $flavour
         }
@@ -415,4 +453,105 @@ proc flow_fail_on {faults} {
         foreach fault [lrange $faults 0 19] { puts "flow: FAULT $fault" }
         error "[llength $faults] faults, listed in $report"
     }
+}
+
+# Buffer tree behind an input port: buffers, levels and the largest fanout
+# of one net of the tree
+proc flow_report_port_tree {port} {
+    set block [ord::get_db_block]
+    set nets [list [[$block findBTerm $port] getNet]]
+    set buffers 0
+    set levels 0
+    set fanout 0
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                incr loads
+                set master [[$iterm getInst] getMaster]
+                if {[regexp {^(BUF|HB)} [$master getName]]} {
+                    incr buffers
+                    foreach out [[$iterm getInst] getITerms] {
+                        if {[$out isOutputSignal]} { lappend next [$out getNet] }
+                    }
+                }
+            }
+            set fanout [expr {max($fanout, $loads)}]
+        }
+        if {[llength $next]} { incr levels }
+        set nets $next
+    }
+    flow_figure "${port}_buffers" $buffers
+    flow_figure "${port}_levels" $levels
+    flow_figure "${port}_largest_fanout" $fanout
+}
+
+# Clock pins of registers: latency and skew of the rising edge in each
+# scene, derates included, and the largest slew over all scenes
+proc flow_report_clock_pins {} {
+    set report $::build_dir/reports/$::stage.clock_latency.rpt
+    file delete $report
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        with_output_to_variable text [list report_clock_latency -scenes $name]
+        set file [open $report a]
+        puts $file "scene $name\n$text"
+        close $file
+        if {[regexp {\n\s*([-0-9.]+)\s+([-0-9.]+) latency\n\s*([-0-9.]+) skew} $text -> early late skew]} {
+            flow_figure "clock_latency_${name}_ps" "$early to $late"
+            flow_figure "clock_skew_${name}_ps" $skew
+        }
+    }
+    set slew 0.0
+    foreach pin [all_registers -clock_pins] {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    flow_figure clock_pin_slew_ps [format %.1f $slew]
+}
+
+# Global routing leaves a marker on each gcell edge over its capacity. A
+# later route that stores none keeps the old ones, so they are cleared first.
+proc flow_clear_markers {name} {
+    set category [[ord::get_db_block] findMarkerCategory $name]
+    if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
+}
+
+proc flow_route_overflow {} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category eq "NULL"} { return 0 }
+    return [$category getMarkerCount]
+}
+
+# Violations in a report of the router's checker, each {type sources box}
+# with the box in database units
+proc flow_read_violations {report} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set violations {}
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {violation type: (\S+)} $line -> type]} {
+            set sources {}
+        } elseif {[regexp {srcs: (.*)$} $line -> sources]} {
+        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            set box [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+            lappend violations [list $type $sources $box]
+        }
+    }
+    close $file
+    return $violations
+}
+
+# Largest static drop in volts in a voltage file of analyze_power_grid,
+# against the supply of the net
+proc flow_worst_drop {voltages supply} {
+    set file [open $voltages]
+    gets $file
+    set drop 0.0
+    while {[gets $file line] >= 0} {
+        set drop [expr {max($drop, abs([lindex [split $line ,] end] - $supply))}]
+    }
+    close $file
+    return $drop
 }

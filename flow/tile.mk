@@ -1,4 +1,4 @@
-# beam_tile: synthesis, floorplan, scan and placement
+# beam_tile: synthesis, floorplan, scan, placement, clock tree, routing, views and hand-off
 
 TILE          := beam_tile
 TILE_DIR      := $(BUILD)/$(TILE)
@@ -6,9 +6,11 @@ TILE_RTL      ?= rtl/beam_tile.sv $(sort $(wildcard rtl/tile_*.sv)) rtl/bfn_cloc
 beam_tile_SDC := constraints/beam_tile.func.sdc
 
 .PHONY: tile tile-synth tile-floorplan tile-scan tile-place tile-stitch tile-checks tile-placed \
-        tile-abstract tile-equivalence tile-floorplan-check ci-tile test-check-floorplan test-flow-checks
+        tile-cts tile-groute tile-route tile-eco tile-final tile-gds tile-typical tile-picture \
+        tile-abstract tile-handoff tile-signoff-layout \
+        tile-equivalence tile-floorplan-check ci-tile test-check-floorplan test-flow-checks
 
-tile: tile-placed tile-abstract
+tile: tile-handoff tile-typical tile-picture
 
 tile-synth:
 	@$(call synth_stage,$(TILE),$(TILE_RTL))
@@ -31,10 +33,60 @@ tile-checks: tile-stitch
 tile-placed: tile-stitch
 	@$(call pnr_stage,$(TILE),tile,placed,$(TILE_DIR)/stitch.odb,$(TILE_DIR)/placed.odb $(TILE_DIR)/placed.def)
 
-# abstract and timing views for the top, one corner a session
-tile-abstract: tile-placed
-	@$(call pnr_stage,$(TILE),tile,abstract_ss,$(TILE_DIR)/placed.odb,$(TILE_DIR)/beam_tile.lef $(TILE_DIR)/beam_tile_ss.lib,abstract)
-	@$(call pnr_stage,$(TILE),tile,abstract_ff,$(TILE_DIR)/placed.odb,$(TILE_DIR)/beam_tile_ff.lib,abstract)
+tile-cts: tile-placed
+	@$(call pnr_stage,$(TILE),tile,cts,$(TILE_DIR)/placed.odb,$(TILE_DIR)/cts.odb)
+
+# fails on overflow, or on setup missed by more than the settings allow
+tile-groute: tile-cts
+	@$(call pnr_stage,$(TILE),tile,groute,$(TILE_DIR)/cts.odb,$(TILE_DIR)/groute.odb)
+
+tile-route: tile-groute
+	@$(call pnr_stage,$(TILE),tile,route,$(TILE_DIR)/groute.odb,$(TILE_DIR)/route.odb)
+
+tile-eco: tile-route
+	@$(call pnr_stage,$(TILE),tile,eco,$(TILE_DIR)/route.odb,$(TILE_DIR)/eco.odb)
+
+tile-final: tile-eco
+	@$(call pnr_stage,$(TILE),tile,final,$(TILE_DIR)/eco.odb,$(TILE_DIR)/final.odb $(TILE_DIR)/final.def $(TILE_DIR)/final.v $(TILE_DIR)/final.sdc)
+
+# GDS of the final DEF with the kit's cell layouts, streamed by KLayout
+TILE_STREAM = scripts/stream_gds.py --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) --cells $(CELL_GDS)
+tile-gds: tile-final
+	@$(STAGE) -d $(TILE_DIR) -n gds -o "$(TILE_DIR)/final.gds" \
+	    -i "scripts/stream_gds.py $(TILE_DIR)/final.def $(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEFS) $(CELL_GDS)" -- \
+	    $(PYTHON) $(TILE_STREAM) --def $(TILE_DIR)/final.def --out $(TILE_DIR)/final.gds
+
+# clock pin slew, power and static drop at the typical corner
+tile-typical: tile-final
+	@$(call pnr_stage,$(TILE),tile,typical,$(TILE_DIR)/final.odb,$(TILE_DIR)/reports/typical.power.rpt)
+
+# picture of the routed tile from its GDS, drawn by KLayout: M3 green, M4
+# blue, M5 red and hatched
+TILE_PICTURE_LAYERS := 30/0:\#40a040 40/0:\#3060d0 50/0:\#c03030:5
+tile-picture: tile-gds
+	@$(STAGE) -d $(TILE_DIR) -n picture -i "scripts/layout_picture.py $(TILE_DIR)/final.gds" -o "$(TILE_DIR)/beam_tile.png" -- \
+	    $(PYTHON) scripts/layout_picture.py --gds $(TILE_DIR)/final.gds --layers $(KLAYOUT_LAYERS) \
+	    --show $(TILE_PICTURE_LAYERS) --width 800 --out $(TILE_DIR)/beam_tile.png
+
+# abstract, parasitics and timing views for the top, one corner a session
+tile-abstract: tile-final
+	@$(call pnr_stage,$(TILE),tile,abstract_ss,$(TILE_DIR)/final.odb,$(TILE_DIR)/beam_tile.lef $(TILE_DIR)/beam_tile_ss.lib $(TILE_DIR)/abstract_ss.spef,abstract)
+	@$(call pnr_stage,$(TILE),tile,abstract_ff,$(TILE_DIR)/final.odb,$(TILE_DIR)/beam_tile_ff.lib,abstract)
+
+# hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC
+TILE_HANDOFF := $(TILE_DIR)/handoff
+tile-handoff: tile-gds tile-abstract
+	@mkdir -p $(TILE_HANDOFF)
+	cp $(TILE_DIR)/final.gds $(TILE_HANDOFF)/beam_tile.gds
+	cp $(TILE_DIR)/beam_tile.lef $(TILE_DIR)/beam_tile_ss.lib $(TILE_DIR)/beam_tile_ff.lib $(TILE_HANDOFF)/
+	cp $(TILE_DIR)/final.v $(TILE_HANDOFF)/beam_tile.v
+	cp $(TILE_DIR)/abstract_ss.spef $(TILE_HANDOFF)/beam_tile.spef
+	cp $(TILE_DIR)/final.sdc $(TILE_HANDOFF)/beam_tile.sdc
+
+# sign-off of the routed tile's layout and timing, without the testbench
+tile-signoff-layout: tile-gds
+	signoff run signoff/beam_tile.toml --only slack,electrical,clocks,routing,placement,grid,antenna \
+	    --out $(BUILD)/signoff/beam_tile-layout -j $(THREADS)
 
 # through global placement, the stitched netlist against the RTL, and the
 # floorplan targets on the placed tile

@@ -84,7 +84,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name tile -voltage_domains CORE -pins $supply_layer
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid tile -layer $supply_layer -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
+add_pdn_stripe -grid tile -layer $supply_layer -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset 1.5
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers [list M2 $supply_layer]
 pdngen
