@@ -21,7 +21,10 @@ set die [$block getDieArea]
 set die_width [top_um [$die xMax]]
 set die_height [top_um [$die yMax]]
 
-# pad centres of one rail: a grid centred on the die and moved by the offset in x and y
+# Pad centres of one rail: a grid centred on the die and moved by the offset
+# in x and y. Where the offset leaves more than half a pitch between the last
+# row of pads and the die's edge, one more row goes in as close to the edge
+# as the pads fit, so that neither rail's edge band is fed from afar.
 proc pad_centres {offset} {
     global bump_pitch pad_size edge_clearance die_width die_height
     set reach [expr {$pad_size / 2 + $edge_clearance}]
@@ -33,6 +36,12 @@ proc pad_centres {offset} {
         for {set index 0} {$index < $count} {incr index} {
             set value [expr {$first + $index * $bump_pitch}]
             if {$value >= $reach && $value <= $size - $reach} { lappend values $value }
+        }
+        if {[lindex $values 0] - $reach > $bump_pitch / 2} {
+            set values [linsert $values 0 [expr {max($reach, [lindex $values 0] - $bump_pitch)}]]
+        }
+        if {$size - $reach - [lindex $values end] > $bump_pitch / 2} {
+            lappend values [expr {min($size - $reach, [lindex $values end] + $bump_pitch)}]
         }
         set $axis $values
     }

@@ -22,21 +22,18 @@ flow_pins_along left M4 [flow_bus core_clk] [expr {$spine_middle - 0.2}] [expr {
 flow_pins_along left M4 [flow_bus core_rst_n] [expr {$spine_middle + 0.2}] [expr {$spine_middle + 0.6}]
 flow_pins_along left M4 $antenna_high [expr {$spine_middle + 0.6}] [expr {$gap_north - 0.5}]
 
-# Both links on the east edge beside the alignment SRAMs: upstream below the
-# spine, downstream above it, handshakes next to the spine
-set align_south 1e9
-set align_north -1e9
-foreach ram [top_instances_of fakeram_256x128] {
-    lassign [top_box $ram] x1 y1 x2 y2
-    set align_south [expr {min($align_south, $y1)}]
-    set align_north [expr {max($align_north, $y2)}]
-}
+# Both links on the east edge at the spine, upstream below it and downstream
+# above it, handshakes next to the spine. The pins stand close, so that every
+# link register in the port strip can sit within reach of its own pin.
 set upstream [concat [flow_bus up_data*] [flow_bus up_valid] [flow_bus up_sym] [flow_bus up_sym_index*] \
     [flow_bus up_tx_online] [flow_bus up_credit] [flow_bus up_rx_online]]
 set downstream [concat [flow_bus dn_valid] [flow_bus dn_sym] [flow_bus dn_sym_index*] [flow_bus dn_tx_online] \
     [flow_bus dn_credit] [flow_bus dn_rx_online] [flow_bus dn_data*]]
-flow_pins_along right M4 $upstream $align_south [expr {$spine_middle - 0.5}]
-flow_pins_along right M4 $downstream [expr {$spine_middle + 0.5}] $align_north
+set link_pitch 0.288
+set upstream_span [expr {$link_pitch * [llength $upstream]}]
+set downstream_span [expr {$link_pitch * [llength $downstream]}]
+flow_pins_along right M4 $upstream [expr {$spine_middle - 0.5 - $upstream_span}] [expr {$spine_middle - 0.5}]
+flow_pins_along right M4 $downstream [expr {$spine_middle + 0.5}] [expr {$spine_middle + 0.5 + $downstream_span}]
 
 # AHB-Lite at the west end of the south edge, below the weight store that
 # takes most of its writes, with the fabric clock in the middle of the group
