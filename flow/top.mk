@@ -5,10 +5,10 @@ TOP_DIR       := $(BUILD)/$(TOP)
 TOP_RTL       ?= $(sort $(wildcard rtl/*.sv))
 rumonge_bfn_SDC := constraints/rumonge_bfn.func.sdc
 
-# The tile enters as its abstract and its slow-corner timing view, written
-# from the tile's placed database.
-TOP_TILE_LEF  ?= $(TOP_DIR)/beam_tile.lef
-TOP_TILE_LIB  ?= $(TOP_DIR)/beam_tile_ss.lib
+# The tile enters as its abstract and its slow-corner timing view, from the
+# tile's routed database.
+TOP_TILE_LEF  ?= $(TILE_DIR)/beam_tile.lef
+TOP_TILE_LIB  ?= $(TILE_DIR)/beam_tile_ss.lib
 TOP_SRAMS     := fakeram7_256x256 fakeram_256x128
 TOP_SRAM_LIBS := $(foreach ram,$(TOP_SRAMS),$(LIB_DIR)/$(ram).lib)
 TOP_MACRO_LEFS := $(foreach ram,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(ram).lef) $(TOP_TILE_LEF)
@@ -18,7 +18,7 @@ export TOP_MACRO_LEFS TOP_MACRO_LIBS
 TOP_FLOW := flow/top/geometry.tcl flow/top/load.tcl $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS)
 TOP_FLOORPLAN := $(TOP_FLOW) flow/top/clock_plan.tcl flow/top/pins.tcl flow/top/grid.tcl
 
-.PHONY: top top-tile-views top-synth top-floorplan top-scan top-place top-stitch top-placed top-checks \
+.PHONY: top top-synth top-floorplan top-scan top-place top-stitch top-placed top-checks \
         top-bumps top-picture ci-top
 
 top: top-placed
@@ -29,14 +29,7 @@ top-synth: private export DONT_USE_CELLS := $(filter-out DFFASRHQN*,$(DONT_USE_C
 top-synth:
 	@$(call synth_stage,$(TOP),$(TOP_RTL),beam_tile,$(TOP_SRAM_LIBS))
 
-top-tile-views: tile-placed
-	@$(STAGE) -d $(TOP_DIR) -n tile_views \
-	    -i "flow/top/tile_views.tcl $(beam_tile_SDC) $(FLOW_COMMON) $(TILE_DIR)/placed.odb" \
-	    -o "$(TOP_DIR)/beam_tile.lef $(TOP_DIR)/beam_tile_ss.lib" -- \
-	    env FLOW_LEVEL=$(TOP) FLOW_STAGE=tile_views FLOW_BUILD=$(TOP_DIR) FLOW_SETTINGS=flow/top/settings.tcl \
-	        TILE_DB=$(TILE_DIR)/placed.odb TILE_SDC=$(beam_tile_SDC) $(PNR_RUN) flow/top/tile_views.tcl
-
-top-floorplan: top-synth $(if $(filter $(TOP_DIR)/beam_tile.lef,$(TOP_TILE_LEF)),top-tile-views)
+top-floorplan: top-synth $(if $(filter $(TILE_DIR)/%,$(TOP_TILE_LEF)),tile-abstract)
 	@$(call pnr_stage,$(TOP),top,floorplan,$(TOP_FLOORPLAN) $(TOP_DIR)/synth.v,$(TOP_DIR)/floorplan.odb)
 
 top-scan: top-floorplan
