@@ -19,7 +19,7 @@ TOP_FLOW := flow/top/geometry.tcl flow/top/load.tcl $(TOP_MACRO_LEFS) $(TOP_MACR
 TOP_FLOORPLAN := $(TOP_FLOW) flow/top/clock_plan.tcl flow/top/pins.tcl flow/top/grid.tcl
 
 .PHONY: top top-synth top-floorplan top-scan top-place top-stitch top-placed top-checks \
-        top-bumps top-picture ci-top
+        top-bumps top-picture top-floorplan-check ci-top
 
 top: top-placed
 
@@ -55,6 +55,10 @@ top-bumps: top-floorplan
 top-picture: top-placed
 	@$(STAGE) -d $(TOP_DIR) -n picture -i "flow/top/picture.tcl $(TOP_DIR)/placed.def" -o "$(TOP_DIR)/placed.png" -- \
 	    env QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(TOP_DIR) openroad -exit -no_splash flow/top/picture.tcl
+
+# floorplan and scan targets on the placed top
+top-floorplan-check: top-placed
+	@$(call floorplan_check,$(TOP),top,$(TOP_DIR)/placed.odb)
 
 ci-top: top-checks
 
