@@ -10,6 +10,9 @@ package bench_pkg;
   localparam int SETTLE_CYCLES = 100;
   localparam int LATENCY_LIMIT = 24;
   localparam int LINK_ROUND_TRIP = 192;
+  localparam int LINK_HOLDOFF = 256;
+  // the core reset synchronizer and the online register add a few cycles to the holdoff
+  localparam int HOLDOFF_SLACK = 6;
 
   // data styles
   localparam int STYLE_RANDOM = 0;
@@ -118,7 +121,7 @@ package bench_pkg;
 
   // weights as written over AHB, per bank, group, tile and antenna
   logic [31:0] weight[2][16][16][16];
-  bit weight_known[2][16];
+  bit weight_known[2][16][16];
 
   // vectors read from the reference model's case files
   logic [63:0] vector_beat[$];
@@ -190,7 +193,9 @@ package bench_pkg;
     plan_index = 0;
     for (int b = 0; b < 2; b++) begin
       for (int grp = 0; grp < 16; grp++) begin
-        weight_known[b][grp] = 1'b0;
+        for (int t = 0; t < 16; t++) begin
+          weight_known[b][grp][t] = 1'b0;
+        end
       end
     end
     vector_beat.delete();
@@ -318,8 +323,8 @@ package bench_pkg;
     logic [63:0] beat_data;
     logic [31:0] w;
     group = k / GROUP_SUBCARRIERS;
-    if (!weight_known[bank][group]) begin
-      fail($sformatf("bench: weights of bank %0d group %0d were never written", bank, group));
+    if (!weight_known[bank][group][t]) begin
+      fail($sformatf("bench: weights of bank %0d group %0d tile %0d were never written", bank, group, t));
     end
     acc_i = 0;
     acc_q = 0;

@@ -253,6 +253,13 @@ module rumonge_bfn_tb;
   longint up_balance = 0;
   longint up_balance_peak = 0;
   bit expect_idle = 1'b0;
+  // after link-up the receiver returns its depth one pulse per cycle
+  longint up_link_up_cycle = 0;
+  longint up_epoch_credits = 0;
+  bit up_initial_run = 1'b0;
+  // downstream words against the credits that reached the port since link-up
+  longint dn_epoch_credits = 0;
+  longint dn_epoch_words = 0;
 
   always @(posedge core_clk) begin
     bit up_view;
@@ -291,13 +298,15 @@ module rumonge_bfn_tb;
 
     // online levels: low for more than a link round trip after a core reset, then high until the next one
     if (core_reset_acted && core_rst_n === 1'b1) begin
-      if (up_rx_online === 1'b1 && !prev_up_rx_online && cycle - core_release_cycle <= LINK_ROUND_TRIP) begin
-        fail($sformatf("up_rx_online rose %0d cycles after the core reset, within the link round trip of %0d",
-                       cycle - core_release_cycle, LINK_ROUND_TRIP));
+      if (up_rx_online === 1'b1 && !prev_up_rx_online && (cycle - core_release_cycle < LINK_HOLDOFF ||
+          cycle - core_release_cycle > LINK_HOLDOFF + HOLDOFF_SLACK)) begin
+        fail($sformatf("up_rx_online rose %0d cycles after the core reset, expected the holdoff of %0d",
+                       cycle - core_release_cycle, LINK_HOLDOFF));
       end
-      if (dn_tx_online === 1'b1 && !prev_dn_tx_online && cycle - core_release_cycle <= LINK_ROUND_TRIP) begin
-        fail($sformatf("dn_tx_online rose %0d cycles after the core reset, within the link round trip of %0d",
-                       cycle - core_release_cycle, LINK_ROUND_TRIP));
+      if (dn_tx_online === 1'b1 && !prev_dn_tx_online && (cycle - core_release_cycle < LINK_HOLDOFF ||
+          cycle - core_release_cycle > LINK_HOLDOFF + HOLDOFF_SLACK)) begin
+        fail($sformatf("dn_tx_online rose %0d cycles after the core reset, expected the holdoff of %0d",
+                       cycle - core_release_cycle, LINK_HOLDOFF));
       end
       if (up_rx_online === 1'b0 && prev_up_rx_online) begin
         fail("up_rx_online fell with the core out of reset");
@@ -331,8 +340,23 @@ module rumonge_bfn_tb;
       $display("[cycle %0d] upstream link %s at the DUT", cycle, up_view ? "up" : "down");
       up_link_changed(up_view);
       up_balance = 0;
+      up_link_up_cycle = cycle;
+      up_epoch_credits = 0;
+      up_initial_run = up_view;
     end
     if (up_view) begin
+      if (up_initial_run) begin
+        if (up_credit === 1'b1) begin
+          up_epoch_credits++;
+          if (up_epoch_credits == up_depth_max) begin
+            up_initial_run = 1'b0;
+          end
+        end else if (up_epoch_credits > 0 || cycle - up_link_up_cycle > 4) begin
+          fail($sformatf("up_credit: the depth is not returned one pulse per cycle after link-up (%0d of %0d, %0d cycles in)",
+                         up_epoch_credits, up_depth_max, cycle - up_link_up_cycle));
+          up_initial_run = 1'b0;
+        end
+      end
       if (up_credit === 1'b1) begin
         up_credits_issued++;
         up_balance++;
@@ -363,6 +387,18 @@ module rumonge_bfn_tb;
     end
     if (dn_view != dut_dn_link) begin
       $display("[cycle %0d] downstream link %s at the DUT", cycle, dn_view ? "up" : "down");
+      dn_epoch_credits = 0;
+      dn_epoch_words = 0;
+    end
+    if (dn_view && dn_valid === 1'b1) begin
+      dn_epoch_words++;
+      if (dn_epoch_words > dn_epoch_credits) begin
+        fail($sformatf("dn_valid: word %0d since link-up with only %0d credits received", dn_epoch_words,
+                       dn_epoch_credits));
+      end
+    end
+    if (dn_view && dn_credit === 1'b1) begin
+      dn_epoch_credits++;
     end
     dut_dn_link = dn_view;
     if (trace) begin
@@ -458,12 +494,16 @@ module rumonge_bfn_tb;
   endtask
 
   // one PRB group of one bank; a shuffled row keeps its last offset for last
-  task automatic write_weights(int bank, int group, int style, bit shuffle = 1'b0);
+  task automatic write_weights(int bank, int group, int style, bit shuffle = 1'b0, logic [15:0] tiles = 16'hFFFF);
     int order[8];
     int id;
     int last_id;
     logic [31:0] value;
+    last_id = -1;
     for (int tile = 0; tile < num_tiles; tile++) begin
+      if (!tiles[tile]) begin
+        continue;
+      end
       for (int half = 0; half < 2; half++) begin
         for (int i = 0; i < 8; i++) begin
           order[i] = i;
@@ -487,10 +527,23 @@ module rumonge_bfn_tb;
         end
       end
     end
-    while (!u_ahb.done[last_id]) begin
+    while (last_id >= 0 && !u_ahb.done[last_id]) begin
       @(posedge fabric_clk);
     end
-    weight_known[bank][group] = 1'b1;
+    for (int tile = 0; tile < num_tiles; tile++) begin
+      if (tiles[tile]) begin
+        weight_known[bank][group][tile] = 1'b1;
+      end
+    end
+  endtask
+
+  // the specified rate, 140 M subcarriers per second, over a window of completed subcarriers
+  task automatic check_rate(int first, int last, string what);
+    real rate;
+    rate = rate_per_us(first, last);
+    if (rate < 140.0) begin
+      fail($sformatf("%s: %0.2f subcarriers per us, below the specified 140", what, rate));
+    end
   endtask
 
   task automatic wait_source_at(int g, int k = 0);
@@ -687,30 +740,35 @@ module rumonge_bfn_tb;
     $display("FIGURE steady_end_ns %0.1f", u_scoreboard.done_time[last]);
     $display("FIGURE subcarriers_per_us %0.2f", rate_per_us(first, last));
     $display("FIGURE latency_cycles %0d", u_scoreboard.max_latency);
+    check_rate(first, last, "workload");
   endtask
 
-  // four beams and a quarter of the PRB groups
+  // four beams and a quarter of the PRB groups, over a symbol of the full length
   task automatic run_partial_load();
     int first;
     int last;
-    watchdog_cycles = 14000;
+    watchdog_cycles = 45000;
     bring_up();
-    write_weights(0, 0, STYLE_RANDOM);
-    config_write(ADDR_SYMBOL_LEN, 32'd864);
+    // every group gets weights for the enabled tiles, so that a group wrongly taken as active shows
+    for (int group = 0; group < 16; group++) begin
+      write_weights(0, group, STYLE_RANDOM, 1'b0, 16'h1111);
+    end
+    config_write(ADDR_SYMBOL_LEN, 32'd3456);
     config_write(ADDR_BEAM_MASK, 32'h0000_1111);
     config_write(ADDR_GROUP_MASK, 32'h0000_1111);
     set_ctrl(1'b0, 1'b1, 1'b0);
     u_upstream.lead = $urandom_range(96, 24);
     wait_links(1'b1);
-    void'(plan_symbol(1'b1, 864, STYLE_RANDOM, STYLE_RANDOM, 0));
+    void'(plan_symbol(1'b1, 3456, STYLE_RANDOM, STYLE_RANDOM, 0));
     drain();
     check_up_credits_returned();
     check_status(32'h0000_0000, 32'h0000_0021, "sticky bits after a clean run");
     first = 8;
-    last = 863;
+    last = 3455;
     $display("partial load: %0.2f subcarriers per us", rate_per_us(first, last));
     $display("FIGURE steady_start_ns %0.1f", u_scoreboard.done_time[first]);
     $display("FIGURE steady_end_ns %0.1f", u_scoreboard.done_time[last]);
+    check_rate(first, last, "partial load");
   endtask
 
   // links up and registers alive, but no uplink symbols
@@ -741,21 +799,23 @@ module rumonge_bfn_tb;
     check_up_credits_returned();
   endtask
 
-  // gaps in ant_valid, one after the last beat of every symbol
+  // gaps in ant_valid, one after the last beat of every symbol, and upstream words that arrive just in time,
+  // so that a symbol start of every index waits for its partner
   task automatic run_gaps();
     watchdog_cycles = 14000;
     bring_up();
     write_weights(0, 0, STYLE_RANDOM);
-    config_write(ADDR_SYMBOL_LEN, 32'd40);
+    config_write(ADDR_SYMBOL_LEN, 32'd13);
     set_ctrl(1'b0, 1'b1, 1'b0);
     u_source.gap_permille = 250;
     u_source.gap_max = 6;
     u_upstream.gap_permille = 150;
-    u_upstream.lead = $urandom_range(24, 4);
+    u_upstream.lead = 0;
+    max_drift = 0;
     wait_links(1'b1);
-    void'(plan_symbol(1'b1, 40, STYLE_RANDOM, STYLE_RANDOM, $urandom_range(80, 30)));
-    for (int i = 0; i < 4; i++) begin
-      void'(plan_symbol(1'b0, 40, STYLE_RANDOM, STYLE_RANDOM, $urandom_range(80, 20)));
+    void'(plan_symbol(1'b1, 13, STYLE_RANDOM, STYLE_RANDOM, $urandom_range(60, 20)));
+    for (int i = 0; i < 17; i++) begin
+      void'(plan_symbol(1'b0, 13, STYLE_RANDOM, STYLE_RANDOM, $urandom_range(60, 1)));
     end
     drain();
     check_up_credits_returned();
@@ -822,16 +882,16 @@ module rumonge_bfn_tb;
     watchdog_cycles = 12000;
     bring_up();
     write_weights(0, 0, STYLE_RANDOM);
-    config_write(ADDR_SYMBOL_LEN, 32'd20);
+    config_write(ADDR_SYMBOL_LEN, 32'd21);
     set_ctrl(1'b0, 1'b1, 1'b0);
     u_upstream.lead = 12;
     max_drift = 24;
     wait_links(1'b1);
     for (int i = 0; i < 13; i++) begin
-      g = plan_symbol(i == 0, 20, STYLE_RANDOM, STYLE_RANDOM, 0);
+      g = plan_symbol(i == 0, 21, STYLE_RANDOM, STYLE_RANDOM, 0);
     end
-    ups[2].length = 19;
-    ups[4].length = 21;
+    ups[2].length = 20;
+    ups[4].length = 22;
     ups[7].mark = 1'b0;
     u_upstream.stray_g = 11;
 
@@ -932,6 +992,7 @@ module rumonge_bfn_tb;
     wait_source_at(22, $urandom_range(29, 2));
     core_reset($urandom_range(80, 32));
     drain(4000);
+    check_up_credits_returned();
     check_status(32'h0, 32'h2, "core out of reset");
   endtask
 
@@ -1061,11 +1122,15 @@ module rumonge_bfn_tb;
     u_upstream.online_request = 1'b0;
     core_cycles(32);
     u_upstream.online_request = 1'b1;
+    core_cycles(80);
+    check_status(32'h8, 32'hC, "upstream link down, downstream up");
     core_cycles($urandom_range(250, 100));
     $display("[cycle %0d] downstream neighbour reset", cycle);
     u_downstream.online_request = 1'b0;
     core_cycles(32);
     u_downstream.online_request = 1'b1;
+    core_cycles(80);
+    check_status(32'h0, 32'h8, "downstream link down");
 
     // downstream alone, in the last slot
     wait_source_at(17, 5);
@@ -1102,8 +1167,6 @@ module rumonge_bfn_tb;
     set_ctrl(1'b1, 1'b1, 1'b0);
     wait_source_at(2, 5);
     config_write(ADDR_BEAM_MASK, 32'h0000_8421);
-    wait_output_of(1);
-    u_upstream.online_request = 1'b0;
     wait_source_at(3, 5);
     config_write(ADDR_GROUP_MASK, 32'h0000_FFFE);
     wait_source_at(4, 5);
@@ -1112,6 +1175,7 @@ module rumonge_bfn_tb;
     wait_source_at(5, 5);
     set_ctrl(1'b1, 1'b1, 1'b1);
     drain();
+    check_up_credits_returned();
     $display("saturated words expected: %0d at the high rail, %0d at the low rail", saturated_high, saturated_low);
     if (saturated_high == 0 || saturated_low == 0) begin
       fail("bench: the run did not reach both saturation rails");
@@ -1126,6 +1190,7 @@ module rumonge_bfn_tb;
     int ids[8];
     logic [15:0] unmapped[6] = '{16'h0018, 16'h001C, 16'h0040, 16'h0100, 16'h4000, 16'h7FFC};
     logic [15:0] weight_reads[3] = '{16'h8000, 16'hC3FC, 16'hFFFC};
+    logic [31:0] patterns[4] = '{32'h5555_5555, 32'hAAAA_AAAA, 32'h0000_0000, 32'h1234_5A5B};
     int g;
     watchdog_cycles = 14000;
     bring_up();
@@ -1145,6 +1210,20 @@ module rumonge_bfn_tb;
     reg_check(ADDR_GROUP_MASK, 32'h0000_FFFF);
     reg_write(ADDR_SYMBOL_LEN, 32'hFFFF_F0F0);
     reg_check(ADDR_SYMBOL_LEN, 32'h0000_00F0);
+    foreach (patterns[i]) begin
+      reg_write(ADDR_BEAM_MASK, patterns[i]);
+      reg_check(ADDR_BEAM_MASK, beam_mask_readback(patterns[i][15:0]));
+      reg_write(ADDR_GROUP_MASK, patterns[i]);
+      reg_check(ADDR_GROUP_MASK, {16'h0, patterns[i][15:0]});
+      reg_write(ADDR_SYMBOL_LEN, patterns[i]);
+      reg_check(ADDR_SYMBOL_LEN, {20'h0, patterns[i][11:0]});
+      reg_write(ADDR_CTRL, patterns[i] & 32'hFFFF_FFFD);
+      reg_check(ADDR_CTRL, {29'h0, patterns[i][2], 1'b0, patterns[i][0]});
+    end
+    reg_write(ADDR_BEAM_MASK, 32'hFFFF_FFFF);
+    reg_write(ADDR_GROUP_MASK, 32'hFFFF_FFFF);
+    reg_write(ADDR_SYMBOL_LEN, 32'h0000_00F0);
+    reg_write(ADDR_CTRL, 32'h0000_0000);
     reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
     check_status(32'h0, 32'hFFFF_FFE3, "after writing ones");
     ahb(ADDR_PARAM, 1'b1, 32'h0, EXPECT_EITHER, error, value);
