@@ -228,7 +228,11 @@ proc flow_scan_swap {scan_enable {skip {}}} {
     foreach inst [$block getInsts] {
         foreach {pattern replacement} $::scan_twins {
             if {[regsub $pattern [[$inst getMaster] getName] $replacement twin]} {
-                if {[lsearch -glob $skip [$inst getName]] < 0} { lappend pairs $inst [$db findMaster $twin] }
+                set exempt 0
+                foreach pattern $skip {
+                    if {[string match $pattern [$inst getName]]} { set exempt 1 }
+                }
+                if {!$exempt} { lappend pairs $inst [$db findMaster $twin] }
                 break
             }
         }

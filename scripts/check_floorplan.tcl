@@ -20,6 +20,7 @@ set targets {
         pins         {* {top M5}}
         top_layer    M5
         supply_layer M5
+        supply_top   M5
         keepout_um   0.5
         macros       {}
         scan_chains  {{scan_in scan_out core_clk}}
@@ -27,6 +28,23 @@ set targets {
         scan_exempt  {}
         settings     {utilization aspect pin_edge pin_layer signal_layers clock_layers top_layer
                       scan_max_length scan_chains}
+    }
+    rumonge_bfn {
+        utilization  {0.30 0.70}
+        aspect       {1.5 0.01}
+        pins         {core_clk {left M4} core_rst_n {left M4} ant_* {left M4} up_* {right M4} dn_* {right M4}
+                      ahb_* {bottom M5} fabric_* {bottom M5} scan_* {bottom M5}}
+        top_layer    M7
+        supply_layer M9
+        supply_top   M9
+        keepout_um   0.5
+        macros       {beam_tile {R0 MX} fakeram7_256x256 {R0 MY} fakeram_256x128 {R0 MY}}
+        channels     {beam_tile 12.0}
+        port_reach   {{up_* dn_*} 50.0}
+        scan_chains  {{scan_in[0] scan_out[0] core_clk} {scan_in[1] scan_out[1] core_clk} {scan_in[2] scan_out[2] core_clk} {scan_in[3] scan_out[3] core_clk} {scan_in[4] scan_out[4] core_clk} {scan_in[5] scan_out[5] core_clk} {scan_in[6] scan_out[6] core_clk} {scan_in[7] scan_out[7] core_clk} {scan_in[8] scan_out[8] core_clk} {scan_in[9] scan_out[9] core_clk} {scan_in[10] scan_out[10] core_clk} {scan_in[11] scan_out[11] core_clk} {scan_in[12] scan_out[12] core_clk} {scan_in[13] scan_out[13] core_clk} {scan_in[14] scan_out[14] core_clk} {scan_in[15] scan_out[15] core_clk} {scan_in[16] scan_out[16] core_clk} {scan_in[17] scan_out[17] core_clk} {scan_in[18] scan_out[18] core_clk} {scan_in[19] scan_out[19] core_clk} {scan_in[20] scan_out[20] core_clk} {scan_in[21] scan_out[21] fabric_clk}}
+        scan_max     2000
+        scan_exempt  {*sync_first* *sync_second*}
+        settings     {aspect signal_layers clock_layers top_layer scan_max_length}
     }
 }
 
@@ -185,14 +203,15 @@ foreach bterm [$block getBTerms] {
 }
 pass pins "$signal_pins signal pins checked"
 
-# routing layers: nothing of the level above its top layer
+# routing layers: no signal above the level's top layer, no supply above its own
 set top_level [layer_number [dict get $target top_layer]]
+set supply_level [layer_number [dict get $target supply_top]]
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia]} continue
             set layer [$box getTechLayer]
-            if {[$layer getRoutingLevel] > $top_level} {
+            if {[$layer getRoutingLevel] > $supply_level} {
                 fail layers "supply wire of [$net getName] on [$layer getName]"
                 break
             }
@@ -209,7 +228,90 @@ foreach net [$block getNets] {
         }
     }
 }
-pass layers "nothing above [dict get $target top_layer]"
+pass layers "no signal above [dict get $target top_layer], no supply above [dict get $target supply_top]"
+
+# channels between hardened blocks: the gap to each neighbour that faces a
+# block across a channel, in either direction
+if {[dict exists $target channels]} {
+    lassign [dict get $target channels] cell widest
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $cell} {
+            set box [$inst getBBox]
+            lappend boxes [list [$inst getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        }
+    }
+    set channels 0
+    foreach a $boxes {
+        lassign $a name x1 y1 x2 y2
+        set east 1e9
+        set north 1e9
+        foreach b $boxes {
+            lassign $b other u1 v1 u2 v2
+            if {$other eq $name} continue
+            if {min($y2, $v2) > max($y1, $v1) && $u1 >= $x2} { set east [expr {min($east, $u1 - $x2)}] }
+            if {min($x2, $u2) > max($x1, $u1) && $v1 >= $y2} { set north [expr {min($north, $v1 - $y2)}] }
+        }
+        foreach gap [list $east $north] side {east north} {
+            if {$gap == 1e9} continue
+            incr channels
+            if {$gap > $widest + 1e-6} { fail channels "[format %.3f $gap] um $side of $name, over $widest" }
+        }
+    }
+    pass channels "$channels channels between $cell blocks"
+}
+
+# Port registers: each port's register, reached through buffers and
+# inverters and at most one other gate, stands within reach of its pin.
+# Registers without a scan input (reset synchronizers) are no port registers.
+proc port_registers {bterm} {
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set found {}
+    set front [list [list [$bterm getNet] 0]]
+    while {[llength $front]} {
+        set front [lassign $front entry]
+        lassign $entry net gates
+        foreach iterm [$net getITerms] {
+            if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master getType] eq "BLOCK"} continue
+            if {[$master findMTerm SI] ne "NULL"} { lappend found $inst; continue }
+            set more [expr {$gates + ![regexp {^(BUF|HB|INV)} [$master getName]]}]
+            if {$more > 1 || [$master findMTerm CLK] ne "NULL"} continue
+            foreach other [$inst getITerms] {
+                if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+                    lappend front [list [$other getNet] $more]
+                }
+            }
+        }
+    }
+    return $found
+}
+if {[dict exists $target port_reach]} {
+    lassign [dict get $target port_reach] patterns reach
+    set ports 0
+    set farthest 0.0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[lsearch -glob -exact $patterns $name] < 0 && ![llength [lmap pattern $patterns { if {[string match $pattern $name]} { set pattern } else { continue } }]]} continue
+        set bpin [lindex [$bterm getBPins] 0]
+        if {$bpin eq ""} continue
+        set pin [$bpin getBBox]
+        set px [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+        set py [um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+        set registers [port_registers $bterm]
+        if {![llength $registers]} { fail port_reach "$name has no register next to it"; continue }
+        foreach inst $registers {
+            set box [$inst getBBox]
+            set distance [expr {hypot([um [expr {([$box xMin] + [$box xMax]) / 2}]] - $px, [um [expr {([$box yMin] + [$box yMax]) / 2}]] - $py)}]
+            set farthest [expr {max($farthest, $distance)}]
+            if {$distance > $reach} { fail port_reach "[$inst getName] stands [format %.1f $distance] um from $name, over $reach" }
+        }
+        incr ports
+    }
+    pass port_reach "$ports ports, registers at most [format %.1f $farthest] um from their pins"
+}
 
 # scan: each chain from its input port through SI pins to its output port,
 # within one clock domain, and every flop on a chain
@@ -253,7 +355,12 @@ set flops {}
 set registers 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] eq "BLOCK" || [lsearch -glob [dict get $target scan_exempt] [$inst getName]] >= 0} continue
+    if {[$master getType] eq "BLOCK"} continue
+    set exempt 0
+    foreach pattern [dict get $target scan_exempt] {
+        if {[string match $pattern [$inst getName]]} { set exempt 1 }
+    }
+    if {$exempt} continue
     set clocked 0
     set gate 0
     foreach mterm [$master getMTerms] {
@@ -304,8 +411,15 @@ foreach chain [dict get $target scan_chains] {
     }
     pass scan "chain $scan_in to $scan_out: $length flops on $clock"
 }
-set missing [expr {[llength $flops] - [llength [lsort -unique $on_chain]]}]
+set chained [dict create]
+foreach name $on_chain { dict set chained $name 1 }
+set missing 0
+foreach name $flops {
+    if {![dict exists $chained $name]} { incr missing }
+    dict unset chained $name
+}
 if {$missing} { fail scan "$missing scan flops are on no chain" }
+foreach name [dict keys $chained] { fail scan "$name is on a chain, but exempt from scan" }
 pass scan "$registers registers, [llength $flops] scan flops"
 
 if {$failures} {
