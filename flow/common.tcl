@@ -70,8 +70,12 @@ proc flow_wires {} {
 # checks can fail on it. The timer itself only warns.
 set unmatched_queries {}
 proc flow_read_sdc {} {
-    # scan_en stays free in the flow, so that shift paths get hold repair
-    set ::flow_scan_free 1
+    # scan_en stays free in the flow, so that shift paths get hold repair. A
+    # timing view holds it off, as the functional mode does, because the
+    # parent cannot carry a constant on a model's pin into the model.
+    if {![info exists ::flow_timing_view]} {
+        set ::flow_scan_free 1
+    }
     foreach query {get_ports get_pins get_cells get_nets get_clocks} {
         rename ::$query ::flow_sta_$query
         proc ::$query {args} [string map [list QUERY $query] {
