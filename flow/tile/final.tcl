@@ -14,7 +14,6 @@ set fill_masters [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
     expr {[string match FILLER_* [$inst getName]] ? [[$inst getMaster] getName] : [continue]}
 }]]
 write_verilog -remove_cells [concat $tap_master $fill_masters] $build_dir/final.v
-write_sdc $build_dir/final.sdc
 
 # timing on extracted wires, after the save, since extraction drops the
 # router's patches
@@ -24,5 +23,12 @@ flow_report_timing
 flow_report_clock_pins
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/final.limits.rpt
 flow_figure limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+flow_report_port_tree scan_en
 report_design_area
 flow_report_flavours
+
+# Hand-off constraints: the functional mode as sign-off reads it, with
+# scan_en held off and the port budgets against this tree's mean arrival.
+unset flow_scan_free
+read_sdc $env(FLOW_SDC)
+write_sdc $build_dir/final.sdc
