@@ -72,13 +72,14 @@ tile-picture: tile-gds
 tile-abstract: tile-final
 	@$(call pnr_stage,$(TILE),tile,abstract_ss,$(TILE_DIR)/final.odb,$(TILE_DIR)/beam_tile.lef $(TILE_DIR)/beam_tile_ss.lib $(TILE_DIR)/abstract_ss.spef,abstract)
 	@$(call pnr_stage,$(TILE),tile,abstract_ff,$(TILE_DIR)/final.odb,$(TILE_DIR)/beam_tile_ff.lib,abstract)
+	@$(call pnr_stage,$(TILE),tile,abstract_tt,$(TILE_DIR)/final.odb,$(TILE_DIR)/beam_tile_tt.lib,abstract)
 
-# hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC
+# hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC
 TILE_HANDOFF := $(TILE_DIR)/handoff
 tile-handoff: tile-gds tile-abstract
 	@mkdir -p $(TILE_HANDOFF)
 	cp $(TILE_DIR)/final.gds $(TILE_HANDOFF)/beam_tile.gds
-	cp $(TILE_DIR)/beam_tile.lef $(TILE_DIR)/beam_tile_ss.lib $(TILE_DIR)/beam_tile_ff.lib $(TILE_HANDOFF)/
+	cp $(TILE_DIR)/beam_tile.lef $(TILE_DIR)/beam_tile_ss.lib $(TILE_DIR)/beam_tile_tt.lib $(TILE_DIR)/beam_tile_ff.lib $(TILE_HANDOFF)/
 	cp $(TILE_DIR)/final.v $(TILE_HANDOFF)/beam_tile.v
 	cp $(TILE_DIR)/abstract_ss.spef $(TILE_HANDOFF)/beam_tile.spef
 	cp $(TILE_DIR)/final.sdc $(TILE_HANDOFF)/beam_tile.sdc

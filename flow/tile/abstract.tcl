@@ -1,5 +1,5 @@
 # beam_tile abstract, parasitics and the timing view of one corner (stage
-# abstract_ss or abstract_ff), from the final layout
+# abstract_ss, abstract_tt or abstract_ff), from the final layout
 
 source flow/common.tcl
 set corner [lindex [split $stage _] end]
