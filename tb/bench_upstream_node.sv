@@ -112,6 +112,13 @@ module bench_upstream_node (
     seq = s;
   endfunction
 
+  // a symbol of length 0 is one that the upstream node lost
+  function automatic void skip_lost();
+    while (g < ups_count && ups[g].length == 0 && k == 0 && p == 0) begin
+      g++;
+    end
+  endfunction
+
   function automatic void advance();
     p++;
     if (p == num_pairs) begin
@@ -123,6 +130,7 @@ module bench_upstream_node (
         g++;
       end
     end
+    skip_lost();
   endfunction
 
   function automatic int symbol_start_seq(int symbol);
@@ -180,6 +188,7 @@ module bench_upstream_node (
     end
 
     // next word
+    skip_lost();
     w = '0;
     w.online = level;
     wg = -1;

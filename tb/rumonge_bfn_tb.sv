@@ -237,6 +237,24 @@ module rumonge_bfn_tb;
     end
   end
 
+  // a beat held off for this long means the run cannot go on
+  localparam int STALL_LIMIT = 4000;
+  int stalled_cycles = 0;
+
+  always @(posedge core_clk) begin
+    if (ant_valid === 1'b1 && ant_ready !== 1'b1 && core_rst_n === 1'b1 && core_cfg.run) begin
+      stalled_cycles++;
+    end else begin
+      stalled_cycles = 0;
+    end
+    if (stalled_cycles == STALL_LIMIT && !run_ended) begin
+      fail($sformatf("antenna input held off for %0d cycles at symbol %0d (index %0d) subcarrier %0d beat %0d; upstream node at symbol %0d subcarrier %0d",
+                     STALL_LIMIT, u_source.g, loc[u_source.g].index, u_source.k, u_source.beat, u_upstream.g,
+                     u_upstream.k));
+      end_run();
+    end
+  end
+
   // ---------------------------------------------------------------------------------------------
   // port rules of the core domain, every cycle
 
@@ -702,22 +720,25 @@ module rumonge_bfn_tb;
     int slot_b;
     int first;
     int last;
-    watchdog_cycles = 16000;
+    watchdog_cycles = 18000;
     bring_up();
     write_weights(0, 0, STYLE_RANDOM);
-    config_write(ADDR_SYMBOL_LEN, 32'd216);
+    write_weights(0, 1, STYLE_RANDOM);
+    config_write(ADDR_SYMBOL_LEN, 32'd240);
     set_ctrl(1'b0, 1'b1, 1'b0);
     u_upstream.lead = $urandom_range(96, 24);
     wait_links(1'b1);
     check_status(32'h0000_000C, 32'h0000_003F, "links up");
 
-    void'(plan_symbol(1'b1, 216, STYLE_RANDOM, STYLE_RANDOM, 0));
-    void'(plan_symbol(1'b0, 216, STYLE_RANDOM, STYLE_RANDOM, 0));
+    // each symbol crosses from PRB group 0 to group 1
+    void'(plan_symbol(1'b1, 240, STYLE_RANDOM, STYLE_RANDOM, 0));
+    void'(plan_symbol(1'b0, 240, STYLE_RANDOM, STYLE_RANDOM, 0));
 
     // the next slot's bank, written while this slot runs on the other one
     wait_source_at(0, 2);
     set_ctrl(1'b0, 1'b1, 1'b1);
     write_weights(1, 0, STYLE_RANDOM);
+    write_weights(1, 1, STYLE_RANDOM);
     if (u_source.g >= 2) begin
       fail("bench: the second slot was planned after the first had ended, so ant_valid fell at the slot start");
     end
@@ -733,7 +754,7 @@ module rumonge_bfn_tb;
 
     // steady window: the first slot, past its first subcarriers
     first = 16;
-    last = 431;
+    last = 479;
     $display("steady window: subcarriers %0d to %0d, %0d cycles", first, last,
              u_scoreboard.done_cycle[last] - u_scoreboard.done_cycle[first]);
     $display("FIGURE steady_start_ns %0.1f", u_scoreboard.done_time[first]);
@@ -751,11 +772,11 @@ module rumonge_bfn_tb;
     bring_up();
     // every group gets weights for the enabled tiles, so that a group wrongly taken as active shows
     for (int group = 0; group < 16; group++) begin
-      write_weights(0, group, STYLE_RANDOM, 1'b0, 16'h1111);
+      write_weights(0, group, STYLE_RANDOM, 1'b0, 16'h8421);
     end
     config_write(ADDR_SYMBOL_LEN, 32'd3456);
-    config_write(ADDR_BEAM_MASK, 32'h0000_1111);
-    config_write(ADDR_GROUP_MASK, 32'h0000_1111);
+    config_write(ADDR_BEAM_MASK, 32'h0000_8421);
+    config_write(ADDR_GROUP_MASK, 32'h0000_8421);
     set_ctrl(1'b0, 1'b1, 1'b0);
     u_upstream.lead = $urandom_range(96, 24);
     wait_links(1'b1);
@@ -887,9 +908,10 @@ module rumonge_bfn_tb;
     u_upstream.lead = 12;
     max_drift = 24;
     wait_links(1'b1);
-    for (int i = 0; i < 13; i++) begin
-      g = plan_symbol(i == 0, 21, STYLE_RANDOM, STYLE_RANDOM, 0);
+    for (int i = 0; i < 16; i++) begin
+      g = plan_symbol(i == 0, (i == 14) ? 1 : 21, STYLE_RANDOM, STYLE_RANDOM, 0);
     end
+    ups[14].length = 0;
     ups[2].length = 20;
     ups[4].length = 22;
     ups[7].mark = 1'b0;
@@ -912,6 +934,10 @@ module rumonge_bfn_tb;
     check_status(32'h0, 32'h1, "slip cleared");
     wait_source_at(12, 10);
     check_status(32'h1, 32'h1, "slip after an up_sym inside a subcarrier");
+    reg_write(ADDR_STATUS, 32'h1);
+    check_status(32'h0, 32'h1, "slip cleared");
+    wait_source_at(15, 10);
+    check_status(32'h1, 32'h1, "slip after a lost upstream symbol");
     reg_write(ADDR_STATUS, 32'h1);
     drain();
     check_up_credits_returned();
@@ -953,8 +979,8 @@ module rumonge_bfn_tb;
   // core reset alone: mid-slot at a random phase, at a slot end with upstream leading, and in a head node
   task automatic run_core_reset();
     int g;
-    int slot_sizes[5] = '{4, 3, 14, 3, 2};
-    watchdog_cycles = 22000;
+    int slot_sizes[5] = '{6, 3, 14, 3, 2};
+    watchdog_cycles = 24000;
     bring_up();
     write_weights(0, 0, STYLE_RANDOM);
     write_weights(1, 0, STYLE_RANDOM);
@@ -963,6 +989,7 @@ module rumonge_bfn_tb;
     u_upstream.delay = 40;
     u_downstream.delay = 40;
     u_upstream.lead = 12;
+    max_drift = 16;
     wait_links(1'b1);
     foreach (slot_sizes[i]) begin
       for (int j = 0; j < slot_sizes[i]; j++) begin
@@ -970,26 +997,27 @@ module rumonge_bfn_tb;
       end
     end
 
-    // a slot on bank 1 that has already chosen bank 0 for the next one, reset in its second symbol
+    // A slot on bank 1 that has already chosen bank 0 for the next one, reset in its second symbol. The
+    // next slot start is far enough away that the upstream node sends it after the link is back up.
     wait_source_at(0, 5);
     set_ctrl(1'b0, 1'b1, 1'b0);
     wait_source_at(1, $urandom_range(29, 2));
     ahb_during_core_reset(160);
-    wait_source_at(5, 10);
+    wait_source_at(7, 10);
     check_status(32'h0, 32'h10, "bank in use after the reset");
     set_ctrl(1'b0, 1'b1, 1'b1);
 
     // the shortest reset, near the end of a slot, with the next slot's first symbol already upstream
-    wait_source_at(6, 26);
-    while (u_upstream.g < 7) begin
+    wait_source_at(8, 26);
+    while (u_upstream.g < 9) begin
       @(posedge core_clk);
     end
     core_reset(32);
 
     // chain head from the third slot on, with the upstream node still sending, then reset
-    wait_source_at(20, 3);
+    wait_source_at(22, 3);
     set_ctrl(1'b1, 1'b1, 1'b0);
-    wait_source_at(22, $urandom_range(29, 2));
+    wait_source_at(24, $urandom_range(29, 2));
     core_reset($urandom_range(80, 32));
     drain(4000);
     check_up_credits_returned();
