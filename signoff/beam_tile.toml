@@ -15,6 +15,16 @@ sdc = ["constraints/beam_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/beam_tile.shift.sdc"]
 
+# The top's SRAMs, for the bench in which the tile is tested where it
+# stands; the project's models overwrite on a write.
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
 # scan is added in layout
 [[inserted]]
 hold = { scan_en = 0 }
