@@ -89,8 +89,12 @@ module bench_scoreboard (
       for (int p = 0; p < num_pairs; p++) begin
         for (int c = 0; c < 4; c++) begin
           if (expected_word(e.g, e.k, p, c[1] ? s.cfg_alt : s.cfg, s.bank, !c[0]) === data) begin
-            $display("      the word is pair %0d of symbol %0d subcarrier %0d (%s upstream%s)", p, e.g, e.k,
-                     c[0] ? "zero" : "paired", c[1] ? ", written configuration" : "");
+            string upstream;
+            string configuration;
+            upstream = c[0] ? "zero" : "paired";
+            configuration = c[1] ? ", written configuration" : "";
+            $display("      the word is pair %0d of symbol %0d subcarrier %0d (%0s upstream%0s)", p, e.g, e.k,
+                     upstream, configuration);
             found++;
           end
         end

@@ -555,6 +555,23 @@ module rumonge_bfn_tb;
     end
   endtask
 
+  // With the weights in place a beat waits only at a slot start that switches banks or after a short
+  // symbol, so the antenna input is never held off between these two source positions.
+  task automatic no_stall_between(int g_from, int k_from, int g_to, int k_to, string what);
+    longint held;
+    held = 0;
+    wait_source_at(g_from, k_from);
+    while (u_source.g < g_to || (u_source.g == g_to && u_source.k < k_to)) begin
+      @(posedge core_clk);
+      if (ant_valid === 1'b1 && ant_ready !== 1'b1) begin
+        held++;
+      end
+    end
+    if (held != 0) begin
+      fail($sformatf("%s: the antenna input was held off for %0d cycles in steady traffic", what, held));
+    end
+  endtask
+
   // the specified rate, 140 M subcarriers per second, over a window of completed subcarriers
   task automatic check_rate(int first, int last, string what);
     real rate;
@@ -734,6 +751,10 @@ module rumonge_bfn_tb;
     void'(plan_symbol(1'b1, 240, STYLE_RANDOM, STYLE_RANDOM, 0));
     void'(plan_symbol(1'b0, 240, STYLE_RANDOM, STYLE_RANDOM, 0));
 
+    fork
+      no_stall_between(0, 16, 1, 239, "workload");
+    join_none
+
     // the next slot's bank, written while this slot runs on the other one
     wait_source_at(0, 2);
     set_ctrl(1'b0, 1'b1, 1'b1);
@@ -781,6 +802,9 @@ module rumonge_bfn_tb;
     u_upstream.lead = $urandom_range(96, 24);
     wait_links(1'b1);
     void'(plan_symbol(1'b1, 3456, STYLE_RANDOM, STYLE_RANDOM, 0));
+    fork
+      no_stall_between(0, 8, 0, 3455, "partial load");
+    join_none
     drain();
     check_up_credits_returned();
     check_status(32'h0000_0000, 32'h0000_0021, "sticky bits after a clean run");
@@ -1099,6 +1123,9 @@ module rumonge_bfn_tb;
     for (int i = 0; i < 14; i++) begin
       g = plan_symbol(i == 0, 32, STYLE_RANDOM, STYLE_RANDOM, 0);
     end
+    // an upstream symbol one short before each reset leaves the core's slip toggle at 1
+    ups[1].length = 31;
+    ups[6].length = 31;
 
     for (int round = 0; round < 2; round++) begin
       // the request toggle stands at the parity of the snapshots sent so far
@@ -1108,6 +1135,8 @@ module rumonge_bfn_tb;
       end
       $display("fabric reset with the request toggle at %0d", transfers % 2);
       mask = 16'($urandom_range(16'hFFFF, 1)) | 16'h0101;
+      wait_source_at(2 + 5 * round, 2);
+      check_status(32'h1, 32'h1, "slip before the fabric reset");
       wait_source_at(2 + 5 * round, 8);
       amb = amb_count;
       amb_count++;
