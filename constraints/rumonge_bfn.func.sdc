@@ -80,14 +80,23 @@ set_input_delay {*}$fabric_outside -min 0 [get_ports "scan_in\[$fabric_chain\]"]
 set_output_delay {*}$fabric_outside -max 2000 [get_ports "scan_out\[$fabric_chain\]"]
 set_output_delay {*}$fabric_outside -min 0 [get_ports "scan_out\[$fabric_chain\]"]
 
+# In this mode scan_en is low, so no flop takes its scan input, and the
+# setup checks from the scan input ports are false. The top's scan flops
+# time their scan inputs whatever scan_en holds, and so does a tile's timing
+# view, which cannot carry the tile's own case analysis. The chain of a north
+# tile runs some 200 um from its port on the south edge. Hold stays checked,
+# and the shift constraints time these paths in full.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
 # resets
 # Both resets are asserted asynchronously and feed only reset synchronizers,
 # whose release is synchronous. Each gets a zero input delay on its own clock,
 # so that the bound counts from the pin, and one core period bounds the raw
-# reset's spread over the synchronizers of both domains. Hold does not apply
-# to an asynchronous edge.
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay {*}$fabric_outside 0 [get_ports fabric_rst_n]
+# reset's spread over the synchronizers of both domains. The delay names no
+# reference pin, which would add the tree's latency to the bound. Hold does
+# not apply to an asynchronous edge.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock fabric_clk 0 [get_ports fabric_rst_n]
 set raw_resets [get_ports {core_rst_n fabric_rst_n}]
 set_max_delay 889 -ignore_clock_latency -from $raw_resets
 set_false_path -hold -from $raw_resets
