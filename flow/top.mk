@@ -4,22 +4,26 @@ TOP           := rumonge_bfn
 TOP_DIR       := $(BUILD)/$(TOP)
 TOP_RTL       ?= $(sort $(wildcard rtl/*.sv))
 rumonge_bfn_SDC := constraints/rumonge_bfn.func.sdc
+TOP_SHIFT_SDC := constraints/rumonge_bfn.shift.sdc
+export TOP_SHIFT_SDC
 
 # The tile enters as its abstract and its slow-corner timing view, from the
 # tile's routed database.
 TOP_TILE_LEF  ?= $(TILE_DIR)/beam_tile.lef
 TOP_TILE_LIB  ?= $(TILE_DIR)/beam_tile_ss.lib
+TOP_TILE_LIB_FF ?= $(TILE_DIR)/beam_tile_ff.lib
 TOP_SRAMS     := fakeram7_256x256 fakeram_256x128
 TOP_SRAM_LIBS := $(foreach ram,$(TOP_SRAMS),$(LIB_DIR)/$(ram).lib)
 TOP_MACRO_LEFS := $(foreach ram,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(ram).lef) $(TOP_TILE_LEF)
 TOP_MACRO_LIBS := $(TOP_SRAM_LIBS) $(TOP_TILE_LIB)
-export TOP_MACRO_LEFS TOP_MACRO_LIBS
+TOP_MACRO_LIBS_FF := $(TOP_SRAM_LIBS) $(TOP_TILE_LIB_FF)
+export TOP_MACRO_LEFS TOP_MACRO_LIBS TOP_MACRO_LIBS_FF
 
 TOP_FLOW := flow/top/geometry.tcl flow/top/load.tcl $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS)
 TOP_FLOORPLAN := $(TOP_FLOW) flow/top/clock_plan.tcl flow/top/pins.tcl flow/top/grid.tcl
 
 .PHONY: top top-synth top-floorplan top-scan top-place top-stitch top-placed top-checks \
-        top-bumps top-picture top-floorplan-check ci-top
+        top-bumps top-picture top-floorplan-check ci-top top-cts top-groute top-route
 
 top: top-placed
 
@@ -64,3 +68,16 @@ ci-top: top-checks
 
 TOP_ALL := top
 TOP_CI := top-synth
+
+# back end: clock tree, routing, ECO, fill, GDS and hand-off views
+TOP_BACK := $(TOP_FLOW) $(TOP_SHIFT_SDC)
+
+top-cts: top-placed
+	@$(call pnr_stage,$(TOP),top,cts,$(TOP_BACK) flow/top/clock_plan.tcl $(TOP_DIR)/placed.odb,$(TOP_DIR)/cts.odb)
+
+# fails on overflow, or on setup missed by more than the settings allow
+top-groute: top-cts
+	@$(call pnr_stage,$(TOP),top,groute,$(TOP_BACK) flow/top/clock_plan.tcl $(TOP_DIR)/cts.odb,$(TOP_DIR)/groute.odb)
+
+top-route: top-groute
+	@$(call pnr_stage,$(TOP),top,route,$(TOP_BACK) flow/top/clock_plan.tcl $(TOP_DIR)/groute.odb,$(TOP_DIR)/route.odb)

@@ -57,3 +57,39 @@ set place_density 0.50
 set core_chains 5
 set scan_band 2.7
 set scan_max_length 2000
+
+# Clock tree. The trunk buffers stand in the keep-outs along the spine, and
+# the tree builder balances everything below the root, the tiles' clock pins
+# against their own insertion delay from the tile's timing view. Wires are
+# priced as M6, where the trunk and the upper levels run. Skew is held to
+# 20 ps, under half of the 44 ps that port registers may lie from the mean.
+set clock_trunk_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M6
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_skew_limit 20
+set clock_slew_aim 50
+set sram_masters {fakeram7_256x256 fakeram_256x128}
+
+# the link and antenna ports whose registers sign-off holds to the mean arrival
+set port_register_ports {ant_* up_* dn_*}
+
+# Repair margins in ps. Every hold picosecond at FF on a port path costs
+# two to three at SS, where the link inputs have no time to spare.
+set setup_margin 10
+set hold_margin 5
+
+# Global route: capacity kept back for the detailed router on each layer.
+# M2 and M3 keep a fifth for the ways into cell pins. The upper layers keep
+# little, since the link pins and the spine's west end, where the top's
+# wires crowd, would overflow with more.
+set route_adjustments {M2 0.15 M3 0.15 M4 0.05 M5 0.05 M6 0.0 M7 0.0}
+
+# Detailed routing starts only from a global route without overflow, and
+# with setup missed by no more than this (ps).
+set route_start_wns -15.0
+
+# Fill of the rows after routing, largest first, in every flavour, since a
+# gap takes the threshold implant of the cells beside it.
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+                DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

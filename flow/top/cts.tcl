@@ -1,0 +1,41 @@
+# rumonge_bfn clock tree: the trunk along the spine, the balanced tree below
+# its root, and repair at SS and FF in both modes
+
+source flow/common.tcl
+source flow/top/geometry.tcl
+source flow/top/load.tcl
+source flow/top/clock_plan.tcl
+top_load placed {ss ff}
+
+top_build_trunk $clock_trunk_buffer
+flow_report_port_tree core_clk
+
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    {*}[flow_options clock_tree_synthesis]
+
+# The port budgets count from the registers' mean clock arrival, which only
+# the tree gives, so the constraints are read again.
+set clock_tree_built 1
+flow_read_sdc
+top_read_shift_mode {ss ff}
+estimate_parasitics -placement
+flow_report_clock_pins
+top_report_port_registers core_clk $port_register_ports
+top_report_macro_clocks core_clk $sram_masters
+flow_report_timing
+
+repair_design
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+flow_report_timing
+flow_report_clock_pins
+top_report_port_registers core_clk $port_register_ports
+top_report_macro_clocks core_clk $sram_masters
+flow_report_port_tree scan_en
+report_design_area
+flow_report_flavours
+flow_save
