@@ -171,8 +171,8 @@ Floorplan
 ---------
 
 The sizes below are first estimates from the specification's cell counts.
-They will be replaced by the figures of the first synthesis (see First
-synthesis).
+The first synthesis came out far smaller, and the outlines that the flow now
+uses are derived from it in First synthesis.
 
 Tile
 ~~~~
@@ -435,22 +435,39 @@ outlines above follow from the tile's placed area at 58%.
      - first synthesis
    * - tile cells
      - 24,000
-     - to be measured by the first synthesis
+     - 10,329 (RTL a3a6669), 9,131 after the weight select moved (762b260)
    * - tile flops
      - about 1,500
-     - to be measured by the first synthesis
+     - 1,763, then 1,826
    * - top cells, without the tiles
      - 16,000
-     - to be measured by the first synthesis
-   * - placed cells at 16 tiles
+     - 12,513 standard cells and 24 macros
+   * - synthesized cells at 16 tiles
      - 400,000
-     - to be measured by the first synthesis
+     - 16 x 9,131 + 12,513 = 158,609
    * - NUM_TILES chosen
      - 16
-     - to be measured by the first synthesis
+     - 16, the largest that the architecture accepts
    * - tile outline at 58%
      - 83 x 55 um
-     - to be measured by the first synthesis
+     - 62.802 x 41.850 um (2,628 um2)
    * - die outline at 3:2
      - 520 x 347 um
-     - to be measured by the first synthesis
+     - 455.274 x 303.480 um (138,167 um2)
+
+With these counts the rule above gives (400,000 - 12,513) / 9,131 = 42 tiles,
+which is far beyond the architecture's 16. We keep ``NUM_TILES`` at 16, and the
+corrected planned size of the design is about 160,000 synthesized cells, or
+about 190,000 placed cells once the routed tile's 10,931 cells (scan, clock
+tree and hold buffers in) and the top's growth in layout are counted. The
+design is neither padded nor cut to meet the old estimate.
+
+The tile's outline comes from the synthesized area with flops counted at
+their scan twins' area, 4% for placement growth and the taps, at 58% and
+1.5:1. The die keeps 3:2 and takes its width from the array: the weight block
+(2 x 33.25 um SRAMs and a 21.6 um channel), a 17.28 um strip, four tile
+columns with 3.024 um channels, a 17.28 um strip, the alignment block (2 x
+16.72 um SRAMs and a 17.28 um channel) and a 17.28 um port strip, 450.94 um in
+all with 2.16 um margins. The array of four tile rows, two 11.88 um row
+channels and the 11.88 um spine is 203 um tall, so about 48 um bands above
+and below it stay spare.
