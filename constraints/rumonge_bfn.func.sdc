@@ -23,8 +23,11 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 # the shift constraints.
 set_case_analysis 0 [get_ports scan_en]
 
-# drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Drivers and loads. The top's timing views are written without the
+# drivers, which the model would otherwise count into every arc.
+if {![info exists ::flow_timing_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 set core_outside [at_mean_arrival core_clk]
@@ -87,6 +90,10 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports "scan_out\[$fabric_chain\]
 # tile runs some 200 um from its port on the south edge. Hold stays checked,
 # and the shift constraints time these paths in full.
 set_false_path -setup -from [get_ports {scan_in[*]}]
+
+# Nothing samples the scan outputs in this mode, where they show the last
+# flop of each chain. A tile's chain reaches the south edge from as far.
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # resets
 # Both resets are asserted asynchronously and feed only reset synchronizers,
