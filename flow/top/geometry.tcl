@@ -126,8 +126,9 @@ proc top_port_registers {ports {depth 3}} {
 }
 
 # An inclusive region over a box beside the pins of the ports, holding the
-# ports' registers; it spans the pins' stretch of the edge and reach / 2 more.
-proc top_port_region {name ports x1 x2 reach} {
+# ports' registers; it spans the pins' stretch of the edge and the margin
+# more at each end.
+proc top_port_region {name ports x1 x2 margin} {
     set block [ord::get_db_block]
     set registers [top_port_registers $ports]
     set y1 1e9
@@ -138,8 +139,8 @@ proc top_port_region {name ports x1 x2 reach} {
         set y2 [expr {max($y2, $y)}]
     }
     set core [$block getCoreArea]
-    set y1 [expr {max([top_um [$core yMin]], $y1 - $reach / 2)}]
-    set y2 [expr {min([top_um [$core yMax]], $y2 + $reach / 2)}]
+    set y1 [expr {max([top_um [$core yMin]], $y1 - $margin)}]
+    set y2 [expr {min([top_um [$core yMax]], $y2 + $margin)}]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region [top_dbu $x1] [top_dbu $y1] [top_dbu $x2] [top_dbu $y2]

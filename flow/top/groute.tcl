@@ -16,8 +16,11 @@ global_route -congestion_report_file $build_dir/reports/groute.congestion.rpt
 estimate_parasitics -global_routing
 flow_report_timing
 
+# Only timing is repaired here. repair_design on global routes took some
+# 1,400 nets for long wires and strung up to 14 buffers on one port's path,
+# which setup repair then could not take back. Limits on the routed wires
+# are the ECO's.
 global_route -start_incremental
-repair_design
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -12,9 +12,9 @@ set core [$block getCoreArea]
 set core_west [top_um [$core xMin]]
 set core_east [top_um [$core xMax]]
 set link_registers [top_port_region link_ports [top_ports {up_* dn_*}] \
-    [expr {$core_east - $port_strip}] $core_east $port_register_reach]
+    [expr {$core_east - $port_strip}] $core_east $link_region_margin]
 set antenna_registers [top_port_region antenna_ports [top_ports {ant_*}] \
-    $core_west [expr {$core_west + $antenna_register_reach}] $spine_height]
+    $core_west [expr {$core_west + $antenna_register_reach}] [expr {$spine_height / 2}]]
 flow_figure link_port_registers [llength $link_registers]
 flow_figure antenna_port_registers [llength $antenna_registers]
 

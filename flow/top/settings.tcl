@@ -42,6 +42,12 @@ set sram_grid_y 2.16
 set port_register_reach 50.0
 set antenna_register_reach 40.0
 
+# The link registers' region spans the pins' stretch of the edge and this
+# much more at each end. Over the whole reach, registers stood up to 60 um
+# from their pins, and that wire cost the link inputs some 30 ps at SS,
+# where the hold padding that FF needs leaves them none to spare.
+set link_region_margin 8.0
+
 # top logic may fill the free rows to this share
 set max_utilization 0.50
 
