@@ -23,9 +23,10 @@ TOP_FLOW := flow/top/geometry.tcl flow/top/load.tcl $(TOP_MACRO_LEFS) $(TOP_MACR
 TOP_FLOORPLAN := $(TOP_FLOW) flow/top/clock_plan.tcl flow/top/pins.tcl flow/top/grid.tcl
 
 .PHONY: top top-synth top-floorplan top-scan top-place top-stitch top-placed top-checks \
-        top-bumps top-picture top-floorplan-check ci-top top-cts top-groute top-route
+        top-bumps top-picture top-floorplan-check ci-top top-cts top-groute top-route \
+        top-eco top-final top-gds top-final-picture top-abstract top-handoff top-signoff-layout
 
-top: top-placed
+top: top-handoff top-final-picture
 
 # The reset synchronizers need DFFASRHQNx1, the kit's only flop with an
 # asynchronous clear.
@@ -70,7 +71,7 @@ TOP_ALL := top
 TOP_CI := top-synth
 
 # back end: clock tree, routing, ECO, fill, GDS and hand-off views
-TOP_BACK := $(TOP_FLOW) $(TOP_SHIFT_SDC)
+TOP_BACK := $(TOP_FLOW) $(TOP_MACRO_LIBS_FF) $(TOP_SHIFT_SDC)
 
 top-cts: top-placed
 	@$(call pnr_stage,$(TOP),top,cts,$(TOP_BACK) flow/top/clock_plan.tcl $(TOP_DIR)/placed.odb,$(TOP_DIR)/cts.odb)
@@ -81,3 +82,47 @@ top-groute: top-cts
 
 top-route: top-groute
 	@$(call pnr_stage,$(TOP),top,route,$(TOP_BACK) flow/top/clock_plan.tcl $(TOP_DIR)/groute.odb,$(TOP_DIR)/route.odb)
+
+top-eco: top-route
+	@$(call pnr_stage,$(TOP),top,eco,$(TOP_BACK) flow/top/clock_plan.tcl $(TOP_DIR)/route.odb,$(TOP_DIR)/eco.odb)
+
+top-final: top-eco
+	@$(call pnr_stage,$(TOP),top,final,$(TOP_BACK) flow/top/clock_plan.tcl $(TOP_DIR)/eco.odb,$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.sdc)
+
+# GDS of the final DEF with the kit's cell layouts and the tile's own GDS;
+# the kit gives the SRAMs no layout, so they stay empty cells
+TOP_TILE_GDS ?= $(TILE_DIR)/final.gds
+TOP_STREAM = scripts/stream_gds.py --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) \
+    --cells $(CELL_GDS) --blocks $(TOP_TILE_GDS) --empty $(TOP_SRAMS)
+top-gds: top-final $(if $(filter $(TILE_DIR)/%,$(TOP_TILE_GDS)),tile-gds)
+	@$(STAGE) -d $(TOP_DIR) -n gds -o "$(TOP_DIR)/final.gds" \
+	    -i "scripts/stream_gds.py $(TOP_DIR)/final.def $(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) $(CELL_GDS) $(TOP_TILE_GDS)" -- \
+	    $(PYTHON) $(TOP_STREAM) --def $(TOP_DIR)/final.def --out $(TOP_DIR)/final.gds
+
+# picture of the routed top from its GDS, drawn by KLayout: the top's M6
+# green and M7 blue over the tiles' M4 grey and M5 red
+TOP_PICTURE_LAYERS := 40/0:\#b0b0b0 50/0:\#c05050 60/0:\#40a040 70/0:\#3060d0
+top-final-picture: top-gds
+	@$(STAGE) -d $(TOP_DIR) -n final_picture -i "scripts/layout_picture.py $(TOP_DIR)/final.gds" -o "$(TOP_DIR)/final.png" -- \
+	    $(PYTHON) scripts/layout_picture.py --gds $(TOP_DIR)/final.gds --layers $(KLAYOUT_LAYERS) \
+	    --show $(TOP_PICTURE_LAYERS) --width 1000 --out $(TOP_DIR)/final.png
+
+# abstract, parasitics and timing views, one corner a session
+top-abstract: top-final
+	@$(call pnr_stage,$(TOP),top,abstract_ss,$(TOP_FLOW) $(TOP_DIR)/final.odb,$(TOP_DIR)/rumonge_bfn.lef $(TOP_DIR)/rumonge_bfn_ss.lib $(TOP_DIR)/abstract_ss.spef,abstract)
+	@$(call pnr_stage,$(TOP),top,abstract_ff,$(TOP_FLOW) $(TOP_MACRO_LIBS_FF) $(TOP_DIR)/final.odb,$(TOP_DIR)/rumonge_bfn_ff.lib,abstract)
+
+# hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC
+TOP_HANDOFF := $(TOP_DIR)/handoff
+top-handoff: top-gds top-abstract
+	@mkdir -p $(TOP_HANDOFF)
+	cp $(TOP_DIR)/final.gds $(TOP_HANDOFF)/rumonge_bfn.gds
+	cp $(TOP_DIR)/rumonge_bfn.lef $(TOP_DIR)/rumonge_bfn_ss.lib $(TOP_DIR)/rumonge_bfn_ff.lib $(TOP_HANDOFF)/
+	cp $(TOP_DIR)/final.v $(TOP_HANDOFF)/rumonge_bfn.v
+	cp $(TOP_DIR)/abstract_ss.spef $(TOP_HANDOFF)/rumonge_bfn.spef
+	cp $(TOP_DIR)/final.sdc $(TOP_HANDOFF)/rumonge_bfn.sdc
+
+# sign-off of the routed top's timing and clocks, without the testbench
+top-signoff-layout: top-gds
+	signoff run signoff/rumonge_bfn.toml --only slack,electrical,clocks \
+	    --out $(BUILD)/signoff/top-layout -j $(THREADS)

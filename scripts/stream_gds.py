@@ -2,9 +2,11 @@
 """Stream a routed DEF to GDS with the kit's cell layouts, by KLayout.
 
 usage: stream_gds.py --tech LYT --lef FILE... --cells GDS... --def DEF --out GDS
+                     [--blocks GDS...] [--empty PATTERN...]
 """
 
 import argparse
+import fnmatch
 import os
 import sys
 
@@ -18,6 +20,10 @@ def main():
     parser.add_argument("--cells", nargs="+", required=True, help="GDS files of the cells")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--blocks", nargs="*", default=[],
+                        help="GDS files of hardened blocks, whose top cells replace the blocks' cells")
+    parser.add_argument("--empty", nargs="*", default=[],
+                        help="patterns of macros that have no layout and stay empty cells")
     args = parser.parse_args()
 
     # The technology file names its LEF relative to the DEF's folder, and a
@@ -45,9 +51,33 @@ def main():
     layout.read(args.def_file, options)
     top = layout.top_cell()
 
-    # No cell may stand without a layout, and the routing must have its vias.
+    # A hardened block's cell holds only its LEF abstract so far. Its own
+    # GDS is read on top, and its cells replace those of the same name,
+    # which for the kit's cells are the same layouts.
+    for path in args.blocks:
+        block = db.Layout()
+        block.read(path)
+        name = block.top_cell().name
+        if layout.cell(name) is None:
+            sys.exit(f"stream_gds: {path}: the layout has no cell {name}")
+        layout.cell(name).clear()
+        merge = db.LoadLayoutOptions()
+        merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+        layout.read(path, merge)
+        top = layout.cell(top.name)
+
+    # Macros that the kit gives no layout stay empty, as black boxes, and
+    # keep none of their LEF's shapes.
+    for index in top.called_cells():
+        cell = layout.cell(index)
+        if any(fnmatch.fnmatchcase(cell.name, pattern) for pattern in args.empty):
+            cell.clear()
+
+    # No other cell may stand without a layout, and the routing must have
+    # its vias.
     empty = sorted({layout.cell(index).name for index in top.called_cells()
-                    if layout.cell(index).is_empty() and layout.cell(index).child_cells() == 0})
+                    if layout.cell(index).is_empty() and layout.cell(index).child_cells() == 0
+                    and not any(fnmatch.fnmatchcase(layout.cell(index).name, pattern) for pattern in args.empty)})
     if empty:
         sys.exit(f"stream_gds: {len(empty)} cells have no layout: {' '.join(empty[:10])}")
     vias = 0

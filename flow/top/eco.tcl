@@ -1,0 +1,96 @@
+# rumonge_bfn ECO on the routed database: the router's markers, then timing
+# and limits on extracted wires in both modes, mended in place where they
+# miss
+
+source flow/common.tcl
+source flow/top/geometry.tcl
+source flow/top/load.tcl
+source flow/top/clock_plan.tcl
+set clock_tree_built 1
+top_load route {ss ff}
+top_read_shift_mode {ss ff}
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+set block [ord::get_db_block]
+
+# state before the ECO
+drt::check_drc -output_file $build_dir/reports/eco.markers.rpt
+set markers [flow_read_violations $build_dir/reports/eco.markers.rpt]
+extract_parasitics -for_timing
+flow_figure markers_before [llength $markers]
+flow_report_timing
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+flow_figure limit_violations_before $limits
+
+if {![llength $markers] && $setup >= 0 && $hold >= 0 && !$limits} {
+    puts "flow: nothing to mend"
+    flow_save
+    return
+}
+
+# Cells that stay where they are keep their wires. Only what the repairs
+# add, resize or move is placed and routed again, with the nets that a
+# marker names.
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+proc unchanged {inst} {
+    upvar before before
+    expr {[dict exists $before [$inst getName]] &&
+          [dict get $before [$inst getName]] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]}
+}
+
+global_route -start_incremental
+if {$limits} {
+    repair_design
+}
+if {$setup < 0} {
+    repair_timing -setup -setup_margin 0
+}
+if {$hold < 0} {
+    repair_timing -hold -hold_margin $hold_margin
+}
+
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+set touched {}
+foreach marker $markers {
+    foreach source [lindex $marker 1] {
+        if {[regexp {^net:(.*)$} $source -> name]} {
+            set net [$block findNet [string map {\\ {}} $name]]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+        continue
+    }
+    if {[unchanged $inst]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+flow_figure eco_nets [dict size $touched]
+
+global_route -end_incremental
+detailed_route -output_drc $build_dir/reports/eco.drc.rpt {*}[flow_options detailed_route]
+flow_figure router_violations [llength [flow_read_violations $build_dir/reports/eco.drc.rpt]]
+flow_clear_markers "Global route"
+flow_save
+
+extract_parasitics -for_timing
+flow_report_timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/eco.limits.rpt
