@@ -102,6 +102,8 @@ package bench_pkg;
     bit up_zero;
     bit unchecked;
     bit no_sym_marker;
+    longint start_cycle;
+    longint first_done_cycle;
   } local_symbol_t;
 
   // upstream symbols, one for each local symbol
@@ -111,6 +113,7 @@ package bench_pkg;
     bit mark;
     int style;
     int start_epoch;
+    longint start_cycle;
   } upstream_symbol_t;
 
   local_symbol_t loc[MAX_SYMBOLS];
@@ -137,6 +140,8 @@ package bench_pkg;
   int up_epoch = 0;
   bit up_link = 1'b0;
   bit up_synced = 1'b0;
+  // cycle at which the receiver found its slot start in each link-up, -1 before
+  longint epoch_sync_cycle[256];
   longint up_link_change = 0;
   int in_progress = -1;
   int current_bank = 0;
@@ -208,6 +213,9 @@ package bench_pkg;
     up_epoch = 0;
     up_link = 1'b0;
     up_synced = 1'b0;
+    for (int i = 0; i < 256; i++) begin
+      epoch_sync_cycle[i] = -1;
+    end
     up_link_change = 0;
     saturated_high = 0;
     saturated_low = 0;
@@ -386,11 +394,14 @@ package bench_pkg;
     loc[g].up_zero = 1'b0;
     loc[g].unchecked = 1'b0;
     loc[g].no_sym_marker = 1'b0;
+    loc[g].start_cycle = -1;
+    loc[g].first_done_cycle = -1;
     ups[g].index = plan_index;
     ups[g].length = length;
     ups[g].mark = 1'b1;
     ups[g].style = up_style;
     ups[g].start_epoch = -1;
+    ups[g].start_cycle = -1;
     plan_index = (plan_index + 1) % 16;
     loc_count = g + 1;
     ups_count = g + 1;
@@ -413,6 +424,7 @@ package bench_pkg;
     end
     loc[g].bank = current_bank;
     loc[g].epoch = up_epoch;
+    loc[g].start_cycle = cycle;
     // the DUT adds zero while its upstream link is down; near a change either may happen
     loc[g].up_zero = !up_link;
     loc[g].up_either = cycle - up_link_change < 6;
@@ -426,6 +438,9 @@ package bench_pkg;
   // a subcarrier past SYMBOL_LEN is taken in and dropped
   function automatic void local_subcarrier_done(int g, int k);
     entry_t e;
+    if (k == 0) begin
+      loc[g].first_done_cycle = cycle;
+    end
     if (!loc[g].recorded || k >= effective_symbol_len(loc[g].cfg)) begin
       if (k == loc[g].length - 1 && in_progress == g) begin
         in_progress = -1;

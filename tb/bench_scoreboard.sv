@@ -39,6 +39,9 @@ module bench_scoreboard (
     bit up_pair;
     bit up_zero;
     bit paired;
+    bit synced_first;
+    bit synced_late;
+    bit waits;
     config_t cfg;
     current = e;
     active = 1'b1;
@@ -51,11 +54,19 @@ module bench_scoreboard (
       cfg_main = amb_resolution[s.amb] != 1;
       cfg_alt = amb_resolution[s.amb] != 0;
     end
-    if (s.up_either) begin
+    // Before the receiver finds its slot start a local symbol gets zero without waiting, except one of
+    // index 0, which waits for it. A sync while the first subcarrier sits in the input may go either way.
+    synced_first = s.epoch >= 0 && epoch_sync_cycle[s.epoch % 256] >= 0 &&
+                   epoch_sync_cycle[s.epoch % 256] <= s.start_cycle;
+    synced_late = s.epoch >= 0 && epoch_sync_cycle[s.epoch % 256] >= 0 &&
+                  epoch_sync_cycle[s.epoch % 256] <= s.first_done_cycle;
+    waits = synced_first || (s.index == 0);
+    paired = !s.up_zero && ups[e.g].start_epoch == s.epoch && s.epoch >= 0 && e.k < ups[e.g].length &&
+             (waits || synced_late);
+    if (s.up_either || (paired && !waits)) begin
       up_pair = 1'b1;
       up_zero = 1'b1;
     end else begin
-      paired = !s.up_zero && ups[e.g].start_epoch == s.epoch && s.epoch >= 0 && e.k < ups[e.g].length;
       up_pair = paired;
       up_zero = !paired;
     end

@@ -29,6 +29,8 @@ module bench_upstream_node (
   bit junk = 1'b0;
   bit drop_while_down = 1'b1;
   int dropped = 0;
+  // come back at the start of the slot that the local stream is already in, late
+  bit resume_late = 1'b0;
 
   // up_sym on a word that does not start a subcarrier
   int stray_g = -1;
@@ -92,7 +94,29 @@ module bench_upstream_node (
   // a node that restarts resumes at the next slot start that the local stream has not reached
   function automatic void resume_at_slot_start();
     int s;
+    int late_g;
+    int late_s;
     s = 0;
+    if (resume_late) begin
+      late_g = -1;
+      late_s = 0;
+      for (int i = 0; i < ups_count && s < local_position; i++) begin
+        if (loc[i].slot && i >= g) begin
+          late_g = i;
+          late_s = s;
+        end
+        s += ups[i].length;
+      end
+      if (late_g >= 0) begin
+        $display("[cycle %0d] upstream node resumes late, at the slot start of symbol %0d", cycle, late_g);
+        g = late_g;
+        k = 0;
+        p = 0;
+        seq = late_s;
+        return;
+      end
+      s = 0;
+    end
     for (int i = 0; i < ups_count; i++) begin
       if (loc[i].slot && s >= upstream_allowance(0) && (i > g || (i == g && k == 0 && p == 0))) begin
         if (i != g) begin

@@ -383,11 +383,13 @@ module rumonge_bfn_tb;
         up_words_received++;
         up_balance--;
         // the receiver keeps words from the first slot start on, and tags each symbol start it keeps
-        if (up_sym === 1'b1 && up_sym_index === 4'd0 && up_meta_p == 0) begin
+        if (up_sym === 1'b1 && up_sym_index === 4'd0 && up_meta_p == 0 && !up_synced) begin
           up_synced = 1'b1;
+          epoch_sync_cycle[up_epoch % 256] = cycle;
         end
         if (up_synced && up_sym === 1'b1 && up_meta_g >= 0 && up_meta_k == 0 && up_meta_p == 0) begin
           ups[up_meta_g].start_epoch = up_epoch;
+          ups[up_meta_g].start_cycle = cycle;
         end
       end
       if (up_balance > up_balance_peak) begin
@@ -702,8 +704,15 @@ module rumonge_bfn_tb;
     core_cycles(40);
   endtask
 
+  // The receiver returns one credit per cycle, so after a link-up it may still owe up to its depth.
   task automatic check_up_credits_returned();
+    int waited;
     core_cycles(2 * u_upstream.delay + 40);
+    waited = 0;
+    while (up_balance < up_depth_max && waited < up_depth_max + 2 * u_upstream.delay + 40) begin
+      @(posedge core_clk);
+      waited++;
+    end
     if (!(up_balance == up_depth_max || (num_pairs % 2 == 0 && up_balance == (1024 / num_pairs) * num_pairs))) begin
       fail($sformatf("upstream link idle with %0d credits outstanding, expected the depth %0d", up_balance,
                      up_depth_max));
@@ -975,8 +984,20 @@ module rumonge_bfn_tb;
     int status_id;
     int weight_id;
     longint start;
+    // two row-closing writes back to back, the second waiting for the first row as the core enters reset
+    for (int antenna = 0; antenna < 7; antenna++) begin
+      weight_id = u_ahb.post(weight_address(0, 14, 0, antenna), 1'b1, 32'(antenna), EXPECT_OKAY);
+    end
+    weight_id = u_ahb.post(weight_address(0, 14, 0, 7), 1'b1, 32'h0000_0007, EXPECT_EITHER);
+    weight_id = u_ahb.post(weight_address(0, 14, 0, 15), 1'b1, 32'h0000_000F, EXPECT_EITHER);
+    while (!(u_ahb.data_active && u_ahb.data_cmd.id == weight_id)) begin
+      @(posedge fabric_clk);
+    end
     core_reset_assert(hold_cycles);
     start = cycle;
+    while (!u_ahb.done[weight_id]) begin
+      @(posedge fabric_clk);
+    end
     fabric_cycles(8);
     ahb(weight_address(0, 15, 0, 0), 1'b1, 32'h1234_5678, EXPECT_ERROR, error, value);
     ahb(ADDR_BEAM_MASK, 1'b1, 32'h0000_0001, EXPECT_ERROR, error, value);
@@ -1157,7 +1178,7 @@ module rumonge_bfn_tb;
   // both neighbours reset and released at different times over a 40-cycle link
   task automatic run_neighbour_reset();
     int g;
-    int slot_sizes[3] = '{2, 14, 3};
+    int slot_sizes[4] = '{2, 14, 3, 3};
     watchdog_cycles = 18000;
     bring_up();
     write_weights(0, 0, STYLE_RANDOM);
@@ -1189,12 +1210,21 @@ module rumonge_bfn_tb;
     core_cycles(80);
     check_status(32'h0, 32'h8, "downstream link down");
 
-    // downstream alone, in the last slot
+    // downstream alone
     wait_source_at(17, 5);
     $display("[cycle %0d] downstream neighbour reset", cycle);
     u_downstream.online_request = 1'b0;
     core_cycles($urandom_range(60, 32));
     u_downstream.online_request = 1'b1;
+
+    // The upstream node comes back after the local stream has begun the next slot and resumes at that
+    // slot's start, so the receiver finds a symbol start that the local one has passed.
+    wait_source_at(18, 0);
+    $display("[cycle %0d] upstream neighbour reset, coming back late", cycle);
+    u_upstream.resume_late = 1'b1;
+    u_upstream.online_request = 1'b0;
+    core_cycles(32);
+    u_upstream.online_request = 1'b1;
     drain(5000);
     check_up_credits_returned();
     $display("downstream buffer peak %0d words, %0d link-ups; upstream credits peak %0d", u_downstream.occupancy_peak,
@@ -1336,6 +1366,17 @@ module rumonge_bfn_tb;
     ahb(16'h0001, 1'b0, '0, EXPECT_ERROR, error, value);
     ahb(16'h0006, 1'b1, 32'h0, EXPECT_ERROR, error, value);
     ahb(16'h800A, 1'b1, 32'h0, EXPECT_ERROR, error, value);
+
+    // A row-closing write right after another waits for the previous row. The line keeps the first
+    // row's seven words, so both rows are written; group 2 is not used by the traffic below.
+    for (int antenna = 0; antenna < 8; antenna++) begin
+      id = u_ahb.post(weight_address(0, 2, 0, antenna), 1'b1, 32'(antenna), EXPECT_OKAY);
+    end
+    id = u_ahb.post(weight_address(0, 2, 0, 15), 1'b1, 32'h0000_000F, EXPECT_OKAY);
+    id = u_ahb.post(weight_address(0, 2, 1, 7), 1'b1, 32'h0000_0017, EXPECT_OKAY);
+    while (!u_ahb.done[id]) begin
+      @(posedge fabric_clk);
+    end
 
     // weights through the staging line in shuffled order, then a short symbol that ends in group 1
     write_weights(0, 0, STYLE_RANDOM, 1'b1);
