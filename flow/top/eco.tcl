@@ -12,6 +12,14 @@ top_read_shift_mode {ss ff}
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set block [ord::get_db_block]
 
+# The scan enable is held by case analysis in both modes, so the timer
+# leaves the slews of its tree out and the sizer shrinks its buffers, while
+# sign-off holds that tree to the limits as well. Limits are therefore
+# counted and repaired with the enable free in the functional mode.
+proc limit_violations {} {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
+}
+
 # state before the ECO
 drt::check_drc -output_file $build_dir/reports/eco.markers.rpt
 set markers [flow_read_violations $build_dir/reports/eco.markers.rpt]
@@ -20,7 +28,9 @@ flow_figure markers_before [llength $markers]
 flow_report_timing
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+unset_case_analysis [get_ports scan_en]
+set limits [limit_violations]
+set_case_analysis 0 [get_ports scan_en]
 flow_figure limit_violations_before $limits
 
 if {![llength $markers] && $setup >= 0 && $hold >= 0 && !$limits} {
@@ -44,7 +54,9 @@ proc unchanged {inst} {
 
 global_route -start_incremental
 if {$limits} {
+    unset_case_analysis [get_ports scan_en]
     repair_design
+    set_case_analysis 0 [get_ports scan_en]
 }
 if {$setup < 0} {
     repair_timing -setup -setup_margin 0
@@ -93,4 +105,6 @@ flow_save
 
 extract_parasitics -for_timing
 flow_report_timing
+unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/eco.limits.rpt
+flow_figure limit_violations [limit_violations]

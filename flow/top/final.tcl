@@ -30,6 +30,8 @@ flow_report_timing
 flow_report_clock_pins
 top_report_port_registers core_clk $port_register_ports
 top_report_macro_clocks core_clk $sram_masters
+# limits with the scan enable free, as the ECO counts them
+unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/final.limits.rpt
 flow_figure limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 report_design_area
