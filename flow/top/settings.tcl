@@ -86,9 +86,10 @@ set setup_margin 10
 set hold_margin 5
 
 # Global route: capacity kept back for the detailed router on each layer.
-# M2 and M3 keep a fifth for the ways into cell pins. The upper layers keep
-# little, since the link pins and the spine's west end, where the top's
-# wires crowd, would overflow with more.
+# M2 and M3 keep 15% for the ways into cell pins, and the upper layers
+# little or none. With a quarter on M2 and M3 and 10 to 15% above, the
+# corners of the SRAM blocks at the spine's ends overflowed on 9 gcell edges;
+# the detailed router then routed this with no marker.
 set route_adjustments {M2 0.15 M3 0.15 M4 0.05 M5 0.05 M6 0.0 M7 0.0}
 
 # Detailed routing starts only from a global route without overflow, and
