@@ -5,7 +5,7 @@ One row for each layout run that decided something, failed ones included.
 Slack figures are at SS with 5% OCV and the specification's uncertainty. They
 come from the flow's own timer unless the row says sign-off. Hold is at FF
 after the clock tree and at SS with ideal clocks before it. Each family of runs
-has a record (``tile-place.rst``, ``tile-route.rst``, ``top-place.rst``) with
+has a record (``tile-place.rst``, ``tile-route.rst``, ``top-place.rst``, ``top-route.rst``) with
 the paths, the diagnosis and the fix that followed.
 
 .. list-table::
@@ -101,6 +101,81 @@ the paths, the diagnosis and the fix that followed.
      - 0 at trial global route
      - not routed
      - 12,456 cells, 2,168 um2 own logic, die 455.3 x 303.5 um
+   * - top-route-1
+     - fe905f0
+     - rumonge_bfn
+     - clock tree
+     - -65.0
+     - -160
+     - +10
+     - not routed
+     - not routed
+     - -
+   * - top-route-2
+     - fe905f0
+     - rumonge_bfn
+     - global route, stopped by the gate
+     - -50.1
+     - -
+     - -
+     - 9
+     - not routed
+     - -
+   * - top-route-3
+     - fe905f0
+     - rumonge_bfn
+     - detailed route
+     - 0 (worst +25.9)
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - -
+   * - top-route-4
+     - 3d1bc34 with a collection change
+     - rumonge_bfn
+     - global route, stopped by the gate
+     - -62.2
+     - -
+     - -
+     - 0
+     - not routed
+     - -
+   * - top-route-5
+     - 3d1bc34 with a collection change
+     - rumonge_bfn
+     - detailed route (gate lifted for this run)
+     - -35.7
+     - -
+     - +5.6
+     - 0
+     - 0
+     - -
+   * - top-route-6
+     - 3d1bc34 with a collection change
+     - rumonge_bfn
+     - final
+     - 0 (worst +16.6)
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - -
+   * - top-route-7
+     - 3d1bc34 with a collection change
+     - rumonge_bfn
+     - GDS, partial sign-off PASS
+     - 0 (worst +14.5; sign-off +30.4)
+     - 0
+     - +5.3 (sign-off +6.6)
+     - 0
+     - 0
+     - 30,232 cells, 62,961 um2 with macros
 
-Pictures: ``tile-route-5.png`` (the routed tile) and ``top-place-1.png`` (the
-placed top, power mesh hidden), each drawn by the flow's picture stage.
+The top's runs 4 to 7 were built from a working tree that held a change to
+the collection unit's hand-over from the alignment buffer before it was
+committed; the record says which commit holds it.
+
+Pictures: ``tile-route-5.png`` (the routed tile), ``top-place-1.png`` (the
+placed top, power mesh hidden) and ``top-route-7.png`` (the routed top), each
+drawn by the flow's picture stage.

@@ -1,0 +1,54 @@
+rumonge_bfn from placement to GDS
+=================================
+
+Seven runs took the top through the clock tree, global and detailed routing,
+the ECO stage, fill and the GDS merge. The clock runs from the west pin
+through five buffers in the spine's keep-out sites to a root in the middle of
+the spine, and the tree builder balances everything below it. After the tree
+the constraints are read again, and repair sees both modes at SS and FF, so
+shift-mode hold is repaired in the same pass. The global-route stage stops a
+run on overflow or a setup miss of more than 15 ps.
+
+top-route-1. Setup missed by 65 ps after the tree. The tiles' timing view
+times ``scan_in`` unconditionally, and a north tile's chain runs about 200 um
+from the south edge. In the functional mode ``scan_en`` is held at 0, so
+nothing that ``scan_in`` carries is captured; the constraints now give
+setup-only false paths from ``scan_in[*]`` and to ``scan_out[*]`` in that mode,
+with hold still checked. Hanging the SRAM clock pins on tree leaves after the
+tree, as the closing notes suggest, gave a 206 ps slew at their pins and moved
+the antenna registers 29 ps later, so the SRAMs stay on the tree: this tree
+builder kept their clock pins within 16 ps of the registers' mean.
+
+top-route-2. Global route overflowed at nine places, at the corners of both
+SRAM blocks where they meet the spine. Lower layer adjustments
+(0.15, 0.15, 0.05, 0.05, 0, 0 on M2 to M7) cleared it in top-route-3, which
+routed with no marker and met setup and hold.
+
+top-route-4. After a change of the collection unit, global route met the gate
+on overflow but missed setup by 62 ps. One core reset synchronizer drives
+every handshake output at both ends of the die, and the link port registers
+stood up to 60 um from their pins. A placement region now holds the link
+registers within 8 um of their pins' span (top-route-5, -35.7 ps).
+
+top-route-5. ``repair_design`` on global routes took about 1,400 nets as long
+wires and strung up to 14 delay cells on one antenna input, over-padding hold
+there by 247 ps at SS. Dropping it at global route gave top-route-6, +16.6 ps.
+
+top-route-6. Sign-off's electrical check failed on 23 pins of the ``scan_en``
+tree (slew 439 ps against 320). Case analysis hid those nets from the flow's
+timer, so the sizer had shrunk the tree's buffers. The ECO stage now repairs
+slew and capacitance with ``scan_en`` free (top-route-7).
+
+On top-route-7, ``signoff run signoff/rumonge_bfn.toml --only
+slack,electrical,clocks`` passed 39 of 39 slack items, 13 of 13 electrical and
+16 of 16 clocks in 3.5 minutes::
+
+    setup slack +30.4 ps, hold slack +6.6 ps
+    port register skew 14.9 ps (limit 44 ps, aim 22 ps)
+    clock-pin slew at TT 32.6 ps (limit 60 ps)
+    clock latency at SS 395 ps, skew among the top's registers 35.9 ps
+
+Not run on it: placement, routing, grid, drc, lvs, ir, and the sdc,
+constrained and exceptions checks on the new exceptions. The link inputs are
+the tightest paths (setup +30 ps, hold +6.6 ps), and the reset distribution
+still rests on one synchronizer for both die edges, to be split in the RTL.
