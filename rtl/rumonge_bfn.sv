@@ -50,6 +50,8 @@ module rumonge_bfn #(
 
   // core reset and configuration
   logic         core_reset_n;
+  logic         west_reset_n;
+  logic         east_reset_n;
   logic         cfg_valid;
   logic         cfg_chain_head;
   logic         cfg_run;
@@ -170,11 +172,27 @@ module rumonge_bfn #(
     .st_bank_in_use (st_bank_in_use)
   );
 
+  // The reset gates the handshake outputs at both die edges, so each end
+  // takes it from a synchronizer of its own beside its pins. The two may
+  // release one cycle apart; nothing moves in the first cycles after a
+  // reset, because the configuration is sent across again first.
+  bfn_reset_sync u_west_reset_sync (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (west_reset_n)
+  );
+
+  bfn_reset_sync u_east_reset_sync (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (east_reset_n)
+  );
+
   bfn_sequencer #(
     .NUM_TILES (NUM_TILES)
   ) u_seq (
     .core_clk        (core_clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (west_reset_n),
     .scan_en         (scan_en),
     .ant_valid       (ant_valid),
     .ant_ready       (ant_ready),
@@ -222,7 +240,7 @@ module rumonge_bfn #(
 
   bfn_weight_loader u_loader (
     .core_clk        (core_clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (west_reset_n),
     .want_valid      (want_valid),
     .want_bank       (want_bank),
     .want_group      (want_group),
@@ -253,7 +271,7 @@ module rumonge_bfn #(
 
   bfn_weight_store u_wstore (
     .core_clk    (core_clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (west_reset_n),
     .scan_en     (scan_en),
     .read_enable (read_enable),
     .read_row    (read_row),
@@ -268,7 +286,7 @@ module rumonge_bfn #(
     .NUM_TILES (NUM_TILES)
   ) u_bcast (
     .core_clk       (core_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (west_reset_n),
     .scan_en        (scan_en),
     .beat_valid     (beat_valid),
     .beat_index     (beat_index),
@@ -318,7 +336,7 @@ module rumonge_bfn #(
     .NUM_TILES (NUM_TILES)
   ) u_chain (
     .core_clk       (core_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (east_reset_n),
     .scan_en        (scan_en),
     .up_valid       (up_valid),
     .up_sym         (up_sym),

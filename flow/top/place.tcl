@@ -15,6 +15,20 @@ set link_registers [top_port_region link_ports [top_ports {up_* dn_*}] \
     [expr {$core_east - $port_strip}] $core_east $link_region_margin]
 set antenna_registers [top_port_region antenna_ports [top_ports {ant_*}] \
     $core_west [expr {$core_west + $antenna_register_reach}] [expr {$spine_height / 2}]]
+
+# Each end's reset synchronizer gates that end's handshake outputs, so it
+# joins that end's region.
+foreach {pattern name} {u_east_reset_sync* link_ports u_west_reset_sync* antenna_ports} {
+    set region [$block findRegion $name]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            $region addInst $inst
+            incr members
+        }
+    }
+    if {$members == 0} { error "no reset synchronizer matches $pattern" }
+}
 flow_figure link_port_registers [llength $link_registers]
 flow_figure antenna_port_registers [llength $antenna_registers]
 
