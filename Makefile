@@ -66,9 +66,27 @@ floorplan_check = $(STAGE) -d $(BUILD)/$(1) -n floorplan_check -o "" \
 include flow/tile.mk
 -include flow/top.mk
 
+# Sign-off checks that CI runs: the function group on the RTL, and the early
+# checks of each level's constraints and taps, on the placed tile and on the
+# top's synthesized netlist. A failing check stops make.
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= $(THREADS)
+CI_FUNCTION  ?= lock,design,bench
+
+.PHONY: ci-model ci-function ci-early
+ci-model:
+	python3 tests/test_model.py
+
+ci-function:
+	$(SIGNOFF) run signoff/rumonge_bfn.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-function -j $(SIGNOFF_JOBS)
+
+ci-early: tile-stitch top-synth
+	$(SIGNOFF) run signoff/beam_tile.toml --early $(BUILD)/beam_tile/stitch.def --out $(BUILD)/signoff/ci-early-tile -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/rumonge_bfn.toml --early $(BUILD)/rumonge_bfn/synth.v --out $(BUILD)/signoff/ci-early-top -j $(SIGNOFF_JOBS)
+
 # Every level from the committed sources, and the checks that CI runs; the
 # top's make include adds its own targets to both lists.
 .PHONY: all ci test-checks
 all: tile $(TOP_ALL)
-ci: ci-tile $(TOP_CI)
+ci: ci-model ci-function ci-tile $(TOP_CI) ci-early
 test-checks: test-check-floorplan test-flow-checks $(TOP_TEST_CHECKS)
