@@ -8,6 +8,12 @@
 // last admitted symbol) and registered, so adm_grant is only a select by
 // adm_sym and adm_sym_index. A head that the waiting subcarrier must discard
 // is dropped one per cycle, and its words are returned as credits.
+//
+// A discard frees slots behind a paired subcarrier whose words may not be
+// read yet. That is safe because the next local subcarrier waits at least
+// until col_start of the paired one, which is read from col_start+3 on, one
+// word per cycle, while the freed credits reach the sender one per cycle from
+// the cycle after the discard, and its words take two more cycles to arrive.
 
 module bfn_align_pairing #(
   parameter int NUM_PAIRS = 8
@@ -22,7 +28,6 @@ module bfn_align_pairing #(
   input  logic [9:0] mark_slot,
   input  logic [3:0] mark_index,
   input  logic       sub_done,
-  input  logic       sub_junk,
   input  logic       marker_error,
 
   input  logic       cfg_chain_head,
@@ -33,7 +38,6 @@ module bfn_align_pairing #(
   input  logic       adm_take,
   input  logic       grant_ok,
 
-  input  logic       pair_done,
   output logic       head_mode,
   output logic       commit_pair,
   output logic [9:0] commit_base,
@@ -47,17 +51,11 @@ module bfn_align_pairing #(
   // buffered upstream subcarriers
   logic [9:0] head_slot;
   logic [7:0] complete_count;
-  logic [7:0] junk_count;
   logic [3:0] current_index;
   logic       skip;
-  logic [2:0] pending;
   logic       complete;
-  logic       junk;
-  logic       free;
 
   assign complete = (complete_count != 8'd0);
-  assign junk = (junk_count != 8'd0);
-  assign free = (pending == 3'd0);
 
   // symbol start queue
   logic [MARKS-1:0][9:0] mark_slots;
@@ -120,7 +118,6 @@ module bfn_align_pairing #(
       .chain_head  (cfg_chain_head),
       .link_up     (link_up),
       .synced      (synced),
-      .junk        (junk),
       .complete    (complete),
       .skip        (skip),
       .head_start  (head_start),
@@ -139,7 +136,6 @@ module bfn_align_pairing #(
     .chain_head  (head_mode),
     .link_up     (link_up),
     .synced      (synced),
-    .junk        (junk),
     .complete    (complete),
     .skip        (skip),
     .head_start  (head_start),
@@ -181,7 +177,6 @@ module bfn_align_pairing #(
     .chain_head  (waiting_sym ? cfg_chain_head : head_mode),
     .link_up     (link_up),
     .synced      (synced),
-    .junk        (junk),
     .complete    (complete),
     .skip        (skip),
     .head_start  (head_start),
@@ -198,11 +193,12 @@ module bfn_align_pairing #(
   logic background_discard;
   logic discard;
 
-  assign local_discard = waiting_valid & ~taken & ~adm_take & waiting_discard & free;
+  assign local_discard = waiting_valid & ~taken & waiting_discard;
 
-  // Junk (the rest of a subcarrier that was open when chain-head mode began)
-  // and anything complete while not synced is dropped without a local partner.
-  assign background_discard = link_up & free & ~commit_pair & (junk | (complete & (head_mode | ~synced)));
+  // In chain-head mode, and while not synced, a complete subcarrier has no
+  // local partner and is dropped at once. That covers the rest of one that
+  // was open when chain-head mode began. So is one inside a skipped symbol.
+  assign background_discard = link_up & complete & (head_mode | ~synced | (skip & ~head_start));
   assign discard = local_discard | background_discard;
   assign free_discard = discard;
 
@@ -213,10 +209,6 @@ module bfn_align_pairing #(
   logic        cont_done_q;
   logic        cont_pair_q;
   logic        cont_normal_q;
-  logic        hold_off;
-
-  // A discard or an admission changes the head, so the next cycle grants nothing.
-  assign hold_off = discard | adm_take;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -227,10 +219,10 @@ module bfn_align_pairing #(
       cont_pair_q <= 1'b0;
       cont_normal_q <= 1'b0;
     end else begin
-      sym_done_q <= sym_done & {16{~hold_off}};
+      sym_done_q <= sym_done;
       sym_pair_q <= sym_pair;
       sym_normal_q <= sym_normal;
-      cont_done_q <= cont_done & ~hold_off;
+      cont_done_q <= cont_done;
       cont_pair_q <= cont_pair;
       cont_normal_q <= cont_normal;
     end
@@ -282,23 +274,11 @@ module bfn_align_pairing #(
     end
   end
 
-  logic complete_up;
-  logic complete_down;
-  logic junk_up;
-  logic junk_down;
-
-  assign complete_up = sub_done & ~sub_junk;
-  assign junk_up = sub_done & sub_junk;
-  assign junk_down = background_discard & junk;
-  assign complete_down = consume & ~junk_down;
-
   always_ff @(posedge core_clk) begin
     if (!rst_n || !link_up) begin
       complete_count <= 8'd0;
-      junk_count <= 8'd0;
     end else begin
-      complete_count <= complete_count + 8'(complete_up) - 8'(complete_down);
-      junk_count <= junk_count + 8'(junk_up) - 8'(junk_down);
+      complete_count <= complete_count + 8'(sub_done) - 8'(consume);
     end
   end
 
@@ -319,15 +299,6 @@ module bfn_align_pairing #(
         mark_read <= mark_read + 1'b1;
       end
       mark_count <= mark_count + 4'(mark_store) - 4'(mark_pop);
-    end
-  end
-
-  // paired subcarriers whose words are not all read yet
-  always_ff @(posedge core_clk) begin
-    if (!rst_n || !link_up) begin
-      pending <= 3'd0;
-    end else begin
-      pending <= pending + 3'(commit_pair) - 3'(pair_done);
     end
   end
 

@@ -79,7 +79,6 @@ module bfn_chain #(
   logic [9:0]   mark_slot;
   logic [3:0]   mark_index;
   logic         sub_done;
-  logic         sub_junk;
   logic         marker_error;
   logic         head_mode;
   logic         free_discard;
@@ -111,7 +110,6 @@ module bfn_chain #(
     .mark_slot    (mark_slot),
     .mark_index   (mark_index),
     .sub_done     (sub_done),
-    .sub_junk     (sub_junk),
     .marker_error (marker_error)
   );
 
@@ -156,7 +154,6 @@ module bfn_chain #(
   );
 
   // pairing and admission
-  logic       pair_done;
   logic       commit_pair;
   logic [9:0] commit_base;
 
@@ -172,7 +169,6 @@ module bfn_chain #(
     .mark_slot      (mark_slot),
     .mark_index     (mark_index),
     .sub_done       (sub_done),
-    .sub_junk       (sub_junk),
     .marker_error   (marker_error),
     .cfg_chain_head (cfg_chain_head),
     .adm_valid      (adm_valid),
@@ -181,7 +177,6 @@ module bfn_chain #(
     .adm_grant      (adm_grant),
     .adm_take       (adm_take),
     .grant_ok       (grant_ok),
-    .pair_done      (pair_done),
     .head_mode      (head_mode),
     .commit_pair    (commit_pair),
     .commit_base    (commit_base),
@@ -211,7 +206,6 @@ module bfn_chain #(
     .read_enable  (read_enable),
     .read_row     (read_row),
     .read_data    (read_data),
-    .pair_done    (pair_done),
     .free_reads   (free_reads),
     .dn_valid     (dn_valid),
     .dn_sym       (dn_sym),

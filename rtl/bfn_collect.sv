@@ -32,7 +32,6 @@ module bfn_collect #(
   output logic [3:0]                read_enable,
   output logic [3:0][7:0]           read_row,
   input  logic [3:0][127:0]         read_data,
-  output logic                      pair_done,
   output logic [1:0]                free_reads,
 
   output logic                      dn_valid,
@@ -186,8 +185,8 @@ module bfn_collect #(
     end else if (start) begin
       run_active <= 1'b1;
       run_pair <= '0;
-      run_use <= entry_ready & entry_pair[entry_read] & up_link_up;
-      run_send <= entry_ready & entry_send[entry_read] & dn_link_up;
+      run_use <= entry_ready & entry_pair[entry_read];
+      run_send <= entry_ready & entry_send[entry_read];
     end else begin
       if (run_active & run_last) begin
         run_active <= 1'b0;
@@ -195,8 +194,6 @@ module bfn_collect #(
       if (run_active) begin
         run_pair <= run_pair + 1'b1;
       end
-      run_use <= run_use & up_link_up;
-      run_send <= run_send & dn_link_up;
     end
   end
 
@@ -208,20 +205,19 @@ module bfn_collect #(
     end
   end
 
-  // buffer reads
+  // Buffer reads. A run that has started reads its words even if the link
+  // goes down meanwhile, because the buffer is not written again before the
+  // link has been down for the hold-off.
   logic [9:0] request_slot;
   logic       request;
   logic       issue;
   logic       deferred;
   logic [1:0] deferred_column;
   logic [7:0] deferred_row;
-  logic       deferred_last;
-  logic       deferred_issue;
 
   assign request_slot = run_base + 10'(run_pair);
-  assign request = run_active & run_use & up_link_up;
+  assign request = run_active & run_use;
   assign issue = request & read_phase;
-  assign deferred_issue = deferred & up_link_up;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -234,19 +230,17 @@ module bfn_collect #(
   always_ff @(posedge core_clk) begin
     deferred_column <= request_slot[1:0];
     deferred_row <= request_slot[9:2];
-    deferred_last <= run_last;
   end
 
   for (genvar column = 0; column < 4; column++) begin : g_read
     logic from_deferred;
 
     assign from_deferred = deferred & (deferred_column == 2'(column));
-    assign read_enable[column] = (issue & (request_slot[1:0] == 2'(column))) | (from_deferred & up_link_up);
+    assign read_enable[column] = (issue & (request_slot[1:0] == 2'(column))) | from_deferred;
     assign read_row[column] = from_deferred ? deferred_row : request_slot[9:2];
   end
 
-  assign free_reads = 2'(issue) + 2'(deferred_issue);
-  assign pair_done = (issue & run_last) | (deferred_issue & deferred_last);
+  assign free_reads = 2'(issue) + 2'(deferred);
 
   // word pipeline
   logic                  stage1_valid;
@@ -255,7 +249,6 @@ module bfn_collect #(
   logic [3:0]            stage1_index;
   logic                  stage1_send;
   logic                  stage1_use;
-  logic                  stage1_deferred;
   logic [1:0]            stage1_column;
   logic [PAIR_WIDTH-1:0] stage1_pair;
   logic [1:0]            stage1_enable;
@@ -302,17 +295,15 @@ module bfn_collect #(
     stage1_index <= run_index;
     stage1_send <= run_send;
     stage1_use <= request;
-    stage1_deferred <= request & ~read_phase;
     stage1_column <= request_slot[1:0];
     stage1_pair <= run_pair;
     stage1_enable <= mask_wide[2*run_pair +: 2];
 
-    // a deferred read that the link cancelled adds zero
     stage2_first <= stage1_first;
     stage2_sym <= stage1_sym;
     stage2_index <= stage1_index;
     stage2_send <= stage1_send;
-    stage2_use <= stage1_use & (~stage1_deferred | up_link_up);
+    stage2_use <= stage1_use;
     stage2_column <= stage1_column;
 
     stage3_first <= stage2_first;
@@ -414,7 +405,7 @@ module bfn_collect #(
     end else begin
       out_valid <= out_word;
       out_sym <= out_word & stage4_first & stage4_sym;
-      out_index <= (out_word & stage4_first & stage4_sym) ? stage4_index : 4'd0;
+      out_index <= stage4_index;
     end
   end
 

@@ -37,7 +37,6 @@ module bfn_link_rx #(
   output logic [9:0]   mark_slot,
   output logic [3:0]   mark_index,
   output logic         sub_done,
-  output logic         sub_junk,
   output logic         marker_error
 );
 
@@ -133,7 +132,6 @@ module bfn_link_rx #(
   assign mark_index = sym_index_q;
 
   assign sub_done = accept & last;
-  assign sub_junk = ~synced;
 
   // A marker inside a subcarrier is ignored, and the word is kept.
   assign marker_error = accept & ~first & sym_q;

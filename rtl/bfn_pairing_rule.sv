@@ -6,7 +6,6 @@ module bfn_pairing_rule (
   input  logic       chain_head,
   input  logic       link_up,
   input  logic       synced,
-  input  logic       junk,
   input  logic       complete,
   input  logic       skip,
   input  logic       head_start,
@@ -40,20 +39,22 @@ module bfn_pairing_rule (
   assign zero_mode = ~link_up | chain_head | (~synced & ~slot_start);
   assign normal = link_up & ~chain_head & synced;
 
-  assign active = normal & ~junk & complete;
+  // While a symbol is skipped, heads that do not start a symbol are dropped
+  // in the background, and only a start is weighed against this subcarrier.
   assign skip_drop = skip & ~head_start;
+  assign active = normal & complete & ~skip_drop;
   assign misaligned = equal & (head_start != local_sym);
-  assign drop_head = older | skip_drop | misaligned;
+  assign drop_head = older | misaligned;
 
   assign discard = active & drop_head;
-  assign set_skip = active & ~older & ~skip_drop & misaligned;
+  assign set_skip = active & ~older & misaligned;
   assign pair = active & ~drop_head & equal;
 
-  // A local subcarrier inside a symbol that is being skipped adds zero at
-  // once, because no later upstream subcarrier can pair with it.
+  // A local subcarrier inside a skipped symbol adds zero at once, because no
+  // later upstream subcarrier can pair with it.
   assign zero = zero_mode
               | (active & ~drop_head & ~equal)
-              | (normal & ~junk & ~complete & skip & ~local_sym);
+              | (normal & skip & ~local_sym & ~(complete & head_start));
 
   assign done = pair | zero;
 
