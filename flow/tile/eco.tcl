@@ -22,7 +22,7 @@ flow_figure limit_violations_before $limits
 if {![llength $markers] && $setup >= 0 && $hold >= $hold_margin && !$limits} {
     puts "flow: nothing to mend"
     flow_save
-    return
+    exit 0
 }
 
 # Cells that stay where they are keep their wires; only those that the ECO

@@ -36,7 +36,7 @@ flow_figure limit_violations_before $limits
 if {![llength $markers] && $setup >= 0 && $hold >= 0 && !$limits} {
     puts "flow: nothing to mend"
     flow_save
-    return
+    exit 0
 }
 
 # Cells that stay where they are keep their wires. Only what the repairs

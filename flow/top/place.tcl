@@ -51,8 +51,35 @@ foreach inst $fabric_registers {
 }
 flow_figure fabric_band_registers [llength $fabric_registers]
 
+# The channel between the two SRAMs of a column carries the wires from the
+# link and antenna registers to the SRAMs' pins. Filled with registers at
+# 0.7 it overflowed at its mouth (top-route-8), so the placer may fill it
+# only to sram_channel_density.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[string match fakeram* [[$inst getMaster] getName]]} { lappend srams $inst }
+}
+set channels {}
+foreach lower $srams {
+    lassign [top_box $lower] x1 y1 x2 y2
+    foreach upper $srams {
+        lassign [top_box $upper] u1 v1 u2 v2
+        if {abs($u1 - $x1) < 0.01 && $v1 > $y2 && $v1 - $y2 < $sram_channel_reach} {
+            lappend channels [create_blockage -region [list $x1 $y2 $x2 $v1] -max_density [expr {round(100 * $sram_channel_density)}]]
+        }
+    }
+}
+if {[llength $channels] == 0} { error "no channel between stacked SRAMs found" }
+flow_figure sram_channels [llength $channels]
+
 buffer_ports
 global_placement -timing_driven -density $place_density
+
+# The channel limits guide global placement only. Left in, they would also
+# bar the legalizer from the taps and end caps already in the channels.
+foreach blockage $channels {
+    odb::dbBlockage_destroy $blockage
+}
 
 flow_report_timing
 flow_save

@@ -58,6 +58,11 @@ set top_layer M7
 
 set place_density 0.50
 
+# Channels between the two SRAMs of a column, up to this height, are filled
+# by the placer to at most this share.
+set sram_channel_reach 20.0
+set sram_channel_density 0.30
+
 # scan: chains below NUM_TILES pass through the tiles, the next five are the
 # top's core chains and the last is the fabric chain
 set core_chains 5
