@@ -134,8 +134,12 @@ has been made on the design.
        subcarriers, pairs every later symbol with the next upstream one and
        shows no error.
      - high
-     - Symbol index on the link and pairing by index. After a reset the
-       receiver starts at an upstream slot start.
+     - Symbol index on the link and pairing by index. After a core reset
+       the receiver keeps nothing until the antenna input has admitted its
+       restart slot start, then starts at the next upstream symbol start of
+       any index, and no local subcarrier waits for an unsynchronized
+       receiver, so a restart costs at most one symbol. The sender admits
+       nothing while its downstream link is down.
      - ``test=core_reset``, ``test=neighbour_reset``, ``test=skew``
      - to be run
    * - S3

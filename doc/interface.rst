@@ -209,8 +209,11 @@ arrived from the register file after the last core reset, and ``CTRL.run`` is
 set. Clearing ``run`` stops the input at a beat boundary within 64 cycles of
 the write, loses nothing, and setting it again resumes where the input stopped.
 
-Admission happens at the input register. A beat 0 waits there, with
-``ant_ready`` low, until its subcarrier can run through the pipeline without a
+Beats queue in a three-entry buffer whose head is the input register.
+``ant_ready`` is registered, and it is high while the buffer will hold at most
+two beats after the current cycle. Admission happens at the head. A beat 0
+waits there, with up to two beats queued behind it and ``ant_ready`` low once
+the buffer is full, until its subcarrier can run through the pipeline without a
 stall:
 
 - the weights of its PRB group are in the tiles' shadow or active registers,
@@ -301,14 +304,24 @@ its depth, which it returns one pulse per cycle, and the sender starts from
 zero credits. ``STATUS`` shows both links' state.
 
 After the link comes up, after a core reset and after chain-head mode ends,
-the receiver discards words (returning their credits) until a word that
-carries ``up_sym`` with ``up_sym_index`` 0, the start of a slot. From that word
-on it keeps words and tags every buffered subcarrier with the ``sym`` flag of
-its first word and the index of the last ``up_sym`` word. An ``up_sym`` on a
-word that is not the first of a subcarrier is ignored and sets ``STATUS.slip``.
-We synchronize on a slot start, not on any symbol start, because a restarted
-node always resumes at a slot start and a node that waits for ``ant_slot``
-would otherwise hold up to a slot of stale upstream symbols.
+the receiver discards words (returning their credits) until the first word of
+a subcarrier that carries ``up_sym``, the start of a symbol of any index. From
+that word on it keeps words and tags every buffered subcarrier with the ``sym``
+flag of its first word and the index of the last ``up_sym`` word. An ``up_sym``
+on a word that is not the first of a subcarrier is ignored and sets
+``STATUS.slip``.
+
+After a core reset the receiver keeps no word at all until the antenna input
+has admitted its first subcarrier, which is the restart's slot start. A node
+that waits for ``ant_slot`` would otherwise hold stale upstream symbols, up to a
+slot of them, and stall its upstream neighbour. The symbol index alone can
+then tell the two streams apart, because after a restart the two nodes stand
+in the same slot and the allowed skew is far below a symbol. For example, the
+upstream node leads by 120 subcarriers and the local core is reset near the
+end of slot n. The local input restarts at the start of slot n+1, when the
+upstream start of slot n+1 has already gone by. That subcarrier and the rest
+of symbol 0 get zero, the receiver synchronizes on the upstream start of
+symbol 1, and symbol 1 pairs as usual, so the restart costs one symbol.
 
 Pairing by symbol index
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -317,14 +330,15 @@ Every local subcarrier carries its own ``sym`` flag and symbol index. When it
 is admitted, the node decides what to add to it:
 
 - in chain-head mode, or while the upstream link is down, zero,
-- while the receiver has not yet found its slot start, zero without waiting,
-  except that a local slot start waits for the upstream one,
+- while the receiver has not yet found its symbol start, zero without
+  waiting,
 - otherwise the node waits until the head of the buffer holds a whole
   subcarrier and applies the table below, repeating it after each discard.
 
 So a node whose upstream link is down keeps running on its own sums, and it
-waits for upstream words only at a slot start after a restart or while a
-synchronized upstream stream lags behind.
+waits for upstream words only while a synchronized upstream stream lags
+behind. Any restart of either node or of the link costs at most one symbol of
+upstream sums.
 
 The distance d is (upstream index - local index) modulo 16, taken as a signed
 4-bit number.

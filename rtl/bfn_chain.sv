@@ -84,6 +84,17 @@ module bfn_chain #(
   logic         free_discard;
   logic [1:0]   free_reads;
 
+  // local input running since the core reset
+  logic running;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else if (adm_take) begin
+      running <= 1'b1;
+    end
+  end
+
   bfn_link_rx #(
     .NUM_PAIRS (NUM_PAIRS),
     .DEPTH     (DEPTH)
@@ -99,6 +110,7 @@ module bfn_chain #(
     .up_rx_online (up_rx_online),
     .online       (online),
     .head_mode    (head_mode),
+    .running      (running),
     .free_discard (free_discard),
     .free_reads   (free_reads),
     .link_up      (up_link_up),

@@ -25,6 +25,7 @@ module bfn_link_rx #(
 
   input  logic         online,
   input  logic         head_mode,
+  input  logic         running,
   input  logic         free_discard,
   input  logic [1:0]   free_reads,
 
@@ -95,14 +96,16 @@ module bfn_link_rx #(
   logic [9:0]           slot;
   logic                 first;
   logic                 last;
-  logic                 slot_start;
+  logic                 sync_point;
   logic                 accept;
   logic                 drop;
 
   assign first = (position == '0);
   assign last = (position == POS_WIDTH'(NUM_PAIRS - 1));
-  assign slot_start = sym_q & (sym_index_q == 4'd0);
-  assign accept = valid_q & link_up & (~first | (~head_mode & (synced | slot_start)));
+  // Nothing is kept before the local input has admitted its first subcarrier
+  // after a core reset, so that no stale upstream symbols wait in the buffer.
+  assign sync_point = sym_q & running;
+  assign accept = valid_q & link_up & (~first | (~head_mode & (synced | sync_point)));
   assign drop = valid_q & link_up & ~accept;
 
   always_ff @(posedge core_clk) begin
@@ -118,7 +121,7 @@ module bfn_link_rx #(
   always_ff @(posedge core_clk) begin
     if (!rst_n || !link_up || head_mode) begin
       synced <= 1'b0;
-    end else if (accept & first & slot_start) begin
+    end else if (accept & first & sync_point) begin
       synced <= 1'b1;
     end
   end

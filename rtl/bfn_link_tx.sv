@@ -76,7 +76,7 @@ module bfn_link_tx #(
     if (!rst_n) begin
       grant_ok <= 1'b0;
     end else begin
-      grant_ok <= ~link_up | (credits >= 11'(NUM_PAIRS));
+      grant_ok <= link_up & (credits >= 11'(NUM_PAIRS));
     end
   end
 

@@ -21,7 +21,6 @@ module bfn_pairing_rule (
   logic [3:0] distance;
   logic       older;
   logic       equal;
-  logic       slot_start;
   logic       zero_mode;
   logic       active;
   logic       skip_drop;
@@ -34,9 +33,7 @@ module bfn_pairing_rule (
   assign older = distance[3];
   assign equal = (distance == 4'd0);
 
-  // Before the first upstream slot start only a local slot start waits for it.
-  assign slot_start = local_sym & (local_index == 4'd0);
-  assign zero_mode = ~link_up | chain_head | (~synced & ~slot_start);
+  assign zero_mode = ~link_up | chain_head | ~synced;
   assign normal = link_up & ~chain_head & synced;
 
   // While a symbol is skipped, heads that do not start a symbol are dropped
