@@ -171,11 +171,41 @@ the paths, the diagnosis and the fix that followed.
      - 0
      - 0
      - 30,232 cells, 62,961 um2 with macros
+   * - tile-route-6
+     - 762b260 (tile unchanged since)
+     - beam_tile
+     - GDS and timing views, rebuilt from a clean build folder
+     - 0 (worst +23.8)
+     - 0
+     - +12.7
+     - 0
+     - 0 after the ECO (2 before)
+     - 10,931 cells, 1,527 um2 design
+   * - top-route-8
+     - 2a629e8
+     - rumonge_bfn
+     - global route, stopped by the gate
+     - 0 (worst +12.6 after the tree)
+     - 0
+     - -41.9 before repair
+     - 43 on 3 gcell edges
+     - not routed
+     - -
+   * - top-route-9
+     - 1cb722f
+     - rumonge_bfn
+     - GDS and timing views
+     - 0 (worst +1.8)
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 32,929 cells, 63,105 um2 with macros
 
 The top's runs 4 to 7 were built from a working tree that held a change to
 the collection unit's hand-over from the alignment buffer before it was
 committed; the record says which commit holds it.
 
-Pictures: ``tile-route-5.png`` (the routed tile), ``top-place-1.png`` (the
-placed top, power mesh hidden) and ``top-route-7.png`` (the routed top), each
-drawn by the flow's picture stage.
+Pictures: ``tile-route-5.png`` and ``tile-route-6.png`` (the routed tile),
+``top-place-1.png`` (the placed top, power mesh hidden), ``top-route-7.png`` and
+``top-route-9.png`` (the routed top), each drawn by the flow's picture stage.

@@ -64,3 +64,9 @@ ran (antenna has no rules on ASAP7), with clock-pin slew 26.0 ps at TT, clock
 skew 7.9 ps and port-register skew 4.6 ps, and ``--only drc,lvs`` passed on
 the same GDS. Not run there: the function and logic groups, sdc, power and ir.
 The tile's IR estimate (0.23% VDD, 0.29% VSS) rests on default activity.
+
+tile-route-6. The tile was rebuilt from a clean build folder on a new
+machine, from the same RTL and scripts as tile-route-5. The flow's figures
+moved a little (setup +23.8 ps against +32.7, hold at FF +12.7 ps), the
+router left two markers that the ECO stage cleared, and each timing view was
+written in a session of its own.

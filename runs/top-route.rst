@@ -52,3 +52,36 @@ Not run on it: placement, routing, grid, drc, lvs, ir, and the sdc,
 constrained and exceptions checks on the new exceptions. The link inputs are
 the tightest paths (setup +30 ps, hold +6.6 ps), and the reset distribution
 still rests on one synchronizer for both die edges, to be split in the RTL.
+
+top-route-8. The build folder was rebuilt from the committed sources on a
+new machine, with the collection unit's change committed (2a629e8). Global
+route overflowed by one track on three horizontal gcell edges at
+x = 435.5 um, y = 145 to 149 um, the mouth of the 13 um channel between the
+two east alignment SRAMs, where it meets the link registers' region. The
+placer had filled that channel with chain registers at a density of 0.6 to
+0.7, and the link data nets (``up_data[69]`` to ``up_data[124]``) cross it to
+the SRAMs' pins::
+
+    violation type: Horizontal congestion
+        comment: capacity:21 usage:21 congestion:1
+        bbox = (435.4800, 146.4900) - (436.0500, 147.0600)
+
+top-route-9. A partial blockage of 30% over each of the four channels between
+stacked SRAMs now guides global placement, and is removed before
+legalization, which would otherwise refuse the taps and end caps already in
+the channels. The run also carries the restart rule of 1cb722f (the
+receiver's symbol-start synchronization and the sender's grant). Global route
+had no overflow, detailed routing no marker, and the ECO stage found nothing
+to mend.
+
+    ========================  ============  ============
+    figure                    top-route-8   top-route-9
+    ========================  ============  ============
+    global route overflow     43 (3 edges)  0
+    setup at global route     +12.6 ps      +8.5 ps
+    setup after routing       not routed    +1.8 ps
+    hold after routing (FF)   not routed    +7.2 ps
+    router markers            not routed    0
+    ========================  ============  ============
+
+Not run on top-route-9 at the time of this record: the sign-off command.
