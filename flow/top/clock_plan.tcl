@@ -108,7 +108,7 @@ proc top_build_trunk {cell} {
         if {$keepout eq "" || $nearest > 10.0} { error "no keep-out near the trunk site $site" }
         odb::dbBlockage_destroy $keepout
 
-        set buffer [odb::dbInst_create $block $master clock_trunk_$index]
+        set buffer [odb::dbInst_create $block $master clock_trunk_buffer_$index]
         lassign $corner x1 y1
         $buffer setLocation [top_dbu $x1] [top_dbu $y1]
         $buffer setPlacementStatus FIRM
