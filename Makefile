@@ -90,3 +90,9 @@ ci-early: tile-stitch top-synth
 all: tile $(TOP_ALL)
 ci: ci-model ci-function ci-tile $(TOP_CI) ci-early
 test-checks: test-check-floorplan test-flow-checks $(TOP_TEST_CHECKS)
+
+# Every level from the committed sources, then the sign-off command on each
+.PHONY: signoff
+signoff: all top-bumps
+	$(SIGNOFF) run signoff/beam_tile.toml --out $(BUILD)/signoff/beam_tile -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/rumonge_bfn.toml --out $(BUILD)/signoff/rumonge_bfn -j $(SIGNOFF_JOBS)
