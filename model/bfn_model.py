@@ -171,12 +171,14 @@ def pairing_decision(local_sym, local_index, head_sym, head_index):
     return "skip"
 
 
-def upstream_subcarriers(words, num_tiles):
+def upstream_subcarriers(words, num_tiles, kept=None):
     """Group received words into tagged subcarriers, as the receiver stores them.
 
-    Words are dropped until the first one that starts a slot (up_sym with
-    index 0). A marker on a word that does not start a subcarrier is ignored
-    and sets slip.
+    kept tells for each word whether the receiver could keep it (the local input
+    had admitted its first subcarrier when the word arrived). Words are dropped
+    until the first kept one that carries up_sym, of any index. A marker on a
+    word that does not start a subcarrier is ignored and sets slip. Each
+    subcarrier records the position of its first word in the received stream.
     """
     per_subcarrier = words_per_subcarrier(num_tiles)
     subcarriers = []
@@ -184,10 +186,10 @@ def upstream_subcarriers(words, num_tiles):
     held_index = 0
     current = None
     slip = False
-    for flags, index, data in words:
+    for position, (flags, index, data) in enumerate(words):
         sym = bool(flags & FLAG_SYM)
         if not synced:
-            if not (sym and index == 0):
+            if not sym or (kept is not None and not kept[position]):
                 continue
             synced = True
         starts = current is None
@@ -197,7 +199,7 @@ def upstream_subcarriers(words, num_tiles):
         if starts:
             if sym:
                 held_index = index
-            current = {"sym": sym, "index": held_index, "words": []}
+            current = {"sym": sym, "index": held_index, "words": [], "first_word": position}
         current["words"].append(data)
         if len(current["words"]) == per_subcarrier:
             subcarriers.append(current)
@@ -232,6 +234,7 @@ class Node:
         self.discarding = False
         self.samples = []
         self.current_sym = False
+        self.start_beat = 0
 
     # register file
 
@@ -301,7 +304,7 @@ class Node:
 
     # antenna input
 
-    def antenna_beat(self, flags, data):
+    def antenna_beat(self, flags, data, number=0):
         """Take one accepted beat; return a finished local subcarrier or None."""
         sym = bool(flags & (FLAG_SYM | FLAG_SLOT))
         slot = bool(flags & FLAG_SLOT)
@@ -337,6 +340,7 @@ class Node:
             if self.symbol_cfg is None:
                 raise CaseError("first subcarrier after the slot start has no symbol")
             self.current_sym = sym
+            self.start_beat = number
 
             # a subcarrier past the symbol length is dropped
             self.discarding = self.subcarrier >= self.symbol_cfg["symbol_len"]
@@ -357,6 +361,7 @@ class Node:
             "bank": self.bank_in_use,
             "cfg": self.symbol_cfg,
             "samples": self.samples,
+            "start_beat": self.start_beat,
         }
 
     def beams(self, local):
@@ -372,11 +377,28 @@ class Node:
         return result
 
 
-def run_case(num_tiles, ahb_ops, ant_beats, up_words):
-    """Run one case. Return (downstream words, failed AHB checks as text)."""
+def run_case(num_tiles, ahb_ops, ant_beats, up_words, up_at=None, dn_down=()):
+    """Run one case. Return (downstream words, failed AHB checks as text).
+
+    up_at gives for every upstream word the antenna beat before which it
+    arrives. By default every word arrives after the first local subcarrier
+    and before the next beat, which is how the testbench plays a case.
+    dn_down lists ranges (first, end) of antenna beats that are offered while
+    the downstream link is down.
+    """
     node = Node(num_tiles)
     per_subcarrier = words_per_subcarrier(num_tiles)
-    upstream, marker_slip = upstream_subcarriers(up_words, num_tiles)
+
+    # The receiver keeps nothing before the restart's slot start is admitted.
+    restart = next((number for number, beat in enumerate(ant_beats) if beat[0] & FLAG_SLOT), len(ant_beats))
+    if up_at is None:
+        up_at = [restart + BEATS] * len(up_words)
+    if len(up_at) != len(up_words):
+        raise CaseError("up_at needs one beat number per upstream word")
+    kept = [at > restart for at in up_at]
+    upstream, marker_slip = upstream_subcarriers(up_words, num_tiles, kept)
+    sync_beat = up_at[upstream[0]["first_word"]] if upstream else None
+
     head = 0
     skip = False
     downstream = []
@@ -408,7 +430,7 @@ def run_case(num_tiles, ahb_ops, ant_beats, up_words):
 
     for number, (flags, data) in enumerate(ant_beats):
         do_ops(number)
-        local = node.antenna_beat(flags, data)
+        local = node.antenna_beat(flags, data, number)
         if local is None:
             continue
 
@@ -416,10 +438,11 @@ def run_case(num_tiles, ahb_ops, ant_beats, up_words):
         while len(beams) < 2 * per_subcarrier:
             beams.append((0, 0))
 
-        # The receiver is taken as synchronized from the first upstream slot
-        # start, which the testbench sends before the first antenna beat.
+        # A subcarrier admitted before the receiver found its symbol start gets
+        # zero without waiting.
         partner = None
-        if not local["cfg"]["chain_head"]:
+        synced = sync_beat is not None and sync_beat <= local["start_beat"]
+        if not local["cfg"]["chain_head"] and synced:
             while True:
                 if head < len(upstream) and skip and not upstream[head]["sym"]:
                     head += 1
@@ -445,6 +468,11 @@ def run_case(num_tiles, ahb_ops, ant_beats, up_words):
                         skip = False
                     head += 1
                 break
+
+        # The sender stops at once when its link goes down, and nothing is
+        # admitted while it is down, so only the subcarrier being taken in is lost.
+        if any(local["start_beat"] < first <= number for first, _ in dn_down):
+            continue
 
         for pair in range(per_subcarrier):
             if partner is None:
@@ -551,6 +579,17 @@ class CaseBuilder:
             return self.random.choice([2**31 - 1, -2**31, 2**31 - 1 - self.random.randint(0, 2**29), -2**31 + self.random.randint(0, 2**29)])
         return self.random.randint(-2**30, 2**30)
 
+    def restart_symbol(self, count):
+        """Play the slot start after the reset, which adds zero and sets slip.
+
+        The receiver keeps nothing before this symbol is admitted, so the
+        upstream stream of a case starts at symbol 1, the upstream node leading.
+        """
+        self.random_subcarriers(count, slot=True)
+
+    def clear_slip(self):
+        self.write(STATUS, STATUS_SLIP)
+
     def random_upstream(self, count, sym=False, index=0):
         beams = 2 * words_per_subcarrier(self.num_tiles)
         for number in range(count):
@@ -607,10 +646,13 @@ def case_full_load(out_dir):
     # beats before the first slot start are dropped after reset
     case.random_subcarriers(2)
 
-    case.random_subcarriers(symbol_len, slot=True)
-    case.random_upstream(symbol_len, sym=True, index=0)
+    case.restart_symbol(4)
+    case.random_subcarriers(4, sym=True)
+    case.clear_slip()
+    case.random_subcarriers(symbol_len - 4)
+    case.random_upstream(symbol_len, sym=True, index=1)
     case.random_subcarriers(8, sym=True)
-    case.random_upstream(8, sym=True, index=1)
+    case.random_upstream(8, sym=True, index=2)
 
     case.write(CTRL, CTRL_RUN | CTRL_NEXT_BANK)
     case.random_subcarriers(8, slot=True)
@@ -653,8 +695,11 @@ def case_arith(out_dir):
 
     patterns = [(-32768, -32768), (-32768, 32767), (32767, -32768), (32767, 32767)]
     rails = [2**31 - 1, -2**31, 2**31 - 2, -2**31 + 1, 2**31 - 2**29, -2**31 + 2**29]
+    case.restart_symbol(4)
     for symbol in range(2):
         for number in range(symbol_len):
+            if symbol == 0 and number == 4:
+                case.clear_slip()
             if number < len(ROUNDING_VALUES):
                 value = ROUNDING_VALUES[number]
                 other = ROUNDING_VALUES[(number + 5) % len(ROUNDING_VALUES)]
@@ -665,7 +710,7 @@ def case_arith(out_dir):
                 samples = [patterns[(number + antenna) % 4] if symbol else patterns[number % 4] for antenna in range(ANTENNAS)]
             else:
                 samples = [case.random_sample() for _ in range(ANTENNAS)]
-            case.subcarrier(samples, sym=number == 0, slot=number == 0 and symbol == 0)
+            case.subcarrier(samples, sym=number == 0)
 
             values = []
             for beam in range(16):
@@ -673,7 +718,7 @@ def case_arith(out_dir):
                     values.append((case.random.choice(rails), case.random.choice(rails)))
                 else:
                     values.append((case.random_upstream_value(), case.random_upstream_value()))
-            case.upstream(values, sym=number == 0, index=symbol)
+            case.upstream(values, sym=number == 0, index=symbol + 1)
 
     case.status_check(slip=False, bank=0)
     case.expect_error(OP_READ_ERROR, weight_address(0, 0, 0, 0))
@@ -695,12 +740,16 @@ def case_masks(out_dir):
         (0x0000, 0xFFFF),
         (0x8001, 0x0001),
     ]
+    case.restart_symbol(4)
     for symbol, (beam_mask, group_mask) in enumerate(schedule):
         if symbol:
             case.write(BEAM_MASK, beam_mask)
             case.write(GROUP_MASK, group_mask)
-        case.random_subcarriers(symbol_len, sym=True, slot=symbol == 0)
-        case.random_upstream(symbol_len, sym=True, index=symbol)
+        case.random_subcarriers(4, sym=True)
+        if symbol == 0:
+            case.clear_slip()
+        case.random_subcarriers(symbol_len - 4)
+        case.random_upstream(symbol_len, sym=True, index=symbol + 1)
     case.status_check(slip=False, bank=0)
     case.read(BEAM_MASK, 0x8001, 0xFFFF)
     return case.finish(out_dir)
@@ -730,17 +779,21 @@ def case_slip(out_dir):
     symbol_len = 16
     case.weight_set(0, 0, random_weights(case))
     start_config(case, symbol_len)
-    for symbol in range(7):
-        case.random_subcarriers(symbol_len, sym=True, slot=symbol == 0)
+    case.restart_symbol(4)
+    for symbol in range(1, 8):
+        case.random_subcarriers(4, sym=True)
+        if symbol == 1:
+            case.clear_slip()
+        case.random_subcarriers(symbol_len - 4)
 
-    # upstream 0 normal, 1 short by one, 2 one extra, 3 without up_sym, 4 normal, 5 missing, 6 normal
-    case.random_upstream(16, sym=True, index=0)
-    case.random_upstream(15, sym=True, index=1)
-    case.random_upstream(17, sym=True, index=2)
+    # upstream 1 normal, 2 short by one, 3 one extra, 4 without up_sym, 5 normal, 6 missing, 7 normal
+    case.random_upstream(16, sym=True, index=1)
+    case.random_upstream(15, sym=True, index=2)
+    case.random_upstream(17, sym=True, index=3)
     case.random_upstream(16, sym=False)
-    case.random_upstream(16, sym=True, index=4)
-    case.random_upstream(16, sym=True, index=6)
-    case.random_upstream(1, sym=True, index=7)
+    case.random_upstream(16, sym=True, index=5)
+    case.random_upstream(16, sym=True, index=7)
+    case.random_upstream(1, sym=True, index=8)
     case.status_check(slip=True, bank=0)
     case.write(STATUS, STATUS_SLIP)
     case.status_check(slip=False, bank=0)
@@ -752,9 +805,13 @@ def case_odd(out_dir, num_tiles):
     symbol_len = 8
     case.weight_set(0, 0, random_weights(case))
     start_config(case, symbol_len, beam_mask=0xFFFF)
+    case.restart_symbol(4)
     for symbol in range(2):
-        case.random_subcarriers(symbol_len, sym=True, slot=symbol == 0)
-        case.random_upstream(symbol_len, sym=True, index=symbol)
+        case.random_subcarriers(4, sym=True)
+        if symbol == 0:
+            case.clear_slip()
+        case.random_subcarriers(symbol_len - 4)
+        case.random_upstream(symbol_len, sym=True, index=symbol + 1)
     case.read(BEAM_MASK, (1 << num_tiles) - 1, 0xFFFF)
     case.status_check(slip=False, bank=0)
     return case.finish(out_dir)

@@ -146,6 +146,9 @@ package bench_pkg;
   int in_progress = -1;
   int current_bank = 0;
   bit discard_until_slot = 1'b1;
+  // the receiver keeps nothing before the restart's first subcarrier is admitted
+  bit rx_running = 1'b0;
+  longint rx_running_cycle = -1;
 
   // antenna source progress, used to pace the upstream node
   int local_position = 0;
@@ -222,6 +225,8 @@ package bench_pkg;
     in_progress = -1;
     current_bank = 0;
     discard_until_slot = 1'b1;
+    rx_running = 1'b0;
+    rx_running_cycle = -1;
     local_position = 0;
     source_symbol = 0;
     local_stall_cycles = 0;
@@ -415,6 +420,10 @@ package bench_pkg;
       return;
     end
     discard_until_slot = 1'b0;
+    if (!rx_running) begin
+      rx_running = 1'b1;
+      rx_running_cycle = cycle;
+    end
     loc[g].recorded = 1'b1;
     loc[g].cfg = core_cfg;
     loc[g].cfg_alt = core_cfg_alt;
@@ -476,6 +485,8 @@ package bench_pkg;
     end
     in_progress = -1;
     discard_until_slot = 1'b1;
+    rx_running = 1'b0;
+    rx_running_cycle = -1;
     core_cfg = fabric_cfg;
     core_cfg_alt = fabric_cfg;
     core_amb = -1;

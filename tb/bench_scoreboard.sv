@@ -54,13 +54,13 @@ module bench_scoreboard (
       cfg_main = amb_resolution[s.amb] != 1;
       cfg_alt = amb_resolution[s.amb] != 0;
     end
-    // Before the receiver finds its slot start a local symbol gets zero without waiting, except one of
-    // index 0, which waits for it. A sync while the first subcarrier sits in the input may go either way.
+    // Before the receiver finds its symbol start a local subcarrier gets zero without waiting, and the
+    // rest of its symbol follows. A sync while the first subcarrier sits in the input may go either way.
     synced_first = s.epoch >= 0 && epoch_sync_cycle[s.epoch % 256] >= 0 &&
-                   epoch_sync_cycle[s.epoch % 256] <= s.start_cycle;
+                   epoch_sync_cycle[s.epoch % 256] + 3 <= s.start_cycle;
     synced_late = s.epoch >= 0 && epoch_sync_cycle[s.epoch % 256] >= 0 &&
                   epoch_sync_cycle[s.epoch % 256] <= s.first_done_cycle;
-    waits = synced_first || (s.index == 0);
+    waits = synced_first;
     paired = !s.up_zero && ups[e.g].start_epoch == s.epoch && s.epoch >= 0 && e.k < ups[e.g].length &&
              (waits || synced_late);
     if (s.up_either || (paired && !waits)) begin

@@ -382,8 +382,8 @@ module rumonge_bfn_tb;
       if (up_valid === 1'b1) begin
         up_words_received++;
         up_balance--;
-        // the receiver keeps words from the first slot start on, and tags each symbol start it keeps
-        if (up_sym === 1'b1 && up_sym_index === 4'd0 && up_meta_p == 0 && !up_synced) begin
+        // the receiver keeps words from the first symbol start after the restart's first admission
+        if (up_sym === 1'b1 && up_meta_p == 0 && !up_synced && rx_running && cycle > rx_running_cycle + 2) begin
           up_synced = 1'b1;
           epoch_sync_cycle[up_epoch % 256] = cycle;
         end
@@ -609,6 +609,12 @@ module rumonge_bfn_tb;
     end
   endtask
 
+  // The restart's first symbol adds zero and may set slip, so that bit is cleared once symbol 1 runs.
+  task automatic clear_restart_slip();
+    wait_source_at(1, 8);
+    reg_write(ADDR_STATUS, 32'h1);
+  endtask
+
   task automatic check_status(logic [31:0] expected_value, logic [31:0] mask, string what);
     reg_check(ADDR_STATUS, expected_value, mask, what);
   endtask
@@ -775,6 +781,7 @@ module rumonge_bfn_tb;
     slot_b = plan_symbol(1'b1, 96, STYLE_RANDOM, STYLE_RANDOM, 0);
 
     wait_source_at(1, 100);
+    reg_write(ADDR_STATUS, 32'h1);
     check_status(32'h0000_0000, 32'h0000_0010, "bank in use in the first slot");
     wait_source_at(slot_b, 60);
     check_status(32'h0000_0010, 32'h0000_0010, "bank in use in the second slot");
@@ -871,6 +878,7 @@ module rumonge_bfn_tb;
     for (int i = 0; i < 17; i++) begin
       void'(plan_symbol(1'b0, 13, STYLE_RANDOM, STYLE_RANDOM, $urandom_range(60, 1)));
     end
+    clear_restart_slip();
     drain();
     check_up_credits_returned();
     check_status(32'h0000_0000, 32'h0000_0021, "sticky bits after a clean run");
@@ -950,6 +958,7 @@ module rumonge_bfn_tb;
     ups[7].mark = 1'b0;
     u_upstream.stray_g = 11;
 
+    clear_restart_slip();
     wait_source_at(2, 2);
     check_status(32'h0, 32'h1, "slip before any fault");
     wait_source_at(3, 10);
@@ -1242,8 +1251,9 @@ module rumonge_bfn_tb;
     set_ctrl(1'b0, 1'b1, 1'b0);
     u_upstream.lead = 40;
     wait_links(1'b1);
-    g = plan_symbol(1'b1, 24, STYLE_RANDOM, STYLE_RAILS, 0);
-    g = plan_symbol(1'b0, 24, STYLE_SMALL, STYLE_RANDOM, 0);
+    // the restart's first symbol adds zero, so the rails come in the second
+    g = plan_symbol(1'b1, 24, STYLE_SMALL, STYLE_RANDOM, 0);
+    g = plan_symbol(1'b0, 24, STYLE_RANDOM, STYLE_RAILS, 0);
     for (int i = 0; i < 4; i++) begin
       g = plan_symbol(1'b0, 24, STYLE_RANDOM, STYLE_RANDOM, 0);
     end
@@ -1385,6 +1395,7 @@ module rumonge_bfn_tb;
     wait_links(1'b1);
     g = plan_symbol(1'b1, 218, STYLE_RANDOM, STYLE_RANDOM, 0);
     g = plan_symbol(1'b0, 24, STYLE_RANDOM, STYLE_RANDOM, 0);
+    clear_restart_slip();
     drain();
     check_status(32'h0, 32'h21, "sticky bits after a short symbol");
 

@@ -142,10 +142,11 @@ class Masks(unittest.TestCase):
         samples = [(1000, -2000)] * 16
         upstream = [(7 * beam, -7 * beam) for beam in range(16)]
         ops = weight_ops() + config_ops(beam_mask=beam_mask, group_mask=group_mask)
-        words, problems = model.run_case(16, ops, one_subcarrier(samples), upstream_words(upstream, sym=True))
+        ant = one_subcarrier(samples) + one_subcarrier(samples, slot=False)
+        words, problems = model.run_case(16, ops, ant, upstream_words(upstream, sym=True, index=1))
         self.assertEqual(problems, [])
         beams = []
-        for word in words:
+        for word in words[8:]:
             beams.extend(model.unpack_link_word(word[2]))
         return beams, upstream
 
@@ -169,9 +170,10 @@ class Masks(unittest.TestCase):
     def test_missing_beam_of_odd_count_passes_upstream(self):
         upstream = [(beam, beam) for beam in range(14)]
         ops = weight_ops() + config_ops()
-        words, _ = model.run_case(13, ops, one_subcarrier([(64, 0)] * 16), upstream_words(upstream, sym=True, num_tiles=13))
-        self.assertEqual(len(words), 7)
-        self.assertEqual(model.unpack_link_word(words[6][2]), ((16 + 12, 12), (13, 13)))
+        ant = one_subcarrier([(64, 0)] * 16) + one_subcarrier([(64, 0)] * 16, slot=False)
+        words, _ = model.run_case(13, ops, ant, upstream_words(upstream, sym=True, index=1, num_tiles=13))
+        self.assertEqual(len(words), 14)
+        self.assertEqual(model.unpack_link_word(words[13][2]), ((16 + 12, 12), (13, 13)))
 
 
 class Pairing(unittest.TestCase):
@@ -187,7 +189,9 @@ class Pairing(unittest.TestCase):
         self.assertEqual(model.pairing_decision(True, 0, False, 13), "discard")
         self.assertEqual(model.pairing_decision(False, 13, True, 0), "zero")
 
-    def run_stream(self, upstream_symbols, local_symbols=3, length=4):
+    def run_stream(self, upstream_symbols, local_symbols=4, length=4, up_at=None, dn_down=(), slip=None):
+        """Local symbol 0 is the slot start after the reset. Return the upstream
+        value added to each local subcarrier, None for one that never came out."""
         ant = []
         for symbol in range(local_symbols):
             for number in range(length):
@@ -196,38 +200,89 @@ class Pairing(unittest.TestCase):
         for symbol, count, sym in upstream_symbols:
             for number in range(count):
                 up += upstream_words([(1000 * symbol + number, 0)] * 16, sym=sym and number == 0, index=symbol)
+        if callable(up_at):
+            up_at = [up_at(word // 8) for word in range(len(up))]
         ops = weight_ops() + config_ops(symbol_len=length)
-        words, problems = model.run_case(16, ops, ant, up)
+        if slip is not None:
+            ops.append((model.OP_READ, len(ant), model.STATUS, model.STATUS_SLIP if slip else 0, model.STATUS_SLIP))
+        words, problems = model.run_case(16, ops, ant, up, up_at=up_at, dn_down=dn_down)
         self.assertEqual(problems, [])
-        upstream_part = []
-        for subcarrier in range(len(words) // 8):
-            own = 16 * ((subcarrier // length) + 1)
-            upstream_part.append(first_beam_i(words[8 * subcarrier]) - own)
-        return upstream_part
+        dropped = {first // 8 for first, _ in dn_down}
+        result = []
+        out = iter(words[::8])
+        for subcarrier in range(local_symbols * length):
+            if subcarrier in dropped:
+                result.append(None)
+                continue
+            own = 16 * (subcarrier // length + 1)
+            result.append(first_beam_i(next(out)) - own)
+        self.assertIsNone(next(out, None))
+        return result
 
     def test_short_upstream_symbol_costs_one_subcarrier(self):
-        result = self.run_stream([(0, 4, True), (1, 3, True), (2, 4, True)])
-        self.assertEqual(result, [0, 1, 2, 3, 1000, 1001, 1002, 0, 2000, 2001, 2002, 2003])
+        result = self.run_stream([(1, 4, True), (2, 3, True), (3, 4, True)])
+        self.assertEqual(result, [0, 0, 0, 0, 1000, 1001, 1002, 1003, 2000, 2001, 2002, 0, 3000, 3001, 3002, 3003])
 
     def test_extra_upstream_subcarrier_is_dropped(self):
-        result = self.run_stream([(0, 5, True), (1, 4, True), (2, 4, True)])
-        self.assertEqual(result, [0, 1, 2, 3, 1000, 1001, 1002, 1003, 2000, 2001, 2002, 2003])
+        result = self.run_stream([(1, 5, True), (2, 4, True), (3, 4, True)])
+        self.assertEqual(result[4:], [1000, 1001, 1002, 1003, 2000, 2001, 2002, 2003, 3000, 3001, 3002, 3003])
 
     def test_missing_up_sym_costs_one_symbol(self):
-        result = self.run_stream([(0, 4, True), (1, 4, False), (2, 4, True)])
-        self.assertEqual(result[4:], [0, 0, 0, 0, 2000, 2001, 2002, 2003])
+        result = self.run_stream([(1, 4, True), (2, 4, False), (3, 4, True)])
+        self.assertEqual(result[4:], [1000, 1001, 1002, 1003, 0, 0, 0, 0, 3000, 3001, 3002, 3003])
 
     def test_missing_upstream_symbol(self):
-        result = self.run_stream([(0, 4, True), (2, 4, True)])
-        self.assertEqual(result, [0, 1, 2, 3, 0, 0, 0, 0, 2000, 2001, 2002, 2003])
+        result = self.run_stream([(1, 4, True), (3, 4, True)])
+        self.assertEqual(result[4:], [1000, 1001, 1002, 1003, 0, 0, 0, 0, 3000, 3001, 3002, 3003])
 
     def test_upstream_symbol_that_starts_late_is_skipped(self):
-        result = self.run_stream([(0, 4, True), (1, 2, True), (1, 4, True), (2, 4, True)])
-        self.assertEqual(result, [0, 1, 2, 3, 1000, 1001, 0, 0, 2000, 2001, 2002, 2003])
+        result = self.run_stream([(1, 4, True), (2, 2, True), (2, 4, True), (3, 4, True)])
+        self.assertEqual(result[4:], [1000, 1001, 1002, 1003, 2000, 2001, 0, 0, 3000, 3001, 3002, 3003])
 
-    def test_receiver_waits_for_slot_start(self):
-        result = self.run_stream([(5, 4, True), (0, 4, True), (1, 4, True), (2, 4, True)])
-        self.assertEqual(result, [0, 1, 2, 3, 1000, 1001, 1002, 1003, 2000, 2001, 2002, 2003])
+    def test_receiver_starts_at_any_symbol_index(self):
+        # the stream begins inside upstream symbol 1, so the receiver starts at symbol 2
+        result = self.run_stream([(1, 2, False), (2, 4, True), (3, 4, True)], slip=True)
+        self.assertEqual(result, [0, 0, 0, 0, 0, 0, 0, 0, 2000, 2001, 2002, 2003, 3000, 3001, 3002, 3003])
+
+    def test_first_subcarrier_after_reset_never_pairs(self):
+        result = self.run_stream([(0, 4, True), (1, 4, True), (2, 4, True), (3, 4, True)], slip=True)
+        self.assertEqual(result, [0, 0, 0, 0, 1000, 1001, 1002, 1003, 2000, 2001, 2002, 2003, 3000, 3001, 3002, 3003])
+
+    def test_words_before_the_restart_are_not_kept(self):
+        # upstream symbol 0 arrives with the first local beats, before the slot start is admitted
+        result = self.run_stream([(0, 4, True), (1, 4, True), (2, 4, True)], local_symbols=3,
+                                 up_at=lambda number: 0 if number < 4 else 8)
+        self.assertEqual(result, [0, 0, 0, 0, 1000, 1001, 1002, 1003, 2000, 2001, 2002, 2003])
+
+    def test_reset_near_slot_end_with_upstream_leading(self):
+        # The local core restarts at a slot start that the upstream node, 120
+        # subcarriers ahead, passed before the receiver was up. Upstream
+        # subcarrier n arrives before local subcarrier n - 120.
+        length = 160
+        up = [(0, length, True), (1, length, True), (2, length, True)]
+        result = self.run_stream(up, local_symbols=3, length=length, slip=True,
+                                 up_at=lambda number: max(0, 8 * (number - 120)))
+        self.assertEqual(result[:length], [0] * length)
+        self.assertEqual(result[length:], [1000 * (n // length) + n % length for n in range(length, 3 * length)])
+
+    def test_upstream_lagging_at_restart(self):
+        # Upstream subcarrier n arrives just after local subcarrier n + 2 was admitted.
+        up = [(0, 4, True), (1, 4, True), (2, 4, True)]
+        result = self.run_stream(up, local_symbols=3, slip=True, up_at=lambda number: 8 * (number + 2) + 1)
+        self.assertEqual(result, [0, 0, 0, 0, 1000, 1001, 1002, 1003, 2000, 2001, 2002, 2003])
+
+    def test_upstream_synchronized_before_a_subcarrier_pairs_it(self):
+        # no upstream words at all before the second symbol, whose start then pairs
+        up = [(1, 4, True), (2, 4, True)]
+        result = self.run_stream(up, local_symbols=3, slip=False, up_at=lambda number: 32)
+        self.assertEqual(result, [0, 0, 0, 0, 1000, 1001, 1002, 1003, 2000, 2001, 2002, 2003])
+
+    def test_no_admission_while_downstream_link_is_down(self):
+        # The link drops during subcarrier 5 and comes back 40 beats later. Only
+        # subcarrier 5 is lost; the ones offered meanwhile wait and are sent.
+        up = [(1, 4, True), (2, 4, True), (3, 4, True)]
+        result = self.run_stream(up, dn_down=((8 * 5 + 3, 8 * 10),))
+        self.assertEqual(result, [0, 0, 0, 0, 1000, None, 1002, 1003, 2000, 2001, 2002, 2003, 3000, 3001, 3002, 3003])
 
 
 class AntennaInput(unittest.TestCase):
