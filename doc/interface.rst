@@ -332,8 +332,10 @@ is admitted, the node decides what to add to it:
 - in chain-head mode, or while the upstream link is down, zero,
 - while the receiver has not yet found its symbol start, zero without
   waiting,
-- otherwise the node waits until the head of the buffer holds a whole
-  subcarrier and applies the table below, repeating it after each discard.
+- otherwise the node applies the table below to the head of the buffer,
+  repeating it after each discard. A head that starts a symbol is known from
+  its first word, so a newer one gets zero at once. A pair or a discard
+  waits until the head holds a whole subcarrier.
 
 So a node whose upstream link is down keeps running on its own sums, and it
 waits for upstream words only while a synchronized upstream stream lags

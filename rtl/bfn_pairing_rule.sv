@@ -22,6 +22,7 @@ module bfn_pairing_rule (
   logic       older;
   logic       equal;
   logic       zero_mode;
+  logic       known;
   logic       active;
   logic       skip_drop;
   logic       misaligned;
@@ -38,14 +39,18 @@ module bfn_pairing_rule (
 
   // While a symbol is skipped, heads that do not start a symbol are dropped
   // in the background, and only a start is weighed against this subcarrier.
+  // A head that starts a symbol is known from its first word, so a newer
+  // one gets zero before it is whole. Pairs and discards wait for the whole
+  // subcarrier.
   assign skip_drop = skip & ~head_start;
-  assign active = normal & complete & ~skip_drop;
+  assign known = complete | head_start;
+  assign active = normal & known & ~skip_drop;
   assign misaligned = equal & (head_start != local_sym);
   assign drop_head = older | misaligned;
 
-  assign discard = active & drop_head;
-  assign set_skip = active & ~older & misaligned;
-  assign pair = active & ~drop_head & equal;
+  assign discard = active & complete & drop_head;
+  assign set_skip = active & complete & ~older & misaligned;
+  assign pair = active & complete & ~drop_head & equal;
 
   // A local subcarrier inside a skipped symbol adds zero at once, because no
   // later upstream subcarrier can pair with it.
