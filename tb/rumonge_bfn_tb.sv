@@ -610,8 +610,8 @@ module rumonge_bfn_tb;
   endtask
 
   // The restart's first symbol adds zero and may set slip, so that bit is cleared once symbol 1 runs.
-  task automatic clear_restart_slip();
-    wait_source_at(1, 8);
+  task automatic clear_restart_slip(int g = 1);
+    wait_source_at(g, 8);
     reg_write(ADDR_STATUS, 32'h1);
   endtask
 
@@ -878,7 +878,8 @@ module rumonge_bfn_tb;
     for (int i = 0; i < 17; i++) begin
       void'(plan_symbol(1'b0, 13, STYLE_RANDOM, STYLE_RANDOM, $urandom_range(60, 1)));
     end
-    clear_restart_slip();
+    // a lagging upstream symbol 0 is discarded as it arrives, into local symbol 1
+    clear_restart_slip(2);
     drain();
     check_up_credits_returned();
     check_status(32'h0000_0000, 32'h0000_0021, "sticky bits after a clean run");
@@ -1428,6 +1429,38 @@ module rumonge_bfn_tb;
   endtask
 
   // one case of the reference model: files of antenna beats, upstream words, expected words and AHB operations
+  // The receiver keeps no upstream word until the restart's first subcarrier is admitted, so the
+  // upstream stream waits until that subcarrier's downstream words are out. The next beat follows
+  // once the first upstream subcarrier has had time to arrive.
+  task automatic restart_subcarrier(string name);
+    int first_slot;
+    int words;
+    int waited;
+    first_slot = 0;
+    while (first_slot < vector_flags.size() && !vector_flags[first_slot][1]) begin
+      first_slot++;
+    end
+    words = (NUM_TILES + 1) / 2;
+    u_source.raw_allowed = first_slot + 8;
+    waited = 0;
+    while (u_scoreboard.raw_next < words && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (u_scoreboard.raw_next < words) begin
+      fail($sformatf("vectors: case %s gave no downstream words for the restart's first subcarrier", name));
+    end
+    u_upstream.hold = 1'b0;
+    if (vector_up_data.size() != 0) begin
+      waited = 0;
+      while (u_upstream.raw_next < words && waited < 3000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      core_cycles(16 + 2 * u_upstream.delay);
+    end
+  endtask
+
   task automatic run_case(string name, int beats, int up_words, int dn_words, int op_count, bit first);
     int fd;
     int n;
@@ -1561,9 +1594,7 @@ module rumonge_bfn_tb;
         core_cycles(64);
         u_source.settle_until = cycle;
         if (next_beat == 0) begin
-          // the upstream stream starts after the first accesses, and leads the antenna beats by 64 cycles
-          u_upstream.hold = 1'b0;
-          core_cycles(64 + 2 * u_upstream.delay);
+          restart_subcarrier(name);
         end
       end
       if (next_beat == beats) begin
