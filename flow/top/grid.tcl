@@ -39,6 +39,12 @@ set m9_width 3.2
 set stack_cut_pitch 0.08
 set mesh_cut_pitch 0.114
 
+# A stack from M5 to M8 leaves an M6 and an M7 pad as large as its cut array,
+# and the deck allows M6 at most 0.64 um tall and M7 no even multiple of its
+# minimum width. Eight rows at 0.08 um and one column keep the pads inside both.
+set stack_max_rows 8
+set stack_max_columns 1
+
 # cell area and mesh
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -48,12 +54,12 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset 2.
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset 2.7 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_max_rows -max_columns $stack_max_columns
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $mesh_cut_pitch
 
 # tiles: their M5 pins up to the mesh
 define_pdn_grid -name tiles -macro -cells beam_tile -voltage_domains CORE -halo 0
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_max_rows -max_columns $stack_max_columns
 
 # SRAMs: M5 straps over the M4 pins and the denser M8 over each macro. The
 # core's M9 runs on over them and joins that M8, which a macro grid of its
@@ -64,7 +70,7 @@ define_pdn_grid -name srams -macro -cells {fakeram7_256x256 fakeram_256x128} -vo
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -pitch 2.16 -offset 0.25
 add_pdn_stripe -grid srams -layer M8 -width $m8_sram_width -pitch $m8_sram_pitch -offset 2.7
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_max_rows -max_columns $stack_max_columns
 add_pdn_connect -grid srams -layers {M8 M9} -cut_pitch $mesh_cut_pitch
 
 pdngen
