@@ -29,10 +29,18 @@ module rumonge_bfn_tb;
   // clocks and resets
   logic core_clk = 1'b0;
   logic fabric_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic fabric_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic fabric_rst_n = 1'b1;
   realtime core_high_ns = 0.444;
   realtime core_low_ns = 0.445;
+
+  // Both resets fall 1 ps after time zero, so that the synchronizers'
+  // asynchronous clears see an edge whatever value the flops start with.
+  initial begin
+    #0.001;
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+  end
 
   // antenna input
   logic        ant_valid;
