@@ -65,6 +65,7 @@ floorplan_check = $(STAGE) -d $(BUILD)/$(1) -n floorplan_check -o "" \
 
 include flow/tile.mk
 -include flow/top.mk
+include flow/checks.mk
 
 # Sign-off checks that CI runs: the function group on the RTL, and the early
 # checks of each level's constraints and taps, on the placed tile and on the
@@ -91,8 +92,15 @@ all: tile $(TOP_ALL)
 ci: ci-model ci-function ci-tile $(TOP_CI) ci-early
 test-checks: test-check-floorplan test-flow-checks $(TOP_TEST_CHECKS)
 
-# Every level from the committed sources, then the sign-off command on each
-.PHONY: signoff
+# Every level from the committed sources, the sign-off command on each, and
+# the project's own checks. Every step runs, and make fails if any did.
+.PHONY: signoff signoff-tile signoff-top
 signoff: all top-bumps
+	-$(MAKE) signoff-tile; echo $$? >$(BUILD)/signoff-tile.status
+	-$(MAKE) signoff-top; echo $$? >$(BUILD)/signoff-top.status
+	-$(MAKE) -k checks; echo $$? >$(BUILD)/checks.status
+	@grep -qx 0 $(BUILD)/signoff-tile.status && grep -qx 0 $(BUILD)/signoff-top.status && grep -qx 0 $(BUILD)/checks.status
+signoff-tile:
 	$(SIGNOFF) run signoff/beam_tile.toml --out $(BUILD)/signoff/beam_tile -j $(SIGNOFF_JOBS)
+signoff-top:
 	$(SIGNOFF) run signoff/rumonge_bfn.toml --out $(BUILD)/signoff/rumonge_bfn -j $(SIGNOFF_JOBS)

@@ -6,7 +6,9 @@ suffix, and the primitives that every file repeats are kept once. The kit's
 flops, latches and clock gates are built on primitive tables, which the
 simulator evaluates after the registers on the clock they gate (a tile's
 results came out a cycle early), so those cells get behavioural models here
-with the same ports and function.
+with the same ports and function. The asynchronous clear and set act on
+the output at once, so that a reset held from time zero, which brings no
+edge in two states, is seen before the first clock.
 """
 
 import argparse
@@ -26,11 +28,13 @@ SEQUENTIAL = {
 endmodule
 """,
     "DFFASRHQN": """module {name} (output logic QN, input logic D, input logic RESETN, input logic SETN, input logic CLK);
+  logic state;
   always_ff @(posedge CLK or negedge RESETN or negedge SETN) begin
-    if (!RESETN) QN <= 1'b1;
-    else if (!SETN) QN <= 1'b0;
-    else QN <= ~D;
+    if (!RESETN) state <= 1'b1;
+    else if (!SETN) state <= 1'b0;
+    else state <= ~D;
   end
+  assign QN = !RESETN ? 1'b1 : !SETN ? 1'b0 : state;
 endmodule
 """,
     "DFFHQN": """module {name} (output logic QN, input logic D, input logic CLK);

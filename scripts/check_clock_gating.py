@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Share of flops whose clock passes through a clock gate, per level and for the design."""
+"""Share of flops whose clock passes through a clock gate, for the design with every tile counted.
+
+The limit applies to the design, as the specification states it. Each level's
+own share is printed beside it.
+"""
 
 import argparse
 import sys
@@ -210,7 +214,6 @@ def main():
             reason = "reaches the clock port ungated" if result[0] == "port" else result[1]
             print(f"check_clock_gating:   {flop}: {reason}")
         figures.append(f"{name} {share:.1f}%")
-        failed = failed or share < options.limit_pct
 
     if design["total"] == 0:
         print("CHECK clock_gating FAIL cannot run: no flops")

@@ -43,7 +43,7 @@ number=0
 for netlist in "$@"; do
     number=$((number + 1))
     copy=$work/netlists/${number}_$(basename "$netlist")
-    cp "$netlist" "$copy" || { echo "CHECK $name FAIL cannot run: no netlist $netlist"; exit 1; }
+    python3 "$here/check_netlist_names.py" "$netlist" "$copy" || { echo "CHECK $name FAIL cannot run: no netlist $netlist"; exit 1; }
     copies="$copies $copy"
 done
 # shellcheck disable=SC2086
