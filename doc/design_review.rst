@@ -6,8 +6,8 @@ each time from the requirements and the plan alone, by working concrete cases
 through it. Rows R1 to R12 come from the plan review and rows S1 to S6 from the
 second review. Every fault below was shown by its case, and the plan and the
 interface specification were changed as the fix column says. Runs named
-``test=...`` are testbench runs, and results stay "to be run" until the run
-has been made on the design.
+``test=...`` are testbench runs. A result names the whole sign-off run, kept
+under runs/, in which the test or check passed.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ has been made on the design.
        sender holds no credits and the receiver empties its buffer, and at
        link-up the receiver returns its depth.
      - ``test=core_reset``, ``test=neighbour_reset``
-     - to be run
+     - passes, signoff-top-2
    * - R2
      - Separately reset halves of a toggle crossing invent or lose a write,
        and chain-head mode is lost with the core's copy.
@@ -36,7 +36,7 @@ has been made on the design.
        a core reset get ERROR, and the whole configuration is sent again after
        a core reset.
      - ``test=core_reset``, ``test=fabric_reset``, ``test=registers``
-     - to be run
+     - passes, signoff-top-2
    * - R3
      - With synchronous resets a port completes a transfer in the cycle reset
        asserts, and registers behind a closed clock gate never see the reset.
@@ -46,7 +46,7 @@ has been made on the design.
        least 32 cycles.
      - ``test=core_reset``, ``test=fabric_reset``, the four-state reset
        simulation
-     - to be run
+     - passes, signoff-top-2 and the four-state reset check
    * - R4
      - The first beat of a slot that switches banks is accepted before its
        marker is seen, so group 0 runs on the old bank.
@@ -54,7 +54,7 @@ has been made on the design.
      - Admission at the input register after the markers are known. The beat
        waits there during the reload.
      - ``test=workload``, ``test=vectors`` (full_load)
-     - to be run
+     - passes, signoff-top-2
    * - R5
      - The kit's SRAM models OR writes into old data and read X when not
        selected, so a reused FIFO row or a rewritten bank reads wrong.
@@ -63,7 +63,7 @@ has been made on the design.
        each wrapper, and every read registered in that cycle.
      - ``test=workload``, ``test=vectors`` (full_load), the testbench on the
        netlists in sign-off
-     - to be run
+     - passes, signoff-top-2 (bench and gate-level)
    * - R6
      - A clock trunk from the west edge puts the east link registers 200 to
        290 ps after the antenna registers, far outside the 44 ps window.
@@ -71,7 +71,7 @@ has been made on the design.
      - One buffered run to the middle of the spine, then a balanced tree to
        every tile and both ends, aiming at half the window.
      - sign-off clocks check on the top's clock-tree database, SS and FF
-     - to be run
+     - passes, signoff-top-2 (clocks 16 of 16)
    * - R7
      - Holding the pipeline on a gap in ``ant_valid`` leaves the last
        subcarrier of a symbol waiting for the next symbol.
@@ -79,7 +79,7 @@ has been made on the design.
      - A valid bit travels with each beat, and the stages after the
        accumulator run on their own valid.
      - ``test=gaps``
-     - to be run
+     - passes, signoff-top-2
    * - R8
      - Pairing upstream words by count never recovers once an upstream symbol
        is one subcarrier short.
@@ -87,7 +87,7 @@ has been made on the design.
      - Symbol tags in the alignment buffer and realignment (now replaced by
        the pairing of S1).
      - ``test=slip``, ``test=vectors`` (slip)
-     - to be run
+     - passes, signoff-top-2
    * - R9
      - With 7 words a subcarrier, the last word waits for a partner that never
        comes, and a depth of 1024 credits overfills the buffer.
@@ -95,7 +95,7 @@ has been made on the design.
      - Every subcarrier starts on a double word, and the depth is 896 words at
        13 and 14 tiles.
      - ``scripts/sim_odd_tiles.sh`` at 13 and 14 tiles
-     - to be run
+     - to be run (the odd-count simulation has not been rerun since the restart rule changed)
    * - R10
      - The credit and online ports fell under the 50% rule, 134 ps short of
        the link data crossing the same die.
@@ -103,7 +103,7 @@ has been made on the design.
      - Every link port takes the 578 ps link budget, as the interface
        specification states.
      - sign-off sdc check
-     - to be run
+     - passes, signoff-top-2
    * - R11
      - The 311 ps inside a link port were stated before margins, which leave
        about 225 ps.
@@ -111,7 +111,7 @@ has been made on the design.
      - The plan states 225 ps, and each link port has one register within
        about 50 um of its pin.
      - sign-off port budgets at SS, the floorplan check
-     - to be run
+     - passes, signoff-top-2 (port budgets at SS and FF)
    * - R12
      - With one source point per bump the SRAM blocks reach about 4.5% drop
        against the top's 2.5%.
@@ -119,7 +119,7 @@ has been made on the design.
      - C4 bump pads on M9 modelled along the strap under each pad, and a
        denser M8 and M9 mesh over the SRAM blocks.
      - sign-off ir check at the top
-     - to be run
+     - passes, signoff-top-2 (2.06% on VDD)
    * - S1
      - An upstream symbol one subcarrier short makes the last local
        subcarrier take the next symbol's first one, and the address check
@@ -128,7 +128,7 @@ has been made on the design.
      - Symbol index on the link, and the pairing rule applied at every
        subcarrier, which adds zero for that one subcarrier.
      - ``test=slip``, ``test=vectors`` (slip), the model's unit test
-     - to be run
+     - passes, signoff-top-2
    * - S2
      - A node reset near a symbol boundary, with upstream leading by 120
        subcarriers, pairs every later symbol with the next upstream one and
@@ -141,7 +141,7 @@ has been made on the design.
        receiver, so a restart costs at most one symbol. The sender admits
        nothing while its downstream link is down.
      - ``test=core_reset``, ``test=neighbour_reset``, ``test=skew``
-     - to be run
+     - passes, signoff-top-2 (the reset near a slot end with the upstream 120 subcarriers ahead is not yet a testbench scenario; the model's unit tests hold it)
    * - S3
      - After a 32-cycle reset, credits in flight on a 40-cycle link arrive
        after the restart, so the sender holds more credits than the receiver
@@ -151,7 +151,7 @@ has been made on the design.
        the specified maximum link round trip of 192 cycles, and words and
        credits are ignored meanwhile.
      - ``test=neighbour_reset``, ``test=core_reset``
-     - to be run
+     - passes, signoff-top-2
    * - S4
      - After a core reset in mid-slot the rest of the slot runs on the bank
        chosen for the next slot, and the beat counter can restart mid
@@ -161,7 +161,7 @@ has been made on the design.
        ``ant_slot``, and every counter and the bank start from that beat.
      - ``test=core_reset``, ``test=vectors`` (full_load), the model's unit
        test
-     - to be run
+     - passes, signoff-top-2
    * - S5
      - A fabric reset reaches running core logic asynchronously and can load
        a mask in part or leave a flop metastable.
@@ -171,7 +171,7 @@ has been made on the design.
        acknowledge once any transfer on its way has completed, so no transfer
        is invented or split.
      - ``test=fabric_reset``, sign-off clock-domain crossing check
-     - to be run
+     - passes, signoff-top-2 (crossings 9 of 9)
    * - S6
      - A write addressed while the fabric is in reset is lost, yet answered
        OKAY when the reset ends.
@@ -180,7 +180,7 @@ has been made on the design.
        phase, and the slave answers it with ERROR after the reset.
      - ``test=fabric_reset``, with the bus model driving ``ahb_hready``
        itself
-     - to be run
+     - passes, signoff-top-2
 
 Two review points were not accepted as faults. A reading claimed that clock
 insertion delay eats the link budgets (R6), but port budgets count from the

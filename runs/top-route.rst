@@ -85,3 +85,30 @@ to mend.
     ========================  ============  ============
 
 Not run on top-route-9 at the time of this record: the sign-off command.
+
+top-route-10. The supply mesh's via stacks from M5 to M8 are capped at eight
+rows and one column (flow/top/grid.tcl), and the run carries the pairing
+change of 032ad0f. Before the cap, each stack took the whole crossing of an
+M5 and an M8 strap and left M6 pads 1.6 to 2.0 um tall and M7 pads 0.192 um
+wide, which break the deck's M6.W.2 and M7.W.3 (signoff-top-1). The deck's M5
+to M9 rules, run alone on the old and the new floorplan, gave::
+
+    rule          top-route-9   top-route-10
+    M6.W.2        10256         0
+    M7.W.3        656           0
+    V5.M6.AUX.2   196           6
+    V6.M7.AUX.2   55            0
+    V7.M8.AUX.2   253           50
+
+The AUX rules are among those that stock blocks break, and are not judged.
+Global route had no overflow, detailed routing and the ECO stage no marker.
+
+    ========================  ============  =============
+    figure                    top-route-9   top-route-10
+    ========================  ============  =============
+    setup after routing       +1.8 ps       +11.0 ps
+    hold after routing (FF)   +7.2 ps       +6.8 ps
+    router markers            0             0
+    ========================  ============  =============
+
+The sign-off command passed on this layout (signoff-top-2).

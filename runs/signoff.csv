@@ -1,0 +1,36 @@
+name,figure,value
+beam_tile,bench_cycles,7613
+beam_tile,bench_latency_cycles,19
+beam_tile,bench_steady_end_ns,5867.8
+beam_tile,bench_steady_start_ns,2575
+beam_tile,bench_subcarriers_per_us,140.61
+beam_tile,cell_area_um2,1514.31
+beam_tile,core_area_um2,2483.08
+beam_tile,die_area_um2,2628.26
+beam_tile,excepted_endpoints,0
+beam_tile,exceptions,2
+beam_tile,hold_slack_ns,0.01222
+beam_tile,period_ns,0.889
+beam_tile,power_mw,3.5644
+beam_tile,setup_slack_ns,0.032414
+beam_tile,synth_cells,9131
+beam_tile,timed_endpoints,7480
+beam_tile,wire_length_um,44220.3
+rumonge_bfn,bench_cycles,7613
+rumonge_bfn,bench_latency_cycles,19
+rumonge_bfn,bench_steady_end_ns,5867.8
+rumonge_bfn,bench_steady_start_ns,2575
+rumonge_bfn,bench_subcarriers_per_us,140.61
+rumonge_bfn,cell_area_um2,3776.18
+rumonge_bfn,core_area_um2,134907
+rumonge_bfn,die_area_um2,138167
+rumonge_bfn,excepted_endpoints,1356
+rumonge_bfn,exceptions,19
+rumonge_bfn,hold_slack_ns,0.007728
+rumonge_bfn,max_delays_ns,0.889
+rumonge_bfn,period_ns,0.889
+rumonge_bfn,power_mw,144.5
+rumonge_bfn,setup_slack_ns,0.009274
+rumonge_bfn,synth_cells,12349
+rumonge_bfn,timed_endpoints,25262
+rumonge_bfn,wire_length_um,486687
