@@ -67,12 +67,13 @@ include flow/tile.mk
 -include flow/top.mk
 include flow/checks.mk
 
-# Sign-off checks that CI runs: the function group on the RTL, and the early
-# checks of each level's constraints and taps, on the placed tile and on the
-# top's synthesized netlist. A failing check stops make.
+# Sign-off checks that CI runs: the function group on the RTL with coverage
+# and mutants, and the early checks of each level's constraints and taps, on
+# the placed tile and on the top's synthesized netlist. A failing check stops
+# make.
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= $(THREADS)
-CI_FUNCTION  ?= lock,design,bench
+CI_FUNCTION  ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci-model ci-function ci-early
 ci-model:
