@@ -75,9 +75,13 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= $(THREADS)
 CI_FUNCTION  ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci-model ci-function ci-early
+.PHONY: ci-model ci-function ci-early unit
 ci-model:
 	python3 tests/test_model.py
+
+# unit testbenches of the chain, the control unit and the tile on the RTL
+unit:
+	scripts/run_unit_benches.sh -w $(BUILD)/unit -j $(THREADS)
 
 ci-function:
 	$(SIGNOFF) run signoff/rumonge_bfn.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-function -j $(SIGNOFF_JOBS)
@@ -90,7 +94,7 @@ ci-early: tile-stitch top-synth
 # top's make include adds its own targets to both lists.
 .PHONY: all ci test-checks
 all: tile $(TOP_ALL)
-ci: ci-model ci-function ci-tile $(TOP_CI) ci-early
+ci: ci-model unit ci-function ci-tile $(TOP_CI) ci-early
 test-checks: test-check-floorplan test-flow-checks $(TOP_TEST_CHECKS)
 
 # Every level from the committed sources, the sign-off command on each, and

@@ -21,6 +21,8 @@ module bench_downstream_node (
   int depth = 1024;
   int consume_permille = 1000;
   bit stall = 1'b0;
+  // credit pulses returned at link-up beyond the depth, as a faulty receiver would
+  int extra_credits = 0;
   bit online_request = 1'b0;
   int holdoff = 256;
 
@@ -75,7 +77,7 @@ module bench_downstream_node (
     view_up = level && seen[0];
     if (view_up && !was_up) begin
       link_ups++;
-      pending_credits = depth;
+      pending_credits = depth + extra_credits;
       granted = 0;
       received = 0;
       occupancy = 0;

@@ -102,6 +102,8 @@ package bench_pkg;
     bit up_zero;
     bit unchecked;
     bit no_sym_marker;
+    // a run that knows the outcome: -1 as the pairing model decides, 0 zero, 1 paired
+    int expect_up;
     longint start_cycle;
     longint first_done_cycle;
   } local_symbol_t;
@@ -399,6 +401,7 @@ package bench_pkg;
     loc[g].up_zero = 1'b0;
     loc[g].unchecked = 1'b0;
     loc[g].no_sym_marker = 1'b0;
+    loc[g].expect_up = -1;
     loc[g].start_cycle = -1;
     loc[g].first_done_cycle = -1;
     ups[g].index = plan_index;

@@ -70,6 +70,10 @@ module bench_scoreboard (
       up_pair = paired;
       up_zero = !paired;
     end
+    if (s.expect_up >= 0) begin
+      up_pair = s.expect_up == 1;
+      up_zero = s.expect_up == 0;
+    end
 
     alive = '0;
     for (int c = 0; c < CANDIDATES; c++) begin

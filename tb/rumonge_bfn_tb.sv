@@ -28,6 +28,8 @@ module rumonge_bfn_tb;
 
   // clocks and resets
   logic core_clk = 1'b0;
+  logic clocks_set = 1'b0;
+  realtime fabric_offset = 0.0;
   logic fabric_clk = 1'b0;
   logic core_rst_n = 1'b1;
   logic fabric_rst_n = 1'b1;
@@ -198,7 +200,6 @@ module rumonge_bfn_tb;
   // plusargs and clocks
   initial begin
     realtime period;
-    realtime fabric_offset;
     clear_state();
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -218,19 +219,24 @@ module rumonge_bfn_tb;
     fabric_offset = real'($urandom_range(3999)) / 1000.0;
     $display("run %s, seed %0d, core clock %0.3f ns, fabric clock %0.1f ns", test_name, seed, period,
              FABRIC_PERIOD_NS);
-    fork
-      forever begin
-        #(core_low_ns) core_clk = 1'b1;
-        #(core_high_ns) core_clk = 1'b0;
-      end
-      begin
-        #(fabric_offset);
-        forever begin
-          #(FABRIC_PERIOD_NS / 2.0) fabric_clk = 1'b1;
-          #(FABRIC_PERIOD_NS / 2.0) fabric_clk = 1'b0;
-        end
-      end
-    join_none
+    clocks_set = 1'b1;
+  end
+
+  // The clocks run in processes of their own rather than under a fork, which
+  // the simulator cannot build when the design under the testbench is traced.
+  always begin
+    wait (clocks_set);
+    #(core_low_ns) core_clk = 1'b1;
+    #(core_high_ns) core_clk = 1'b0;
+  end
+
+  initial begin
+    wait (clocks_set);
+    #(fabric_offset);
+    forever begin
+      #(FABRIC_PERIOD_NS / 2.0) fabric_clk = 1'b1;
+      #(FABRIC_PERIOD_NS / 2.0) fabric_clk = 1'b0;
+    end
   end
 
   always @(posedge core_clk) begin
@@ -453,6 +459,69 @@ module rumonge_bfn_tb;
         ant_ready === 1'b1) begin
       fail("ant_ready high with CTRL.run clear");
     end
+  end
+
+  // While the downstream link is down no credits are free, so the antenna input stops once the
+  // subcarrier admitted at the drop and the beats queued behind the next beat 0 are in. It must take
+  // beats again after the link is back. Drops that come with a core reset are left out.
+  localparam int INPUT_STOP_CYCLES = 32;
+  localparam int INPUT_RESUME_CYCLES = 300;
+  bit dn_watch_view = 1'b0;
+  bit dn_watch_down = 1'b0;
+  bit dn_watch_resume = 1'b0;
+  longint dn_watch_cycles = 0;
+  int dn_watch_beats = 0;
+  int dn_watch_held = 0;
+  int dn_watch_wait = 0;
+  int dn_down_episodes = 0;
+  int dn_stop_checked = 0;
+
+  always @(posedge core_clk) begin
+    bit view;
+    bit taken;
+    view = dn_tx_online === 1'b1 && dn_rx_online === 1'b1;
+    taken = ant_valid === 1'b1 && ant_ready === 1'b1;
+    if (core_rst_n !== 1'b1) begin
+      dn_watch_down = 1'b0;
+      dn_watch_resume = 1'b0;
+    end else if (!view && dn_watch_view) begin
+      dn_watch_down = 1'b1;
+      dn_watch_resume = 1'b0;
+      dn_watch_cycles = 0;
+      dn_watch_beats = 0;
+      dn_watch_held = 0;
+    end else if (dn_watch_down && !view) begin
+      dn_watch_cycles++;
+      if (dn_watch_cycles <= INPUT_STOP_CYCLES) begin
+        dn_watch_beats += taken ? 1 : 0;
+      end else if (taken) begin
+        fail($sformatf("antenna beat taken %0d cycles after the downstream link went down", dn_watch_cycles));
+      end else if (ant_valid === 1'b1 && ant_ready === 1'b0) begin
+        dn_watch_held++;
+      end
+    end else if (dn_watch_down && view) begin
+      dn_watch_down = 1'b0;
+      dn_watch_resume = 1'b1;
+      dn_watch_wait = 0;
+      dn_down_episodes++;
+      dn_stop_checked += (dn_watch_held > 0) ? 1 : 0;
+      $display("[cycle %0d] downstream link was down for %0d cycles: %0d beats taken in its first %0d, then none, ant_ready low for %0d cycles with a beat offered",
+               cycle, dn_watch_cycles, dn_watch_beats, INPUT_STOP_CYCLES, dn_watch_held);
+    end else if (dn_watch_resume) begin
+      if (taken) begin
+        dn_watch_resume = 1'b0;
+        $display("[cycle %0d] antenna input took a beat %0d cycles after the downstream link came up", cycle,
+                 dn_watch_wait);
+      end else if (ant_valid === 1'b1) begin
+        dn_watch_wait++;
+        if (dn_watch_wait > INPUT_RESUME_CYCLES) begin
+          fail($sformatf("antenna input still held off %0d cycles after the downstream link came up",
+                         INPUT_RESUME_CYCLES));
+          dn_watch_resume = 1'b0;
+        end
+      end
+    end
+    dn_watch_view = view;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -923,6 +992,9 @@ module rumonge_bfn_tb;
         break;
       end
     end
+    // Symbol 0 is the restart's first and may have met a newer upstream start, which sets slip. It
+    // is all admitted by now, so the bit is cleared before symbol 1 runs.
+    reg_write(ADDR_STATUS, 32'h1);
     u_source.hold = 1'b0;
     wait_source_at(1, 100);
     $display("upstream lead reached %0d subcarriers, %0d credits outstanding at most", peak_lead, up_balance_peak);
@@ -1039,11 +1111,12 @@ module rumonge_bfn_tb;
     reg_check(ADDR_BEAM_MASK, beam_mask_readback(fabric_cfg.beam_mask), 32'hFFFF_FFFF, "after a core reset");
   endtask
 
-  // core reset alone: mid-slot at a random phase, at a slot end with upstream leading, and in a head node
+  // core reset alone: mid-slot at a random phase, at a slot end with upstream leading, in a head node,
+  // and at a slot end with the upstream node 120 subcarriers ahead
   task automatic run_core_reset();
     int g;
     int slot_sizes[5] = '{6, 3, 14, 3, 2};
-    watchdog_cycles = 24000;
+    watchdog_cycles = 40000;
     bring_up();
     write_weights(0, 0, STYLE_RANDOM);
     write_weights(1, 0, STYLE_RANDOM);
@@ -1085,6 +1158,78 @@ module rumonge_bfn_tb;
     drain(4000);
     check_up_credits_returned();
     check_status(32'h0, 32'h2, "core out of reset");
+
+    restart_with_upstream_lead();
+    check_up_credits_returned();
+  endtask
+
+  // subcarriers of local symbol g checked at the downstream port
+  function automatic int subcarriers_out(int g);
+    int count;
+    count = 0;
+    foreach (u_scoreboard.done_symbol[i]) begin
+      count += (u_scoreboard.done_symbol[i] == g) ? 1 : 0;
+    end
+    return count;
+  endfunction
+
+  // The upstream node leads by 120 subcarriers, and the core is reset near the end of a slot. The
+  // upstream start of the next slot has gone by when the local input restarts there, so that symbol
+  // adds zero, and from symbol 1 on each symbol pairs with the upstream symbol of its own index.
+  // Chain-head mode ends at the first slot start, so the same holds for the first slot.
+  task automatic restart_with_upstream_lead();
+    int first;
+    int restart;
+    int ahead;
+    int waited;
+    int g;
+    config_write(ADDR_SYMBOL_LEN, 32'd216);
+    set_ctrl(1'b0, 1'b1, 1'b0);
+    u_upstream.lead = 120;
+    max_drift = 0;
+    u_source.hold = 1'b1;
+    first = plan_symbol(1'b1, 216, STYLE_RANDOM, STYLE_RANDOM, 0);
+    g = plan_symbol(1'b0, 216, STYLE_RANDOM, STYLE_RANDOM, 0);
+    g = plan_symbol(1'b0, 216, STYLE_RANDOM, STYLE_RANDOM, 0);
+    restart = plan_symbol(1'b1, 216, STYLE_RANDOM, STYLE_RANDOM, 0);
+    g = plan_symbol(1'b0, 216, STYLE_RANDOM, STYLE_RANDOM, 0);
+    g = plan_symbol(1'b0, 216, STYLE_RANDOM, STYLE_RANDOM, 0);
+    loc[first].expect_up = 0;
+    loc[first + 1].expect_up = 1;
+    loc[restart].expect_up = 0;
+    loc[restart + 1].expect_up = 1;
+    loc[restart + 2].expect_up = 1;
+
+    // Both nodes send one subcarrier in eight cycles, so the upstream node gets ahead only while the
+    // antenna source waits at the first slot start.
+    waited = 0;
+    while (u_upstream.seq - local_position < 120 && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    u_source.hold = 1'b0;
+
+    wait_source_at(restart - 1, 200);
+    ahead = u_upstream.seq - local_position;
+    $display("[cycle %0d] upstream node %0d subcarriers ahead, at symbol %0d subcarrier %0d", cycle, ahead,
+             u_upstream.g, u_upstream.k);
+    if (ahead < 110 || u_upstream.g != restart) begin
+      fail($sformatf("bench: the upstream node leads by %0d subcarriers at symbol %0d, expected about 120 in symbol %0d",
+                     ahead, u_upstream.g, restart));
+    end
+    core_reset(40);
+    drain(4000);
+
+    if (subcarriers_out(first + 1) != 216) begin
+      fail($sformatf("%0d of 216 subcarriers of the paired symbol before the reset came out", subcarriers_out(first + 1)));
+    end
+    for (int i = 0; i < 3; i++) begin
+      if (subcarriers_out(restart + i) != 216) begin
+        fail($sformatf("restart symbol %0d: %0d of 216 subcarriers came out", i, subcarriers_out(restart + i)));
+      end
+    end
+    $display("restart with the upstream node %0d subcarriers ahead: symbol 0 checked as zero, symbols 1 and 2 as paired",
+             ahead);
   endtask
 
   // fabric reset with a configuration write in flight: the core takes the write exactly when it got OKAY.
@@ -1196,6 +1341,8 @@ module rumonge_bfn_tb;
   // both neighbours reset and released at different times over a 40-cycle link
   task automatic run_neighbour_reset();
     int g;
+    int waited;
+    int long_symbol;
     int slot_sizes[4] = '{2, 14, 3, 3};
     watchdog_cycles = 18000;
     bring_up();
@@ -1247,6 +1394,43 @@ module rumonge_bfn_tb;
     check_up_credits_returned();
     $display("downstream buffer peak %0d words, %0d link-ups; upstream credits peak %0d", u_downstream.occupancy_peak,
              u_downstream.link_ups, u_upstream.credits_peak);
+    if (dn_stop_checked != 2) begin
+      fail($sformatf("bench: %0d downstream link drops met offered beats, expected 2", dn_stop_checked));
+    end
+
+    // A faulty downstream node returns 24 credits more than the depth (1024 words at 16 tiles) after
+    // a restart, while the node is idle, and then frees nothing. The node holds no more credits than
+    // the depth, so it sends that many words of a longer symbol and stops.
+    long_symbol = up_depth_max / num_pairs + 8;
+    config_write(ADDR_SYMBOL_LEN, 32'(long_symbol));
+    $display("[cycle %0d] downstream neighbour reset, returning %0d credits", cycle, u_downstream.depth + 24);
+    u_downstream.extra_credits = 24;
+    u_downstream.stall = 1'b1;
+    u_downstream.online_request = 1'b0;
+    core_cycles(32);
+    u_downstream.online_request = 1'b1;
+    waited = 0;
+    while (dut_dn_link && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_links(1'b1);
+    waited = 0;
+    while (dn_epoch_credits < u_downstream.depth + 24 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    core_cycles(8);
+    g = plan_symbol(1'b1, long_symbol, STYLE_RANDOM, STYLE_RANDOM, 0);
+    wait_source_at(g, long_symbol - 16);
+    core_cycles(600);
+    if (dn_epoch_words != up_depth_max || dn_epoch_credits != u_downstream.depth + 24) begin
+      fail($sformatf("downstream: %0d words sent on %0d credits from a stalled receiver, expected %0d words",
+                     dn_epoch_words, dn_epoch_credits, up_depth_max));
+    end
+    u_downstream.stall = 1'b0;
+    drain();
+    check_up_credits_returned();
   endtask
 
   // saturation at both rails, then chain-head mode with mask changes at symbol starts

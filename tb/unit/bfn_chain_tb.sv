@@ -1,12 +1,14 @@
 // Unit testbench of the chain unit (links, alignment buffer, collection)
 //
 // Bench models of the upstream sender, the downstream receiver and the local
-// sequencer with its tiles drive the unit. The expected downstream words are
-// worked out from the reference pairing rules: received words are grouped into
-// subcarriers from the first slot start on, and each local subcarrier, in
-// admission order, discards older upstream subcarriers, adds zero or pairs.
-// Every word is checked at its exact cycle, col_start + 8 + pair. Runs are
-// chosen with +test=NAME, and NUM_TILES is set at build time.
+// sequencer with its tiles drive the unit. The expected downstream words come
+// from a reference of the receiver and the pairing rules that follows the run
+// as it goes: the receiver keeps nothing until the first local admission after
+// a reset, then keeps words from the first upstream symbol start of any index,
+// and each local subcarrier, at its admission, gets zero while the receiver is
+// not synchronized, or else discards older upstream subcarriers, adds zero or
+// pairs. Every word is checked at its exact cycle, col_start + 8 + pair. Runs
+// are chosen with +test=NAME, and NUM_TILES is set at build time.
 
 `timescale 1ns/1ps
 
@@ -31,6 +33,7 @@ module bfn_chain_tb;
     bit         sym;
     bit [3:0]   index;
     bit [127:0] words[NUM_PAIRS];
+    int         count;
   endclass
 
   class local_subcarrier;
@@ -48,6 +51,8 @@ module bfn_chain_tb;
     int                 delivery;
     // cycles from the first offer to admission
     int                 waited;
+    // the reference pairing gave it an upstream partner
+    bit                 paired;
   endclass
 
   // A word keeps both sums, since the check of its subcarrier can still
@@ -257,82 +262,136 @@ module bfn_chain_tb;
     add_local_symbol(length, index);
   endtask
 
-  // reference pairing
+  // reference receiver and pairing
 
   upstream_subcarrier model_up[$];
-  int                 model_head = 0;
+  upstream_subcarrier model_open;
   bit                 model_slip = 1'b0;
-  int                 model_accepted = 0;
+  bit                 model_link = 1'b0;
+  bit                 model_running = 1'b0;
+  bit                 model_synced = 1'b0;
+  int                 model_sync_cycle = 0;
+  bit                 model_skip = 1'b0;
+  bit                 model_head_mode = 1'b0;
+  bit [3:0]           model_held_index = 0;
+  word_t              model_last_word;
+  int                 model_last_cycle = -10;
 
-  // Groups words as the receiver keeps them, from the first slot start on.
-  task automatic model_group(int first_word);
-    bit                 synced;
-    bit [3:0]           held_index;
-    upstream_subcarrier current;
-    int                 position;
+  // A link drop, a reset or chain-head mode empties the buffer.
+  function automatic void model_clear();
     model_up.delete();
-    model_head = 0;
-    model_accepted = 0;
-    synced = 1'b0;
-    held_index = 0;
-    current = null;
-    position = 0;
-    for (int number = first_word; number < up_words.size(); number++) begin
-      word_t word;
-      bit    sym;
-      word = up_words[number];
-      sym = word.sym;
-      if (!synced) begin
-        if (!(sym && word.index == 0)) begin
-          continue;
-        end
-        synced = 1'b1;
-      end
-      model_accepted++;
-      if (current == null) begin
-        current = new();
-        if (sym) begin
-          held_index = word.index;
-        end
-        current.sym = sym;
-        current.index = held_index;
-        position = 0;
-      end else if (sym) begin
-        model_slip = 1'b1;
-      end
-      current.words[position] = word.data;
-      position++;
-      if (position == NUM_PAIRS) begin
-        model_up.push_back(current);
-        current = null;
-      end
-    end
-  endtask
+    model_open = null;
+    model_synced = 1'b0;
+    model_skip = 1'b0;
+    model_held_index = 0;
+  endfunction
 
-  // Returns the partner of a local subcarrier, or null for zero.
-  function automatic upstream_subcarrier model_partner(local_subcarrier item);
+  // A word that the sender drives after the edge of cycle `at`. The receiver
+  // registers it at the next edge, and the local admission seen at that edge
+  // has already set the running flag.
+  function automatic void model_receive(word_t word, int at);
+    if (verbose && word.sym) begin
+      $display("upstream start of index %0d at %0d, link %0b running %0b synced %0b", word.index, at, model_link, model_running, model_synced);
+    end
+    if (!model_link || model_head_mode) begin
+      return;
+    end
+    if (!model_synced) begin
+      if (!(word.sym && model_running)) begin
+        return;
+      end
+      model_synced = 1'b1;
+      model_sync_cycle = at;
+    end
+    if (model_open == null) begin
+      model_open = new();
+      if (word.sym) begin
+        model_held_index = word.index;
+      end
+      model_open.sym = word.sym;
+      model_open.index = model_held_index;
+      model_open.count = 0;
+    end else if (word.sym) begin
+      model_slip = 1'b1;
+    end
+    model_open.words[model_open.count] = word.data;
+    model_open.count++;
+    if (model_open.count == NUM_PAIRS) begin
+      model_up.push_back(model_open);
+      model_open = null;
+    end
+  endfunction
+
+  // The first local admission after a reset, seen at the edge of cycle `at`.
+  // A word driven one edge earlier is still registered after it.
+  function automatic void model_start_running(int at);
+    model_running = 1'b1;
+    if (model_last_cycle == at - 1) begin
+      model_receive(model_last_word, model_last_cycle);
+    end
+  endfunction
+
+  // While a symbol is skipped, whole subcarriers that do not start a symbol
+  // are dropped as they arrive.
+  function automatic void model_settle();
+    while (model_skip && model_up.size() > 0) begin
+      if (model_up[0].sym) begin
+        break;
+      end
+      void'(model_up.pop_front());
+    end
+  endfunction
+
+  // The partner of a local subcarrier admitted at the edge of cycle `at`, or
+  // null for zero. The unit sees a symbol start four edges after the sender
+  // drives it, so an admission before that still adds zero without waiting.
+  function automatic upstream_subcarrier model_partner(local_subcarrier item, int at);
     upstream_subcarrier head;
     bit [3:0]           distance;
-    if (item.chain_head) begin
+    if (item.chain_head || !model_link || !model_synced || at < model_sync_cycle + 4) begin
       return null;
     end
     forever begin
-      if (model_head >= model_up.size()) begin
-        fail("the plan's upstream ends before a local subcarrier is decided");
+      model_settle();
+      if (model_up.size() == 0) begin
+        if (model_skip && !item.sym) begin
+          model_slip = 1'b1;
+          return null;
+        end
+        if (model_open != null && model_open.sym) begin
+          distance = model_open.index - item.index;
+          if (!distance[3] && distance != 0) begin
+            model_slip = 1'b1;
+            return null;
+          end
+        end
+        fail("a local subcarrier was admitted before the upstream subcarrier that decides it was whole");
         return null;
       end
-      head = model_up[model_head];
+      head = model_up[0];
       distance = head.index - item.index;
-      if (distance[3] || (distance == 0 && head.sym != item.sym && item.sym)) begin
-        model_head++;
+      if (distance[3]) begin
+        void'(model_up.pop_front());
         model_slip = 1'b1;
+        if (head.sym) begin
+          model_skip = 1'b0;
+        end
         continue;
       end
-      if (distance != 0 || head.sym != item.sym) begin
+      if (distance == 0 && head.sym != item.sym) begin
+        void'(model_up.pop_front());
+        model_slip = 1'b1;
+        model_skip = 1'b1;
+        continue;
+      end
+      if (distance != 0) begin
         model_slip = 1'b1;
         return null;
       end
-      model_head++;
+      void'(model_up.pop_front());
+      if (head.sym) begin
+        model_skip = 1'b0;
+      end
       return head;
     end
   endfunction
@@ -508,6 +567,15 @@ module bfn_chain_tb;
       receive_outstanding = 0;
     end
 
+    // reference receiver: cleared in reset, running from the first admission
+    if (!rst_n) begin
+      model_running = 1'b0;
+      model_head_mode = 1'b0;
+      model_clear();
+    end else if (adm_take && !model_running) begin
+      model_start_running(cycle);
+    end
+
     // upstream sender
     if (send_link && up_credit) begin
       send_credits++;
@@ -517,6 +585,10 @@ module bfn_chain_tb;
     end
     send_link = up_tx_online && send_rx_seen;
     send_rx_seen = up_rx_online;
+    if (send_link != model_link) begin
+      model_link = send_link;
+      model_clear();
+    end
     if (!send_link) begin
       send_credits = 0;
     end
@@ -528,8 +600,13 @@ module bfn_chain_tb;
     end
     up_valid <= 1'b0;
     up_sym <= 1'b0;
+    // A timed sender drops the rest of the subcarrier that its link drop cut,
+    // and the subcarriers that fall due while its link is down.
+    if (send_pacing == 3 && !send_link && send_drop_while_down && send_position != 0) begin
+      send_next += NUM_PAIRS - send_position;
+      send_position = 0;
+    end
     if (send_pacing == 3 && send_position == 0 && next >= send_base + SUBCARRIER_CYCLES * (send_next / NUM_PAIRS + 1) && send_next < up_words.size()) begin
-      // a timed sender drops the subcarriers that fall due while its link is down
       if (!send_link && send_drop_while_down) begin
         send_next += NUM_PAIRS;
       end
@@ -555,6 +632,9 @@ module bfn_chain_tb;
         up_sym <= up_words[send_next].sym;
         up_sym_index <= up_words[send_next].index;
         up_data <= up_words[send_next].data;
+        model_receive(up_words[send_next], cycle);
+        model_last_word = up_words[send_next];
+        model_last_cycle = cycle;
         send_next++;
         send_credits--;
         send_position = (send_position == NUM_PAIRS - 1) ? 0 : send_position + 1;
@@ -567,7 +647,14 @@ module bfn_chain_tb;
       upstream_subcarrier partner;
       int start_cycle;
       item = locals[local_next];
-      partner = (item.check == 0) ? model_partner(item) : null;
+      if (item.sym) begin
+        model_head_mode = item.chain_head;
+        if (item.chain_head) begin
+          model_clear();
+        end
+      end
+      partner = model_partner(item, cycle);
+      item.paired = partner != null;
       start_cycle = cycle + 8 + item.stretch;
       expect_words(local_next, partner, start_cycle);
       pending_col = start_cycle;
@@ -652,7 +739,8 @@ module bfn_chain_tb;
   task automatic check_final_credits();
     int kept;
     wait_credits_returned();
-    kept = (model_up.size() - model_head) * NUM_PAIRS + (model_accepted - model_up.size() * NUM_PAIRS);
+    model_settle();
+    kept = model_up.size() * NUM_PAIRS + ((model_open != null) ? model_open.count : 0);
     if (send_credits != DEPTH - kept) begin
       fail($sformatf("sender holds %0d credits, expected %0d", send_credits, DEPTH - kept));
     end
@@ -670,6 +758,32 @@ module bfn_chain_tb;
     end
   endtask
 
+  // After a restart at local subcarrier `first`, the rest of its symbol of
+  // `length` subcarriers adds zero, and the next symbol pairs throughout.
+  task automatic check_restart(int first, int length);
+    int zero_count;
+    int pair_count;
+    zero_count = 0;
+    pair_count = 0;
+    for (int number = first; number < first + length; number++) begin
+      zero_count += locals[number].paired ? 0 : 1;
+    end
+    for (int number = first + length; number < locals.size(); number++) begin
+      if (number > first + length && locals[number].sym) begin
+        break;
+      end
+      pair_count += locals[number].paired ? 1 : 0;
+      if (!locals[number].paired) begin
+        fail($sformatf("local subcarrier %0d after the restart's first symbol has no upstream partner", number));
+        break;
+      end
+    end
+    if (zero_count != length) begin
+      fail($sformatf("%0d subcarriers of the restart's first symbol were paired", length - zero_count));
+    end
+    $display("restart: %0d subcarriers added zero, then %0d paired", zero_count, pair_count);
+  endtask
+
   // runs
 
   // Short symbols, the upstream a few subcarriers ahead, random gaps
@@ -681,7 +795,6 @@ module bfn_chain_tb;
     add_symbol(12, 0);
     add_symbol(9, 1);
     add_upstream_symbol(3, 2);
-    model_group(0);
     send_pacing = pacing;
     start_up();
     local_present_from = cycle + HOLDOFF + 200;
@@ -690,19 +803,21 @@ module bfn_chain_tb;
     check_slip();
   endtask
 
-  // The upstream fills the buffer before the first local subcarrier. Its
-  // first symbol is one subcarrier long, so that a discard meets a full
-  // buffer right after a pairing.
+  // The upstream fills the buffer while the local side waits after its
+  // first subcarrier, which adds zero. The upstream symbol is one subcarrier
+  // longer than the local one, so that a discard meets a full buffer right
+  // after a pairing.
   task automatic run_skew();
-    add_upstream_symbol(201, 0);
-    add_local_symbol(200, 0);
-    add_symbol(40, 1);
-    add_upstream_symbol(2, 2);
-    model_group(0);
+    add_local_symbol(1, 0);
+    add_upstream_symbol(201, 1);
+    add_local_symbol(200, 1);
+    add_symbol(40, 2);
+    add_upstream_symbol(2, 3);
     send_pacing = 0;
     start_up();
     send_start = cycle + HOLDOFF + 1100;
-    local_present_from = cycle + HOLDOFF + 4000;
+    local_present_from = cycle + HOLDOFF + 100;
+    locals[1].due = cycle + HOLDOFF + 4000;
     wait_cycles(HOLDOFF + 1090);
     check_peak();
     wait_cycles(2800);
@@ -714,16 +829,19 @@ module bfn_chain_tb;
     check_slip();
   endtask
 
-  // The upstream starts after the local side, which waits for every word
+  // The upstream starts after the local side, which then waits for every
+  // word. The local side's first subcarrier adds zero, and its next symbol
+  // is offered just after the upstream start has arrived.
   task automatic run_late();
-    add_symbol(30, 0);
+    add_local_symbol(1, 0);
     add_symbol(30, 1);
-    add_upstream_symbol(2, 2);
-    model_group(0);
+    add_symbol(30, 2);
+    add_upstream_symbol(2, 3);
     send_pacing = 0;
     start_up();
     local_present_from = cycle + HOLDOFF + 20;
     send_start = cycle + HOLDOFF + 400;
+    locals[1].due = send_start + 6;
     wait_done(20000);
     check_final_credits();
     check_slip();
@@ -736,7 +854,6 @@ module bfn_chain_tb;
     add_symbol(40, 0);
     add_symbol(20, 1);
     add_upstream_symbol(2, 2);
-    model_group(0);
     send_pacing = 0;
     start_up();
     local_present_from = cycle + HOLDOFF + 100;
@@ -755,7 +872,6 @@ module bfn_chain_tb;
     receive_free_delay = -1;
     add_symbol(fit + 10, 0);
     add_upstream_symbol(2, 1);
-    model_group(0);
     send_pacing = 1;
     start_up();
     local_present_from = cycle + HOLDOFF + DEPTH + 100;
@@ -800,7 +916,6 @@ module bfn_chain_tb;
     add_symbol(14, 1);
     add_symbol(10, 2);
     add_upstream_symbol(3, 3);
-    model_group(0);
     send_pacing = 0;
     start_up();
     local_present_from = cycle + HOLDOFF + 150;
@@ -823,17 +938,20 @@ module bfn_chain_tb;
   endtask
 
   // Sums and upstream words at and near both rails, and one stray marker,
-  // which alone must report a slip
+  // which alone must report a slip. The upstream starts after the local
+  // side's first subcarrier, so the first whole symbol pairs.
   task automatic run_saturation();
     rails = 1'b1;
-    add_symbol(40, 0);
-    add_upstream_symbol(20, 1, 1'b1, 1'b1);
-    add_local_symbol(20, 1);
-    add_upstream_symbol(2, 2);
-    model_group(0);
+    add_local_symbol(1, 0);
+    add_symbol(40, 1);
+    add_upstream_symbol(20, 2, 1'b1, 1'b1);
+    add_local_symbol(20, 2);
+    add_upstream_symbol(2, 3);
     send_pacing = 1;
     start_up();
     local_present_from = cycle + HOLDOFF + 100;
+    send_start = cycle + HOLDOFF + 200;
+    locals[1].due = cycle + HOLDOFF + 300;
     wait_done(20000);
     check_final_credits();
     check_slip();
@@ -845,7 +963,6 @@ module bfn_chain_tb;
     add_upstream_symbol(60, 0);
     add_local_symbol(30, 0, 1'b1);
     add_local_symbol(30, 1, 1'b1);
-    model_group(0);
     send_pacing = 1;
     start_up();
     local_present_from = cycle + HOLDOFF + 100;
@@ -863,14 +980,19 @@ module bfn_chain_tb;
   endtask
 
   // Timed traffic of two slots: subcarrier n of either side is due 8n cycles
-  // after its own start, the upstream LEAD subcarriers ahead.
+  // after its own start, the upstream LEAD subcarriers ahead. One local
+  // subcarrier of the slot before goes ahead of both, so that the receiver
+  // runs when the upstream slot A starts and symbol 0 pairs.
   localparam int LEAD = 4;
 
   int slot_b_first_local;
   int slot_b_first_word;
+  int lead_in = 0;
 
   task automatic timed_plan();
     random_pacing = 1'b0;
+    add_local_symbol(1, 13);
+    lead_in = 1;
     add_symbol(60, 0);
     add_symbol(40, 1);
     slot_b_first_local = locals.size();
@@ -885,7 +1007,10 @@ module bfn_chain_tb;
   task automatic set_timing(int start);
     send_base = start;
     foreach (locals[number]) begin
-      locals[number].due = start + SUBCARRIER_CYCLES * (number + LEAD) + 2;
+      locals[number].due = start + SUBCARRIER_CYCLES * (number - lead_in + LEAD) + 2;
+      if (number < lead_in) begin
+        locals[number].due = start - 40;
+      end
     end
   endtask
 
@@ -900,14 +1025,12 @@ module bfn_chain_tb;
 
   // The upstream sender drops its online level in mid-subcarrier for 300
   // cycles. Words it would have sent meanwhile are lost. From the link-up on
-  // the receiver drops words up to the next slot start, passing over the
-  // start of symbol 1; until then the local subcarriers add zero, and from the
-  // slot start on the pairs are exact.
+  // the receiver drops words up to the start of symbol 1, the rest of local
+  // symbol 0 adds zero, and from symbol 1 on the pairs are exact.
   task automatic run_link();
     int start;
     int event_local;
     timed_plan();
-    model_group(0);
     start = cycle + RESET_CYCLES + HOLDOFF + 60;
     set_timing(start);
     start_up();
@@ -920,8 +1043,6 @@ module bfn_chain_tb;
       $display("sender offline at %0d, local %0d", cycle, event_local);
     end
     mark_window(event_local - 3, event_local + 3, 2, 0);
-    mark_window(event_local + 4, slot_b_first_local - 1, 1, 0);
-    model_group(slot_b_first_word);
     wait_cycles(300);
     up_tx_online = 1'b1;
     wait_done(20000);
@@ -930,7 +1051,8 @@ module bfn_chain_tb;
 
   // A subcarrier admitted with a pairing and with credits waits 800 cycles
   // for its last beat (a gap in the antenna stream), and the upstream link
-  // restarts meanwhile, so it adds zero. Later, in slot B, one waits while the
+  // restarts meanwhile, so it adds zero. The receiver synchronizes again at
+  // the next upstream symbol start, and pairs resume at that symbol. Later, in slot B, one waits while the
   // downstream link restarts, so it is never sent. Slot A has fourteen
   // symbols, so that the upstream slot B start meets a local slot A symbol as
   // a newer symbol across the index wrap.
@@ -955,10 +1077,9 @@ module bfn_chain_tb;
     locals[up_event].stretch = 800;
     locals[dn_event].stretch = 800;
     mark_window(up_event - 1, up_event - 1, 2, 0);
-    mark_window(up_event, slot_b_first_local - 1, 1, 0);
+    mark_window(up_event, up_event, 1, 0);
     mark_window(dn_event - 2, dn_event - 1, 0, 1);
     mark_window(dn_event, dn_event, 0, 2);
-    model_group(0);
     start = cycle + RESET_CYCLES + HOLDOFF + 60;
     set_timing(start);
     start_up();
@@ -966,7 +1087,6 @@ module bfn_chain_tb;
       wait_cycles(1);
     end
     up_tx_online = 1'b0;
-    model_group(slot_b_first_word);
     wait_cycles(300);
     up_tx_online = 1'b1;
     while (local_next <= dn_event) begin
@@ -986,7 +1106,6 @@ module bfn_chain_tb;
     int event_local;
     int back_local;
     timed_plan();
-    model_group(0);
     start = cycle + RESET_CYCLES + HOLDOFF + 60;
     set_timing(start);
     start_up();
@@ -1012,12 +1131,13 @@ module bfn_chain_tb;
   // A reset of the unit in mid-traffic, at a random phase. The handshake
   // outputs are low from the moment it asserts, the online levels stay low
   // for the hold-off, the depth is returned at link-up, a word offered in
-  // the first cycle after reset is ignored, and slot B pairs exactly.
+  // the first cycle after reset is ignored, and slot B restarts as a core
+  // reset does: the upstream start of slot B has gone by when the local side
+  // admits it, so symbol 0 adds zero and symbol 1 pairs exactly.
   task automatic run_reset();
     int start;
     int event_local;
     timed_plan();
-    model_group(0);
     start = cycle + RESET_CYCLES + HOLDOFF + 60;
     set_timing(start);
     start_up();
@@ -1038,7 +1158,6 @@ module bfn_chain_tb;
     end
     reset_local_side();
     local_next = slot_b_first_local;
-    model_group(slot_b_first_word);
     wait_cycles(RESET_CYCLES);
     @(negedge core_clk);
     rst_n = 1'b1;
@@ -1055,11 +1174,13 @@ module bfn_chain_tb;
     end
     wait_done(20000);
     check_final_credits();
+    check_restart(slot_b_first_local, 30);
   endtask
 
   initial begin
     string test;
     int    seed;
+    int    paired_count;
     if (!$value$plusargs("test=%s", test)) begin
       test = "basic";
     end
@@ -1092,7 +1213,11 @@ module bfn_chain_tb;
         break;
       end
     end
-    $display("%0d local subcarriers, %0d words downstream, %0d slip pulses", local_takes, received_words, slip_pulses);
+    paired_count = 0;
+    foreach (locals[number]) begin
+      paired_count += locals[number].paired ? 1 : 0;
+    end
+    $display("%0d local subcarriers, %0d paired, %0d words downstream, %0d slip pulses", local_takes, paired_count, received_words, slip_pulses);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
