@@ -284,7 +284,7 @@ holds more credits than the receiver's depth.
    * - 14 or 13
      - 896
    * - 12
-     - 1020
+     - 1024
 
 Online levels and link-up
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -4,9 +4,9 @@
 // into subcarriers of NUM_PAIRS words and handed to the alignment buffer at
 // consecutive slots, with one slot skipped after an odd count so that every
 // subcarrier starts on a double word. After link-up, and in chain-head mode,
-// the first word of a subcarrier is dropped until one starts a slot (up_sym
-// with index 0). Freed and dropped words are returned as credits, one pulse per
-// cycle, and the link-up cycle loads the whole depth.
+// words are dropped until the first word of a subcarrier carries up_sym, of
+// any index, once the local input runs. Freed and dropped words are returned
+// as credits, one pulse per cycle, and the link-up cycle loads the whole depth.
 
 module bfn_link_rx #(
   parameter int NUM_PAIRS = 8,
