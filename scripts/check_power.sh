@@ -87,12 +87,21 @@ window() {
 if [ -z "$activity_given" ]; then
     ls "$CHECK_CELLS"/*.v >/dev/null 2>&1 || cannot_run "no cell models in $CHECK_CELLS"
     simulation=$work/obj/activity
+    bench_file=${CHECK_BENCH_DIR:-tb}/rumonge_bfn_tb.sv
+    dut_line=$(grep -n '^ *rumonge_bfn\b.* dut ' "$bench_file" | head -n 1 | cut -d: -f1)
+    [ -n "$dut_line" ] || cannot_run "no dut instance of rumonge_bfn in $bench_file"
+    mkdir -p "$work"
+    {
+        cat tb/checks/activity.vlt
+        echo "tracing_off -file \"*rumonge_bfn_tb.sv\" -lines 1-$((dut_line - 1))"
+        echo "tracing_off -file \"*rumonge_bfn_tb.sv\" -lines $((dut_line + 1))-1000000"
+    } >"$work/activity.vlt"
     # shellcheck disable=SC2086
     "$here/stage.sh" -d "$work" -n build -i "$TILE_NETLIST $TOP_NETLIST $CHECK_MODELS $CHECK_BENCH $CHECK_CELLS \
         tb/checks/activity.vlt tb/checks/activity_main.cpp" -o "$simulation" -- \
         verilator --cc --exe --build --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
             --prefix Vsim --top-module rumonge_bfn_tb -j "${THREADS:-4}" --Mdir "$work/obj" -o activity \
-            -I"${CHECK_BENCH_DIR:-tb}" tb/checks/activity.vlt "$CHECK_CELLS"/*.v $CHECK_MODELS \
+            -I"${CHECK_BENCH_DIR:-tb}" "$work/activity.vlt" "$CHECK_CELLS"/*.v $CHECK_MODELS \
             "$TILE_NETLIST" "$TOP_NETLIST" $CHECK_BENCH tb/checks/activity_main.cpp ||
         cannot_run "the simulation of the netlists did not build, see $work/logs/build.log"
 
