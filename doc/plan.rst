@@ -471,3 +471,15 @@ columns with 3.024 um channels, a 17.28 um strip, the alignment block (2 x
 all with 2.16 um margins. The array of four tile rows, two 11.88 um row
 channels and the 11.88 um spine is 203 um tall, so about 48 um bands above
 and below it stay spare.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 44ec0dc. Its last change of function, in 032ad0f,
+lets a local subcarrier take zero at once against a newer upstream symbol
+start, before that subcarrier is whole; 44ec0dc changed a comment and the
+netlist did not change. From here on, a change to rtl/ needs a reason from a
+report, a review or a failing test, and its commit message gives it.
+
+At the specification's 58% tile utilization the tile is 62.802 x 41.850 um,
+and the die at 3:2 is 455.274 x 303.480 um, a die_area_um2 of 138,167.
