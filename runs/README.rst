@@ -201,6 +201,16 @@ the paths, the diagnosis and the fix that followed.
      - 0
      - 0
      - 32,929 cells, 63,105 um2 with macros
+   * - top-route-10
+     - 032ad0f (frozen at 44ec0dc, same netlist)
+     - rumonge_bfn
+     - GDS and timing views, SIGNOFF PASS (signoff-top-2)
+     - 0 (worst +11.0; sign-off +9.3)
+     - 0
+     - +6.8 (sign-off +7.7)
+     - 0
+     - 0
+     - 30,138 cells at the top level
 
 The top's runs 4 to 7 were built from a working tree that held a change to
 the collection unit's hand-over from the alignment buffer before it was
@@ -208,4 +218,7 @@ committed; the record says which commit holds it.
 
 Pictures: ``tile-route-5.png`` and ``tile-route-6.png`` (the routed tile),
 ``top-place-1.png`` (the placed top, power mesh hidden), ``top-route-7.png`` and
-``top-route-9.png`` (the routed top), each drawn by the flow's picture stage.
+``top-route-9.png`` and ``top-route-10.png`` (the routed top), each drawn by
+the flow's picture stage. Whole sign-off runs have records of their own:
+``signoff-tile-1.rst`` to ``signoff-tile-3.rst`` and ``signoff-top-1.rst``,
+``signoff-top-2.rst``.
