@@ -210,7 +210,7 @@ the paths, the diagnosis and the fix that followed.
      - +6.8 (sign-off +7.7)
      - 0
      - 0
-     - 30,138 cells at the top level
+     - 30,138 RVT and LVT cells at the top level, fill and taps aside
 
 The top's runs 4 to 7 were built from a working tree that held a change to
 the collection unit's hand-over from the alignment buffer before it was
