@@ -95,7 +95,7 @@ under runs/, in which the test or check passed.
      - Every subcarrier starts on a double word, and the depth is 896 words at
        13 and 14 tiles.
      - ``scripts/sim_odd_tiles.sh`` at 13 and 14 tiles
-     - to be run (the odd-count simulation has not been rerun since the restart rule changed)
+     - passes, ``scripts/sim_odd_tiles.sh`` at 13 and 14 tiles at 53bf5b0 (five runs each)
    * - R10
      - The credit and online ports fell under the 50% rule, 134 ps short of
        the link data crossing the same die.
