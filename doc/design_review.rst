@@ -141,7 +141,8 @@ under runs/, in which the test or check passed.
        receiver, so a restart costs at most one symbol. The sender admits
        nothing while its downstream link is down.
      - ``test=core_reset``, ``test=neighbour_reset``, ``test=skew``
-     - passes, signoff-top-2 (the reset near a slot end with the upstream 120 subcarriers ahead is not yet a testbench scenario; the model's unit tests hold it)
+     - passes, signoff-top-3 (``test=core_reset`` resets the node 16
+       subcarriers before a slot end with the upstream 119 subcarriers ahead)
    * - S3
      - After a 32-cycle reset, credits in flight on a 40-cycle link arrive
        after the restart, so the sender holds more credits than the receiver
