@@ -83,6 +83,11 @@ ci-model:
 unit:
 	scripts/run_unit_benches.sh -w $(BUILD)/unit -j $(THREADS)
 
+# the top-level testbench at 13 and 14 tiles
+.PHONY: sim-odd-tiles
+sim-odd-tiles:
+	BUILD=$(BUILD) THREADS=$(THREADS) scripts/sim_odd_tiles.sh
+
 ci-function:
 	$(SIGNOFF) run signoff/rumonge_bfn.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-function -j $(SIGNOFF_JOBS)
 

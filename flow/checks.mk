@@ -86,7 +86,7 @@ OPERAND_DIR := $(CHECKS_DIR)/operand_hold
 # $(call operand_hold_build,DIR,RTL)
 operand_hold_build = $(STAGE) -d $(1) -n build -i "$(2) $(CHECK_MACRO_MODELS) $(CHECK_BENCH) tb/checks/operand_hold_tb.sv $(CHECK_CELLS)" \
     -o "$(1)/obj/Voperand_hold_tb" -- \
-    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module operand_hold_tb -j $(THREADS) \
+    $(SIM_TWO_STATE) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module operand_hold_tb -j $(THREADS) \
         --Mdir $(1)/obj -I$(CHECK_BENCH_DIR) $(CHECK_CELLS)/sequential.v $(CHECK_MACRO_MODELS) $(2) $(CHECK_BENCH) tb/checks/operand_hold_tb.sv
 check-operand-hold: check-cells
 	@$(call operand_hold_build,$(OPERAND_DIR),$(CHECK_RTL))

@@ -40,6 +40,9 @@ cannot_run() {
     exit 1
 }
 
+# the simulator's two-state command, which make sets from tools/sim.mk
+[ -n "${SIM_TWO_STATE:-}" ] || cannot_run "SIM_TWO_STATE is not set; run it from make"
+
 [ $# -gt 0 ] || cannot_run "no router command"
 mkdir -p "$work/inputs" "$work/activity" "$work/power"
 
@@ -99,7 +102,7 @@ if [ -z "$activity_given" ]; then
     # shellcheck disable=SC2086
     "$here/stage.sh" -d "$work" -n build -i "$TILE_NETLIST $TOP_NETLIST $CHECK_MODELS $CHECK_BENCH $CHECK_CELLS \
         tb/checks/activity.vlt tb/checks/activity_main.cpp" -o "$simulation" -- \
-        verilator --cc --exe --build --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
+        $SIM_TWO_STATE --cc --exe --build --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
             --prefix Vsim --top-module rumonge_bfn_tb -j "${THREADS:-4}" --Mdir "$work/obj" -o activity \
             -I"${CHECK_BENCH_DIR:-tb}" "$work/activity.vlt" "$CHECK_CELLS"/*.v $CHECK_MODELS \
             "$TILE_NETLIST" "$TOP_NETLIST" $CHECK_BENCH tb/checks/activity_main.cpp ||

@@ -37,6 +37,12 @@ fi
 here=$(dirname "$0")
 mkdir -p "$work/netlists"
 
+# the simulator's two-state command, which make sets from tools/sim.mk
+if [ -z "${SIM_TWO_STATE:-}" ]; then
+    echo "CHECK $name FAIL cannot run: SIM_TWO_STATE is not set; run it from make"
+    exit 1
+fi
+
 # The flow may rewrite a netlist while we work, so we trace and simulate copies.
 copies=
 number=0
@@ -69,7 +75,7 @@ echo "$name: $count chains, lengths $(cut -d' ' -f4 "$chains" | sort -n | uniq -
 bench=tb/checks/scan_flush_tb.sv
 binary=$work/obj/Vscan_flush_tb
 if ! "$here/stage.sh" -d "$work" -n build -i "$* $models $wrapper $bench $cells" -o "$binary" -- \
-    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module scan_flush_tb \
+    $SIM_TWO_STATE --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module scan_flush_tb \
         -GCHAINS="$count" -j "${THREADS:-4}" --Mdir "$work/obj" \
         "$cells"/*.v $models "$@" "$wrapper" "$bench"; then
     echo "CHECK $name FAIL cannot run: the simulation did not build, see $work/logs/build.log"

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Build and run every unit testbench in tb/unit
 #
-# usage: scripts/run_unit_benches.sh [-w WORK_DIR] [-j THREADS]
+# usage: make unit, or scripts/run_unit_benches.sh [-w WORK_DIR] [-j THREADS] with SIM_TWO_STATE set
 #
 # A bench whose top module selects runs with a case on +test=NAME is run once
 # for each name, and passes only when every run passes.
@@ -10,6 +10,12 @@ cd "$(dirname "$0")/.."
 
 work=build/unit
 threads=4
+
+# the simulator's two-state command, which make sets from tools/sim.mk
+if [ -z "${SIM_TWO_STATE:-}" ]; then
+    echo "FAIL: SIM_TWO_STATE is not set; run make unit"
+    exit 1
+fi
 while getopts "w:j:" option; do
     case $option in
         w) work=$OPTARG ;;
@@ -48,7 +54,7 @@ for bench in "${benches[@]}"; do
     rm -rf "$out"
     mkdir -p "$out"
 
-    if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j "$threads" \
+    if ! $SIM_TWO_STATE --binary --timing -Wno-fatal --timescale 1ns/1ps -j "$threads" \
             --top-module "$top" -Mdir "$out/obj" "${sources[@]}" "$bench" > "$out/build.log" 2>&1 \
             || [ ! -x "$out/obj/V$top" ]; then
         echo "FAIL: $top (build, see $out/build.log)"

@@ -2,7 +2,7 @@
 # Top-level testbench at 13 and 14 tiles, where a subcarrier takes 7 link words and the
 # alignment buffer holds 896. Sign-off runs the bench at the default size only.
 #
-# usage: scripts/sim_odd_tiles.sh [TILES...]      (default: 13 14)
+# usage: make sim-odd-tiles, or scripts/sim_odd_tiles.sh [TILES...] (default: 13 14) with SIM_TWO_STATE set
 # RUNS overrides the list of runs, for example RUNS="+test=skew".
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -10,6 +10,12 @@ cd "$(dirname "$0")/.."
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 BUILD=${BUILD:-build}
 THREADS=${THREADS:-4}
+
+# the simulator's two-state command, which make sets from tools/sim.mk
+if [ -z "${SIM_TWO_STATE:-}" ]; then
+    echo "FAIL: SIM_TWO_STATE is not set; run make sim-odd-tiles"
+    exit 1
+fi
 read -r -a runs <<< "${RUNS:-+test=workload +test=skew +test=gaps +test=slip +test=vectors}"
 tiles_list=("$@")
 if [ ${#tiles_list[@]} -eq 0 ]; then
@@ -26,7 +32,7 @@ for tiles in "${tiles_list[@]}"; do
     out=$BUILD/bench/odd$tiles
     mkdir -p "$out"
     echo "building the testbench at $tiles tiles"
-    if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j "$THREADS" \
+    if ! $SIM_TWO_STATE --binary --timing -Wno-fatal --timescale 1ns/1ps -j "$THREADS" \
             --top-module rumonge_bfn_tb -Mdir "$out/obj" \
             -GNUM_TILES="$tiles" "+define+BFN_DUT_PARAMETERS=#(.NUM_TILES($tiles))" \
             "${rtl[@]}" "${models[@]}" "${bench[@]}" > "$out/build.log" 2>&1; then
