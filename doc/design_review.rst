@@ -94,8 +94,8 @@ under runs/, in which the test or check passed.
      - medium
      - Every subcarrier starts on a double word, and the depth is 896 words at
        13 and 14 tiles.
-     - ``scripts/sim_odd_tiles.sh`` at 13 and 14 tiles
-     - passes, ``scripts/sim_odd_tiles.sh`` at 13 and 14 tiles at 53bf5b0 (five runs each)
+     - ``make sim-odd-tiles`` at 13 and 14 tiles
+     - passes, ``make sim-odd-tiles`` at 12648fa (five runs at each size)
    * - R10
      - The credit and online ports fell under the 50% rule, 134 ps short of
        the link data crossing the same die.
