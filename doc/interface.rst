@@ -611,6 +611,14 @@ crossings alone, so a weight row or snapshot that is on its way when the reset
 asserts is completed by the core, whole and once. The staging line must be
 written in full again.
 
+The core drops its slip and framing events until the end of the fabric reset
+has reached it, so that STATUS never shows an event from before or during the
+reset. For a marker off beat 0, the event belongs to the cycle in which the
+antenna input takes the beat. Such a beat taken before the second
+``fabric_clk`` edge after ``fabric_rst_n`` rises is never reported, and one
+taken two or more ``core_clk`` cycles after that edge always sets
+``STATUS.framing``. In between, the outcome is free.
+
 The slave's logic stays in reset for the two synchronizer stages and one
 more register after ``fabric_rst_n`` rises, and ``ahb_hreadyout`` is 0 until it
 is out. A flop that the reset does not clear records whether a transfer was
