@@ -714,5 +714,13 @@ If beat 7 of a subcarrier is on ``bc_data`` in cycle C, ``res_valid`` pulses
 and ``res_data`` holds the sum from cycle C+5, after the input register, weight
 select with the first multiplier stage, the second stage with the complex sum,
 the accumulation and the rounding. When a beat arrives with its enable low, the tile does nothing for it and its multiplier
-operand registers keep their values. The top adds zero for a disabled beam, so
-the tile's ``res_data`` is then don't-care but must not toggle.
+operand registers keep their values. The input register loads for every beat
+that ``bc_enable_next`` announced, a bubble included, so the top keeps the enable
+low ahead of a bubble. The top adds zero for a disabled beam, so the tile's
+``res_data`` is then don't-care but must not toggle.
+
+During a reset the tile's clock gates are open, so ``res_data`` is undefined
+from the first cycle of a reset until the first ``res_valid`` after it. The
+active weights are undefined after a reset until the first ``bc_swap``, and a
+sum computed on them is undefined too, although its ``res_valid`` comes as
+usual.

@@ -4,7 +4,9 @@
 # usage: make unit, or scripts/run_unit_benches.sh [-w WORK_DIR] [-j THREADS] with SIM_TWO_STATE set
 #
 # A bench whose top module selects runs with a case on +test=NAME is run once
-# for each name, and passes only when every run passes.
+# for each name, and passes only when every run passes. Checks that look inside
+# the design stay out of a bench NAME_tb.sv, which sign-off may run too, and go
+# in NAME_probe.sv, bound into the design and built with that bench alone.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -28,15 +30,20 @@ done
 sources=(rtl/*.sv sim/*.sv tb/unit/icg_cell.sv)
 
 # A run passes when it exits with 0, reports no error, and ends with
-# BENCH PASS or with a count of tests of which none failed.
+# BENCH PASS or with a count of tests of which none failed. A probed run must
+# also show the probe's closing line, which it prints after the bench's own.
 run_passed() {
     local log=$1
+    local probed=$2
     local last
     if grep -q -e '%Error' -e '%Fatal' -e 'BENCH FAIL' "$log"; then
         return 1
     fi
+    if [ "$probed" = yes ] && ! grep -q '^probe: ' "$log"; then
+        return 1
+    fi
     # the simulator's own report lines start with "- "
-    last=$(grep -v '^- ' "$log" | tail -n 1)
+    last=$(grep -v -e '^- ' -e '^probe: ' "$log" | tail -n 1)
     [ "$last" = "BENCH PASS" ] || grep -Eq '^tests: [0-9]+ passed, 0 failed$' "$log"
 }
 
@@ -54,8 +61,15 @@ for bench in "${benches[@]}"; do
     rm -rf "$out"
     mkdir -p "$out"
 
+    probes=()
+    probed=no
+    if [ -e "tb/unit/${top%_tb}_probe.sv" ]; then
+        probes=("tb/unit/${top%_tb}_probe.sv")
+        probed=yes
+    fi
+
     if ! $SIM_TWO_STATE --binary --timing -Wno-fatal --timescale 1ns/1ps -j "$threads" \
-            --top-module "$top" -Mdir "$out/obj" "${sources[@]}" "$bench" > "$out/build.log" 2>&1 \
+            --top-module "$top" -Mdir "$out/obj" "${sources[@]}" "${probes[@]}" "$bench" > "$out/build.log" 2>&1 \
             || [ ! -x "$out/obj/V$top" ]; then
         echo "FAIL: $top (build, see $out/build.log)"
         failed=$((failed + 1))
@@ -77,7 +91,7 @@ for bench in "${benches[@]}"; do
         fi
         timeout 600 "$out/obj/V$top" "${args[@]}" > "$log" 2>&1
         status=$?
-        if [ $status -ne 0 ] || ! run_passed "$log"; then
+        if [ $status -ne 0 ] || ! run_passed "$log" "$probed"; then
             misses+=("$name")
         fi
     done

@@ -25,6 +25,12 @@ model = ["sim/fakeram7_256x256.sv"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+# unit testbench, which checks res_valid that the top leaves unconnected
+[[extra_bench]]
+top = "beam_tile_tb"
+files = ["tb/unit/beam_tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
 # scan is added in layout
 [[inserted]]
 hold = { scan_en = 0 }

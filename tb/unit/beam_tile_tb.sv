@@ -3,8 +3,10 @@
 // We lay out every cycle's inputs first, with random samples, weights, beam
 // enables, bubbles and weight loads, and work out the expected sums and the
 // cycle of each result from the reference arithmetic. The run then drives that
-// schedule and checks every cycle of res_valid and res_data, the hold of the
-// sample operands on disabled beats, and a reset in mid-traffic.
+// schedule and checks every cycle of res_valid and res_data, across resets in
+// mid-traffic. The bench reaches only the tile's ports, so that sign-off can
+// run it as a second bench of the tile. make unit also binds the operand-hold
+// probe (beam_tile_probe.sv) into the tile.
 
 `timescale 1ns/1ps
 
@@ -427,11 +429,8 @@ module beam_tile_tb;
   // Checker, at the falling edge of each cycle
   int        errors = 0;
   int        results_seen = 0;
-  int        held_beats = 0;
   bit        checking = 1'b0;
   logic [63:0] last_res_data;
-  logic [63:0] last_sample;
-  logic [63:0] last_weight;
 
   always @(negedge core_clk) begin
     if (checking) begin
@@ -468,19 +467,8 @@ module beam_tile_tb;
         $display("cycle %0d: res_data changed without res_valid", cycle);
         errors++;
       end
-
-      // the beat of the previous cycle was disabled, so the operands hold
-      if (cycle > 0 && plan[cycle - 1].rst_n && !plan[cycle - 1].enable) begin
-        if (dut.sample !== last_sample || dut.weight !== last_weight) begin
-          $display("cycle %0d: multiplier operands changed on a disabled beat", cycle);
-          errors++;
-        end
-        held_beats++;
-      end
     end
     last_res_data = res_data;
-    last_sample = dut.sample;
-    last_weight = dut.weight;
   end
 
   // test sequence
@@ -530,7 +518,7 @@ module beam_tile_tb;
       $display("%0d results never arrived", expected.size());
       errors += expected.size();
     end
-    $display("cycles %0d, results %0d, disabled beats checked for hold %0d", plan.size(), results_seen, held_beats);
+    $display("cycles %0d, results %0d", plan.size(), results_seen);
     if (errors == 0 && results_seen > 0) begin
       $display("BENCH PASS");
     end else begin
