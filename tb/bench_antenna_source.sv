@@ -37,6 +37,13 @@ module bench_antenna_source (
   int stray_marker_symbol = -1;
   int stray_marker_beat = 3;
 
+  // on request, a marker on the next beat other than beat 0 that is presented, and when that beat is taken
+  bit stray_request = 1'b0;
+  bit stray_on_slot = 1'b0;
+  bit stray_presented = 1'b0;
+  longint stray_taken_cycle = -1;
+  realtime stray_taken_time = 0.0;
+
   // file vectors: beat raw_next is presented once raw_allowed exceeds it
   int raw_next = 0;
   int raw_allowed = 0;
@@ -83,6 +90,11 @@ module bench_antenna_source (
     // beat accepted at this edge
     if (valid === 1'b1 && ready === 1'b1) begin
       beats_accepted++;
+      if (stray_presented) begin
+        stray_presented = 1'b0;
+        stray_taken_cycle = cycle;
+        stray_taken_time = $realtime;
+      end
       if (beat == 0 && k == 0) begin
         local_symbol_started(g);
         symbol_start_cycle[g] = cycle;
@@ -134,6 +146,10 @@ module bench_antenna_source (
         if (beat == 0) begin
           local_position++;
         end
+        if (stray_request && beat != 0) begin
+          stray_request = 1'b0;
+          stray_presented = 1'b1;
+        end
       end
     end
 
@@ -145,8 +161,8 @@ module bench_antenna_source (
     valid <= presenting;
     if (presenting) begin
       data <= antenna_beat(g, k, beat);
-      sym <= marker && !(beat == 0 && k == 0 && loc[g].no_sym_marker);
-      slot <= marker && loc[g].slot && beat == 0 && k == 0;
+      sym <= (marker && !(beat == 0 && k == 0 && loc[g].no_sym_marker)) || (stray_presented && !stray_on_slot);
+      slot <= (marker && loc[g].slot && beat == 0 && k == 0) || (stray_presented && stray_on_slot);
     end else if (junk) begin
       data <= junk_data;
       sym <= junk_data[5];

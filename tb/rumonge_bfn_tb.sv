@@ -1291,6 +1291,92 @@ module rumonge_bfn_tb;
     check_status(32'h0, 32'h23, "after a fabric reset");
   endtask
 
+  // A fabric reset in traffic with a stray marker taken near its end. A beat taken between the first
+  // and second fabric edges after the release must never be reported, and one taken three or more core
+  // cycles after the second edge must set framing. The beat's placement is checked as well, because
+  // ant_ready low or a beat 0 at the request would move it.
+  task automatic fabric_reset_stray_marker(bit late);
+    realtime release_time;
+    realtime first_edge;
+    realtime second_edge;
+    longint period_ps;
+    longint after_first_ps;
+    longint before_second_ps;
+    longint after_second_ps;
+    longint taken_before;
+    int waited;
+    string marker;
+    string placement;
+
+    marker = "ant_sym";
+    placement = "between the first and second fabric edges after the release";
+    if (late) begin
+      marker = "ant_slot";
+      placement = "three or more core cycles after the second fabric edge after the release";
+    end
+    check_status(32'h0, 32'h21, "before a fabric reset with a stray marker");
+    @(posedge fabric_clk);
+    #(real'($urandom_range(3999)) / 1000.0);
+    fabric_rst_n = 1'b0;
+    fabric_cfg = reset_config();
+    $display("[cycle %0d] fabric reset asserted, a stray %s to be taken %s", cycle, marker, placement);
+    fabric_cycles($urandom_range(40, 32));
+    #(real'($urandom_range(3900, 100)) / 1000.0);
+    fabric_rst_n = 1'b1;
+    release_time = $realtime;
+    taken_before = u_source.stray_taken_cycle;
+    u_source.stray_on_slot = late;
+
+    @(posedge fabric_clk);
+    first_edge = $realtime;
+    #0.01;
+    u_source.stray_request = !late;
+    @(posedge fabric_clk);
+    second_edge = $realtime;
+    period_ps = longint'(period_ns * 1000.0);
+    if (late) begin
+      do begin
+        @(posedge core_clk);
+      end while (longint'(($realtime - second_edge) * 1000.0) < period_ps);
+      #0.01;
+      u_source.stray_request = 1'b1;
+    end
+
+    waited = 0;
+    while (u_source.stray_taken_cycle == taken_before && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (u_source.stray_taken_cycle == taken_before) begin
+      fail("bench: the stray marker at the end of the fabric reset was never taken");
+      u_source.stray_request = 1'b0;
+      return;
+    end
+    after_first_ps = longint'((u_source.stray_taken_time - first_edge) * 1000.0);
+    before_second_ps = longint'((second_edge - u_source.stray_taken_time) * 1000.0);
+    after_second_ps = -before_second_ps;
+    $display("[cycle %0d] fabric_rst_n rose at %0.3f ns, fabric edges after it at %0.3f and %0.3f ns, stray %s taken in cycle %0d at %0.3f ns, %0.2f core cycles after the first edge and %0.2f after the second",
+             cycle, release_time, first_edge, second_edge, marker, u_source.stray_taken_cycle,
+             u_source.stray_taken_time, real'(after_first_ps) / real'(period_ps),
+             real'(after_second_ps) / real'(period_ps));
+    if (!late && (after_first_ps < period_ps || before_second_ps < period_ps)) begin
+      fail("bench: the stray beat was not taken at least a core cycle away from both fabric edges");
+    end
+    if (late && after_second_ps < 3 * period_ps) begin
+      fail("bench: the stray beat was taken less than three core cycles after the second fabric edge");
+    end
+
+    // the slave serves from the fourth edge, and the status crossing takes a few fabric cycles
+    fabric_cycles(20);
+    if (late) begin
+      check_status(32'h20, 32'h21, "stray marker taken after the end of a fabric reset reached the core");
+      reg_write(ADDR_STATUS, 32'h20);
+      check_status(32'h0, 32'h21, "framing cleared");
+    end else begin
+      check_status(32'h0, 32'h21, "stray marker taken before the second fabric edge after a fabric reset");
+    end
+  endtask
+
   task automatic run_fabric_reset();
     int g;
     int transfers;
@@ -1304,7 +1390,7 @@ module rumonge_bfn_tb;
     set_ctrl(1'b0, 1'b1, 1'b0);
     transfers = 3;
     wait_links(1'b1);
-    for (int i = 0; i < 14; i++) begin
+    for (int i = 0; i < 16; i++) begin
       g = plan_symbol(i == 0, 32, STYLE_RANDOM, STYLE_RANDOM, 0);
     end
     // an upstream symbol one short before each reset leaves the core's slip toggle at 1
@@ -1334,6 +1420,14 @@ module rumonge_bfn_tb;
       set_ctrl(1'b0, 1'b1, 1'b0);
       transfers += 3;
     end
+
+    // two more fabric resets with no register write after them, so the datapath keeps its configuration
+    wait_source_at(10, 4);
+    reg_write(ADDR_STATUS, 32'h21);
+    wait_source_at(10, 16);
+    fabric_reset_stray_marker(1'b0);
+    wait_source_at(12, 16);
+    fabric_reset_stray_marker(1'b1);
     drain();
     check_up_credits_returned();
   endtask
