@@ -220,5 +220,5 @@ Pictures: ``tile-route-5.png`` and ``tile-route-6.png`` (the routed tile),
 ``top-place-1.png`` (the placed top, power mesh hidden), ``top-route-7.png`` and
 ``top-route-9.png`` and ``top-route-10.png`` (the routed top), each drawn by
 the flow's picture stage. Whole sign-off runs have records of their own:
-``signoff-tile-1.rst`` to ``signoff-tile-4.rst`` and ``signoff-top-1.rst`` to
-``signoff-top-3.rst``.
+``signoff-tile-1.rst`` to ``signoff-tile-5.rst`` and ``signoff-top-1.rst`` to
+``signoff-top-4.rst``.
