@@ -323,6 +323,14 @@ upstream start of slot n+1 has already gone by. That subcarrier and the rest
 of symbol 0 get zero, the receiver synchronizes on the upstream start of
 symbol 1, and symbol 1 pairs as usual, so the restart costs one symbol.
 
+Until it has synchronized, the receiver does not count word positions. It
+takes the first word with ``up_sym`` after the antenna input has admitted its
+first subcarrier as the first word of a subcarrier. A neighbour that follows
+this protocol sets ``up_sym`` on first words alone. If one is set on another
+word before synchronization, the outcome is undefined until the link goes
+down and comes up again. A restart may set ``STATUS.slip`` through the
+pairing table, so software clears it once both links are up again.
+
 Pairing by symbol index
 ~~~~~~~~~~~~~~~~~~~~~~~
 
