@@ -68,7 +68,7 @@ include flow/tile.mk
 include flow/checks.mk
 
 # Sign-off checks that CI runs: the function group on the RTL with coverage
-# and mutants, and the early checks of each level's constraints and taps, on
+# and mutants at both levels, and the early checks of each level's constraints and taps, on
 # the placed tile and on the top's synthesized netlist. A failing check stops
 # make.
 SIGNOFF      ?= signoff
@@ -90,6 +90,7 @@ sim-odd-tiles:
 
 ci-function:
 	$(SIGNOFF) run signoff/rumonge_bfn.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-function -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/beam_tile.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-function-tile -j $(SIGNOFF_JOBS)
 
 ci-early: tile-stitch top-synth
 	$(SIGNOFF) run signoff/beam_tile.toml --early $(BUILD)/beam_tile/stitch.def --out $(BUILD)/signoff/ci-early-tile -j $(SIGNOFF_JOBS)

@@ -50,8 +50,8 @@ a gate open while reset is asserted, in gates whose registers have no reset:
    * - 95, 100
      - stage-1 gate always open
      - stage 2 loads only on the edge after stage 1 took a valid beat, so
-       the extra loads change power alone; the unit probe fails on it since
-       the commit after this run
+       the extra loads change power alone; the unit probe fails on it from
+       9b65e30 on
    * - 109
      - input gate always open
      - the operands change on disabled beats, which breaks the operand-hold
