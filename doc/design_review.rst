@@ -138,7 +138,9 @@ under runs/, in which the test or check passed.
        the receiver keeps nothing until the antenna input has admitted its
        restart slot start, then starts at the next upstream symbol start of
        any index, and no local subcarrier waits for an unsynchronized
-       receiver, so a restart costs at most one symbol. The sender admits
+       receiver, so a restart costs one symbol, or two when the upstream
+       symbol-0 start comes before the first admission and the upstream
+       then lags. The sender admits
        nothing while its downstream link is down.
      - ``test=core_reset``, ``test=neighbour_reset``, ``test=skew``
      - passes, signoff-top-3 (``test=core_reset`` resets the node 16

@@ -347,8 +347,14 @@ is admitted, the node decides what to add to it:
 
 So a node whose upstream link is down keeps running on its own sums, and it
 waits for upstream words only while a synchronized upstream stream lags
-behind. Any restart of either node or of the link costs at most one symbol of
-upstream sums.
+behind. A restart of either node or of the link costs one symbol of upstream
+sums, and in one case two. After a core reset, an upstream symbol start
+that arrives before the antenna input's first admission is dropped, so the
+receiver synchronizes on the upstream start of symbol 1. If the upstream
+then lags, the local subcarriers of symbol 1 admitted ahead of it get zero,
+the upstream start of symbol 1 meets a local subcarrier that does not start
+a symbol, and the rest of symbol 1 is discarded. Symbols 0 and 1 then both
+get zero, and symbol 2 pairs as usual.
 
 The distance d is (upstream index - local index) modulo 16, taken as a signed
 4-bit number.
