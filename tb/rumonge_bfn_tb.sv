@@ -1112,7 +1112,8 @@ module rumonge_bfn_tb;
   endtask
 
   // core reset alone: mid-slot at a random phase, at a slot end with upstream leading, in a head node,
-  // and at a slot end with the upstream node 120 subcarriers ahead
+  // at a slot end with the upstream node 120 subcarriers ahead, and in an idle node whose upstream
+  // neighbour sends the slot start just ahead of it and then falls behind
   task automatic run_core_reset();
     int g;
     int slot_sizes[5] = '{6, 3, 14, 3, 2};
@@ -1160,6 +1161,9 @@ module rumonge_bfn_tb;
     check_status(32'h0, 32'h2, "core out of reset");
 
     restart_with_upstream_lead();
+    check_up_credits_returned();
+
+    restart_with_upstream_lag();
     check_up_credits_returned();
   endtask
 
@@ -1230,6 +1234,113 @@ module rumonge_bfn_tb;
     end
     $display("restart with the upstream node %0d subcarriers ahead: symbol 0 checked as zero, symbols 1 and 2 as paired",
              ahead);
+  endtask
+
+  // cycle in which the first word of each planned upstream symbol reached up_*
+  longint up_start_at_port[MAX_SYMBOLS];
+
+  always @(posedge core_clk) begin
+    if (up_valid === 1'b1 && up_sym === 1'b1 && up_meta_g >= 0 && up_meta_k == 0 && up_meta_p == 0) begin
+      up_start_at_port[up_meta_g] = cycle;
+    end
+  end
+
+  // The upstream start of the restart slot reaches the port a few cycles before the local input takes
+  // its slot start, so the receiver drops it and synchronizes on the upstream start of symbol 1. The
+  // upstream node then falls tens of subcarriers behind, so that start meets a local subcarrier in the
+  // middle of symbol 1 and the rest of the upstream symbol is discarded. Symbols 0 and 1 add zero, and
+  // symbols 2 and 3 pair.
+  task automatic restart_with_upstream_lag();
+    int length;
+    int restart;
+    int g;
+    int lag;
+    int early;
+    int waited;
+    longint word_cycle;
+    longint slot_cycle;
+    longint lag_cycles;
+
+    length = 96;
+    config_write(ADDR_SYMBOL_LEN, 32'(length));
+    u_upstream.lead = 0;
+    max_drift = 0;
+    u_source.hold = 1'b1;
+    restart = plan_symbol(1'b1, length, STYLE_RANDOM, STYLE_RANDOM, 0);
+    for (int i = 1; i < 4; i++) begin
+      g = plan_symbol(1'b0, length, STYLE_RANDOM, STYLE_RANDOM, 0);
+    end
+    for (int i = 0; i < 4; i++) begin
+      loc[restart + i].expect_up = (i < 2) ? 0 : 1;
+      up_start_at_port[restart + i] = -1;
+    end
+
+    // Both streams stand at the restart slot start, and a lead of 0 keeps the upstream node there.
+    if (u_upstream.seq != local_position) begin
+      fail($sformatf("bench: upstream node at subcarrier %0d and antenna source at %0d before the restart",
+                     u_upstream.seq, local_position));
+    end
+    core_reset(40);
+    wait_links(1'b1);
+    reg_write(ADDR_STATUS, 32'h21);
+    waited = 0;
+    while (!(ant_ready === 1'b1 && u_upstream.credits >= 2 * num_pairs) && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+
+    // upstream slot start first, the local one a few cycles after it has arrived
+    u_upstream.lead = 1;
+    waited = 0;
+    while (up_start_at_port[restart] < 0 && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    early = $urandom_range(12, 3);
+    core_cycles(early);
+    u_source.hold = 1'b0;
+    wait_source_at(restart, 1);
+
+    // The upstream node keeps lag subcarriers behind the local input until its symbol 1 has started,
+    // and may then catch up, or the local input would wait for it forever at symbol 2.
+    lag = $urandom_range(56, 20);
+    u_upstream.lead = -lag;
+    waited = 0;
+    while (up_start_at_port[restart + 1] < 0 && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    u_upstream.lead = 12;
+    drain(4000);
+
+    // placement, from the port cycles
+    word_cycle = up_start_at_port[restart];
+    slot_cycle = u_source.symbol_start_cycle[restart];
+    $display("restart slot start: upstream word at up_* in cycle %0d, ant_slot beat taken in cycle %0d (%0d cycles later), so the first admission comes %0d or more cycles after the word",
+             word_cycle, slot_cycle, slot_cycle - word_cycle, slot_cycle - word_cycle + 1);
+    if (word_cycle < 0 || slot_cycle - word_cycle < 4 || slot_cycle - word_cycle > 18) begin
+      fail($sformatf("bench: the upstream slot start reached up_* in cycle %0d and the ant_slot beat was taken in cycle %0d, expected 4 to 18 cycles later",
+                     word_cycle, slot_cycle));
+    end
+    lag_cycles = up_start_at_port[restart + 1] - u_source.symbol_start_cycle[restart + 1];
+    $display("restart symbol 1: local start taken in cycle %0d, upstream start at up_* in cycle %0d, %0d cycles (%0.1f subcarriers) behind; local symbol 2 taken in cycle %0d",
+             u_source.symbol_start_cycle[restart + 1], up_start_at_port[restart + 1], lag_cycles,
+             real'(lag_cycles) / 8.0, u_source.symbol_start_cycle[restart + 2]);
+    if (up_start_at_port[restart + 1] < 0 || lag_cycles < 8 * 16 ||
+        up_start_at_port[restart + 1] + 16 > u_source.symbol_start_cycle[restart + 2]) begin
+      fail("bench: the upstream start of symbol 1 did not arrive 16 or more subcarriers into the local symbol 1");
+    end
+
+    // outcome: every subcarrier came out, each checked against zero or its partner
+    for (int i = 0; i < 4; i++) begin
+      if (subcarriers_out(restart + i) != length) begin
+        fail($sformatf("restart with a lagging upstream, symbol %0d: %0d of %0d subcarriers came out", i,
+                       subcarriers_out(restart + i), length));
+      end
+    end
+    check_status(32'h1, 32'h21, "after the rest of the upstream symbol 1 was discarded");
+    $display("restart with the upstream node %0d subcarriers behind at symbol 1: symbols 0 and 1 checked as zero, symbols 2 and 3 as paired",
+             lag_cycles / 8);
   endtask
 
   // fabric reset with a configuration write in flight: the core takes the write exactly when it got OKAY.
