@@ -143,8 +143,9 @@ under runs/, in which the test or check passed.
        then lags. The sender admits
        nothing while its downstream link is down.
      - ``test=core_reset``, ``test=neighbour_reset``, ``test=skew``
-     - passes, signoff-top-3 (``test=core_reset`` resets the node 16
-       subcarriers before a slot end with the upstream 119 subcarriers ahead)
+     - passes, signoff-top-5 (``test=core_reset`` resets the node 16
+       subcarriers before a slot end with the upstream 119 subcarriers
+       ahead, and checks the two-symbol case with the upstream behind)
    * - S3
      - After a 32-cycle reset, credits in flight on a 40-cycle link arrive
        after the restart, so the sender holds more credits than the receiver
