@@ -26,3 +26,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# tile outline at RTL freeze: 62.802 x 41.850 um at 1.5:1 and 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2630

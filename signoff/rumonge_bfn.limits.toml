@@ -91,3 +91,9 @@ min = 140.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+# die outline at RTL freeze: 455.274 x 303.480 um at 3:2, set by the tile's
+# 58% utilization and the array of four rows of four tiles
+[[goal]]
+figure = "die_area_um2"
+max = 138170
