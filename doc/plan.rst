@@ -482,4 +482,46 @@ netlist did not change. From here on, a change to rtl/ needs a reason from a
 report, a review or a failing test, and its commit message gives it.
 
 At the specification's 58% tile utilization the tile is 62.802 x 41.850 um,
-and the die at 3:2 is 455.274 x 303.480 um, a die_area_um2 of 138,167.
+and the die at 3:2 is 455.274 x 303.480 um, a die_area_um2 of 138,167. These
+outlines are the goals of the locked limits (at most 2,630 um2 for the tile
+and 138,170 um2 for the die).
+
+Utilization
+~~~~~~~~~~~
+
+Three different figures are called utilization here, and they should not be
+mixed up. The 58% is the floorplan's figure. It sizes the tile's core from the
+synthesized area, with each flop counted at its scan twin's area and 4% added
+for placement growth: 1,364.8 um2 x 1.04 plus 10.9 um2 of taps is 57.6% of the
+61.722 x 40.230 um core (floorplan stage of tile-route-6). The layout then
+grows, because scan stitching, the clock tree and hold and timing repair add
+cells. The other two figures are measured on the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - level and stage
+     - cell area
+     - utilization
+   * - tile, floorplan
+     - 1,364.8 um2 synthesized, x 1.04 growth
+     - 57.6% of the core (target 58%), tile-route-6
+   * - tile, placed
+     - 1,417 um2 with taps
+     - 57% of the core, tile-route-6 (the flow's report)
+   * - tile, routed
+     - 1,514.31 um2 in 10,931 cells, no fill
+     - 61.0% of the 2,483.08 um2 core, 57.6% of the 2,628.26 um2 die,
+       signoff-tile-6 (whose own utilisation figure reads 61.5%)
+   * - top, placed
+     - 62,566 um2 with the 16 tiles, 8 SRAMs and taps
+     - 46% of the 134,907 um2 core, top-route-10 (the flow's report)
+   * - top, routed
+     - 3,776.18 um2 in 30,138 top-level cells, and 58,842.14 um2 of macros
+     - 46.4% of the core with the macros, 5.0% of the core left beside them,
+       signoff-top-5 (whose own utilisation figure reads 46.7%)
+
+The top is sparse by design. Its own logic is the spine's registers, the link
+and the control unit, and most of its area outside the macros is the
+channels, the spine and the spare bands above and below the array.
