@@ -219,8 +219,9 @@ FLAT_ENV = CHECK_WORK=$(FLAT_DIR) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 check-flat-timing:
 	env $(FLAT_ENV) scripts/check_flat_timing.sh -- $(PNR_RUN)
 
-# A core clock of 400 ps in place of 889 misses setup, and a tile without
-# parasitics cannot be timed.
+# A core clock of 400 ps in place of 889 misses setup, a tile without
+# parasitics cannot be timed, and the upstream link's inputs 100 ps later
+# than their budget miss setup on port paths alone.
 FLAT_TEST := $(CHECK_TEST_DIR)/flat_timing
 test-check-flat-timing:
 	@$(call check_mutant,$(FLAT_TEST),constraints/rumonge_bfn.func.sdc,$(CHECK_CASES)/flat_timing.sed)
@@ -230,3 +231,9 @@ test-check-flat-timing:
 	$(EXPECT_FAIL) flat_timing_func $(FLAT_TEST)/no_parasitics.log -- \
 	    env $(FLAT_ENV) CHECK_WORK=$(FLAT_TEST)/no_parasitics CHECK_TILE_SPEF=$(FLAT_TEST)/missing.spef \
 	    scripts/check_flat_timing.sh -- $(PNR_RUN)
+	@$(call check_mutant,$(FLAT_TEST)/port_budget,constraints/rumonge_bfn.func.sdc,$(CHECK_CASES)/flat_timing_port_budget.sed)
+	$(EXPECT_FAIL) flat_timing_func $(FLAT_TEST)/port_budget.log -- \
+	    env $(FLAT_ENV) CHECK_WORK=$(FLAT_TEST)/port_budget CHECK_SDC_func=$(FLAT_TEST)/port_budget/rumonge_bfn.func.sdc \
+	    scripts/check_flat_timing.sh -- $(PNR_RUN)
+	@grep -Eq '^CHECK flat_timing_func FAIL between registers: setup SS [0-9.]+ ps, FF [0-9.]+ ps, hold SS [0-9.]+ ps, FF [0-9.]+ ps, port paths: setup SS -' \
+	    $(FLAT_TEST)/port_budget.log || { echo "test-check-flat-timing: $(FLAT_TEST)/port_budget.log does not fail on port setup alone"; exit 1; }
