@@ -28,7 +28,6 @@ LIBS_TT   := $(strip $(call kit_libs,TT))
 CELL_LEFS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 CELL_GDS  := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
-KLAYOUT_LAYERS := $(PLATFORM_DIR)/KLayout/asap7.lyp
 PYTHON ?= python3
 
 # Flops without a scan twin, scan flops (swapped in after the floorplan),

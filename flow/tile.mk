@@ -60,13 +60,13 @@ tile-gds: tile-final
 tile-typical: tile-final
 	@$(call pnr_stage,$(TILE),tile,typical,$(TILE_DIR)/final.odb,$(TILE_DIR)/reports/typical.power.rpt)
 
-# picture of the routed tile from its GDS, drawn by KLayout: M3 green, M4
-# blue, M5 red and hatched
-TILE_PICTURE_LAYERS := 30/0:\#40a040 40/0:\#3060d0 50/0:\#c03030:5
-tile-picture: tile-gds
-	@$(STAGE) -d $(TILE_DIR) -n picture -i "scripts/layout_picture.py $(TILE_DIR)/final.gds" -o "$(TILE_DIR)/beam_tile.png" -- \
-	    $(PYTHON) scripts/layout_picture.py --gds $(TILE_DIR)/final.gds --layers $(KLAYOUT_LAYERS) \
-	    --show $(TILE_PICTURE_LAYERS) --width 800 --out $(TILE_DIR)/beam_tile.png
+# floorplan picture of the routed tile, registers coloured by group
+TILE_PICTURE_GROUPS := "weight registers=g_weights*" "weight select=weight*" "input registers=sample*,load_*" \
+    "product registers=g_antenna*" "accumulators=stage*,sum_*" "result register=res_*"
+tile-picture: tile-final
+	@$(STAGE) -d $(TILE_DIR) -n picture -i "scripts/layout_picture.py $(TILE_DIR)/final.def $(TECH_LEF) $(CELL_LEFS)" -o "$(TILE_DIR)/beam_tile.png" -- \
+	    $(PYTHON) scripts/layout_picture.py --def $(TILE_DIR)/final.def --lef $(TECH_LEF) $(CELL_LEFS) \
+	    --title "beam_tile routed, registers coloured by group" --wires --group $(TILE_PICTURE_GROUPS) --out $(TILE_DIR)/beam_tile.png
 
 # abstract, parasitics and timing views for the top, one corner a session
 tile-abstract: tile-final

@@ -99,13 +99,12 @@ top-gds: top-final $(if $(filter $(TILE_DIR)/%,$(TOP_TILE_GDS)),tile-gds)
 	    -i "scripts/stream_gds.py $(TOP_DIR)/final.def $(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) $(CELL_GDS) $(TOP_TILE_GDS)" -- \
 	    $(PYTHON) $(TOP_STREAM) --def $(TOP_DIR)/final.def --out $(TOP_DIR)/final.gds
 
-# picture of the routed top from its GDS, drawn by KLayout: the top's M6
-# green and M7 blue over the tiles' M4 grey and M5 red
-TOP_PICTURE_LAYERS := 40/0:\#b0b0b0 50/0:\#c05050 60/0:\#40a040 70/0:\#3060d0
-top-final-picture: top-gds
-	@$(STAGE) -d $(TOP_DIR) -n final_picture -i "scripts/layout_picture.py $(TOP_DIR)/final.gds" -o "$(TOP_DIR)/final.png" -- \
-	    $(PYTHON) scripts/layout_picture.py --gds $(TOP_DIR)/final.gds --layers $(KLAYOUT_LAYERS) \
-	    --show $(TOP_PICTURE_LAYERS) --width 1000 --out $(TOP_DIR)/final.png
+# floorplan picture of the routed top, supply mesh left out
+top-final-picture: top-final
+	@$(STAGE) -d $(TOP_DIR) -n final_picture -o "$(TOP_DIR)/final.png" \
+	    -i "scripts/layout_picture.py $(TOP_DIR)/final.def $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" -- \
+	    $(PYTHON) scripts/layout_picture.py --def $(TOP_DIR)/final.def --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) \
+	    --title "rumonge_bfn routed, supply mesh not drawn" --out $(TOP_DIR)/final.png
 
 # abstract, parasitics and timing views, one corner a session
 top-abstract: top-final
