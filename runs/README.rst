@@ -211,6 +211,16 @@ the paths, the diagnosis and the fix that followed.
      - 0
      - 0
      - 30,138 RVT and LVT cells at the top level, fill and taps aside
+   * - top-route-11
+     - 032ad0f (frozen at 44ec0dc, same netlist)
+     - rumonge_bfn
+     - ECO from top-route-10's route, 34 link hold cells stepped faster
+     - 0 (worst +24.9; sign-off +25.6)
+     - 0
+     - +6.8 (sign-off +6.9)
+     - 0
+     - 0
+     - 30,138 cells at the top level, 4 of them one site wider
 
 The top's runs 4 to 7 were built from a working tree that held a change to
 the collection unit's hand-over from the alignment buffer before it was
@@ -223,7 +233,9 @@ the flow's picture stage. ``top-layout.png`` and ``tile-layout.png`` draw the
 layouts of top-route-10 and tile-route-6 again from their DEF, with the supply
 mesh left out, macros outlined and named, the pins marked by side and the
 tile's registers coloured by group; they come from the picture stages at
-the commit that added them. Whole sign-off runs have records of their own:
+the commit that added them. ``worst-paths.rst`` sorts the signed-off
+layouts' worst setup and hold endpoints into classes, and holds the link
+input ECO of top-route-11. Whole sign-off runs have records of their own:
 ``signoff-tile-1.rst`` to ``signoff-tile-6.rst`` and ``signoff-top-1.rst`` to
 ``signoff-top-5.rst``, and ``signoff-top-drc-seeds.rst`` holds three more
 draws of the top's drc windows.
