@@ -104,6 +104,8 @@ test-checks: test-check-floorplan test-flow-checks $(TOP_TEST_CHECKS)
 
 # Every level from the committed sources, the sign-off command on each, and
 # the project's own checks. Every step runs, and make fails if any did.
+# SIGNOFF_FLAGS=--release holds both runs to the release bars.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-tile signoff-top
 signoff: all top-bumps
 	-$(MAKE) signoff-tile; echo $$? >$(BUILD)/signoff-tile.status
@@ -111,6 +113,6 @@ signoff: all top-bumps
 	-$(MAKE) -k checks; echo $$? >$(BUILD)/checks.status
 	@grep -qx 0 $(BUILD)/signoff-tile.status && grep -qx 0 $(BUILD)/signoff-top.status && grep -qx 0 $(BUILD)/checks.status
 signoff-tile:
-	$(SIGNOFF) run signoff/beam_tile.toml --out $(BUILD)/signoff/beam_tile -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/beam_tile.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/beam_tile -j $(SIGNOFF_JOBS)
 signoff-top:
-	$(SIGNOFF) run signoff/rumonge_bfn.toml --out $(BUILD)/signoff/rumonge_bfn -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/rumonge_bfn.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rumonge_bfn -j $(SIGNOFF_JOBS)
