@@ -106,7 +106,8 @@ check-scan-flush-top: check-cells
 	    $(BUILD)/rumonge_bfn/$(CHECK_SCAN_STAGE).v $(BUILD)/beam_tile/$(CHECK_SCAN_STAGE).v
 
 # idle and partial-load power against full load, from the testbench's runs on
-# the routed netlists with extracted parasitics
+# the routed netlists with extracted parasitics, and the SRAMs scaled from the
+# figures of the top's limits
 POWER_DIR := $(CHECKS_DIR)/power
 POWER_ENV = CHECK_WORK=$(POWER_DIR) CHECK_CELLS=$(CHECK_CELLS) CHECK_MODELS="$(CHECK_MACRO_MODELS)" \
     CHECK_BENCH="$(CHECK_BENCH)" CHECK_BENCH_DIR=$(CHECK_BENCH_DIR) \
@@ -114,7 +115,8 @@ POWER_ENV = CHECK_WORK=$(POWER_DIR) CHECK_CELLS=$(CHECK_CELLS) CHECK_MODELS="$(C
     CHECK_TILE_DB=$(BUILD)/beam_tile/$(CHECK_TILE_STAGE).odb CHECK_TOP_DB=$(BUILD)/rumonge_bfn/$(CHECK_TOP_STAGE).odb \
     CHECK_TILE_SDC=$(beam_tile_SDC) CHECK_TOP_SDC=$(rumonge_bfn_SDC) CHECK_TILE_SPEF=$(CHECK_TILE_SPEF) \
     CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) CHECK_MACRO_LIBS="$(CHECK_MACRO_LIBS)" \
-    CHECK_TILE_CLOCKED=$(call check_clocked,$(CHECK_TILE_STAGE)) CHECK_TOP_CLOCKED=$(call check_clocked,$(CHECK_TOP_STAGE))
+    CHECK_TILE_CLOCKED=$(call check_clocked,$(CHECK_TILE_STAGE)) CHECK_TOP_CLOCKED=$(call check_clocked,$(CHECK_TOP_STAGE)) \
+    CHECK_LIMITS=signoff/rumonge_bfn.limits.toml
 check-power: check-cells
 	env $(POWER_ENV) scripts/check_power.sh -- $(PNR_RUN)
 
@@ -187,19 +189,49 @@ test-check-scan-flush: check-scan-flush-tile
 	    scripts/check_scan_flush.sh -n scan_flush_beam_tile -w $(SCAN_TEST)/flushed -d tb/checks/scan_flush_tile.sv \
 	    -c $(CHECK_CELLS) -l "$(SCAN_LIBS)" -k $(CHECKS_DIR)/scan_flush_beam_tile/chains.txt -- $(SCAN_TEST)/beam_tile_cut.v
 
-# One idle window given as all three runs, so that idle and partial load
-# equal full load, and no activity at all. The idle window is taken before
-# the run's own checks end, with the simulation that check-power built.
+# One idle window given as all three runs, which selects no SRAM at full load,
+# and no activity at all. The idle window is taken before the run's own checks
+# end, with the simulation that check-power built. Then, from the windows that
+# check-power wrote: the full-load window as all three runs, so that idle and
+# partial load equal full load; the full-load window without the SRAMs' pins;
+# and the partial load with every SRAM selected in every cycle, which fails on
+# the total while its standard cells alone pass.
 POWER_TEST := $(CHECK_TEST_DIR)/power
+POWER_WINDOWS := $(abspath $(POWER_DIR)/activity)
+POWER_EDIT := $(CHECK_PYTHON) $(CHECK_CASES)/power_edit_saif.py
+# $(call power_cause,LOG,PATTERN): the case failed for the reason it was made for
+power_cause = grep -Eq '$(2)' $(1) || { echo "test-check-power: $(1) does not fail on '$(2)'"; exit 1; }
 test-check-power:
-	@rm -rf $(POWER_TEST) && mkdir -p $(POWER_TEST)/activity $(POWER_TEST)/none
+	@for run in workload partial_load idle; do test -s $(POWER_WINDOWS)/$$run.saif || \
+	    { echo "test-check-power: no $(POWER_WINDOWS)/$$run.saif, run check-power first"; exit 1; }; done
+	@rm -rf $(POWER_TEST) && mkdir -p $(POWER_TEST)/activity $(POWER_TEST)/none $(POWER_TEST)/full \
+	    $(POWER_TEST)/no_sram $(POWER_TEST)/busy_sram
 	$(POWER_DIR)/obj/activity +test=idle +activity_file=$(POWER_TEST)/activity/idle.saif \
 	    +activity_from_ns=1000 +activity_to_ns=2000 >$(POWER_TEST)/idle.log 2>&1 || grep -q '^activity: ' $(POWER_TEST)/idle.log
 	for run in workload partial_load; do cp $(POWER_TEST)/activity/idle.saif $(POWER_TEST)/activity/$$run.saif; done
 	$(EXPECT_FAIL) idle_power $(POWER_TEST)/idle_as_full.log -- \
 	    env $(POWER_ENV) CHECK_WORK=$(POWER_TEST)/work scripts/check_power.sh -a $(POWER_TEST)/activity -- $(PNR_RUN)
+	@$(call power_cause,$(POWER_TEST)/idle_as_full.log,is selected in the workload run)
 	$(EXPECT_FAIL) idle_power $(POWER_TEST)/no_activity.log -- \
 	    env $(POWER_ENV) CHECK_WORK=$(POWER_TEST)/work scripts/check_power.sh -a $(POWER_TEST)/none -- $(PNR_RUN)
+	@$(call power_cause,$(POWER_TEST)/no_activity.log,no activity .*/none/)
+	for run in workload partial_load idle; do ln -s $(POWER_WINDOWS)/workload.saif $(POWER_TEST)/full/$$run.saif; done
+	$(EXPECT_FAIL) partial_load_power $(POWER_TEST)/full_as_all.log -- \
+	    env $(POWER_ENV) CHECK_WORK=$(POWER_TEST)/work scripts/check_power.sh -a $(POWER_TEST)/full -- $(PNR_RUN)
+	@$(call power_cause,$(POWER_TEST)/full_as_all.log,^CHECK idle_power FAIL 100.0%)
+	@$(call power_cause,$(POWER_TEST)/full_as_all.log,^CHECK partial_load_power FAIL 100.0%)
+	$(POWER_EDIT) $(POWER_WINDOWS)/workload.saif $(POWER_TEST)/no_sram/workload.saif --instances 'u_sram\.u_macro$$'
+	for run in partial_load idle; do ln -s $(POWER_WINDOWS)/$$run.saif $(POWER_TEST)/no_sram/$$run.saif; done
+	$(EXPECT_FAIL) partial_load_power $(POWER_TEST)/no_sram.log -- \
+	    env $(POWER_ENV) CHECK_WORK=$(POWER_TEST)/work scripts/check_power.sh -a $(POWER_TEST)/no_sram -- $(PNR_RUN)
+	@$(call power_cause,$(POWER_TEST)/no_sram.log,no activity of .*u_sram\.u_macro/ce_in)
+	$(POWER_EDIT) $(POWER_WINDOWS)/partial_load.saif $(POWER_TEST)/busy_sram/partial_load.saif \
+	    --instances 'u_sram\.u_macro$$' --hold-high ce_in
+	for run in workload idle; do ln -s $(POWER_WINDOWS)/$$run.saif $(POWER_TEST)/busy_sram/$$run.saif; done
+	$(EXPECT_FAIL) partial_load_power $(POWER_TEST)/busy_sram.log -- \
+	    env $(POWER_ENV) CHECK_WORK=$(POWER_TEST)/work scripts/check_power.sh -a $(POWER_TEST)/busy_sram -- $(PNR_RUN)
+	@$(call power_cause,$(POWER_TEST)/busy_sram.log,^CHECK partial_load_power FAIL [0-9.]+% of full load with the SRAMs)
+	@$(call power_cause,$(POWER_TEST)/busy_sram.log,^CHECK idle_power PASS)
 
 # Flat timing of the top with every tile's netlist and parasitics, in both
 # modes, on the routed levels with their extracted parasitics. With the top

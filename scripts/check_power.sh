@@ -1,21 +1,26 @@
 #!/bin/sh
-# Idle and partial-load standard-cell power against full load, from the
-# testbench's runs on the layout netlists of both levels.
+# Idle and partial-load power against full load, from the testbench's runs on
+# the layout netlists of both levels.
 #
 #   check_power.sh [-a ACTIVITY] -- ROUTER...
 #
 # The testbench runs on the netlists with the cell models in a two-state
 # simulation, once to find each run's steady window and once to write that
 # window's activity as SAIF, and the router's timer turns the activity into
-# power at the typical corner. -a takes the activity from a folder and skips
-# the simulations.
+# power at the typical corner. The SRAMs count with the figures that the
+# limits file gives them at full load, scaled by each macro's accesses in the
+# same windows (power_sram.py). Idle is judged on standard cells and partial
+# load on the total. The table and verdicts also go to power_summary.txt in
+# the work folder. -a takes the activity from a folder and skips the
+# simulations.
 #
 # Environment: CHECK_WORK, CHECK_CELLS, CHECK_MODELS (macro models),
 # CHECK_BENCH (testbench files), CHECK_BENCH_DIR, CHECK_TILE_NETLIST,
 # CHECK_TOP_NETLIST, CHECK_TILE_DB, CHECK_TOP_DB, CHECK_TILE_SDC,
 # CHECK_TOP_SDC, CHECK_TILE_SPEF and CHECK_TOP_SPEF (empty: estimates from
 # placement), CHECK_TILE_CLOCKED and CHECK_TOP_CLOCKED (1 once a level has its
-# clock tree), CHECK_MACRO_LIBS, LIBS_TT, PLATFORM_DIR, THREADS.
+# clock tree), CHECK_MACRO_LIBS, CHECK_LIMITS (with power.macro_mw), LIBS_TT,
+# PLATFORM_DIR, THREADS.
 
 set -u
 here=$(dirname "$0")
@@ -32,13 +37,20 @@ idle_limit=15
 partial_limit=35
 runs="workload partial_load idle"
 work=$CHECK_WORK
+summary=$work/power_summary.txt
 
+# A check that cannot run leaves its reason in the summary, so that no
+# earlier table is handed off in its place.
 cannot_run() {
-    echo "check_power: $1"
-    echo "CHECK idle_power FAIL cannot run"
-    echo "CHECK partial_load_power FAIL cannot run"
+    mkdir -p "$work"
+    {
+        echo "check_power: $1"
+        echo "CHECK idle_power FAIL cannot run"
+        echo "CHECK partial_load_power FAIL cannot run"
+    } | tee "$summary"
     exit 1
 }
+rm -f "$summary"
 
 # the simulator's two-state command, which make sets from tools/sim.mk
 [ -n "${SIM_TWO_STATE:-}" ] || cannot_run "SIM_TWO_STATE is not set; run it from make"
@@ -154,6 +166,13 @@ for run in $runs; do
     [ -s "$activity/$run.saif" ] || cannot_run "no activity $activity/$run.saif"
 done
 
+# SRAMs from their own pins in the same activity
+[ -n "${CHECK_LIMITS:-}" ] && [ -f "$CHECK_LIMITS" ] || cannot_run "no limits file with the SRAM figures: '${CHECK_LIMITS:-}'"
+# shellcheck disable=SC2086
+python3 "$here/power_sram.py" --netlist "$TOP_NETLIST" --limits "$CHECK_LIMITS" --scope TOP/rumonge_bfn_tb/dut \
+    --activity "$activity" --runs $runs --reference workload --output "$work/power/sram.json" >"$work/power/sram.log" 2>&1 ||
+    { grep '^power_sram: ' "$work/power/sram.log"; cannot_run "no SRAM power, see $work/power/sram.log"; }
+
 # power of each level, the tile at each of its instances
 tiles=$(sed -n 's/^ *beam_tile \\\{0,1\}\([^ ]*\) .*/\1/p' "$TOP_NETLIST")
 [ -n "$tiles" ] || cannot_run "no beam_tile instances in $TOP_NETLIST"
@@ -173,28 +192,15 @@ for level in tile top; do
     grep '^power: ' "$work/power/$level.log"
 done
 
-# SRAMs apart, from the top's own macro group
-grep -h '^macros: ' "$work/power/top.log" | awk '{ printf "check_power: SRAMs, %s: %s mW, not in the figures\n", $3, $4 }'
+# The SRAMs' Liberty views give a near-constant figure that tracks no access.
+grep -h '^macros: ' "$work/power/top.log" |
+    awk '{ printf "check_power: SRAM Liberty views, %s: %s mW, not used\n", $3, $4 }'
 
-# sums and ratios
-grep -h '^power: ' "$work/power/tile.log" "$work/power/top.log" | awk \
-    -v idle_limit="$idle_limit" -v partial_limit="$partial_limit" -v note="$stage_note" '
-    { power[$3] += $4; count[$3]++ }
-    END {
-        for (run in count) if (count[run] != 2) { print "check_power: run " run " lacks a level"; failed = 1 }
-        if (!(power["workload"] > 0)) { print "check_power: no full-load power"; failed = 1 }
-        if (failed) {
-            print "CHECK idle_power FAIL cannot run"
-            print "CHECK partial_load_power FAIL cannot run"
-            exit 1
-        }
-        printf "check_power: standard cells, both levels: full load %.3f mW, partial load %.3f mW, idle %.3f mW\n",
-            power["workload"], power["partial_load"], power["idle"]
-        idle = 100 * power["idle"] / power["workload"]
-        partial = 100 * power["partial_load"] / power["workload"]
-        printf "CHECK idle_power %s %.1f%% of full load (%.3f of %.3f mW, %s, typical corner)\n",
-            idle <= idle_limit ? "PASS" : "FAIL", idle, power["idle"], power["workload"], note
-        printf "CHECK partial_load_power %s %.1f%% of full load (%.3f of %.3f mW, %s, typical corner)\n",
-            partial <= partial_limit ? "PASS" : "FAIL", partial, power["partial_load"], power["workload"], note
-        exit (idle <= idle_limit && partial <= partial_limit) ? 0 : 1
-    }'
+python3 "$here/power_summary.py" --levels "$work/power/tile.log" "$work/power/top.log" --sram "$work/power/sram.json" \
+    --full workload --partial partial_load --idle idle --idle-limit "$idle_limit" --partial-limit "$partial_limit" \
+    --basis "$stage_note" --output "$summary"
+status=$?
+if ! grep -q '^CHECK partial_load_power ' "$summary" 2>/dev/null; then
+    cannot_run "no table of the figures"
+fi
+exit $status
