@@ -74,15 +74,41 @@ tile-abstract: tile-final
 	@$(call pnr_stage,$(TILE),tile,abstract_ff,$(TILE_DIR)/final.odb,$(TILE_DIR)/beam_tile_ff.lib,abstract)
 	@$(call pnr_stage,$(TILE),tile,abstract_tt,$(TILE_DIR)/final.odb,$(TILE_DIR)/beam_tile_tt.lib,abstract)
 
-# hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC
+# Hand-off views: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, the
+# constraints of both modes, and timing reports on the SPEF of each mode at
+# SS and FF, each mode and corner in a session of its own. Files that have
+# not changed are left as they are, since the top's sign-off reads the
+# tile's views from here.
 TILE_HANDOFF := $(TILE_DIR)/handoff
+TILE_MODE_SDC := constraints/beam_tile.func.sdc constraints/beam_tile.shift.sdc
+TILE_TIMING := func_ss func_ff shift_ss shift_ff
+tile_timing = $(call pnr_stage,$(TILE),tile,timing_$(1),flow/handoff.tcl constraints/beam_tile.shift.sdc $(SDC_HELPER_DIR)/sdc.tcl \
+    $(TILE_DIR)/final.odb $(TILE_HANDOFF)/beam_tile_$(lastword $(subst _, ,$(1))).spef, \
+    $(TILE_HANDOFF)/timing/beam_tile_$(1).rpt $(TILE_HANDOFF)/timing/beam_tile_$(1).sdc,handoff)
 tile-handoff: tile-gds tile-abstract
-	@mkdir -p $(TILE_HANDOFF)
-	cp $(TILE_DIR)/final.gds $(TILE_HANDOFF)/beam_tile.gds
-	cp $(TILE_DIR)/beam_tile.lef $(TILE_DIR)/beam_tile_ss.lib $(TILE_DIR)/beam_tile_tt.lib $(TILE_DIR)/beam_tile_ff.lib $(TILE_HANDOFF)/
-	cp $(TILE_DIR)/final.v $(TILE_HANDOFF)/beam_tile.v
-	cp $(TILE_DIR)/abstract_ss.spef $(TILE_HANDOFF)/beam_tile.spef
-	cp $(TILE_DIR)/final.sdc $(TILE_HANDOFF)/beam_tile.sdc
+	@mkdir -p $(TILE_HANDOFF)/timing
+	install -C -m 644 $(TILE_DIR)/final.gds $(TILE_HANDOFF)/beam_tile.gds
+	install -C -m 644 $(TILE_DIR)/final.v $(TILE_HANDOFF)/beam_tile.v
+	install -C -m 644 $(TILE_DIR)/beam_tile.lef $(TILE_DIR)/beam_tile_ss.lib $(TILE_DIR)/beam_tile_tt.lib \
+	    $(TILE_DIR)/beam_tile_ff.lib $(TILE_MODE_SDC) $(TILE_HANDOFF)/
+	for corner in ss tt ff; do \
+	    install -C -m 644 $(TILE_DIR)/abstract_$$corner.spef $(TILE_HANDOFF)/beam_tile_$$corner.spef || exit 1; \
+	done
+	@$(call tile_timing,func_ss)
+	@$(call tile_timing,func_ff)
+	@$(call tile_timing,shift_ss)
+	@$(call tile_timing,shift_ff)
+	$(PYTHON) scripts/handoff_manifest.py --folder $(TILE_HANDOFF) --title "beam_tile hand-off" \
+	    --stage $(TILE_DIR)/gds.stamp beam_tile.gds \
+	    --stage $(TILE_DIR)/final.stamp beam_tile.v \
+	    --stage $(TILE_DIR)/abstract_ss.stamp beam_tile.lef beam_tile_ss.lib beam_tile_ss.spef \
+	    --stage $(TILE_DIR)/abstract_tt.stamp beam_tile_tt.lib beam_tile_tt.spef \
+	    --stage $(TILE_DIR)/abstract_ff.stamp beam_tile_ff.lib beam_tile_ff.spef \
+	    $(foreach run,$(TILE_TIMING),--stage $(TILE_DIR)/timing_$(run).stamp timing/beam_tile_$(run).rpt timing/beam_tile_$(run).sdc) \
+	    --committed $(TILE_MODE_SDC) \
+	    --note "The kit has one set of extraction rules, so the SPEF of each corner holds the same extraction, written in that corner's session." \
+	    --note "timing/*.sdc are the constraints as the timer held them in each report's session, with the reference pins of the port budgets resolved." \
+	    --note "Read as they stand, the mode SDC files give the constraints that sign-off times. The flow sets flow_timing_view to write the Liberty views without port drivers, and flow_scan_free to leave scan_en free in layout."
 
 # sign-off of the routed tile's layout and timing, without the testbench
 tile-signoff-layout: tile-gds

@@ -111,15 +111,47 @@ top-abstract: top-final
 	@$(call pnr_stage,$(TOP),top,abstract_ss,$(TOP_FLOW) $(TOP_DIR)/final.odb,$(TOP_DIR)/rumonge_bfn.lef $(TOP_DIR)/rumonge_bfn_ss.lib $(TOP_DIR)/abstract_ss.spef,abstract)
 	@$(call pnr_stage,$(TOP),top,abstract_ff,$(TOP_FLOW) $(TOP_MACRO_LIBS_FF) $(TOP_DIR)/final.odb,$(TOP_DIR)/rumonge_bfn_ff.lib,abstract)
 
-# hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC
+# Hand-off views: GDS, LEF, Liberty and SPEF at SS and FF, netlist, the
+# constraints of both modes, timing reports on the SPEF of each mode at SS
+# and FF, each mode and corner in a session of its own, and the power check's
+# reports of the testbench's workload, idle and partial-load runs. Views that
+# have not changed are left as they are, and the power reports keep the time
+# at which the check wrote them.
 TOP_HANDOFF := $(TOP_DIR)/handoff
-top-handoff: top-gds top-abstract
-	@mkdir -p $(TOP_HANDOFF)
-	cp $(TOP_DIR)/final.gds $(TOP_HANDOFF)/rumonge_bfn.gds
-	cp $(TOP_DIR)/rumonge_bfn.lef $(TOP_DIR)/rumonge_bfn_ss.lib $(TOP_DIR)/rumonge_bfn_ff.lib $(TOP_HANDOFF)/
-	cp $(TOP_DIR)/final.v $(TOP_HANDOFF)/rumonge_bfn.v
-	cp $(TOP_DIR)/abstract_ss.spef $(TOP_HANDOFF)/rumonge_bfn.spef
-	cp $(TOP_DIR)/final.sdc $(TOP_HANDOFF)/rumonge_bfn.sdc
+TOP_MODE_SDC := $(rumonge_bfn_SDC) $(TOP_SHIFT_SDC)
+TOP_TIMING := func_ss func_ff shift_ss shift_ff
+TOP_POWER_REPORTS = $(POWER_DIR)/power_summary.txt $(POWER_DIR)/power/beam_tile.power.rpt \
+    $(POWER_DIR)/power/rumonge_bfn.power.rpt
+top_timing = $(call pnr_stage,$(TOP),top,timing_$(1),$(TOP_FLOW) $(TOP_MACRO_LIBS_FF) flow/handoff.tcl $(TOP_SHIFT_SDC) \
+    $(SDC_HELPER_DIR)/sdc.tcl $(TOP_DIR)/final.odb $(TOP_HANDOFF)/rumonge_bfn_$(lastword $(subst _, ,$(1))).spef, \
+    $(TOP_HANDOFF)/timing/rumonge_bfn_$(1).rpt $(TOP_HANDOFF)/timing/rumonge_bfn_$(1).sdc,handoff)
+top-handoff: top-gds top-abstract check-power
+	@mkdir -p $(TOP_HANDOFF)/timing $(TOP_HANDOFF)/power
+	install -C -m 644 $(TOP_DIR)/final.gds $(TOP_HANDOFF)/rumonge_bfn.gds
+	install -C -m 644 $(TOP_DIR)/final.v $(TOP_HANDOFF)/rumonge_bfn.v
+	install -C -m 644 $(TOP_DIR)/rumonge_bfn.lef $(TOP_DIR)/rumonge_bfn_ss.lib $(TOP_DIR)/rumonge_bfn_ff.lib \
+	    $(TOP_MODE_SDC) $(TOP_HANDOFF)/
+	for corner in ss ff; do \
+	    install -C -m 644 $(TOP_DIR)/abstract_$$corner.spef $(TOP_HANDOFF)/rumonge_bfn_$$corner.spef || exit 1; \
+	done
+	cp -p $(TOP_POWER_REPORTS) $(TOP_HANDOFF)/power/
+	@$(call top_timing,func_ss)
+	@$(call top_timing,func_ff)
+	@$(call top_timing,shift_ss)
+	@$(call top_timing,shift_ff)
+	$(PYTHON) scripts/handoff_manifest.py --folder $(TOP_HANDOFF) --title "rumonge_bfn hand-off" \
+	    --stage $(TOP_DIR)/gds.stamp rumonge_bfn.gds \
+	    --stage $(TOP_DIR)/final.stamp rumonge_bfn.v \
+	    --stage $(TOP_DIR)/abstract_ss.stamp rumonge_bfn.lef rumonge_bfn_ss.lib rumonge_bfn_ss.spef \
+	    --stage $(TOP_DIR)/abstract_ff.stamp rumonge_bfn_ff.lib rumonge_bfn_ff.spef \
+	    $(foreach run,$(TOP_TIMING),--stage $(TOP_DIR)/timing_$(run).stamp timing/rumonge_bfn_$(run).rpt timing/rumonge_bfn_$(run).sdc) \
+	    --committed $(TOP_MODE_SDC) \
+	    --run "make check-power, the testbench's runs on the routed netlists" $(addprefix power/,$(notdir $(TOP_POWER_REPORTS))) \
+	    --note "The kit has one set of extraction rules, so the SPEF of each corner holds the same extraction, written in that corner's session." \
+	    --note "timing/*.sdc are the constraints as the timer held them in each report's session, with the reference pins of the port budgets resolved." \
+	    --note "Read as they stand, the mode SDC files give the constraints that sign-off times. The flow sets flow_timing_view to write the Liberty views without port drivers." \
+	    --note "The top is timed with the tile's Liberty views, build/beam_tile/beam_tile_ss.lib and beam_tile_ff.lib, which are also in the tile's hand-off." \
+	    --note "Power figures are estimates: the SRAMs have a typical-only model."
 
 # sign-off of the routed top's timing and clocks, without the testbench
 top-signoff-layout: top-gds
