@@ -117,8 +117,17 @@ POWER_ENV = CHECK_WORK=$(POWER_DIR) CHECK_CELLS=$(CHECK_CELLS) CHECK_MODELS="$(C
     CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) CHECK_MACRO_LIBS="$(CHECK_MACRO_LIBS)" \
     CHECK_TILE_CLOCKED=$(call check_clocked,$(CHECK_TILE_STAGE)) CHECK_TOP_CLOCKED=$(call check_clocked,$(CHECK_TOP_STAGE)) \
     CHECK_LIMITS=signoff/rumonge_bfn.limits.toml
+# The hand-off and the sign-off target both ask for it, so it is a stage that
+# runs again only when its inputs change, and its table is shown either way.
+POWER_INPUTS = scripts/check_power.sh scripts/check_power.tcl scripts/power_sram.py scripts/power_summary.py \
+    scripts/check_netlist_names.py tb/checks/activity.vlt tb/checks/activity_main.cpp $(CHECK_CELLS) \
+    $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(BUILD)/beam_tile/$(CHECK_TILE_STAGE).odb \
+    $(BUILD)/rumonge_bfn/$(CHECK_TOP_STAGE).odb $(CHECK_TILE_SPEF) $(CHECK_TOP_SPEF) $(beam_tile_SDC) \
+    $(rumonge_bfn_SDC) $(CHECK_MACRO_MODELS) $(CHECK_MACRO_LIBS) $(CHECK_BENCH) signoff/rumonge_bfn.limits.toml
 check-power: check-cells
-	env $(POWER_ENV) scripts/check_power.sh -- $(PNR_RUN)
+	@$(STAGE) -d $(POWER_DIR) -n check -i "$(POWER_INPUTS)" -o "$(POWER_DIR)/power_summary.txt" -- \
+	    env $(POWER_ENV) scripts/check_power.sh -- $(PNR_RUN) || { cat $(POWER_DIR)/power_summary.txt; exit 1; }
+	@cat $(POWER_DIR)/power_summary.txt
 
 # Each check must fail on a bad input. The inputs are in tests/cases/checks,
 # or made here from the good ones.

@@ -120,9 +120,14 @@ if [ -z "$activity_given" ]; then
             "$TILE_NETLIST" "$TOP_NETLIST" $CHECK_BENCH tb/checks/activity_main.cpp ||
         cannot_run "the simulation of the netlists did not build, see $work/logs/build.log"
 
+    # The runs are independent, so each pass runs them side by side.
+    mkdir -p "$work/activity"
+    for run in $runs; do
+        timeout 3600 "$simulation" +test="$run" >"$work/activity/$run.window.log" 2>&1 &
+    done
+    wait
     for run in $runs; do
         log=$work/activity/$run.window.log
-        timeout 3600 "$simulation" +test="$run" >"$log" 2>&1
         grep -qx "BENCH PASS" "$log" || cannot_run "run $run fails on the netlists, see $log"
         window "$log" >/dev/null || cannot_run "run $run prints no steady window, see $log"
     done
@@ -148,14 +153,17 @@ WINDOW
             idle) from=$idle_start; to=$(awk -v a="$from" -v l="$length" 'BEGIN { print a + l }') ;;
             partial_load) from=$partial_start; to=$partial_end ;;
         esac
-        log=$work/activity/$run.log
+        echo "$run $from $to" >>"$work/activity/windows.txt"
         timeout 3600 "$simulation" +test="$run" +activity_file="$work/activity/$run.saif" \
-            +activity_from_ns="$from" +activity_to_ns="$to" >"$log" 2>&1
+            +activity_from_ns="$from" +activity_to_ns="$to" >"$work/activity/$run.log" 2>&1 &
+    done
+    wait
+    for run in $runs; do
+        log=$work/activity/$run.log
         grep -qx "BENCH PASS" "$log" || cannot_run "run $run fails with its activity written, see $log"
         [ "$(window "$log")" = "$(window "$work/activity/$run.window.log")" ] ||
             cannot_run "run $run moved its window between the two simulations"
         grep -q "^activity: .* holds " "$log" || cannot_run "run $run wrote no activity, see $log"
-        echo "$run $from $to" >>"$work/activity/windows.txt"
     done
     activity=$work/activity
     echo "check_power: windows in ns: $(tr '\n' ';' <"$work/activity/windows.txt")"
