@@ -230,10 +230,10 @@ Pictures: ``tile-route-5.png`` and ``tile-route-6.png`` (the routed tile),
 ``top-place-1.png`` (the placed top, power mesh hidden), ``top-route-7.png`` and
 ``top-route-9.png`` and ``top-route-10.png`` (the routed top), each drawn by
 the flow's picture stage. ``top-layout.png`` and ``tile-layout.png`` draw the
-layouts of top-route-10 and tile-route-6 again from their DEF, with the supply
+layouts of top-route-11 and tile-route-6 from their DEF, with the supply
 mesh left out, macros outlined and named, the pins marked by side and the
 tile's registers coloured by group; they come from the picture stages at
-the commit that added them. ``worst-paths.rst`` sorts the signed-off
+82a74b8. ``worst-paths.rst`` sorts the signed-off
 layouts' worst setup and hold endpoints into classes, and holds the link
 input ECO of top-route-11. Whole sign-off runs have records of their own:
 ``signoff-tile-1.rst`` to ``signoff-tile-6.rst`` and ``signoff-top-1.rst`` to

@@ -1,0 +1,460 @@
+rumonge-bfn integration notes
+=============================
+
+``rumonge_bfn`` is a hard block of 455.274 x 303.480 um on ASAP7. It runs
+its datapath at 1.125 GHz (``core_clk``, 889 ps) and its AHB-Lite slave at
+250 MHz (``fabric_clk``), and it holds 16 placements of the hardened
+partition ``beam_tile`` (62.802 x 41.850 um) and eight SRAM macros. Both
+levels passed sign-off at commit 6c5c10c, the top in signoff-top-5 and the
+tile in signoff-tile-6. Every figure below comes from those two runs unless
+its line names another. These notes give what the chip must provide around
+the block. What the ports do cycle by cycle is in the rumonge-bfn interface
+specification, and the sizes and margins are derived in the rumonge-bfn
+plan.
+
+Hand-off views
+--------------
+
+``make tile-handoff`` writes the tile's views to ``build/beam_tile/handoff/``
+and ``make top-handoff`` writes the top's to ``build/rumonge_bfn/handoff/``,
+building the tile's first. Each folder holds a manifest that lists every
+file with its checksum, so a delivery can be checked against its build.
+
+.. csv-table::
+   :header: "view", "files", "corners and modes"
+   :widths: 18 44 38
+
+   "GDS", "``LEVEL.gds``, the top's with the tile's layout in it", "as routed, rows filled with decap and filler cells, no metal fill"
+   "LEF abstract", "``LEVEL.lef``", "pins, supply pins and blockages as below"
+   "Liberty", "``LEVEL_ss.lib`` and ``LEVEL_ff.lib``, and ``beam_tile_tt.lib``", "functional mode, ``scan_en`` at 0"
+   "routed netlist", "``LEVEL.v``, scan stitched, taps and fill left out", "the top's names ``beam_tile`` and the SRAMs as cells"
+   "SPEF", "``LEVEL_ss.spef`` and ``LEVEL_ff.spef``, and ``beam_tile_tt.spef``", "one extraction, written in each corner's session"
+   "SDC", "``LEVEL.func.sdc`` and ``LEVEL.shift.sdc``", "the constraints that sign-off reads, in ps and fF"
+   "timing reports", "``timing/LEVEL_MODE_CORNER.rpt``, with the constraints as the timer held them in ``.sdc``", "``func`` and ``shift`` at SS and FF, one corner to a session"
+   "power reports", "``power/`` in the top's folder, the table of the power check and each level's report", "TT, the testbench's workload, idle and partial-load runs, estimates"
+   "manifest", "``MANIFEST.txt``", "the commit, each file's stage or source, size and SHA-256"
+
+Each timing report gives WNS, TNS and the worst hold of every clock, the
+worst setup and hold path of every port group against its budget, the
+clock's insertion delay with the spread of the port registers, and the worst
+paths in full. The SDC files source ``/opt/signoff/sdc.tcl`` of the sign-off
+installation, whose procedures find the reference register of the port
+budgets. It is not copied into the hand-off.
+
+The corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+(0.77 V, 0 C). The kit has one set of extraction rules, so the SPEF files of
+the corners hold the same parasitics (78.47 pF of wire at the top in every
+corner of signoff-top-5). The Liberty views leave out the port drivers and
+hold ``scan_en`` at 0, because a timing model cannot carry a constant into
+the block. Shift-mode timing at the chip therefore comes from the routed
+netlists with their SPEF and the ``shift`` constraints. For timing across
+the hierarchy, the tile's netlist and SPEF go under each of the 16 tile
+instances of the top's netlist.
+
+Outline and placement
+---------------------
+
+.. csv-table::
+   :header: "figure", "``rumonge_bfn``", "``beam_tile``"
+   :widths: 26 40 34
+
+   "outline", "455.274 x 303.480 um (138,166.6 um2)", "62.802 x 41.850 um (2,628.3 um2)"
+   "signal pins", "488, on the west, east and south edges", "208, all on the north edge"
+   "pin layers and pitch", "west M4 at 0.144 and 0.192 um, east M4 at 0.288 um, south M5 at 0.96 um (AHB-Lite) and in groups at about 1.1 um (scan)", "M5 at 0.288 um, a few at 0.24 and 0.336 um"
+   "supply pins", "VDD and VSS on M9", "VDD and VSS on M5"
+   "layers used", "M1 to M7, signals routed on M2 to M7, supply mesh on M8 and M9", "M1 to M5, signals routed on M2 to M5"
+   "blocked in the abstract", "M1 to M9 and the threshold implants, whole outline", "M1 to M5 and the threshold implants, whole outline"
+   "open to the parent above", "none, the bumps land on the M9 straps", "M6 and up"
+   "orientation signed off", "R0", "R0 in the two south rows, MX in the two north rows"
+
+Every pin shape is 0.024 x 0.084 um and touches the outline, so the parent's
+wire meets it at the edge on the pin's own layer, horizontally on the west
+and east edges and vertically on the south edge. The top's own M6 and M7
+run over the tiles and its M8 and M9 mesh covers the die, so its abstract
+blocks every layer and the parent places no cell and routes no wire over it.
+
+The block was built and signed off in R0, with the antenna input on the west
+edge, both links on the east edge and AHB-Lite on the south edge, as the
+specification places them. A mirror about the y axis (MY) swaps the west and
+east edges and reverses the order of the south pins. A mirror about the x
+axis (MX) moves the AHB-Lite, fabric clock and scan pins to the north edge
+and turns the link groups over, so that downstream lies below upstream.
+R180 does both. The M9 straps and the bump pattern mirror with the block,
+and the IR analysis was run for R0 only.
+
+Inside the top the tile stands R0 in the south rows and MX in the north
+rows, so that its pin edge faces the spine. A parent that places the tile
+on its own must keep that edge toward its drivers, since the tile's input
+budget of 300 ps assumes a short run from a register.
+
+Ports and budgets
+-----------------
+
+Positions are pin centres in um from the lower left corner in R0. A budget
+is the delay outside the block, the same on inputs and outputs, with a
+minimum of 0 ps. It counts from the mean clock arrival at the block's
+registers, not from the clock pin, so the parent's registers on these paths
+must see the block's insertion delay (see Clocks) or take the difference
+out of the budget. Every budget assumes a BUFx4 (RVT) driving each input
+and 4 fF on each output. The specification gives no driver or load, so
+these are the plan's assumptions, and the Liberty views leave the driver out
+for the parent to count its own.
+
+.. csv-table::
+   :header: "ports", "dir", "width", "edge and position", "layer", "outside in ``func``"
+   :widths: 34 6 7 25 6 22
+
+   "``core_clk``", "in", "1", "west, y 151.740", "M4", "clock, 889 ps"
+   "``core_rst_n``", "in", "1", "west, y 152.124", "M4", "asynchronous"
+   "``ant_valid``, ``ant_data``, ``ant_sym``, ``ant_slot``", "in", "67", "west, y 145.07 to 157.12", "M4", "400 ps"
+   "``ant_ready``", "out", "1", "west, y 151.068", "M4", "400 ps"
+   "``up_valid``, ``up_sym``, ``up_sym_index``, ``up_data``, ``up_tx_online``", "in", "135", "east, y 111.95 to 150.54", "M4", "578 ps"
+   "``up_credit``, ``up_rx_online``", "out", "2", "east, y 150.83, 151.12", "M4", "578 ps"
+   "``dn_valid``, ``dn_sym``, ``dn_sym_index``, ``dn_data``, ``dn_tx_online``", "out", "135", "east, y 152.36 to 191.53", "M4", "578 ps"
+   "``dn_credit``, ``dn_rx_online``", "in", "2", "east, y 154.38, 154.67", "M4", "578 ps"
+   "``fabric_clk``", "in", "1", "south, x 36.396", "M5", "clock, 4 ns"
+   "``fabric_rst_n``", "in", "1", "south, x 37.356", "M5", "asynchronous"
+   "AHB-Lite inputs, ``ahb_hsel`` to ``ahb_hwdata``", "in", "63", "south, x 6.64 to 99.76", "M5", "1,800 ps"
+   "``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``", "out", "34", "south, x 38.32 to 100.72", "M5", "1,800 ps"
+   "``scan_en``", "in", "1", "south, x 229.788", "M5", "held at 0"
+   "``scan_in``, ``scan_out``", "in, out", "22 each", "south, x 47.24 to 409.12", "M5", "hold only (see Scan)"
+
+In ``shift`` every port has 3.0 ns outside of the 10 ns period. The link
+budgets are the specification's 65% of the period and leave the block
+little to spare. Its worst setup path starts at ``up_data[73]`` with
++9.3 ps at SS, and its worst hold path at ``up_data[59]`` with +7.7 ps at
+FF. The parent must therefore hold to 578 ps on the link inputs, and their
+data must not change at the pins before the block's mean clock arrival.
+
+The tile's 208 pins sit on its north edge on M5, with ``core_clk`` at
+x 31.404 um, the lane 0 samples and weights west of it and lane 1 east of
+it. Its budgets follow from the top's spine and gather registers.
+
+.. csv-table::
+   :header: "tile ports", "dir", "width", "outside in ``func``"
+   :widths: 50 8 10 32
+
+   "``core_clk``", "in", "1", "clock, 889 ps"
+   "``rst_n``, ``bc_valid``, ``bc_beat``, ``bc_data``, ``bc_swap``, ``bc_enable_next``, ``wt_valid``, ``wt_index``, ``wt_data``", "in", "139", "300 ps"
+   "``res_valid``, ``res_data``", "out", "65", "450 ps"
+   "``scan_en``, ``scan_in``, ``scan_out``", "in, out", "3", "444.5 ps, ``scan_en`` held at 0"
+
+Clocks
+------
+
+``core_clk`` enters on the west edge at the middle of the die height, in
+line with the spine. A buffered trunk carries it to the middle of the spine,
+and a balanced tree reaches the tiles, the SRAMs and the registers at both
+ends from there. ``fabric_clk`` enters on the south edge among the AHB-Lite
+pins and has its own small tree in the south band. The two clocks are
+asynchronous, and sign-off assumed 27 ps of setup and 8 ps of hold
+uncertainty on both, which must cover the parent's jitter.
+
+The insertion delay is the mean arrival at the top's own registers from the
+clock pin. Sign-off allows each port register 44.45 ps from that mean on
+``core_clk`` and 200 ps on ``fabric_clk``. The top has 344 port registers on
+``core_clk``, behind the antenna and link ports, and 337 on ``fabric_clk``.
+We read the spread of the 344 from the register arrivals in the timing
+reports of signoff-top-5. For ``fabric_clk`` and the tile we give the worst
+offset from the clocks check and the spread of all the clock's registers,
+which bounds that of the port registers.
+
+.. csv-table::
+   :header: "clock", "insertion delay SS / TT / FF (ps)", "port registers at SS and FF", "hand-off timing reports, SS and FF"
+   :widths: 18 20 36 26
+
+   "top ``core_clk``", "432.9 / 321.4 / 258.9", "spread 23.8 ps (427.7 to 451.5) and 15.6 ps (256.3 to 271.9), worst offset 18.6 and 13.0 ps", "mean 427.7 and 254.2, link input registers up to 17.1 and 12.1 ps after the mean"
+   "top ``fabric_clk``", "139.2 / 100.2 / 79.0", "worst offset 3.1 and 3.3 ps, all registers within 6.2 and 5.8 ps", "mean 138.3 and 78.5, AHB-Lite registers within 3.7 ps"
+   "tile ``core_clk``", "170.4 / 123.5 / 97.4", "worst offset 4.2 and 4.1 ps of 270, all registers within 7.4 and 7.8 ps", "mean 171.8 and 97.9, port registers 3.2 ps before to 4.0 ps after"
+
+The hand-off reports time the layout of top-route-11, whose ECO changed no
+clock net, on the handed-off SPEF, so their means are about 5 ps earlier
+than sign-off's, which extracts its own parasitics.
+
+The top's tree balances each tile's clock pin against the tile's own
+insertion delay from its timing view, so the tiles' registers are clocked
+close to the top's mean. The Liberty views carry the insertion delay inside
+their clock-to-output and setup arcs.
+
+Timing model against the reports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table sets a few arcs of the top's Liberty views beside the same paths
+in the timing reports. Each Liberty figure is read from the table at the
+path's own slews and, for outputs, its load. The report figures are the
+path's arrival or required time less the reference register's clock
+arrival, from ``timing/rumonge_bfn_func_ss.rpt`` and ``_func_ff.rpt`` of the
+hand-off, which follow sign-off's method.
+
+.. csv-table::
+   :header: "arc", "corner", "Liberty (ps)", "report (ps)", "difference (ps)"
+   :widths: 40 10 16 16 18
+
+   "``up_data[103]`` setup to ``core_clk``", "SS", "-195.5", "-195.9", "0.4"
+   "``up_data[45]`` setup to ``core_clk``", "FF", "-140.3", "-140.4", "0.1"
+   "``up_data[59]`` hold to ``core_clk``", "SS", "330.3", "330.9", "-0.6"
+   "``up_data[59]`` hold to ``core_clk``", "FF", "215.1", "215.8", "-0.7"
+   "``dn_sym_index[3]`` clock to output, late", "SS", "627.8", "655.0", "-27.2"
+   "``dn_data[51]`` clock to output, early", "SS", "536.6", "509.6", "27.0"
+   "``dn_data[91]`` clock to output, late", "FF", "351.8", "370.2", "-18.4"
+   "``dn_data[51]`` clock to output, early", "FF", "310.2", "295.0", "15.2"
+   "``core_clk`` insertion, min and max tree path", "SS", "393.1, 439.2", "373.5, 460.4", "registers' earliest and latest"
+   "``core_clk`` insertion, min and max tree path", "FF", "234.4, 264.9", "223.7, 277.7", "registers' earliest and latest"
+
+The input arcs agree within 1 ps. The clock-to-output arcs are 15 to 27 ps
+more optimistic in the model, within 3 ps of the clock reconvergence credit
+that the reports give those paths (30.0 ps at SS, 17.7 ps at FF), which the
+model takes without the pessimism on the clock path shared with the
+reference register. A parent that times the outputs from the model should
+therefore keep about 30 ps at SS in hand, or time the block from its
+netlist and SPEF. The model's insertion delays lie 10 to 20 ps inside the
+earliest and latest register arrivals.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through
+two-flop synchronizers, and each is carried into the other domain through a
+synchronizer on both edges. The logic behind them resets synchronously, so
+both clocks must run while either reset is asserted. The block bounds the
+spread of each raw reset over its synchronizers to one core period
+(recovery slack +390 ps at SS), so the parent need not time the reset pins
+against a clock.
+
+.. csv-table::
+   :header: "reset", "clock", "shortest assertion", "pin"
+   :widths: 20 20 25 35
+
+   "``core_rst_n``", "``core_clk``", "32 cycles (28.4 ns)", "west, beside ``core_clk``"
+   "``fabric_rst_n``", "``fabric_clk``", "32 cycles (128 ns)", "south, beside ``fabric_clk``"
+
+At power-up both resets are asserted, and they may be released in either
+order. The control unit's testbench draws the order at random. Software
+waits for ``STATUS.core_in_reset`` to read 0 before it writes the
+configuration.
+
+A core reset alone stops the datapath. ``ant_ready``, ``dn_valid``,
+``up_credit`` and both online levels drop to 0 at once, even within a
+cycle, so both links go down and the neighbours drop their partial
+subcarriers. The register file and the weight SRAMs keep their contents.
+While ``STATUS.core_in_reset`` reads 1, WEIGHTS accesses and writes to CTRL,
+BEAM_MASK, GROUP_MASK and SYMBOL_LEN get ERROR, and reads get OKAY. After
+the reset the configuration crosses again, the online levels rise 256
+cycles later, and the antenna input drops beats until one carries
+``ant_slot``.
+
+A fabric reset alone returns the register file and the slave to their reset
+values and holds ``ahb_hreadyout`` at 0, while the datapath runs on with the
+configuration it holds. Transfers are served again from the fourth
+``fabric_clk`` edge after the release, and software then rewrites the whole
+configuration, ending with CTRL. The interface specification gives every
+outcome in Core reset alone, Fabric reset alone and Both resets.
+
+Chain links
+-----------
+
+Four nodes form a chain. Each node receives partial sums from its upstream
+neighbour on ``up_*`` and sends its own on ``dn_*``, at most one 128-bit
+word of two beams per cycle and eight words per subcarrier. The link layer
+and the SerDes sit across the die, and the 578 ps outside each link
+port cover their register, the wire and any clock offset. The ports are
+synchronous to ``core_clk``, so the link layer's parallel side must run on
+the same clock.
+
+The link carries every word with its ``sym`` flag and 4-bit symbol index,
+every credit pulse, and the online level of each end. At full rate that is
+one 133-bit word per cycle in each direction, about 150 Gb/s, of which a
+100 MHz carrier at 30 kHz spacing uses about 65%. The link must deliver all
+of it in order and without loss. The protocol has no retry, so a lost word
+or credit stays lost until the link goes down and comes up again.
+
+.. csv-table::
+   :header: "link figure", "value"
+   :widths: 50 50
+
+   "receiver depth, returned as credits at link-up", "1,024 words at 16 tiles (896 at 13 or 14)"
+   "credits reserved per subcarrier", "8 words, sent in consecutive cycles"
+   "credit return", "one pulse per freed word, at most one a cycle"
+   "online level after a core reset", "low in reset and for 256 cycles after it (227.6 ns)"
+   "longest round trip, word out to its credit back", "192 cycles (170.7 ns)"
+   "skew between neighbours", "at most 128 subcarriers"
+   "latency, last antenna beat to last downstream word", "at most 24 cycles, 19 measured (``test=workload``)"
+
+The round trip is the figure that the link restart depends on. An end whose
+core leaves reset keeps its online level low for 256 cycles, so every word
+and credit that was in flight when it went down arrives and is ignored
+before it counts again. That covers a round trip of up to 192 cycles. A
+longer link layer would let a stale credit through after a restart, and the
+sender could then overfill the receiver. The neighbours must follow the same
+protocol, with ``up_sym`` only on the first word of a subcarrier, a
+registered online level that is low while that end is in reset, and 14
+symbols per slot. The interface specification gives the protocol in Link
+protocol and the pairing of upstream and local symbols in Pairing by symbol
+index.
+
+The first node of a chain has CTRL.chain_head set, adds zero to every
+subcarrier and returns a credit for every word that it receives. Where it
+has no upstream neighbour, ``up_tx_online`` and ``up_valid`` can be tied
+low, which keeps its upstream link down. The last node needs a receiver that
+returns credits, because a node whose downstream link is down holds no
+credits and stops its antenna input.
+
+Antenna input
+~~~~~~~~~~~~~
+
+The front end delivers a subcarrier as eight 64-bit beats on a valid/ready
+handshake, two antennas of 16-bit I and Q per beat. The node takes up to one
+beat per cycle, 140.6 M subcarriers/s (140.61 measured in signoff-top-5),
+against the 91.7 M/s of a 100 MHz carrier. ``ant_ready`` comes from a
+register. It is low in core reset, until the configuration has arrived,
+while CTRL.run is clear, and whenever admission waits, for example while the
+downstream link is down. At a slot start that switches weight banks it
+drops for about 130 cycles, and the front end must be able to hold its
+samples that long. ``ant_sym`` and ``ant_slot`` are read on beat 0 only. The
+interface specification gives the details in Antenna input.
+
+AHB-Lite
+~~~~~~~~
+
+The slave decodes a 64 KB window (``ahb_haddr[15:0]``) and takes single
+32-bit transfers. It needs the bus's ``ahb_hready`` as well as its own
+``ahb_hsel``, ignores ``ahb_hburst`` and ``ahb_hprot``, and reads 0 on
+``ahb_hrdata[31:16]``. Register accesses have no wait states. A write that
+completes a weight row (word position 7) can wait up to 16 ``fabric_clk``
+cycles while the previous row crosses to the core. Other sizes, unaligned
+and unmapped addresses, and accesses that the register map forbids get the
+two-cycle ERROR response. A register write reaches the core within 64
+``core_clk`` cycles, so software writes at least that far ahead of the
+symbol start that it aims at. The register map and the weight addresses are
+in Register map of the interface specification.
+
+Supply
+------
+
+The block has one supply pair, VDD and VSS, and no power domains. The top's
+supply pins are the M9 straps of its mesh, 42 of each net, 3.2 um wide and
+the full height of the die. Each net repeats every 10.8 um, and VDD and VSS
+alternate 5.4 um apart. The tile's supply pins are 41 M5 straps of each net,
+0.216 um wide, a VDD and VSS pair every 1.488 um across the tile. The top
+reaches them from its M8 straps through stacked vias over every tile.
+
+For the IR analysis the top is fed from C4 bump pads on M9, which
+``make top-bumps`` gives to sign-off. The pads are not drawn in the GDS, so
+the chip's bump layout must put them where the model did:
+
+- 16 um square pads, 70 for VDD and 70 for VSS,
+- each net on a 50 um grid, the two grids offset by 25 um in x and y,
+- VDD pad centres at x 15.137 + 50 i (i from 0 to 8) and 445.274, and at
+  y 14.24 + 50 j (j from 0 to 5) and 293.48,
+- VSS pad centres at x 10.0 and 40.137 + 50 i, and at y 10.0 and
+  39.24 + 50 j,
+- each pad feeding the M9 straps of its own net under it, at points 4 um
+  apart along each strap (448 points for each net).
+
+Sign-off takes every point as an ideal source. The drop in the package, the
+bumps and the chip's own grid is therefore outside the block's 3%, and the
+parent must deliver the nominal supply at every one of the 140 pads within
+its own budget.
+
+.. csv-table::
+   :header: "supply figure", "top (signoff-top-5)", "tile (signoff-tile-6)"
+   :widths: 40 32 28
+
+   "power at full load, TT, ``test=workload``", "144.5 mW, 16 tiles included", "3.564 mW"
+   "current in each rail at 0.70 V", "206 mA, about 2.9 mA a pad", "5.1 mA"
+   "share of the 3% static drop", "2.5%", "0.5%"
+   "static drop on VDD", "2.06% (14.4 mV), at an alignment SRAM", "0.033% (0.23 mV)"
+   "static drop on VSS", "0.96% (6.7 mV), at a clock buffer", "0.031% (0.22 mV)"
+
+The currents are the sign-off power divided by the 0.70 V of the analysis.
+The drops of the two levels add, so the block uses 2.09% on VDD and 0.99% on
+VSS of its 3%. Against the 0.63 V of the slow corner the 14.4 mV are 2.29%,
+still within the top's 2.5%. The SRAMs enter at the specification's
+estimates of 8 mW for each 256x256 macro and 5 mW for each 256x128 macro,
+so power and drop are estimates.
+
+Sign-off feeds the tile over the full length of its M5 pins, and a parent
+that reaches them at a few points only sees more drop inside the tile. On
+the signed-off tile, the typical stage (``make tile-typical``) estimates
+1.17% on VDD with each strap fed at two points 21.6 um apart, at the
+constraints' default activity (21.6 mW, six times the workload's power).
+The top feeds each net from M8 every 10.8 um, so that estimate is on the
+safe side. Dynamic drop was not analysed, and no electromigration limit was
+checked.
+
+Scan
+----
+
+The block has 22 scan chains, each within one clock, with their ports on
+the south edge below their flops. Chain t (0 to 15) runs from ``scan_in[t]``
+through tile t to ``scan_out[t]``, with no top-level flop in it. The top's
+own flops make five chains on ``core_clk``, one for each fifth of the core
+from west to east, and one on ``fabric_clk``. Only the 30 synchronizer
+flops stay out of the chains.
+
+.. csv-table::
+   :header: "chains", "clock", "flops each", "flops of"
+   :widths: 15 20 30 35
+
+   "0 to 15", "``core_clk``", "1,826", "tile 0 to tile 15"
+   "16 to 20", "``core_clk``", "603, 860, 336, 323, 1,517", "the top's core logic, west to east"
+   "21", "``fabric_clk``", "619", "AHB-Lite slave, register file and crossings"
+
+The lengths come from the stitch stage of the signed-off layouts, and the
+scan flush of ``make checks`` passes all 22 chains on those netlists. The
+kit's scan flop has only an inverted output, so a chain inverts at every
+flop, and ``scan_out`` shows ``scan_in`` inverted on chains 16, 19, 20 and
+21, whose lengths are odd.
+
+In ``shift`` both clocks run at 10 ns (100 MHz), ``scan_en`` is high and
+opens every clock gate, both resets are held released, and every port has
+3.0 ns outside. The shift mode of signoff-top-5 has +541 ps of setup slack
+at SS and +7.7 ps of hold slack at FF. In ``func`` ``scan_en`` is held at 0,
+the scan inputs are timed for hold only, and nothing samples the scan
+outputs. ``scan_en`` is thus timed at the shift period alone, so a capture
+edge must come at least one shift period after ``scan_en`` falls.
+
+Power
+-----
+
+The power check (``make check-power``) takes these figures from the
+testbench's three runs on the routed netlists with extracted parasitics, at
+TT. The 144.5 mW of signoff-top-5 above, on which the IR analysis rests,
+counts each SRAM at the specification's estimate.
+
+.. csv-table::
+   :header: "run", "test", "power at TT (mW)", "of full load", "limit"
+   :widths: 26 18 24 18 14
+
+   "full load", "``test=workload``", "FIGURE: from the power check", "100%", ""
+   "idle, downlink slots", "``test=idle``", "FIGURE: from the power check", "FIGURE: from the power check", "at most 15%"
+   "partial load, 4 beams and a quarter of the PRB groups", "``test=partial_load``", "FIGURE: from the power check", "FIGURE: from the power check", "at most 35%"
+
+Known limits
+------------
+
+The README's Open items list what this release leaves open. In short:
+
+- Six mutants of the tile survive, all in the clock-gate wrapper's reset
+  term, and none changes an output that the interface specification
+  defines.
+- A core reset costs two symbols of upstream sums in one case, where the
+  upstream start of symbol 0 arrives before the restart's first admission
+  and the upstream then lags.
+- Flat timing across the hierarchy takes one reference register for each
+  clock at both corners, where sign-off picks one at each corner.
+- In the testbench's workload and partial-load runs the alignment buffer is
+  busy for a fifth of the workload window and idle under partial load, so
+  the partial-load power leaves it out (bounded in the README).
+- The DRC deck runs on a sample of the top's windows, and four draws pass.
+- Power and IR drop are estimates, since the SRAMs carry only the
+  specification's figures and glitch power is left out.
+- Sign-off's comparison of the tile's netlist with its RTL rests 384 of its
+  5,543 compare points on random simulation.
+
+Three more limits come from the kit. The SRAMs are abstract macros without
+a layout, so the top's GDS holds them as empty cells, which the chip must
+fill with memories of the same outline and pins. Their timing views are
+typical only, so the constraints derate them by 10% and their paths are
+estimates. The kit has no antenna rules, and it has no LVS deck, so
+sign-off traced the metal to the cells' pins but extracted no devices.
