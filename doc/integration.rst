@@ -419,16 +419,33 @@ Power
 
 The power check (``make check-power``) takes these figures from the
 testbench's three runs on the routed netlists with extracted parasitics, at
-TT. The 144.5 mW of signoff-top-5 above, on which the IR analysis rests,
-counts each SRAM at the specification's estimate.
+TT, over a steady window of each run. Standard cells are timed with their
+activity. The SRAMs' views carry no usable power, so each macro counts with
+the specification's 8 mW (256x256) or 5 mW (256x128), scaled by its own
+select activity against its type's mean in the workload window. All figures
+are estimates, made by ``make check-power`` at 23ba13e on the layouts of
+top-route-11 and tile-route-6.
 
 .. csv-table::
-   :header: "run", "test", "power at TT (mW)", "of full load", "limit"
-   :widths: 26 18 24 18 14
+   :header: "run", "test", "standard cells (mW)", "SRAMs (mW)", "total (mW)", "of full load", "limit"
+   :widths: 22 14 14 10 10 20 10
 
-   "full load", "``test=workload``", "FIGURE: from the power check", "100%", ""
-   "idle, downlink slots", "``test=idle``", "FIGURE: from the power check", "FIGURE: from the power check", "at most 15%"
-   "partial load, 4 beams and a quarter of the PRB groups", "``test=partial_load``", "FIGURE: from the power check", "FIGURE: from the power check", "at most 35%"
+   "full load", "``test=workload``", "103.0", "52.0", "155.0", "100%", ""
+   "idle, downlink slots", "``test=idle``", "6.6", "0.0", "6.6", "6.4% of cells, 4.3% of total", "15%, on cells"
+   "partial load, 4 beams, a quarter of the PRB groups", "``test=partial_load``", "17.3", "0.5", "17.8", "11.5% of total, 16.8% of cells", "35%, on total"
+
+Of the standard cells at full load, the 16 tiles draw 89.4 mW and the top
+level 13.6 mW. In the partial-load run the alignment buffer stays idle,
+because the receiver synchronizes only at an upstream symbol start after the
+first admission and the run has one symbol. Counted with the four alignment
+SRAMs at their full 20 mW and the top level at its full-load power, partial
+load would still be under 28% of full load.
+
+Sign-off's own power figure (144.5 mW in signoff-top-5, on which the IR
+analysis rests) counts differently. It averages the whole workload run,
+bring-up and drain included, takes each tile at the figure of the tile's own
+sign-off run, and counts the SRAMs both by their Liberty views (25.3 mW) and
+by the specification's figures (52.0 mW).
 
 Known limits
 ------------
