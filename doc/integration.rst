@@ -5,9 +5,10 @@ rumonge-bfn integration notes
 its datapath at 1.125 GHz (``core_clk``, 889 ps) and its AHB-Lite slave at
 250 MHz (``fabric_clk``), and it holds 16 placements of the hardened
 partition ``beam_tile`` (62.802 x 41.850 um) and eight SRAM macros. Both
-levels passed sign-off at commit 6c5c10c, the top in signoff-top-5 and the
-tile in signoff-tile-6. Every figure below comes from those two runs unless
-its line names another. These notes give what the chip must provide around
+levels passed sign-off under the release bars at commit 4160260, the top in
+signoff-top-6 and the tile in signoff-tile-7, both from ``make signoff`` of
+release 1.0. Every figure below comes from those two runs unless its line
+names another. These notes give what the chip must provide around
 the block. What the ports do cycle by cycle is in the rumonge-bfn interface
 specification, and the sizes and margins are derived in the rumonge-bfn
 plan.
@@ -44,7 +45,7 @@ budgets. It is not copied into the hand-off.
 The corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
 (0.77 V, 0 C). The kit has one set of extraction rules, so the SPEF files of
 the corners hold the same parasitics (78.47 pF of wire at the top in every
-corner of signoff-top-5). The Liberty views leave out the port drivers and
+corner of signoff-top-6). The Liberty views leave out the port drivers and
 hold ``scan_en`` at 0, because a timing model cannot carry a constant into
 the block. Shift-mode timing at the chip therefore comes from the routed
 netlists with their SPEF and the ``shift`` constraints. For timing across
@@ -121,8 +122,8 @@ for the parent to count its own.
 
 In ``shift`` every port has 3.0 ns outside of the 10 ns period. The link
 budgets are the specification's 65% of the period and leave the block
-little to spare. Its worst setup path starts at ``up_data[73]`` with
-+9.3 ps at SS, and its worst hold path at ``up_data[59]`` with +7.7 ps at
+little to spare. Its worst setup path starts at ``up_data[103]`` with
++25.6 ps at SS, and its worst hold path at ``up_data[59]`` with +6.9 ps at
 FF. The parent must therefore hold to 578 ps on the link inputs, and their
 data must not change at the pins before the block's mean clock arrival.
 
@@ -155,7 +156,7 @@ clock pin. Sign-off allows each port register 44.45 ps from that mean on
 ``core_clk`` and 200 ps on ``fabric_clk``. The top has 344 port registers on
 ``core_clk``, behind the antenna and link ports, and 337 on ``fabric_clk``.
 We read the spread of the 344 from the register arrivals in the timing
-reports of signoff-top-5. For ``fabric_clk`` and the tile we give the worst
+reports of signoff-top-5, whose clock tree the later ECO left as it was. For ``fabric_clk`` and the tile we give the worst
 offset from the clocks check and the spread of all the clock's registers,
 which bounds that of the port registers.
 
@@ -180,35 +181,41 @@ Timing model against the reports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table sets a few arcs of the top's Liberty views beside the same paths
-in the timing reports. Each Liberty figure is read from the table at the
-path's own slews and, for outputs, its load. The report figures are the
-path's arrival or required time less the reference register's clock
-arrival, from ``timing/rumonge_bfn_func_ss.rpt`` and ``_func_ff.rpt`` of the
-hand-off, which follow sign-off's method.
+in the hand-off timing reports, and gives the slack of each path there and
+at sign-off. Each Liberty figure is read from the table at the path's own
+slews and, for outputs, its load. The report figures are the path's arrival
+or required time less the reference register's clock arrival, from
+``timing/rumonge_bfn_func_ss.rpt`` and ``_func_ff.rpt`` of the hand-off. The
+sign-off slacks are those of the same endpoints in signoff-top-6.
 
 .. csv-table::
-   :header: "arc", "corner", "Liberty (ps)", "report (ps)", "difference (ps)"
-   :widths: 40 10 16 16 18
+   :header: "arc", "corner", "Liberty (ps)", "report (ps)", "slack in the report (ps)", "slack at sign-off (ps)"
+   :widths: 34 8 14 14 15 15
 
-   "``up_data[103]`` setup to ``core_clk``", "SS", "-195.5", "-195.9", "0.4"
-   "``up_data[45]`` setup to ``core_clk``", "FF", "-140.3", "-140.4", "0.1"
-   "``up_data[59]`` hold to ``core_clk``", "SS", "330.3", "330.9", "-0.6"
-   "``up_data[59]`` hold to ``core_clk``", "FF", "215.1", "215.8", "-0.7"
-   "``dn_sym_index[3]`` clock to output, late", "SS", "627.8", "655.0", "-27.2"
-   "``dn_data[51]`` clock to output, early", "SS", "536.6", "509.6", "27.0"
-   "``dn_data[91]`` clock to output, late", "FF", "351.8", "370.2", "-18.4"
-   "``dn_data[51]`` clock to output, early", "FF", "310.2", "295.0", "15.2"
-   "``core_clk`` insertion, min and max tree path", "SS", "393.1, 439.2", "373.5, 460.4", "registers' earliest and latest"
-   "``core_clk`` insertion, min and max tree path", "FF", "234.4, 264.9", "223.7, 277.7", "registers' earliest and latest"
+   "``up_data[103]`` setup to ``core_clk``", "SS", "-195.5", "-195.9", "25.1", "25.6"
+   "``up_data[45]`` setup to ``core_clk``", "FF", "-140.3", "-140.4", "152.8", "154.0"
+   "``up_data[59]`` hold to ``core_clk``", "SS", "330.3", "330.9", "50.3", "46.0"
+   "``up_data[59]`` hold to ``core_clk``", "FF", "215.1", "215.8", "9.0", "6.9"
+   "``dn_sym_index[3]`` clock to output, late", "SS", "627.8", "655.0", "41.6", "78.0"
+   "``dn_data[51]`` clock to output, early", "SS", "536.6", "509.6", "87.0", "115.9"
+   "``dn_data[91]`` clock to output, late", "FF", "351.8", "370.2", "161.5", "180.0"
+   "``dn_data[51]`` clock to output, early", "FF", "310.2", "295.0", "38.0", "55.5"
+   "``core_clk`` insertion, min and max tree path", "SS", "393.1, 439.2", "373.5, 460.4", "", ""
+   "``core_clk`` insertion, min and max tree path", "FF", "234.4, 264.9", "223.7, 277.7", "", ""
 
-The input arcs agree within 1 ps. The clock-to-output arcs are 15 to 27 ps
-more optimistic in the model, within 3 ps of the clock reconvergence credit
-that the reports give those paths (30.0 ps at SS, 17.7 ps at FF), which the
-model takes without the pessimism on the clock path shared with the
-reference register. A parent that times the outputs from the model should
-therefore keep about 30 ps at SS in hand, or time the block from its
-netlist and SPEF. The model's insertion delays lie 10 to 20 ps inside the
-earliest and latest register arrivals.
+The input arcs agree with the reports within 1 ps, and the inputs' slacks
+at sign-off lie within 5 ps of the reports', the hold at FF 2.1 ps tighter
+at sign-off. At the outputs the model's arcs are 15 to 27 ps shorter on the
+late side and longer on the early side than the reports' paths, so the
+model is optimistic against the reports by about the clock reconvergence
+credit that the reports give those paths (30.0 ps at SS, 17.7 ps at FF).
+Sign-off, however, reads the same outputs 17 to 36 ps better than the
+reports, so the model lies within about 9 ps of sign-off there. Why the
+reports and sign-off differ at the outputs was not found; both take the
+register nearest the mean arrival as the reference, but sign-off extracts
+its own parasitics. The model's insertion delays lie 10 to 20 ps inside the
+earliest and latest register arrivals. A parent that needs the outputs
+exactly should time the block from its netlist and SPEF.
 
 Resets
 ------
@@ -304,7 +311,7 @@ Antenna input
 
 The front end delivers a subcarrier as eight 64-bit beats on a valid/ready
 handshake, two antennas of 16-bit I and Q per beat. The node takes up to one
-beat per cycle, 140.6 M subcarriers/s (140.61 measured in signoff-top-5),
+beat per cycle, 140.6 M subcarriers/s (140.61 measured in signoff-top-6),
 against the 91.7 M/s of a 100 MHz carrier. ``ant_ready`` comes from a
 register. It is low in core reset, until the configuration has arrived,
 while CTRL.run is clear, and whenever admission waits, for example while the
@@ -357,7 +364,7 @@ parent must deliver the nominal supply at every one of the 140 pads within
 its own budget.
 
 .. csv-table::
-   :header: "supply figure", "top (signoff-top-5)", "tile (signoff-tile-6)"
+   :header: "supply figure", "top (signoff-top-6)", "tile (signoff-tile-7)"
    :widths: 40 32 28
 
    "power at full load, TT, ``test=workload``", "144.5 mW, 16 tiles included", "3.564 mW"
@@ -408,8 +415,8 @@ flop, and ``scan_out`` shows ``scan_in`` inverted on chains 16, 19, 20 and
 
 In ``shift`` both clocks run at 10 ns (100 MHz), ``scan_en`` is high and
 opens every clock gate, both resets are held released, and every port has
-3.0 ns outside. The shift mode of signoff-top-5 has +541 ps of setup slack
-at SS and +7.7 ps of hold slack at FF. In ``func`` ``scan_en`` is held at 0,
+3.0 ns outside. The shift mode of signoff-top-6 has +541 ps of setup slack
+at SS and +6.9 ps of hold slack at FF. In ``func`` ``scan_en`` is held at 0,
 the scan inputs are timed for hold only, and nothing samples the scan
 outputs. ``scan_en`` is thus timed at the shift period alone, so a capture
 edge must come at least one shift period after ``scan_en`` falls.
@@ -441,7 +448,7 @@ first admission and the run has one symbol. Counted with the four alignment
 SRAMs at their full 20 mW and the top level at its full-load power, partial
 load would still be under 28% of full load.
 
-Sign-off's own power figure (144.5 mW in signoff-top-5, on which the IR
+Sign-off's own power figure (144.5 mW in signoff-top-6, on which the IR
 analysis rests) counts differently. It averages the whole workload run,
 bring-up and drain included, takes each tile at the figure of the tile's own
 sign-off run, and counts the SRAMs both by their Liberty views (25.3 mW) and

@@ -238,4 +238,7 @@ layouts' worst setup and hold endpoints into classes, and holds the link
 input ECO of top-route-11. Whole sign-off runs have records of their own:
 ``signoff-tile-1.rst`` to ``signoff-tile-6.rst`` and ``signoff-top-1.rst`` to
 ``signoff-top-5.rst``, and ``signoff-top-drc-seeds.rst`` holds three more
-draws of the top's drc windows.
+draws of the top's drc windows. ``release-1.0.rst`` records ``make signoff``
+of release 1.0 from a clean clone, with signoff-tile-7 and signoff-top-6,
+the first whole runs on top-route-11, and ``handoff.rst`` the hand-off
+views that it built.
