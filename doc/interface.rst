@@ -300,9 +300,6 @@ From one end's view the link is up while its own level and the received level
 of the other end are both high. While it is down the sender holds zero credits
 and sends nothing, and ignores credit pulses. The receiver empties its buffer,
 owes no credits, and ignores words. When the link comes up the receiver owes
-its depth, which it returns one pulse per cycle, and the sender starts from
-zero credits. ``STATUS`` shows both links' state.
-
 After the link comes up, after a core reset and after chain-head mode ends,
 the receiver discards words (returning their credits) until the first word of
 a subcarrier that carries ``up_sym``, the start of a symbol of any index. From
@@ -311,25 +308,56 @@ flag of its first word and the index of the last ``up_sym`` word. An ``up_sym``
 on a word that is not the first of a subcarrier is ignored and sets
 ``STATUS.slip``.
 
-After a core reset the receiver keeps no word at all until the antenna input
-has admitted its first subcarrier, which is the restart's slot start. A node
-that waits for ``ant_slot`` would otherwise hold stale upstream symbols, up to a
-slot of them, and stall its upstream neighbour. The symbol index alone can
-then tell the two streams apart, because after a restart the two nodes stand
-in the same slot and the allowed skew is far below a symbol. For example, the
-upstream node leads by 120 subcarriers and the local core is reset near the
-end of slot n. The local input restarts at the start of slot n+1, when the
-upstream start of slot n+1 has already gone by. That subcarrier and the rest
-of symbol 0 get zero, the receiver synchronizes on the upstream start of
-symbol 1, and symbol 1 pairs as usual, so the restart costs one symbol.
-
 Until it has synchronized, the receiver does not count word positions. It
-takes the first word with ``up_sym`` after the antenna input has admitted its
-first subcarrier as the first word of a subcarrier. A neighbour that follows
-this protocol sets ``up_sym`` on first words alone. If one is set on another
-word before synchronization, the outcome is undefined until the link goes
-down and comes up again. A restart may set ``STATUS.slip`` through the
-pairing table, so software clears it once both links are up again.
+takes the first word with ``up_sym`` as the first word of a subcarrier. A
+neighbour that follows this protocol sets ``up_sym`` on first words alone. If
+one is set on another word before synchronization, the outcome is undefined
+until the link goes down and comes up again. A restart may set
+``STATUS.slip`` through the pairing table, so software clears it once both
+links are up again.
+
+Before the first admission after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a core reset the antenna input drops beats until ``ant_slot``, which can
+take up to a slot. Until the input has admitted its first subcarrier, the
+restart's slot start, the buffer keeps only upstream subcarriers of symbol
+index 0, and at most ``PRESTART_LIMIT`` of them:
+
+- a complete subcarrier at the head of the buffer whose index is not 0 is
+  discarded at once, and its credits are returned,
+- while the buffer holds ``PRESTART_LIMIT`` complete subcarriers, the one at
+  the head is discarded as well.
+
+``PRESTART_LIMIT`` is the receiver depth less the 192 words of the longest
+link round trip, counted in subcarriers, so the upstream sender keeps enough
+credits to send at full rate while this node waits for its slot start, and no
+stale symbol stays in the buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - NUM_TILES
+     - ``PRESTART_LIMIT`` in subcarriers
+   * - 16 or 15
+     - 104
+   * - 14 or 13
+     - 88
+   * - 12
+     - 138
+
+An upstream start of symbol 0 that arrives before the first admission is
+therefore kept, and the restart's slot start pairs with it, unless the
+upstream leads by ``PRESTART_LIMIT`` subcarriers or more. Release 1.0 kept no
+upstream word before the first admission, so in this case it lost symbols 0
+and 1 whenever the upstream then lagged at symbol 1.
+
+For example, the local core is reset near the end of slot n, and the upstream
+node's start of slot n+1 arrives 20 subcarriers before the local input admits
+its own. The receiver synchronizes on it and keeps those 20 subcarriers, and
+the local slot start pairs with the head of the buffer. Symbol 0 pairs in
+full, and so does symbol 1 whether the upstream leads or lags there.
 
 Pairing by symbol index
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -347,14 +375,54 @@ is admitted, the node decides what to add to it:
 
 So a node whose upstream link is down keeps running on its own sums, and it
 waits for upstream words only while a synchronized upstream stream lags
-behind. A restart of either node or of the link costs one symbol of upstream
-sums, and in one case two. After a core reset, an upstream symbol start
-that arrives before the antenna input's first admission is dropped, so the
-receiver synchronizes on the upstream start of symbol 1. If the upstream
-then lags, the local subcarriers of symbol 1 admitted ahead of it get zero,
-the upstream start of symbol 1 meets a local subcarrier that does not start
-a symbol, and the rest of symbol 1 is discarded. Symbols 0 and 1 then both
-get zero, and symbol 2 pairs as usual.
+behind.
+
+Cost of a restart
+~~~~~~~~~~~~~~~~~
+
+A restart of either node, of either clock domain alone or of the link costs
+at most one symbol of upstream sums at the node that receives them. The
+symbols that a restarting node does not compute, while it is in reset and
+until its slot start, are not counted here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - restart, as seen at the receiving node
+     - upstream sums lost
+   * - core reset of this node, upstream start of symbol 0 arrives before the
+       first admission with a lead under ``PRESTART_LIMIT``
+     - none, the slot start pairs with it
+   * - core reset of this node, lead of ``PRESTART_LIMIT`` subcarriers or more
+     - symbol 0. The head of the buffer no longer starts a symbol when the slot
+       start is admitted, so the rest of symbol 0 is discarded, and symbol 1
+       pairs.
+   * - core reset of this node, upstream lags, receiver synchronized on an
+       earlier upstream start
+     - none, the slot start waits for the upstream start of symbol 0
+   * - core reset of this node, upstream lags, no upstream start received
+       since the link came up
+     - symbol 0. Its subcarriers get zero until the upstream start arrives,
+       the rest of it is discarded, and symbol 1 pairs.
+   * - fabric reset of this node alone
+     - none, the datapath and both links keep running
+   * - core reset of the upstream node, so the link goes down and up
+     - none if the upstream's slot start arrives first, else symbol 0 as in
+       the row above
+   * - ``CTRL.chain_head`` cleared
+     - the symbol at whose start head mode ends, until the receiver
+       synchronizes as after a link-up
+   * - ``CTRL.chain_head`` set
+     - every symbol from the one at whose start it takes effect, by intent
+
+While this node's core is in reset, both links are down. The upstream node's
+antenna input stops, because its downstream link has no credits, so none of
+its subcarriers is sent while this node cannot take them. The outcomes above
+assume a skew of less than one symbol, which the 128-subcarrier skew limit
+gives at a SYMBOL_LEN of 128 or more. With shorter symbols every symbol still
+pairs once both streams are synchronized, but a restart can cost as many
+symbols as the skew spans, plus one.
 
 The distance d is (upstream index - local index) modulo 16, taken as a signed
 4-bit number.
