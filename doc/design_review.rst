@@ -190,3 +190,135 @@ Two review points were not accepted as faults. A reading claimed that clock
 insertion delay eats the link budgets (R6), but port budgets count from the
 mean clock arrival, so only the spread between port registers matters. All six
 cases of the second review held for the plan as written.
+
+Restart ECO review
+------------------
+
+Before the RTL patch of the restart ECO was written, its rule in the
+interface specification and the patch plan were reviewed from the
+requirements, the interface specification and the plan alone. Rows E1 to E11
+are the faults that the review showed. The fixes went into the interface
+specification, the model and the RTL patch before the patch was first run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 22 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - E1
+     - Before the first admission, the 104th complete subcarrier arrives in
+       the cycle in which the slot start is admitted on a registered pair
+       decision. The count rule drops the head that the admission pairs, so
+       symbol 0 is added one subcarrier off, or its credits go back twice.
+     - high
+     - The head is never dropped in the background in the cycle of an
+       admission (``~adm_take`` in the drop), and a decision made in a cycle
+       with such a drop is void.
+     - restart runs of the testbench that sweep the admission across the
+       limit
+     - pending
+   * - E2
+     - A lost ``up_sym`` makes the local input wait for a whole upstream
+       symbol, up to 3456 subcarriers, because each older head is discarded
+       only when whole. After a core reset this is new with the ECO, since
+       the receiver may now be synchronized at the first admission.
+     - high
+     - None in this ECO. No more than one symbol of sums is lost, and the same
+       wait exists in release 1.0 in normal running. The interface
+       specification now states the stall. A subcarrier count per symbol in
+       the receiver would bound it and is listed as open.
+     - ``test=slip`` (lost marker in running)
+     - open, see README
+   * - E3
+     - With SYMBOL_LEN 8 and the upstream 20 behind, a whole slot fits in the
+       buffer before the first admission, so the slot start pairs with the
+       previous slot's symbol 0 and every later symbol stays one slot off.
+     - high
+     - Words are kept before the first admission only while SYMBOL_LEN is 128
+       or more, and below that the receiver behaves as in release 1.0. The
+       interface specification states that below 19 subcarriers the pairing
+       can take the previous slot's symbol.
+     - restart run with a short SYMBOL_LEN, model test
+       ``test_words_before_the_restart_are_not_kept_with_short_symbols``
+     - pending
+   * - E4
+     - A limit of (1024 - 192) / 8 = 104 subcarriers leaves the upstream no
+       credits for the receiver's and sender's own latency, so it runs at
+       about 88% of full rate while this node waits.
+     - medium
+     - 64 words more are kept free: the limit is 96 subcarriers at 15 and 16
+       tiles, 80 at 13 and 14, and 128 at 12.
+     - model test ``test_prestart_limit``, restart runs at a lead of 90 and
+       of 120
+     - pending
+   * - E5
+     - The plan, the model and the interface specification described the
+       trimming differently (index 0 anywhere, or at the head only).
+     - medium
+     - One rule in all three: trimmed from the head only, oldest first at the
+       limit, and the index looked at only at the head.
+     - model tests of the restart cases
+     - pending
+   * - E6
+     - No RTL run reached the new logic, so its mutants would survive.
+     - medium
+     - A testbench patch with restart cases, and mutants over the patched
+       copy in the ECO's sign-off.
+     - the ECO's bench and mutants checks
+     - pending
+   * - E7
+     - A restart that loses nothing can still set ``STATUS.slip``, so clearing
+       it once the links are up does not tell software whether sums were lost.
+     - medium
+     - The interface specification says when to clear it (one symbol after
+       the first slot start that follows link-up), and that background
+       discards never set it.
+     - ``test=neighbour_reset``
+     - pending
+   * - E8
+     - A sentence on the credits owed at link-up had been cut off in the
+       edit.
+     - medium
+     - Restored.
+     - reading
+     - fixed
+   * - E9
+     - At 13 and 14 tiles the limit's sentence (receiver depth less 192,
+       counted in subcarriers of 7 words) disagreed with its table.
+     - low
+     - ``STEP``, the buffer's stride of ``NUM_PAIRS`` rounded up to even, is
+       defined, and the sentence and the table agree.
+     - model test ``test_prestart_limit``
+     - pending
+   * - E10
+     - Fabric reset: the third ``fabric_clk`` edge was not specified, and the
+       edges shift by one when ``fabric_rst_n`` rises in the synchronizer's
+       setup window.
+     - medium
+     - Wording only: the third edge is free, and edges are counted from the
+       first one that samples the reset high.
+     - ``test=fabric_reset`` as in release 1.0, not rerun for the wording
+     - fixed in the text
+   * - E11
+     - An ``up_sym`` word that reaches the ports one or two cycles before an
+       admission cannot reach its decision, which is registered, although the
+       specification made only the admission's own cycle free.
+     - low
+     - The free window is three cycles before the admission and its cycle.
+     - reading of the RTL patch
+     - fixed in the text
+
+Six questions of the review were settled by the RTL. The window before the
+first admission opens only with a core reset, because its flag is set by the
+first admission and cleared only by the core reset, so clearing ``CTRL.run``
+does not reopen it. A registered pair is taken only while the link is up. The
+symbol start queue holds eight starts, and before the first admission at most
+eight are buffered for any SYMBOL_LEN of 14 or more. The interface
+specification now states that background discards never set slip. The
+make-up of the 192-cycle round trip and framing events on beats dropped
+before ``ant_slot`` stay as the specification states them.

@@ -300,6 +300,9 @@ From one end's view the link is up while its own level and the received level
 of the other end are both high. While it is down the sender holds zero credits
 and sends nothing, and ignores credit pulses. The receiver empties its buffer,
 owes no credits, and ignores words. When the link comes up the receiver owes
+its depth, which it returns one pulse per cycle, and the sender starts from
+zero credits. ``STATUS`` shows both links' state.
+
 After the link comes up, after a core reset and after chain-head mode ends,
 the receiver discards words (returning their credits) until the first word of
 a subcarrier that carries ``up_sym``, the start of a symbol of any index. From
@@ -312,27 +315,44 @@ Until it has synchronized, the receiver does not count word positions. It
 takes the first word with ``up_sym`` as the first word of a subcarrier. A
 neighbour that follows this protocol sets ``up_sym`` on first words alone. If
 one is set on another word before synchronization, the outcome is undefined
-until the link goes down and comes up again. A restart may set
-``STATUS.slip`` through the pairing table, so software clears it once both
-links are up again.
+until the link goes down and comes up again.
+
+A restart may set ``STATUS.slip`` through the pairing table, also in a case
+that loses no sums (a newer head meets the last local subcarriers before the
+slot start). Software should therefore clear it one symbol after the first
+slot start that follows the link-up. Discards in the background (before
+synchronization, in chain-head mode, inside a skipped symbol and before the
+first admission) never set it.
 
 Before the first admission after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After a core reset the antenna input drops beats until ``ant_slot``, which can
-take up to a slot. Until the input has admitted its first subcarrier, the
-restart's slot start, the buffer keeps only upstream subcarriers of symbol
-index 0, and at most ``PRESTART_LIMIT`` of them:
+take up to a slot. The window before the input admits its first subcarrier,
+the restart's slot start, opens only with a core reset. Clearing
+``CTRL.run`` later does not open it again.
 
-- a complete subcarrier at the head of the buffer whose index is not 0 is
-  discarded at once, and its credits are returned,
+While SYMBOL_LEN is 128 or more, the receiver synchronizes in this window as
+after any link-up, and the buffer is trimmed from its head:
+
+- a complete subcarrier at the head whose symbol index is not 0 is discarded
+  at once, and its credits are returned,
 - while the buffer holds ``PRESTART_LIMIT`` complete subcarriers, the one at
-  the head is discarded as well.
+  the head is discarded as well, whatever its index.
 
-``PRESTART_LIMIT`` is the receiver depth less the 192 words of the longest
-link round trip, counted in subcarriers, so the upstream sender keeps enough
-credits to send at full rate while this node waits for its slot start, and no
-stale symbol stays in the buffer.
+The index is looked at only at the head. A head is never discarded in the
+cycle of the first admission, which takes the head as the table below
+decides. With SYMBOL_LEN under 128 the receiver keeps no word in this window,
+as release 1.0 did, because a slot of short symbols can fit in the buffer and
+a kept symbol 0 could belong to the previous slot.
+
+Each subcarrier takes ``STEP`` words of the buffer, ``NUM_PAIRS`` rounded up to
+an even number, since every subcarrier starts on a double word.
+``PRESTART_LIMIT`` is (receiver depth - 192 - 64) / ``STEP``, rounded down. The
+192 words cover the longest link round trip and 64 more the receiver's
+latency from a discard to its credit pulse and the sender's reservation of a
+subcarrier's credits, so the upstream sender keeps sending at full rate while
+this node waits for its slot start.
 
 .. list-table::
    :header-rows: 1
@@ -341,17 +361,18 @@ stale symbol stays in the buffer.
    * - NUM_TILES
      - ``PRESTART_LIMIT`` in subcarriers
    * - 16 or 15
-     - 104
+     - 96
    * - 14 or 13
-     - 88
+     - 80
    * - 12
-     - 138
+     - 128
 
 An upstream start of symbol 0 that arrives before the first admission is
 therefore kept, and the restart's slot start pairs with it, unless the
-upstream leads by ``PRESTART_LIMIT`` subcarriers or more. Release 1.0 kept no
-upstream word before the first admission, so in this case it lost symbols 0
-and 1 whenever the upstream then lagged at symbol 1.
+upstream leads by ``PRESTART_LIMIT`` subcarriers or more. With a lead of
+exactly ``PRESTART_LIMIT`` the outcome is free (symbol 0 pairs or is lost).
+Release 1.0 kept no upstream word before the first admission, so in this case
+it lost symbols 0 and 1 whenever the upstream then lagged at symbol 1.
 
 For example, the local core is reset near the end of slot n, and the upstream
 node's start of slot n+1 arrives 20 subcarriers before the local input admits
@@ -391,8 +412,9 @@ until its slot start, are not counted here.
 
    * - restart, as seen at the receiving node
      - upstream sums lost
-   * - core reset of this node, upstream start of symbol 0 arrives before the
-       first admission with a lead under ``PRESTART_LIMIT``
+   * - core reset of this node, SYMBOL_LEN of 128 or more, upstream start of
+       symbol 0 arrives before the first admission with a lead under
+       ``PRESTART_LIMIT``
      - none, the slot start pairs with it
    * - core reset of this node, lead of ``PRESTART_LIMIT`` subcarriers or more
      - symbol 0. The head of the buffer no longer starts a symbol when the slot
@@ -402,7 +424,7 @@ until its slot start, are not counted here.
        earlier upstream start
      - none, the slot start waits for the upstream start of symbol 0
    * - core reset of this node, upstream lags, no upstream start received
-       since the link came up
+       since the link came up, or SYMBOL_LEN under 128
      - symbol 0. Its subcarriers get zero until the upstream start arrives,
        the rest of it is discarded, and symbol 1 pairs.
    * - fabric reset of this node alone
@@ -422,7 +444,16 @@ its subcarriers is sent while this node cannot take them. The outcomes above
 assume a skew of less than one symbol, which the 128-subcarrier skew limit
 gives at a SYMBOL_LEN of 128 or more. With shorter symbols every symbol still
 pairs once both streams are synchronized, but a restart can cost as many
-symbols as the skew spans, plus one.
+symbols as the skew spans, plus one, and below 19 subcarriers a skew within
+the limit can make the pairing take the previous slot's symbol of the same
+index.
+
+A lost ``up_sym`` costs one symbol, as the pairing table gives, but the
+upstream subcarriers of that symbol carry the index before it and are
+discarded one by one as older heads. The local input waits for each to be
+whole, so it can stall for up to one upstream symbol. This also holds when
+the lost marker is that of the upstream slot start after a core reset of a
+node that has synchronized on the previous symbol.
 
 The distance d is (upstream index - local index) modulo 16, taken as a signed
 4-bit number.
@@ -637,9 +668,10 @@ Requests that meet
      - The sender stops at once and drops the rest of the subcarrier and every
        word produced while the link is down. The receiver discards the partial
        subcarrier with the rest of its buffer.
-   * - upstream ``up_sym`` word arriving in the cycle an admission decides
-       "not yet synchronized"
-     - free, so that subcarrier may get zero or its partner
+   * - upstream ``up_sym`` word that reaches the ``up_*`` ports within the
+       three cycles before an admission, or in its cycle
+     - free, so that subcarrier may get zero or its partner, because the
+       decision is made from the buffer as it stood two cycles before
    * - any AHB access while the core is in reset (see Resets)
      - ERROR for WEIGHTS and for writes to CTRL, BEAM_MASK, GROUP_MASK and
        SYMBOL_LEN, OKAY for reads and STATUS writes
@@ -709,8 +741,9 @@ the last address phase. When the slave leaves reset with such a transfer
 pending, whether its address phase came before the reset or during it, the
 slave finishes it with the ERROR response. An address phase at the first or
 second ``fabric_clk`` edge after ``fabric_rst_n`` rises always falls in the
-reset and gets ERROR, and from the fourth edge on transfers are served
-normally.
+reset and gets ERROR, the outcome at the third is free, and from the fourth
+edge on transfers are served normally. Edges are counted from the first
+``fabric_clk`` edge at which the synchronizer samples ``fabric_rst_n`` high.
 
 Both resets
 ~~~~~~~~~~~

@@ -13,48 +13,51 @@ The patches here apply to a copy of the frozen sources, which make builds
 under ``build/restart/src``. The frozen files are never edited, so ``make``
 still rebuilds the 1.0 databases.
 
-Patch plan
-----------
+Patch
+-----
+
+The plan below was reviewed before the RTL patch was written, and the
+review's faults and fixes are rows E1 to E11 of the design review.
 
 Receiver (``rtl/bfn_link_rx.sv``)
-   The synchronization point no longer waits for the local input to run:
-   ``sync_point`` becomes ``sym_q``, and the ``running`` input goes. After a
-   core reset the receiver therefore synchronizes on the first upstream
-   symbol start after link-up, of any index, and keeps words from there.
+   The synchronization point waits for the local input to run only while
+   SYMBOL_LEN is under 128: ``sync_point`` becomes
+   ``sym_q & (running | long_symbols)``, with a new input ``cfg_symbol_len``.
+   After a core reset the receiver then synchronizes on the first upstream
+   symbol start after link-up, of any index, and keeps words from there. A
+   slot of shorter symbols fits in the buffer, so for them nothing is kept
+   before the first admission, as in release 1.0.
 
 Pairing (``rtl/bfn_align_pairing.sv``)
    A new input ``running`` and a parameter ``DEPTH``. Before the first
-   admission, a complete subcarrier at the head of the buffer is dropped in
+   admission a complete subcarrier at the head of the buffer is dropped in
    the background when its index is not 0, or when ``complete_count`` has
-   reached ``PRESTART_LIMIT = (DEPTH - 192) / STEP`` (104 at 16 tiles):
+   reached ``PRESTART_LIMIT = (DEPTH - 192 - 64) / STEP`` (96 at 16 tiles),
+   and never in the cycle of an admission:
 
    .. code-block:: systemverilog
 
-      assign prestart_discard = link_up & complete & ~running &
+      assign prestart_discard = link_up & complete & ~running & ~adm_take &
                                 ((head_index != 4'd0) | (complete_count >= PRESTART_LIMIT));
-      assign background_discard = link_up & complete &
-                                  (head_mode | ~synced | (skip & ~head_start)) | prestart_discard;
 
    The decisions for the waiting subcarrier are worked out one cycle ahead
    and registered. A decision made in a cycle in which the head is dropped
    refers to a head that is gone, so in such a cycle ``sym_done_q`` and
    ``cont_done_q`` load zero and the decision is made again from the new
-   head. The first admission can therefore wait one cycle longer.
+   head.
 
-Chain (``rtl/bfn_chain.sv``)
-   ``running`` goes to the pairing instead of the receiver, and the pairing
-   gets ``DEPTH``.
+Chain and top (``rtl/bfn_chain.sv``, ``rtl/rumonge_bfn.sv``)
+   ``running`` also goes to the pairing, the pairing gets ``DEPTH``, and the
+   configured SYMBOL_LEN goes to the receiver.
 
-No register is added or removed. The next-state functions that change are
-those of the receiver's ``synced``, ``position`` and ``slot``, the pairing's
-``complete_count``, ``head_slot``, ``current_index``, ``skip``, the symbol
-start queue's pointers and count, the registered decisions, ``st_slip``, the
-receiver's credit count and the enables of the symbol start queue's clock
-gates and of the alignment buffer's writes.
+No register is added or removed. The ECO's sign-off configuration lists the
+endpoints whose next state changes, as the cone script finds them.
 
 Model and tests
-   ``model/bfn_model.py`` keeps, before the first admission, the upstream
-   subcarriers of index 0, at most ``prestart_limit`` of them, and discards the
-   rest. ``tests/test_model.py`` gets the restart cases. The fixed cases under
-   ``tests/cases`` play every upstream word after the first admission, so the
-   patched model regenerates them unchanged, and the copy keeps them.
+   ``model/bfn_model.py`` follows the same rule. ``tests/test_model.py`` gets
+   the restart cases. The fixed cases under ``tests/cases`` play every
+   upstream word after the first admission, so the patched model regenerates
+   them unchanged, and ``make restart-src`` checks that.
+
+Testbench
+   ``tb.patch`` adds the restart cases to the testbench runs.

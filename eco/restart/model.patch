@@ -1,15 +1,17 @@
 diff -ru a/model/bfn_model.py b/model/bfn_model.py
 --- a/model/bfn_model.py
 +++ b/model/bfn_model.py
-@@ -12,6 +12,7 @@
+@@ -12,6 +12,9 @@
  GROUP_SUBCARRIERS = 216
  MAX_SYMBOL_LEN = GROUPS * GROUP_SUBCARRIERS
  MAX_TILES = 16
 +LINK_ROUND_TRIP = 192
++LINK_LATENCY = 64
++PRESTART_SYMBOL_LEN = 128
  INDEX_MODULO = 16
  
  # Register map
-@@ -171,14 +172,25 @@
+@@ -171,14 +174,25 @@
      return "skip"
  
  
@@ -17,7 +19,7 @@ diff -ru a/model/bfn_model.py b/model/bfn_model.py
 +    """Complete subcarriers that the buffer holds before the first admission."""
 +    words = words_per_subcarrier(num_tiles)
 +    step = words + words % 2
-+    return (receiver_depth(num_tiles) - LINK_ROUND_TRIP) // step
++    return (receiver_depth(num_tiles) - LINK_ROUND_TRIP - LINK_LATENCY) // step
 +
 +
 +def receiver_depth(num_tiles):
@@ -40,7 +42,7 @@ diff -ru a/model/bfn_model.py b/model/bfn_model.py
      """
      per_subcarrier = words_per_subcarrier(num_tiles)
      subcarriers = []
-@@ -389,17 +401,28 @@
+@@ -389,17 +403,36 @@
      node = Node(num_tiles)
      per_subcarrier = words_per_subcarrier(num_tiles)
  
@@ -51,18 +53,25 @@ diff -ru a/model/bfn_model.py b/model/bfn_model.py
      if len(up_at) != len(up_words):
          raise CaseError("up_at needs one beat number per upstream word")
 -    kept = [at > restart for at in up_at]
--    upstream, marker_slip = upstream_subcarriers(up_words, num_tiles, kept)
-+    upstream, marker_slip = upstream_subcarriers(up_words, num_tiles)
++
++    # With symbols of PRESTART_SYMBOL_LEN or more the receiver keeps words
++    # before the restart's slot start is admitted, and otherwise none.
++    symbol_len = MAX_SYMBOL_LEN
++    for op, beat, addr, data, _ in ahb_ops:
++        if op == OP_WRITE and addr == SYMBOL_LEN and beat <= restart:
++            symbol_len = data & 0xFFF
++    early = symbol_len >= PRESTART_SYMBOL_LEN
++    kept = None if early else [at > restart for at in up_at]
+     upstream, marker_slip = upstream_subcarriers(up_words, num_tiles, kept)
      sync_beat = up_at[upstream[0]["first_word"]] if upstream else None
  
-+    # Before the restart's slot start is admitted, the buffer keeps only
-+    # subcarriers of symbol index 0, and at most prestart_limit of them. A
-+    # complete head of another index, or the oldest one while the buffer is
-+    # at the limit, is discarded.
++    # Before the slot start is admitted, the buffer is trimmed from its head:
++    # a complete head of another index than 0, or the oldest one while the
++    # buffer is at prestart_limit, is discarded.
      head = 0
 +    held = 0
 +    limit = prestart_limit(num_tiles)
-+    for number, subcarrier in enumerate(upstream):
++    for number, subcarrier in enumerate(upstream if early else []):
 +        if up_at[subcarrier["first_word"] + per_subcarrier - 1] > restart:
 +            break
 +        held += 1
@@ -72,7 +81,7 @@ diff -ru a/model/bfn_model.py b/model/bfn_model.py
      skip = False
      downstream = []
      problems = []
-@@ -582,8 +605,9 @@
+@@ -582,8 +615,9 @@
      def restart_symbol(self, count):
          """Play the slot start after the reset, which adds zero and sets slip.
  
