@@ -6,7 +6,10 @@
 #
 # Environment: LIBS_SS, THREADS, EQUIV_CLOCKS (clock ports), EQUIV_CONSTANTS
 # (port=value, held in the proof), EQUIV_REMOVE (outputs that the layout
-# drives and the RTL ties, taken off both sides), EQUIV_WALL (seconds).
+# drives and the RTL ties, taken off both sides), EQUIV_WALL (seconds),
+# EQUIV_MACRO_LIBS (macros' views, compared at their pins), EQUIV_BLACKBOXES
+# (modules of the RTL that stand as boxes). With two clocks or more the
+# clock-control rule is off, so glitches and crossings stay unchecked here.
 
 set -eu
 
@@ -36,9 +39,17 @@ remove=
 for port in ${EQUIV_REMOVE:-}; do
     remove="$remove --remove-port $port"
 done
+for lib in ${EQUIV_MACRO_LIBS:-}; do
+    base=$(basename "$lib")
+    cp "$lib" "$work/in/libs/$base"
+    libs="$libs${libs:+, }'in/libs/$base'"
+done
 lib_flags=
-for lib in $LIBS_SS; do
+for lib in $LIBS_SS ${EQUIV_MACRO_LIBS:-}; do
     lib_flags="$lib_flags --lib $lib"
+done
+for box in ${EQUIV_BLACKBOXES:-}; do
+    lib_flags="$lib_flags --blackbox $box"
 done
 # shellcheck disable=SC2086
 gatesyn ref --top "$top" $lib_flags $remove -o "$work/in/ref.v" "$@"
@@ -53,12 +64,14 @@ for port in ports:
     text = re.sub(r'(module\s+\w+\s*\()([^;]*?)\)\s*;',
                   lambda m: m.group(1) + ', '.join(p.strip() for p in m.group(2).split(',') if p.strip() != port) + ');',
                   text, count=1, flags=re.S)
-    text = re.sub(r'\boutput\s+' + re.escape(port) + r'\s*;', 'wire ' + port + ';', text)
+    text = re.sub(r'\boutput\s+(\[\d+:\d+\]\s*)?' + re.escape(port) + r'\s*;', lambda m: 'wire ' + (m.group(1) or '') + port + ';', text)
 open(target, 'w').write(text)
 PYTHON
 
 clocks=
+control=
 for clock in $EQUIV_CLOCKS; do
+    [ -n "$clocks" ] && control="control_rule: off"
     clocks="$clocks${clocks:+, }'$clock'"
 done
 constants=
@@ -66,7 +79,7 @@ for pair in ${EQUIV_CONSTANTS:-}; do
     constants="$constants${constants:+, }${pair%%=*}: ${pair#*=}"
 done
 sed -e "s|@TOP@|$top|" -e "s|@LIBS@|$libs|" -e "s|@CLOCKS@|$clocks|" \
-    -e "s|@CONSTANTS@|$constants|" -e "s|@WALL@|${EQUIV_WALL:-900}|" -e "s|@THREADS@|${THREADS:-4}|" \
+    -e "s|@CONSTANTS@|$constants|" -e "s|@WALL@|${EQUIV_WALL:-900}|" -e "s|@THREADS@|${THREADS:-4}|" -e "s|@CONTROL@|$control|" \
     "$(dirname "$0")/eqcheck/job.yaml.in" >"$work/job.yaml"
 
 cd "$work"
