@@ -57,14 +57,17 @@ synth_stage = $(STAGE) -d $(BUILD)/$(1) -n synth \
     env SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$($(1)_SDC) \
         SYNTH_BLACKBOXES="$(3)" SYNTH_MACRO_LIBS="$(4)" $(SYNTH_RUN)
 
-# Floorplan and scan targets of a level: $(call floorplan_check,LEVEL,FLOW_DIR,DATABASE)
-floorplan_check = $(STAGE) -d $(BUILD)/$(1) -n floorplan_check -o "" \
+# Floorplan and scan targets of a level: $(call floorplan_check,LEVEL,FLOW_DIR,DATABASE[,STAGE_DIR]),
+# with its stamp and log in STAGE_DIR, by default the level's build folder
+floorplan_check = $(STAGE) -d $(if $(4),$(4),$(BUILD)/$(1)) -n floorplan_check -o "" \
     -i "scripts/check_floorplan.tcl flow/$(2)/settings.tcl $(3)" -- \
     env CHECK_LEVEL=$(1) CHECK_DB=$(3) CHECK_SETTINGS=flow/$(2)/settings.tcl $(PNR_RUN) scripts/check_floorplan.tcl
 
 include flow/tile.mk
 -include flow/top.mk
+-include flow/restart.mk
 include flow/checks.mk
+-include flow/restart_checks.mk
 
 # Sign-off checks that CI runs: the function group on the RTL with coverage
 # and mutants at both levels, and the early checks of each level's constraints and taps, on
@@ -87,9 +90,11 @@ unit:
 sim-odd-tiles:
 	BUILD=$(BUILD) THREADS=$(THREADS) scripts/sim_odd_tiles.sh
 
-ci-function:
+ci-function: restart-src
 	$(SIGNOFF) run signoff/rumonge_bfn.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-function -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/beam_tile.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-function-tile -j $(SIGNOFF_JOBS)
+	cd $(RESTART_SRC) && python3 tests/test_model.py
+	$(SIGNOFF) run signoff/rumonge_bfn_restart.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-function-restart -j $(SIGNOFF_JOBS)
 
 ci-early: tile-stitch top-synth
 	$(SIGNOFF) run signoff/beam_tile.toml --early $(BUILD)/beam_tile/stitch.def --out $(BUILD)/signoff/ci-early-tile -j $(SIGNOFF_JOBS)
@@ -102,17 +107,22 @@ all: tile $(TOP_ALL)
 ci: ci-model unit ci-function ci-tile $(TOP_CI) ci-early
 test-checks: test-check-floorplan test-flow-checks $(TOP_TEST_CHECKS)
 
-# Every level from the committed sources, the sign-off command on each, and
-# the project's own checks. Every step runs, and make fails if any did.
-# SIGNOFF_FLAGS=--release holds both runs to the release bars.
+# Every level from the committed sources, the released top and its restart
+# ECO, the sign-off command on all three, and the project's own checks on
+# the ECO's layout. Every step runs, and make fails if any did.
+# SIGNOFF_FLAGS=--release holds the runs to the release bars.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-tile signoff-top
+SIGNOFF_STEPS := signoff-tile signoff-top signoff-restart checks-restart
+.PHONY: signoff signoff-tile signoff-top signoff-restart
 signoff: all top-bumps
 	-$(MAKE) signoff-tile; echo $$? >$(BUILD)/signoff-tile.status
 	-$(MAKE) signoff-top; echo $$? >$(BUILD)/signoff-top.status
-	-$(MAKE) -k checks; echo $$? >$(BUILD)/checks.status
-	@grep -qx 0 $(BUILD)/signoff-tile.status && grep -qx 0 $(BUILD)/signoff-top.status && grep -qx 0 $(BUILD)/checks.status
+	-$(MAKE) signoff-restart; echo $$? >$(BUILD)/signoff-restart.status
+	-$(MAKE) -k checks-restart; echo $$? >$(BUILD)/checks-restart.status
+	@for step in $(SIGNOFF_STEPS); do grep -qx 0 $(BUILD)/$$step.status || { echo "signoff: $$step failed"; exit 1; }; done
 signoff-tile:
 	$(SIGNOFF) run signoff/beam_tile.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/beam_tile -j $(SIGNOFF_JOBS)
 signoff-top:
 	$(SIGNOFF) run signoff/rumonge_bfn.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rumonge_bfn -j $(SIGNOFF_JOBS)
+signoff-restart:
+	$(SIGNOFF) run signoff/rumonge_bfn_restart.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rumonge_bfn_restart -j $(SIGNOFF_JOBS)

@@ -5,7 +5,11 @@
 
 include tools/sim.mk
 
-CHECKS_DIR := $(BUILD)/checks
+# An ECO runs them on its own top, RTL and testbench, in a work folder of its
+# own, through CHECKS_DIR, CHECK_TOP_DIR, CHECK_DESIGN and CHECK_BENCH_DIR.
+CHECKS_DIR    ?= $(BUILD)/checks
+CHECK_TOP_DIR ?= $(BUILD)/rumonge_bfn
+CHECK_DESIGN  ?= design.json
 CHECK_PYTHON := python3
 
 comma := ,
@@ -19,7 +23,7 @@ CHECK_TILE_STAGE ?= final
 CHECK_TOP_STAGE  ?= final
 CHECK_SCAN_STAGE ?= final
 CHECK_TILE_NETLIST = $(BUILD)/beam_tile/$(CHECK_TILE_STAGE).v
-CHECK_TOP_NETLIST  = $(BUILD)/rumonge_bfn/$(CHECK_TOP_STAGE).v
+CHECK_TOP_NETLIST  = $(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).v
 
 # stages from which a level has its clock tree
 check_clocked = $(if $(filter floorplan scan place stitch placed,$(1)),0,1)
@@ -28,7 +32,7 @@ check_clocked = $(if $(filter floorplan scan place stitch placed,$(1)),0,1)
 # estimates from placement. The kit has one set of extraction rules, so the
 # top's slow-corner file holds the same parasitics as a typical one would.
 CHECK_TILE_SPEF ?= $(BUILD)/beam_tile/abstract_tt.spef
-CHECK_TOP_SPEF  ?= $(BUILD)/rumonge_bfn/abstract_ss.spef
+CHECK_TOP_SPEF  ?= $(CHECK_TOP_DIR)/abstract_ss.spef
 
 # macros and their models
 CHECK_MACROS      := fakeram7_256x256 fakeram_256x128
@@ -38,8 +42,8 @@ CHECK_MACRO_MODELS := $(foreach ram,$(CHECK_MACROS),sim/$(ram).sv)
 # RTL and testbench as the design description lists them. CHECK_BENCH_DIR
 # takes the testbench from another folder, such as a copy of a committed one.
 CHECK_BENCH_DIR ?= tb
-CHECK_RTL   := $(shell $(CHECK_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-CHECK_BENCH := $(patsubst tb/%,$(CHECK_BENCH_DIR)/%,$(shell $(CHECK_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
+CHECK_RTL   := $(shell $(CHECK_PYTHON) -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["files"]))')
+CHECK_BENCH := $(patsubst tb/%,$(CHECK_BENCH_DIR)/%,$(shell $(CHECK_PYTHON) -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["files"]))'))
 
 # Cell models for the two-state gate simulations, and the kit's own models
 # for the four-state runs
@@ -103,7 +107,7 @@ check-scan-flush-tile: check-cells
 check-scan-flush-top: check-cells
 	scripts/check_scan_flush.sh -n scan_flush_rumonge_bfn -w $(CHECKS_DIR)/scan_flush_rumonge_bfn \
 	    -d tb/checks/scan_flush_top.sv -c $(CHECK_CELLS) -l "$(SCAN_LIBS)" -m "$(CHECK_MACRO_MODELS)" -- \
-	    $(BUILD)/rumonge_bfn/$(CHECK_SCAN_STAGE).v $(BUILD)/beam_tile/$(CHECK_SCAN_STAGE).v
+	    $(CHECK_TOP_DIR)/$(CHECK_SCAN_STAGE).v $(BUILD)/beam_tile/$(CHECK_SCAN_STAGE).v
 
 # idle and partial-load power against full load, from the testbench's runs on
 # the routed netlists with extracted parasitics, and the SRAMs scaled from the
@@ -112,7 +116,7 @@ POWER_DIR := $(CHECKS_DIR)/power
 POWER_ENV = CHECK_WORK=$(POWER_DIR) CHECK_CELLS=$(CHECK_CELLS) CHECK_MODELS="$(CHECK_MACRO_MODELS)" \
     CHECK_BENCH="$(CHECK_BENCH)" CHECK_BENCH_DIR=$(CHECK_BENCH_DIR) \
     CHECK_TILE_NETLIST=$(CHECK_TILE_NETLIST) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
-    CHECK_TILE_DB=$(BUILD)/beam_tile/$(CHECK_TILE_STAGE).odb CHECK_TOP_DB=$(BUILD)/rumonge_bfn/$(CHECK_TOP_STAGE).odb \
+    CHECK_TILE_DB=$(BUILD)/beam_tile/$(CHECK_TILE_STAGE).odb CHECK_TOP_DB=$(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).odb \
     CHECK_TILE_SDC=$(beam_tile_SDC) CHECK_TOP_SDC=$(rumonge_bfn_SDC) CHECK_TILE_SPEF=$(CHECK_TILE_SPEF) \
     CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) CHECK_MACRO_LIBS="$(CHECK_MACRO_LIBS)" \
     CHECK_TILE_CLOCKED=$(call check_clocked,$(CHECK_TILE_STAGE)) CHECK_TOP_CLOCKED=$(call check_clocked,$(CHECK_TOP_STAGE)) \
@@ -122,7 +126,7 @@ POWER_ENV = CHECK_WORK=$(POWER_DIR) CHECK_CELLS=$(CHECK_CELLS) CHECK_MODELS="$(C
 POWER_INPUTS = scripts/check_power.sh scripts/check_power.tcl scripts/power_sram.py scripts/power_summary.py \
     scripts/check_netlist_names.py tb/checks/activity.vlt tb/checks/activity_main.cpp $(CHECK_CELLS) \
     $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(BUILD)/beam_tile/$(CHECK_TILE_STAGE).odb \
-    $(BUILD)/rumonge_bfn/$(CHECK_TOP_STAGE).odb $(CHECK_TILE_SPEF) $(CHECK_TOP_SPEF) $(beam_tile_SDC) \
+    $(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).odb $(CHECK_TILE_SPEF) $(CHECK_TOP_SPEF) $(beam_tile_SDC) \
     $(rumonge_bfn_SDC) $(CHECK_MACRO_MODELS) $(CHECK_MACRO_LIBS) $(CHECK_BENCH) signoff/rumonge_bfn.limits.toml
 check-power: check-cells
 	@$(STAGE) -d $(POWER_DIR) -n check -i "$(POWER_INPUTS)" -o "$(POWER_DIR)/power_summary.txt" -- \
@@ -249,11 +253,11 @@ test-check-power:
 FLAT_DIR := $(CHECKS_DIR)/flat_timing
 FLAT_TILE_STAGE ?= final
 FLAT_TILE_SPEF  ?= $(BUILD)/beam_tile/abstract_ss.spef
-FLAT_TOP_SPEF   ?= $(BUILD)/rumonge_bfn/abstract_ss.spef
+FLAT_TOP_SPEF   ?= $(CHECK_TOP_DIR)/abstract_ss.spef
 FLAT_TOP_CLOCKED ?= $(call check_clocked,$(CHECK_TOP_STAGE))
 FLAT_ENV = CHECK_WORK=$(FLAT_DIR) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
     CHECK_TILE_NETLIST=$(BUILD)/beam_tile/$(FLAT_TILE_STAGE).v CHECK_TOP_SPEF=$(FLAT_TOP_SPEF) \
-    CHECK_TOP_DB=$(BUILD)/rumonge_bfn/$(CHECK_TOP_STAGE).odb CHECK_TILE_SPEF=$(FLAT_TILE_SPEF) \
+    CHECK_TOP_DB=$(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).odb CHECK_TILE_SPEF=$(FLAT_TILE_SPEF) \
     CHECK_TILE_DB=$(BUILD)/beam_tile/$(FLAT_TILE_STAGE).odb CHECK_TOP_CLOCKED=$(FLAT_TOP_CLOCKED) \
     CHECK_SDC_func=constraints/rumonge_bfn.func.sdc CHECK_SDC_shift=constraints/rumonge_bfn.shift.sdc \
     CHECK_MACRO_LIBS="$(CHECK_MACRO_LIBS)"

@@ -24,9 +24,11 @@ TOP_FLOORPLAN := $(TOP_FLOW) flow/top/clock_plan.tcl flow/top/pins.tcl flow/top/
 
 .PHONY: top top-synth top-floorplan top-scan top-place top-stitch top-placed top-checks \
         top-bumps top-picture top-floorplan-check ci-top top-cts top-groute top-route \
-        top-eco top-final top-gds top-final-picture top-abstract top-handoff top-signoff-layout
+        top-eco top-final top-gds top-final-picture top-abstract top-handoff-1.0 top-signoff-layout
 
-top: top-handoff top-final-picture
+# The released top through GDS and views. Its hand-off is top-handoff-1.0,
+# and top-handoff gives the restart ECO's.
+top: top-gds top-abstract top-final-picture
 
 # The reset synchronizers need DFFASRHQNx1, the kit's only flop with an
 # asynchronous clear.
@@ -125,7 +127,7 @@ TOP_POWER_REPORTS = $(POWER_DIR)/power_summary.txt $(POWER_DIR)/power/beam_tile.
 top_timing = $(call pnr_stage,$(TOP),top,timing_$(1),$(TOP_FLOW) $(TOP_MACRO_LIBS_FF) flow/handoff.tcl $(TOP_SHIFT_SDC) \
     $(SDC_HELPER_DIR)/sdc.tcl $(TOP_DIR)/final.odb $(TOP_HANDOFF)/rumonge_bfn_$(lastword $(subst _, ,$(1))).spef, \
     $(TOP_HANDOFF)/timing/rumonge_bfn_$(1).rpt $(TOP_HANDOFF)/timing/rumonge_bfn_$(1).sdc,handoff)
-top-handoff: top-gds top-abstract check-power
+top-handoff-1.0: top-gds top-abstract check-power
 	@mkdir -p $(TOP_HANDOFF)/timing $(TOP_HANDOFF)/power
 	install -C -m 644 $(TOP_DIR)/final.gds $(TOP_HANDOFF)/rumonge_bfn.gds
 	install -C -m 644 $(TOP_DIR)/final.v $(TOP_HANDOFF)/rumonge_bfn.v

@@ -206,6 +206,8 @@ pass pins "$signal_pins signal pins checked"
 # routing layers: no signal above the level's top layer, no supply above its own
 set top_level [layer_number [dict get $target top_layer]]
 set supply_level [layer_number [dict get $target supply_top]]
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
@@ -219,9 +221,10 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach box [$wire getBBoxes] {
-            if {[$box getTechLayer] eq "NULL"} continue
-            if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} continue
+            if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
                 fail layers "[$net getName] is routed above [dict get $target top_layer]"
                 break
             }
