@@ -313,6 +313,44 @@ specification, the model and the RTL patch before the patch was first run.
      - reading of the RTL patch
      - fixed in the text
 
+The restart runs of the testbench, written from the interface specification
+by an engineer who had not written the patch, then showed two more faults of
+the first patch, and reading the patch beside them a third. They are rows T1
+to T3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 22 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - T1
+     - With the upstream 120 ahead (over the limit) the slot start waits
+       while the rest of symbol 0 is discarded, and the count rule, still on
+       before the first admission, drops the upstream start of symbol 1 that
+       the table waits for, so symbols 0 and 1 are lost.
+     - high
+     - No trimming while the slot start waits for its decision.
+     - ``test=skew`` (lead 120 over a short link)
+     - pending
+   * - T2
+     - The slot start discards stale heads of the previous slot as older and
+       sets ``STATUS.slip``, although no sums are lost.
+     - medium
+     - Discards that decide the restart's slot start do not set slip.
+     - ``test=skew`` (upstream behind, synchronized on a stale start)
+     - pending
+   * - T3
+     - SYMBOL_LEN 0, which acts as 3456, counted as a short symbol.
+     - low
+     - 0 counts as long.
+     - reading of the RTL patch, not tested
+     - fixed
+
 Six questions of the review were settled by the RTL. The window before the
 first admission opens only with a core reset, because its flag is set by the
 first admission and cleared only by the core reset, so clearing ``CTRL.run``

@@ -17,9 +17,14 @@ Hand-off views
 --------------
 
 ``make tile-handoff`` writes the tile's views to ``build/beam_tile/handoff/``
-and ``make top-handoff`` writes the top's to ``build/rumonge_bfn/handoff/``,
-building the tile's first. Each folder holds a manifest that lists every
-file with its checksum, so a delivery can be checked against its build.
+and ``make top-handoff`` writes the top's views of release 1.1, the restart
+ECO on the released layout, to ``build/restart/rumonge_bfn/handoff/``,
+building the tile's first. The tile is the same in both releases. The views
+of release 1.0 stay buildable with ``make top-handoff-1.0``, which writes them
+to ``build/rumonge_bfn/handoff/``. Each folder holds a manifest that lists
+every file with its checksum, so a delivery can be checked against its
+build, and the 1.1 manifest also gives the checksums of the tile's GDS,
+Liberty and LEF that it was built with.
 
 .. csv-table::
    :header: "view", "files", "corners and modes"

@@ -322,7 +322,8 @@ that loses no sums (a newer head meets the last local subcarriers before the
 slot start). Software should therefore clear it one symbol after the first
 slot start that follows the link-up. Discards in the background (before
 synchronization, in chain-head mode, inside a skipped symbol and before the
-first admission) never set it.
+first admission) never set it, and neither do the discards of stale heads
+that decide the restart's slot start.
 
 Before the first admission after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -332,17 +333,19 @@ take up to a slot. The window before the input admits its first subcarrier,
 the restart's slot start, opens only with a core reset. Clearing
 ``CTRL.run`` later does not open it again.
 
-While SYMBOL_LEN is 128 or more, the receiver synchronizes in this window as
-after any link-up, and the buffer is trimmed from its head:
+While SYMBOL_LEN is 128 or more (0 counts as 3456), the receiver synchronizes
+in this window as after any link-up, and until the slot start waits for its
+decision the buffer is trimmed from its head:
 
 - a complete subcarrier at the head whose symbol index is not 0 is discarded
   at once, and its credits are returned,
 - while the buffer holds ``PRESTART_LIMIT`` complete subcarriers, the one at
   the head is discarded as well, whatever its index.
 
-The index is looked at only at the head. A head is never discarded in the
-cycle of the first admission, which takes the head as the table below
-decides. With SYMBOL_LEN under 128 the receiver keeps no word in this window,
+The index is looked at only at the head. Once the slot start waits, the
+pairing table alone takes the heads, so a later upstream symbol start that
+the table waits for is kept, and a head is never discarded in the cycle of
+the first admission. With SYMBOL_LEN under 128 the receiver keeps no word in this window,
 as release 1.0 did, because a slot of short symbols can fit in the buffer and
 a kept symbol 0 could belong to the previous slot.
 

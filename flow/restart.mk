@@ -41,7 +41,7 @@ restart_stage = $(STAGE) -d $(RESTART_TOP_DIR) -n $(1) \
     env FLOW_LEVEL=$(TOP) FLOW_STAGE=$(1) FLOW_BUILD=$(RESTART_TOP_DIR) FLOW_SDC=$(rumonge_bfn_SDC) \
         FLOW_SETTINGS=flow/top/settings.tcl RESTART_CONE=$(RESTART_TOP_DIR)/cone.tcl $(PNR_RUN) $(2)
 
-.PHONY: restart-start restart-cone restart-eco restart-final restart-gds restart-abstract restart-picture restart
+.PHONY: top-handoff restart-start restart-cone restart-eco restart-final restart-gds restart-abstract restart-picture restart
 
 # start: the top's database after the link input hold step
 restart-start: top-eco
@@ -105,8 +105,9 @@ restart_timing = $(call restart_stage,timing_$(1),flow/top/handoff.tcl,$(TOP_FLO
     $(RESTART_HANDOFF)/rumonge_bfn_$(lastword $(subst _, ,$(1))).spef, \
     $(RESTART_HANDOFF)/timing/rumonge_bfn_$(1).rpt $(RESTART_HANDOFF)/timing/rumonge_bfn_$(1).sdc)
 tile_sum = $$(sha256sum $(TILE_DIR)/handoff/$(1) | cut -c1-64)
-top-handoff: tile-handoff restart-gds restart-abstract check-power-restart
-	@mkdir -p $(RESTART_HANDOFF)/timing $(RESTART_HANDOFF)/power
+.PHONY: restart-views
+restart-views: restart-gds restart-abstract
+	@mkdir -p $(RESTART_HANDOFF)/timing
 	install -C -m 644 $(RESTART_TOP_DIR)/final.gds $(RESTART_HANDOFF)/rumonge_bfn.gds
 	install -C -m 644 $(RESTART_TOP_DIR)/final.v $(RESTART_HANDOFF)/rumonge_bfn.v
 	install -C -m 644 $(RESTART_TOP_DIR)/rumonge_bfn.lef $(RESTART_TOP_DIR)/rumonge_bfn_ss.lib $(RESTART_TOP_DIR)/rumonge_bfn_ff.lib \
@@ -114,11 +115,13 @@ top-handoff: tile-handoff restart-gds restart-abstract check-power-restart
 	for corner in ss ff; do \
 	    install -C -m 644 $(RESTART_TOP_DIR)/abstract_$$corner.spef $(RESTART_HANDOFF)/rumonge_bfn_$$corner.spef || exit 1; \
 	done
-	cp -p $(RESTART_POWER_REPORTS) $(RESTART_HANDOFF)/power/
 	@$(call restart_timing,func_ss)
 	@$(call restart_timing,func_ff)
 	@$(call restart_timing,shift_ss)
 	@$(call restart_timing,shift_ff)
+top-handoff: tile-handoff restart-views check-power-restart
+	@mkdir -p $(RESTART_HANDOFF)/power
+	cp -p $(RESTART_POWER_REPORTS) $(RESTART_HANDOFF)/power/
 	$(PYTHON) scripts/handoff_manifest.py --folder $(RESTART_HANDOFF) --title "rumonge_bfn hand-off, release 1.1 (restart ECO)" \
 	    --stage $(RESTART_TOP_DIR)/gds.stamp rumonge_bfn.gds \
 	    --stage $(RESTART_TOP_DIR)/final.stamp rumonge_bfn.v \

@@ -17,12 +17,15 @@ Patch
 -----
 
 The plan below was reviewed before the RTL patch was written, and the
-review's faults and fixes are rows E1 to E11 of the design review.
+review's faults and fixes are rows E1 to E11 of the design review. The
+testbench and a reading beside it then showed three more (rows T1 to T3),
+mended in the patch as described here.
 
 Receiver (``rtl/bfn_link_rx.sv``)
    The synchronization point waits for the local input to run only while
    SYMBOL_LEN is under 128: ``sync_point`` becomes
-   ``sym_q & (running | long_symbols)``, with a new input ``cfg_symbol_len``.
+   ``sym_q & (running | long_symbols)``, with a new input ``cfg_symbol_len``
+   (0 counts as 3456, so as long).
    After a core reset the receiver then synchronizes on the first upstream
    symbol start after link-up, of any index, and keeps words from there. A
    slot of shorter symbols fits in the buffer, so for them nothing is kept
@@ -33,12 +36,16 @@ Pairing (``rtl/bfn_align_pairing.sv``)
    admission a complete subcarrier at the head of the buffer is dropped in
    the background when its index is not 0, or when ``complete_count`` has
    reached ``PRESTART_LIMIT = (DEPTH - 192 - 64) / STEP`` (96 at 16 tiles),
-   and never in the cycle of an admission:
+   but neither while the slot start waits for its decision nor in the cycle
+   of an admission:
 
    .. code-block:: systemverilog
 
-      assign prestart_discard = link_up & complete & ~running & ~adm_take &
+      assign prestart_discard = link_up & complete & ~running & ~waiting_valid & ~adm_take &
                                 ((head_index != 4'd0) | (complete_count >= PRESTART_LIMIT));
+
+   Discards of older heads that the slot start's own decision makes do not
+   set ``STATUS.slip``.
 
    The decisions for the waiting subcarrier are worked out one cycle ahead
    and registered. A decision made in a cycle in which the head is dropped

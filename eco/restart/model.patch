@@ -42,7 +42,7 @@ diff -ru a/model/bfn_model.py b/model/bfn_model.py
      """
      per_subcarrier = words_per_subcarrier(num_tiles)
      subcarriers = []
-@@ -389,17 +403,36 @@
+@@ -389,17 +403,37 @@
      node = Node(num_tiles)
      per_subcarrier = words_per_subcarrier(num_tiles)
  
@@ -70,6 +70,7 @@ diff -ru a/model/bfn_model.py b/model/bfn_model.py
 +    # buffer is at prestart_limit, is discarded.
      head = 0
 +    held = 0
++    admitted = False
 +    limit = prestart_limit(num_tiles)
 +    for number, subcarrier in enumerate(upstream if early else []):
 +        if up_at[subcarrier["first_word"] + per_subcarrier - 1] > restart:
@@ -81,7 +82,27 @@ diff -ru a/model/bfn_model.py b/model/bfn_model.py
      skip = False
      downstream = []
      problems = []
-@@ -582,8 +615,9 @@
+@@ -458,7 +492,9 @@
+                     if decision == "skip":
+                         skip = True
+                     head += 1
+-                    node.slip = True
++                    # stale heads that the restart's slot start discards are no slip
++                    if admitted:
++                        node.slip = True
+                     continue
+                 if decision == "zero":
+                     node.slip = True
+@@ -469,6 +505,8 @@
+                     head += 1
+                 break
+ 
++        admitted = True
++
+         # The sender stops at once when its link goes down, and nothing is
+         # admitted while it is down, so only the subcarrier being taken in is lost.
+         if any(local["start_beat"] < first <= number for first, _ in dn_down):
+@@ -582,8 +620,9 @@
      def restart_symbol(self, count):
          """Play the slot start after the reset, which adds zero and sets slip.
  

@@ -41,22 +41,23 @@ diff -ru a/rtl/bfn_align_pairing.sv b/rtl/bfn_align_pairing.sv
    logic background_discard;
    logic discard;
  
-@@ -198,7 +208,13 @@
+@@ -198,7 +208,14 @@
    // In chain-head mode, and while not synced, a complete subcarrier has no
    // local partner and is dropped at once. That covers the rest of one that
    // was open when chain-head mode began. So is one inside a skipped symbol.
 -  assign background_discard = link_up & complete & (head_mode | ~synced | (skip & ~head_start));
 +  // Before the first admission after a core reset, only subcarriers of
 +  // symbol 0 are kept, and the oldest goes once the buffer is at its limit.
-+  // The admission itself takes the head as its registered decision says.
-+  assign prestart_discard = link_up & complete & ~running & ~adm_take &
++  // Once the slot start waits for its decision, the table alone takes the
++  // heads, so that a start it is waiting for is never dropped.
++  assign prestart_discard = link_up & complete & ~running & ~waiting_valid & ~adm_take &
 +                            ((head_index != 4'd0) | (complete_count >= PRESTART_LIMIT));
 +  assign background_discard = link_up & complete & (head_mode | ~synced | (skip & ~head_start))
 +                            | prestart_discard;
    assign discard = local_discard | background_discard;
    assign free_discard = discard;
  
-@@ -219,10 +235,11 @@
+@@ -219,10 +236,11 @@
        cont_pair_q <= 1'b0;
        cont_normal_q <= 1'b0;
      end else begin
@@ -70,6 +71,16 @@ diff -ru a/rtl/bfn_align_pairing.sv b/rtl/bfn_align_pairing.sv
        cont_pair_q <= cont_pair;
        cont_normal_q <= cont_normal;
      end
+@@ -307,7 +325,8 @@
+     if (!rst_n) begin
+       st_slip <= 1'b0;
+     end else begin
+-      st_slip <= local_discard | slip_zero | marker_error | mark_overflow;
++      // Stale heads that the restart's slot start discards are no slip.
++      st_slip <= (local_discard & running) | slip_zero | marker_error | mark_overflow;
+     end
+   end
+ 
 diff -ru a/rtl/bfn_chain.sv b/rtl/bfn_chain.sv
 --- a/rtl/bfn_chain.sv
 +++ b/rtl/bfn_chain.sv
@@ -141,7 +152,7 @@ diff -ru a/rtl/bfn_link_rx.sv b/rtl/bfn_link_rx.sv
 +  // the first admission could belong to the previous slot.
 +  logic long_symbols;
 +
-+  assign long_symbols = (cfg_symbol_len >= 12'd128);
++  assign long_symbols = (cfg_symbol_len >= 12'd128) | (cfg_symbol_len == 12'd0);
 +  assign sync_point = sym_q & (running | long_symbols);
    assign accept = valid_q & link_up & (~first | (~head_mode & (synced | sync_point)));
    assign drop = valid_q & link_up & ~accept;

@@ -1,6 +1,6 @@
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
-@@ -248,16 +248,64 @@
+@@ -248,16 +248,72 @@
          result = self.run_stream([(0, 4, True), (1, 4, True), (2, 4, True), (3, 4, True)], slip=True)
          self.assertEqual(result, [0, 0, 0, 0, 1000, 1001, 1002, 1003, 2000, 2001, 2002, 2003, 3000, 3001, 3002, 3003])
  
@@ -46,6 +46,14 @@
 +        up = [(13, 10, True), (0, length, True), (1, length, True)]
 +        result = self.run_stream(up, local_symbols=2, length=length,
 +                                 up_at=lambda number: 0 if number < 10 else 8 * (number - 8) + 1)
++        self.assertEqual(result, self.paired(2, length))
++
++    def test_stale_heads_discarded_by_the_slot_start_set_no_slip(self):
++        # the previous slot's last subcarriers complete after the slot start waits
++        length = 128
++        up = [(13, 10, True), (0, length, True), (1, length, True)]
++        result = self.run_stream(up, local_symbols=2, length=length, slip=False,
++                                 up_at=lambda number: 0 if number == 0 else 1 if number < 10 else 8 * (number - 8) + 1)
 +        self.assertEqual(result, self.paired(2, length))
 +
 +    def test_restart_with_upstream_leading_under_the_limit(self):
