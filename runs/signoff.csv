@@ -34,3 +34,21 @@ rumonge_bfn,setup_slack_ns,0.009274
 rumonge_bfn,synth_cells,12349
 rumonge_bfn,timed_endpoints,25262
 rumonge_bfn,wire_length_um,486687
+rumonge_bfn_restart,bench_cycles,7900
+rumonge_bfn_restart,bench_latency_cycles,19
+rumonge_bfn_restart,bench_steady_end_ns,6126.5
+rumonge_bfn_restart,bench_steady_start_ns,2833.7
+rumonge_bfn_restart,bench_subcarriers_per_us,140.61
+rumonge_bfn_restart,cell_area_um2,3849.59
+rumonge_bfn_restart,core_area_um2,134907
+rumonge_bfn_restart,die_area_um2,138167
+rumonge_bfn_restart,excepted_endpoints,1356
+rumonge_bfn_restart,exceptions,19
+rumonge_bfn_restart,hold_slack_ns,0.007169
+rumonge_bfn_restart,max_delays_ns,0.889
+rumonge_bfn_restart,period_ns,0.889
+rumonge_bfn_restart,power_mw,144.789
+rumonge_bfn_restart,setup_slack_ns,0.024706
+rumonge_bfn_restart,synth_cells,12385
+rumonge_bfn_restart,timed_endpoints,25262
+rumonge_bfn_restart,wire_length_um,499996
