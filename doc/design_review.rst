@@ -220,8 +220,8 @@ specification, the model and the RTL patch before the patch was first run.
        admission (``~adm_take`` in the drop), and a decision made in a cycle
        with such a drop is void.
      - restart runs of the testbench that sweep the admission across the
-       limit
-     - pending
+       limit at eight consecutive offsets (``test=skew``)
+     - passes, signoff-restart-3; a copy without ``~adm_take`` fails it
    * - E2
      - A lost ``up_sym`` makes the local input wait for a whole upstream
        symbol, up to 3456 subcarriers, because each older head is discarded
@@ -245,7 +245,7 @@ specification, the model and the RTL patch before the patch was first run.
        can take the previous slot's symbol.
      - restart run with a short SYMBOL_LEN, model test
        ``test_words_before_the_restart_are_not_kept_with_short_symbols``
-     - pending
+     - passes, signoff-restart-3 (``test=core_reset``) and the model tests
    * - E4
      - A limit of (1024 - 192) / 8 = 104 subcarriers leaves the upstream no
        credits for the receiver's and sender's own latency, so it runs at
@@ -255,7 +255,7 @@ specification, the model and the RTL patch before the patch was first run.
        tiles, 80 at 13 and 14, and 128 at 12.
      - model test ``test_prestart_limit``, restart runs at a lead of 90 and
        of 120
-     - pending
+     - passes, signoff-restart-3 (``test=skew``) and the model tests
    * - E5
      - The plan, the model and the interface specification described the
        trimming differently (index 0 anywhere, or at the head only).
@@ -263,14 +263,14 @@ specification, the model and the RTL patch before the patch was first run.
      - One rule in all three: trimmed from the head only, oldest first at the
        limit, and the index looked at only at the head.
      - model tests of the restart cases
-     - pending
+     - passes, the model tests of the patched copy
    * - E6
      - No RTL run reached the new logic, so its mutants would survive.
      - medium
      - A testbench patch with restart cases, and mutants over the patched
        copy in the ECO's sign-off.
      - the ECO's bench and mutants checks
-     - pending
+     - passes, signoff-restart-3: bench 16 of 16, mutants 100%
    * - E7
      - A restart that loses nothing can still set ``STATUS.slip``, so clearing
        it once the links are up does not tell software whether sums were lost.
@@ -279,7 +279,7 @@ specification, the model and the RTL patch before the patch was first run.
        the first slot start that follows link-up), and that background
        discards never set it.
      - ``test=neighbour_reset``
-     - pending
+     - passes, signoff-restart-3
    * - E8
      - A sentence on the credits owed at link-up had been cut off in the
        edit.
@@ -294,7 +294,7 @@ specification, the model and the RTL patch before the patch was first run.
      - ``STEP``, the buffer's stride of ``NUM_PAIRS`` rounded up to even, is
        defined, and the sentence and the table agree.
      - model test ``test_prestart_limit``
-     - pending
+     - passes, the model tests of the patched copy
    * - E10
      - Fabric reset: the third ``fabric_clk`` edge was not specified, and the
        edges shift by one when ``fabric_rst_n`` rises in the synchronizer's
@@ -336,20 +336,21 @@ to T3.
      - high
      - No trimming while the slot start waits for its decision.
      - ``test=skew`` (lead 120 over a short link)
-     - pending
+     - passes, signoff-restart-3
    * - T2
      - The slot start discards stale heads of the previous slot as older and
        sets ``STATUS.slip``, although no sums are lost.
      - medium
      - Discards that decide the restart's slot start do not set slip.
      - ``test=skew`` (upstream behind, synchronized on a stale start)
-     - pending
+     - passes, signoff-restart-3
    * - T3
      - SYMBOL_LEN 0, which acts as 3456, counted as a short symbol.
      - low
      - 0 counts as long.
-     - reading of the RTL patch, not tested
-     - fixed
+     - ``test=core_reset`` (SYMBOL_LEN 0 before the first admission, the
+       words held checked through the credits)
+     - passes, signoff-restart-3; a copy that counts 0 as short fails it
 
 Six questions of the review were settled by the RTL. The window before the
 first admission opens only with a core reset, because its flag is set by the

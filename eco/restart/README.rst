@@ -67,4 +67,12 @@ Model and tests
    them unchanged, and ``make restart-src`` checks that.
 
 Testbench
-   ``tb.patch`` adds the restart cases to the testbench runs.
+   ``tb.patch`` adds the restart cases to the testbench runs: each reset
+   alone in traffic, the upstream ahead and behind across a slot start up to
+   and over the prestart limit, a lost ``up_sym``, the link going down while
+   the rest of a symbol is discarded, and an access in the first cycles after
+   each reset. Each checks the symbols whose upstream sums are lost against
+   the bound of one. Before the first admission the words that the buffer
+   holds are counted from the credits, with the upstream node held, and
+   checked against the rule. Restarts at eight consecutive offsets sweep the
+   admission across the cycle in which the limit is reached.
