@@ -4,11 +4,14 @@ rumonge-bfn integration notes
 ``rumonge_bfn`` is a hard block of 455.274 x 303.480 um on ASAP7. It runs
 its datapath at 1.125 GHz (``core_clk``, 889 ps) and its AHB-Lite slave at
 250 MHz (``fabric_clk``), and it holds 16 placements of the hardened
-partition ``beam_tile`` (62.802 x 41.850 um) and eight SRAM macros. Both
-levels passed sign-off under the release bars at commit 4160260, the top in
-signoff-top-6 and the tile in signoff-tile-7, both from ``make signoff`` of
-release 1.0. Every figure below comes from those two runs unless its line
-names another. These notes give what the chip must provide around
+partition ``beam_tile`` (62.802 x 41.850 um) and eight SRAM macros. These
+notes describe release 1.1, the restart ECO on the released layout of 1.0.
+Its top passed sign-off under the release bars in signoff-restart-3 and the
+tile in signoff-tile-9, both from ``make signoff`` of release 1.1. Every
+figure below comes from those two runs unless its line names another. The
+clock table and the comparison of the timing model with the reports were
+read on release 1.0's layout and were not read again for 1.1; the ECO
+changed no clock net and left the clock tree as it was. These notes give what the chip must provide around
 the block. What the ports do cycle by cycle is in the rumonge-bfn interface
 specification, and the sizes and margins are derived in the rumonge-bfn
 plan.
@@ -49,8 +52,8 @@ budgets. It is not copied into the hand-off.
 
 The corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
 (0.77 V, 0 C). The kit has one set of extraction rules, so the SPEF files of
-the corners hold the same parasitics (78.47 pF of wire at the top in every
-corner of signoff-top-6). The Liberty views leave out the port drivers and
+the corners hold the same parasitics (80.77 pF of wire at the top in every
+corner of signoff-restart-3). The Liberty views leave out the port drivers and
 hold ``scan_en`` at 0, because a timing model cannot carry a constant into
 the block. Shift-mode timing at the chip therefore comes from the routed
 netlists with their SPEF and the ``shift`` constraints. For timing across
@@ -128,7 +131,7 @@ for the parent to count its own.
 In ``shift`` every port has 3.0 ns outside of the 10 ns period. The link
 budgets are the specification's 65% of the period and leave the block
 little to spare. Its worst setup path starts at ``up_data[103]`` with
-+25.6 ps at SS, and its worst hold path at ``up_data[59]`` with +6.9 ps at
++24.7 ps at SS, and its worst hold path at ``up_data[59]`` with +7.2 ps at
 FF. The parent must therefore hold to 578 ps on the link inputs, and their
 data must not change at the pins before the block's mean clock arrival.
 
@@ -316,7 +319,7 @@ Antenna input
 
 The front end delivers a subcarrier as eight 64-bit beats on a valid/ready
 handshake, two antennas of 16-bit I and Q per beat. The node takes up to one
-beat per cycle, 140.6 M subcarriers/s (140.61 measured in signoff-top-6),
+beat per cycle, 140.6 M subcarriers/s (140.61 measured in signoff-restart-3),
 against the 91.7 M/s of a 100 MHz carrier. ``ant_ready`` comes from a
 register. It is low in core reset, until the configuration has arrived,
 while CTRL.run is clear, and whenever admission waits, for example while the
@@ -369,18 +372,18 @@ parent must deliver the nominal supply at every one of the 140 pads within
 its own budget.
 
 .. csv-table::
-   :header: "supply figure", "top (signoff-top-6)", "tile (signoff-tile-7)"
+   :header: "supply figure", "top (signoff-restart-3)", "tile (signoff-tile-9)"
    :widths: 40 32 28
 
-   "power at full load, TT, ``test=workload``", "144.5 mW, 16 tiles included", "3.564 mW"
-   "current in each rail at 0.70 V", "206 mA, about 2.9 mA a pad", "5.1 mA"
+   "power at full load, TT, ``test=workload``", "144.8 mW, 16 tiles included", "3.564 mW"
+   "current in each rail at 0.70 V", "207 mA, about 3.0 mA a pad", "5.1 mA"
    "share of the 3% static drop", "2.5%", "0.5%"
-   "static drop on VDD", "2.06% (14.4 mV), at an alignment SRAM", "0.033% (0.23 mV)"
-   "static drop on VSS", "0.96% (6.7 mV), at a clock buffer", "0.031% (0.22 mV)"
+   "static drop on VDD", "2.07% (14.5 mV), at an alignment SRAM", "0.033% (0.23 mV)"
+   "static drop on VSS", "1.09% (7.7 mV), at a clock buffer", "0.031% (0.22 mV)"
 
 The currents are the sign-off power divided by the 0.70 V of the analysis.
-The drops of the two levels add, so the block uses 2.09% on VDD and 0.99% on
-VSS of its 3%. Against the 0.63 V of the slow corner the 14.4 mV are 2.29%,
+The drops of the two levels add, so the block uses 2.10% on VDD and 1.12% on
+VSS of its 3%. Against the 0.63 V of the slow corner the 14.5 mV are 2.30%,
 still within the top's 2.5%. The SRAMs enter at the specification's
 estimates of 8 mW for each 256x256 macro and 5 mW for each 256x128 macro,
 so power and drop are estimates.
@@ -420,8 +423,8 @@ flop, and ``scan_out`` shows ``scan_in`` inverted on chains 16, 19, 20 and
 
 In ``shift`` both clocks run at 10 ns (100 MHz), ``scan_en`` is high and
 opens every clock gate, both resets are held released, and every port has
-3.0 ns outside. The shift mode of signoff-top-6 has +541 ps of setup slack
-at SS and +6.9 ps of hold slack at FF. In ``func`` ``scan_en`` is held at 0,
+3.0 ns outside. The shift mode of signoff-restart-3 has +541 ps of setup slack
+at SS and +7.2 ps of hold slack at FF. In ``func`` ``scan_en`` is held at 0,
 the scan inputs are timed for hold only, and nothing samples the scan
 outputs. ``scan_en`` is thus timed at the shift period alone, so a capture
 edge must come at least one shift period after ``scan_en`` falls.
@@ -429,31 +432,31 @@ edge must come at least one shift period after ``scan_en`` falls.
 Power
 -----
 
-The power check (``make check-power``) takes these figures from the
+The power check (``make check-power-restart`` for release 1.1) takes these figures from the
 testbench's three runs on the routed netlists with extracted parasitics, at
 TT, over a steady window of each run. Standard cells are timed with their
 activity. The SRAMs' views carry no usable power, so each macro counts with
 the specification's 8 mW (256x256) or 5 mW (256x128), scaled by its own
 select activity against its type's mean in the workload window. All figures
-are estimates, made by ``make check-power`` at 23ba13e on the layouts of
-top-route-11 and tile-route-6.
+are estimates, made by ``make signoff`` of release 1.1 on the layouts of
+the restart ECO (top-route-12) and tile-route-6.
 
 .. csv-table::
    :header: "run", "test", "standard cells (mW)", "SRAMs (mW)", "total (mW)", "of full load", "limit"
    :widths: 22 14 14 10 10 20 10
 
-   "full load", "``test=workload``", "103.0", "52.0", "155.0", "100%", ""
-   "idle, downlink slots", "``test=idle``", "6.6", "0.0", "6.6", "6.4% of cells, 4.3% of total", "15%, on cells"
-   "partial load, 4 beams, a quarter of the PRB groups", "``test=partial_load``", "17.3", "0.5", "17.8", "11.5% of total, 16.8% of cells", "35%, on total"
+   "full load", "``test=workload``", "104.5", "52.0", "156.5", "100%", ""
+   "idle, downlink slots", "``test=idle``", "6.6", "0.0", "6.6", "6.3% of cells, 4.2% of total", "15%, on cells"
+   "partial load, 4 beams, a quarter of the PRB groups", "``test=partial_load``", "19.7", "20.2", "39.9", "25.5% of total, 18.8% of cells", "35%, on total"
 
 Of the standard cells at full load, the 16 tiles draw 89.4 mW and the top
-level 13.6 mW. In the partial-load run the alignment buffer stays idle,
-because the receiver synchronizes only at an upstream symbol start after the
-first admission and the run has one symbol. Counted with the four alignment
-SRAMs at their full 20 mW and the top level at its full-load power, partial
-load would still be under 28% of full load.
+level 15.1 mW. The receiver now synchronizes before the first admission in
+both runs, so the alignment buffer works at the workload's rate in each:
+every alignment SRAM is selected in about a quarter of the window's cycles,
+and the four count 20.0 mW at full load and 19.8 mW at partial load. In
+release 1.0 the buffer was idle at partial load, which then came to 11.5%.
 
-Sign-off's own power figure (144.5 mW in signoff-top-6, on which the IR
+Sign-off's own power figure (144.8 mW in signoff-restart-3, on which the IR
 analysis rests) counts differently. It averages the whole workload run,
 bring-up and drain included, takes each tile at the figure of the tile's own
 sign-off run, and counts the SRAMs both by their Liberty views (25.3 mW) and
@@ -467,14 +470,12 @@ The README's Open items list what this release leaves open. In short:
 - Six mutants of the tile survive, all in the clock-gate wrapper's reset
   term, and none changes an output that the interface specification
   defines.
-- A core reset costs two symbols of upstream sums in one case, where the
-  upstream start of symbol 0 arrives before the restart's first admission
-  and the upstream then lags.
+- A lost ``up_sym`` can make the local input wait for a whole upstream
+  symbol, also after a core reset, before it pairs again.
+- SYMBOL_LEN 0 does not act as 3456 in the sequencer: software must write
+  a length of 1 to 3456.
 - Flat timing across the hierarchy takes one reference register for each
   clock at both corners, where sign-off picks one at each corner.
-- In the testbench's workload and partial-load runs the alignment buffer is
-  busy for a fifth of the workload window and idle under partial load, so
-  the partial-load power leaves it out (bounded in the README).
 - The DRC deck runs on a sample of the top's windows, and four draws pass.
 - Power and IR drop are estimates, since the SRAMs carry only the
   specification's figures and glitch power is left out.

@@ -221,6 +221,17 @@ the paths, the diagnosis and the fix that followed.
      - 0
      - 0
      - 30,138 cells at the top level, 4 of them one site wider
+   * - top-route-12
+     - aa434be (the restart patch on the frozen RTL)
+     - rumonge_bfn
+     - restart ECO on top-route-11's route, through GDS and views, SIGNOFF
+       PASS (signoff-restart-3)
+     - 0 (worst +22.7 at global route, +23.9 routed; sign-off +24.7)
+     - 0
+     - +7.1 at global route, +6.9 routed (sign-off +7.2)
+     - 0
+     - 0
+     - 1,443 cells added, 560 removed, 0 moved, 2,591 nets rerouted
 
 The top's runs 4 to 7 were built from a working tree that held a change to
 the collection unit's hand-over from the alignment buffer before it was
@@ -241,4 +252,9 @@ input ECO of top-route-11. Whole sign-off runs have records of their own:
 draws of the top's drc windows. ``release-1.0.rst`` records ``make signoff``
 of release 1.0 from a clean clone, with signoff-tile-7 and signoff-top-6,
 the first whole runs on top-route-11, and ``handoff.rst`` the hand-off
-views that it built.
+views that it built. ``eco-restart.rst`` records the restart ECO of release
+1.1 (top-route-12) and ``make signoff`` of that release, with signoff-tile-8,
+signoff-top-7 and signoff-restart-1 from a first clean run at d595601,
+signoff-restart-2 with ``--record``, and signoff-tile-9, signoff-top-8 and
+signoff-restart-3 from the release run; ``eco-restart.png`` draws its
+layout from the DEF with the added cells marked.
