@@ -228,12 +228,11 @@ specification, the model and the RTL patch before the patch was first run.
        only when whole. After a core reset this is new with the ECO, since
        the receiver may now be synchronized at the first admission.
      - high
-     - None in this ECO. No more than one symbol of sums is lost, and the same
-       wait exists in release 1.0 in normal running. The interface
-       specification now states the stall. A subcarrier count per symbol in
-       the receiver would bound it and is listed as open.
-     - ``test=slip`` (lost marker in running)
-     - open, see README
+     - Release 1.2: the receiver counts the subcarriers of each upstream
+       symbol and queues a lost start at the count, and the next local
+       symbol start adds zero once it is discarded (rows M1 to M5).
+     - ``test=slip``, ``test=lost_marker``
+     - open, release 1.2 runs to come
    * - E3
      - With SYMBOL_LEN 8 and the upstream 20 behind, a whole slot fits in the
        buffer before the first admission, so the slot start pairs with the
@@ -361,3 +360,99 @@ eight are buffered for any SYMBOL_LEN of 14 or more. The interface
 specification now states that background discards never set slip. The
 make-up of the 192-cycle round trip and framing events on beats dropped
 before ``ant_slot`` stay as the specification states them.
+
+Release 1.2 mends SYMBOL_LEN 0 and the wait of row E2 as a second functional
+ECO. Its plan was reviewed before the RTL patch was written, from the
+specification's requirements, the interface specification with the new rules
+and the plan alone, by working the cases through cycle by cycle with a
+register write in the first cycle after each reset. SYMBOL_LEN 0 and 4095,
+single lost markers at symbols 0, 6 and 13 at lengths 1, 127, 128 and 3456
+with the upstream 0 to 128 subcarriers ahead or behind, early markers, and
+resets or link-down during a recovery showed no fault. Rows M1 to M5 are what
+it found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 22 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - M1
+     - The plan hid a lost start's start bit from the pairing rules, which
+       read as if skip ran on to the next known start. With the markers of k
+       and k + 1 lost at SYMBOL_LEN 3456, skip would then take the second lost
+       start as a plain subcarrier, nothing would make the next local start
+       add zero, and it would wait about 3,400 subcarriers for symbol k + 2,
+       the fault of row E2. Whether the count runs while skip discards was
+       not said either.
+     - high
+     - Skip's background discard uses the queue's start bit itself, so it
+       stops at every queued start and a second lost start is discarded as
+       lost again. The count runs on every first word that the receiver
+       keeps, including those that the pairing discards later.
+     - ``test=lost_marker`` (two lost in a row at 128 and 3456, ahead and
+       behind), model test ``test_two_lost_markers_in_a_row``
+     - open, release 1.2 runs to come
+   * - M2
+     - A core reset with the receiver synchronized on symbol 12 and the
+       marker of symbol 13 lost: the lost start set the zero for the next
+       local start, no local symbol 13 took it, and the restart's slot start
+       added zero before the upstream start of symbol 0, which lagged by 20,
+       arrived. Symbol 0 was then discarded, against the restart table.
+     - medium
+     - Before the first admission a lost start makes the slot start add zero
+       only when the known start before it had index 13.
+     - ``test=lost_marker`` (core reset with the marker of 13 lost),
+       model test ``test_lost_marker_of_symbol_13_before_the_restart``
+     - open, release 1.2 runs to come
+   * - M3
+     - An upstream node set one subcarrier longer than this node loses every
+       symbol, where release 1.1 discarded the extra subcarrier and paired
+       all: the extra subcarrier is a lost start, and the next local start
+       adds zero unless the upstream start has reached the head by then.
+     - medium
+     - None in the design. Waiting for the subcarrier after a lost start
+       would tell the two apart but would break the wait bound by one
+       subcarrier. The interface specification now states that a chain runs
+       one SYMBOL_LEN, gives the order in which software changes it on a
+       running chain, and no longer says that an extra subcarrier costs
+       nothing.
+     - model test ``test_extra_upstream_subcarrier_is_dropped`` (next start
+       at the head in time)
+     - stated in the text
+   * - M4
+     - Which SYMBOL_LEN the count uses was given three ways. Latched at the
+       local symbol start, a length written from 1000 to 3456 would cut an
+       upstream symbol that arrives 100 subcarriers ahead of the local one.
+     - low
+     - The count uses the value in force in the cycle that the upstream
+       start is taken. "When registers take effect" has a row for it and
+       "Requests that meet" makes the arrival cycle free.
+     - model test ``test_count_takes_the_length_in_force_at_each_upstream_start``
+     - open, release 1.2 runs to come
+   * - M5
+     - At SYMBOL_LEN 8 behind an upstream set to 3456 a lost start comes
+       every 8 subcarriers, more than the queue of 8 starts holds.
+     - low
+     - Stated: a start found while the queue is full is not queued, sets
+       ``STATUS.slip``, and its subcarriers count with the symbol before it,
+       as for known starts in release 1.1.
+     - reading
+     - stated in the text
+
+The review also asked that the text say how a lost start is marked in the
+queue, that its slip event takes the same path as the pairing's and so is
+dropped during a fabric reset, that the zero after a lost start sets slip,
+that the wait bound holds save the two registered cycles, that an upstream
+symbol longer than SYMBOL_LEN gives a lost start every SYMBOL_LEN
+subcarriers, and that the wait with shorter upstream symbols is counted
+beyond the upstream's lag. The interface specification and the plan now say
+so. A lost start is never paired, so its discard needs no guard against the
+cycle of the first admission. An extra marker of a newer index pairs up to
+SYMBOL_LEN - 1 subcarriers with the wrong upstream ones, which the
+specification states as that case's own outcome.
+

@@ -238,7 +238,9 @@ s / 216. A marker on beats 1 to 7 is ignored, and sets ``STATUS.framing``.
 A subcarrier whose number within its symbol reaches SYMBOL_LEN is taken in
 and dropped (all eight beats), with no downstream words and no upstream words
 used, and it sets ``STATUS.framing``. A symbol shorter than SYMBOL_LEN is
-allowed and needs no flag.
+allowed and needs no flag. Every unit reads the length in force, which is
+3456 while the register holds 0 or a value above 3456 and the register's
+value otherwise, so a symbol at SYMBOL_LEN 0 or 4095 has 3456 subcarriers.
 
 Restart after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -451,13 +453,6 @@ symbols as the skew spans, plus one, and below 19 subcarriers a skew within
 the limit can make the pairing take the previous slot's symbol of the same
 index.
 
-A lost ``up_sym`` costs one symbol, as the pairing table gives, but the
-upstream subcarriers of that symbol carry the index before it and are
-discarded one by one as older heads. The local input waits for each to be
-whole, so it can stall for up to one upstream symbol. This also holds when
-the lost marker is that of the upstream slot start after a core reset of a
-node that has synchronized on the previous symbol.
-
 The distance d is (upstream index - local index) modulo 16, taken as a signed
 4-bit number.
 
@@ -480,11 +475,123 @@ The distance d is (upstream index - local index) modulo 16, taken as a signed
 While the rest of a symbol is being discarded, a local subcarrier that does
 not start a symbol gets zero without waiting. The check runs at every
 subcarrier, so a symbol that arrives one subcarrier short costs that one
-subcarrier, an extra subcarrier costs nothing, and a lost ``up_sym`` or a lost
-upstream symbol costs one symbol. The signed distance assumes 14 symbols per
+subcarrier, and a lost ``up_sym`` or a lost upstream symbol costs one symbol.
+An extra subcarrier is a lost start to the receiver's count (see Lost and
+extra symbol markers). The signed distance assumes 14 symbols per
 slot and a skew of less than 7 symbols across a slot start, which the
 128-subcarrier skew limit ensures. ``dn_sym`` and ``dn_sym_index`` always carry the local
 symbol markers.
+
+Lost and extra symbol markers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once synchronized, the receiver counts the subcarriers of each upstream
+symbol. Every first word that it keeps counts, including those of
+subcarriers that the pairing later discards. The count of a symbol starts
+at its first word and uses the SYMBOL_LEN in force in the cycle that word is
+taken. When SYMBOL_LEN subcarriers of a symbol have been kept and the next
+first word comes without ``up_sym``, its marker was lost. That subcarrier
+starts a symbol of unknown index (a lost start), and the count starts again
+there, so two lost markers in a row are found one symbol apart. A lost start
+sets ``STATUS.slip``, also before the first admission after a core reset.
+Nothing is counted before synchronization or in chain-head mode, and the
+count is cleared while the link is down.
+
+The receiver queues a lost start with the other symbol starts, marked as
+lost. It is kept until it reaches the head of the buffer and is whole, and
+no local subcarrier is ever paired with it or weighed against its index. It
+is then discarded, and the rest of its symbol is discarded as it arrives, as
+the pairing table's skip does. That skip ends at the next queued start,
+lost or not. Once the local input has admitted its first subcarrier after
+the core reset, the discard makes the next local subcarrier that starts a
+symbol add zero at once, unless an upstream start of known index is at the
+head by then, which the pairing table then decides. Taking a local symbol
+start, or consuming an upstream start of known index, ends this.
+
+For example, at SYMBOL_LEN 3456 the marker of upstream symbol 5 is lost.
+After the 3456th subcarrier of symbol 4 the receiver takes the next one as a
+lost start. Local symbol 4 pairs in full with the buffered subcarriers before
+it. Local symbol 5 adds zero as soon as the lost start is whole and at the
+head, and its other subcarriers add zero as the skip rule gives. Upstream
+symbol 6 then pairs with local symbol 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - marker fault, SYMBOL_LEN in force L, equal on both nodes
+     - outcome at the receiving node
+   * - ``up_sym`` lost at symbol k, any k of the slot (0 first, 13 last) and
+       L of 1 to 3456
+     - symbol k loses its upstream sums, symbols k - 1 and k + 1 pair in
+       full. After symbol 13 the next is the slot start, so a lost marker of
+       symbol 0 costs symbol 0 alone, and one of symbol 13 costs symbol 13.
+   * - ``up_sym`` lost at symbols k and k + 1
+     - both lose their upstream sums, k + 2 pairs
+   * - ``up_sym`` that comes early, before L subcarriers of its symbol
+     - taken as the start of a shorter symbol, which the link allows, and the
+       count starts again there (see below)
+   * - link down during the recovery
+     - the buffer, the queue of starts and the count are cleared, and the
+       receiver synchronizes again after link-up as described above
+   * - core reset during the recovery
+     - the restart rules apply. The count and the lost start are cleared
+       with the buffer.
+   * - fabric reset during the recovery
+     - none beyond the lost symbol. The datapath keeps running, and the slip
+       event is dropped if it falls in the reset. A SYMBOL_LEN that the first
+       write after the reset sends counts from the next upstream start taken.
+
+The bound is one symbol of upstream sums for each lost marker. The local
+input never waits longer than it would for an upstream that lags by the
+largest skew of 128 subcarriers, save two cycles: the lost start's discard
+and the decision that it allows are registered one after the other.
+
+Before the local input's first admission after a core reset, a lost start is
+discarded with its symbol like any other head, and it makes the restart's
+slot start add zero only when the start before it had index 13, because
+only then does it stand where symbol 0 begins. The restart's outcomes
+therefore stay those of the restart table, with a lost marker of symbol 0
+costing symbol 0.
+
+At L = 1 every subcarrier starts a symbol, so the count finds a lost marker
+at the first subcarrier after any start, and no marker can be early. At L of
+127 and below the restart keeps no word before the first admission (see
+above), and the skew can span more than one symbol, so the pairing's own
+limits for short symbols hold as stated there. The queue holds 8 starts,
+which covers a full buffer of symbols of 16 subcarriers or more (22 or more
+at 12 tiles). A start that the receiver finds while the queue is full,
+lost or not, is not queued and sets ``STATUS.slip``, and its subcarriers
+count as part of the symbol before it.
+
+An upstream symbol that is shorter than L cannot be told from a symbol whose
+next marker came early, and the count only sees what exceeds L. Two cases
+follow that no count can bound as above:
+
+- A lost marker after an upstream symbol of S subcarriers, S under L, is
+  found only where the merged symbol reaches L subcarriers, or never when
+  the next marker comes first. Until then the lost symbol's subcarriers
+  carry the index before it and are discarded as older heads, each when
+  whole. A local symbol start can then wait for up to S subcarriers beyond
+  the upstream's lag, and one symbol of upstream sums is lost.
+- An extra marker, one that a neighbour following this protocol never
+  sends, starts a symbol with the index it carries. With the index of the
+  symbol it falls in, the rest of that symbol is discarded (one symbol
+  lost). With a newer index the rest of the current symbol adds zero, and up
+  to L - 1 subcarriers of the local symbol with that index are paired with
+  the wrong upstream subcarriers until the true start arrives and is
+  discarded with the rest of its symbol. With an older index its
+  subcarriers are discarded as older heads, and a local symbol start can
+  wait until the true next start, up to L - 1 subcarriers.
+
+An upstream symbol longer than L comes only from a neighbour set to a longer
+SYMBOL_LEN. Every L subcarriers of it make another lost start, and the next
+local symbol start adds zero unless the upstream's next start is at the
+head when it is decided. A chain runs one SYMBOL_LEN on every node. To change
+it on a running chain, software shortens it at the chain head first and
+works downstream, and lengthens it at the chain's last node first and works
+upstream, so that upstream symbols are never longer than the receiver's
+SYMBOL_LEN.
 
 Chain head
 ~~~~~~~~~~
@@ -608,6 +715,9 @@ intermediate values but always ends with the last ones.
      - when the snapshot arrives, at a beat boundary
    * - CTRL.chain_head, BEAM_MASK, GROUP_MASK, SYMBOL_LEN
      - at the next symbol start admitted after the snapshot arrives
+   * - SYMBOL_LEN, for the receiver's count
+     - at the next upstream symbol start that the receiver takes after the
+       snapshot arrives
    * - CTRL.next_bank
      - at the next slot start admitted after the snapshot arrives
 
@@ -658,7 +768,11 @@ Requests that meet
      - as a write to the bank in use once the slot start is admitted
    * - mask, SYMBOL_LEN or chain_head write against a symbol start
      - It takes effect at the next start after the snapshot arrives. A start
-       in the arrival cycle may take either.
+       in the arrival cycle may take either. The same holds for an upstream
+       start and the receiver's count.
+   * - lost start that becomes whole at the head within the three cycles
+       before a local symbol start is admitted
+     - free, so that start may add zero or wait for its decision
    * - next_bank write against a slot start
      - the same rule, at slot starts
    * - credit pulse and word in one cycle
