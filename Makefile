@@ -66,18 +66,65 @@ floorplan_check = $(STAGE) -d $(if $(4),$(4),$(BUILD)/$(1)) -n floorplan_check -
 include flow/tile.mk
 -include flow/top.mk
 -include flow/restart.mk
+-include flow/symbol.mk
 include flow/checks.mk
 -include flow/restart_checks.mk
+-include flow/symbol_checks.mk
+
+# Release manifests: the checksums of the netlist, GDS, LEF, Liberty and SPEF
+# of releases 1.0 and 1.1, committed under runs/. make manifest-R writes one
+# from the build folder, and make compare-R rebuilds that release's views and
+# fails on any view that differs from the record or is missing.
+manifest_tile = beam_tile.v=$(TILE_DIR)/final.v beam_tile.gds=$(TILE_DIR)/final.gds beam_tile.lef=$(TILE_DIR)/beam_tile.lef \
+    $(foreach corner,ss ff tt,beam_tile_$(corner).lib=$(TILE_DIR)/beam_tile_$(corner).lib beam_tile_$(corner).spef=$(TILE_DIR)/abstract_$(corner).spef)
+manifest_top = rumonge_bfn.v=$(1)/final.v rumonge_bfn.gds=$(1)/final.gds rumonge_bfn.lef=$(1)/rumonge_bfn.lef \
+    $(foreach corner,ss ff,rumonge_bfn_$(corner).lib=$(1)/rumonge_bfn_$(corner).lib rumonge_bfn_$(corner).spef=$(1)/abstract_$(corner).spef)
+MANIFEST_VIEWS_1.0 = $(manifest_tile) $(call manifest_top,$(TOP_DIR))
+MANIFEST_VIEWS_1.1 = $(manifest_tile) $(call manifest_top,$(RESTART_TOP_DIR))
+MANIFEST_TITLE_1.0 := rumonge_bfn release 1.0, the tile and the top as released
+MANIFEST_TITLE_1.1 := rumonge_bfn release 1.1, the tile as released and the restart ECO
+RELEASE_MANIFEST := $(PYTHON) scripts/release_manifest.py
+
+.PHONY: views-1.0 views-1.1 manifest-1.0 manifest-1.1 compare-1.0 compare-1.1 test-release-manifest
+views-1.0: tile-gds tile-abstract top-gds top-abstract
+views-1.1: tile-gds tile-abstract restart-gds restart-abstract
+manifest-1.0 manifest-1.1: manifest-%: views-%
+	$(RELEASE_MANIFEST) write --release $* --title "$(MANIFEST_TITLE_$*)" --build $(BUILD) \
+	    --out runs/manifest-$*.txt $(MANIFEST_VIEWS_$*)
+compare-1.0 compare-1.1: compare-%: views-%
+	$(RELEASE_MANIFEST) compare --release $* --build $(BUILD) runs/manifest-$*.txt
+
+# The comparison must fail on a record with one checksum altered, one that
+# names a file the build lacks, and one with a line it cannot read. The good
+# record passes first, on the views as they stand.
+MANIFEST_TEST := $(BUILD)/tests/manifest
+test-release-manifest:
+	@rm -rf $(MANIFEST_TEST) && mkdir -p $(MANIFEST_TEST)
+	$(RELEASE_MANIFEST) compare --release 1.0 --build $(BUILD) runs/manifest-1.0.txt >$(MANIFEST_TEST)/good.log
+	awk '$$1 == "rumonge_bfn_ss.lib" { last = substr($$3, 64); $$3 = substr($$3, 1, 63) (last == "0" ? "1" : "0") } { print }' \
+	    runs/manifest-1.0.txt >$(MANIFEST_TEST)/altered.txt
+	$(EXPECT_FAIL) manifest_1.0 $(MANIFEST_TEST)/altered.log -- \
+	    $(RELEASE_MANIFEST) compare --release 1.0 --build $(BUILD) $(MANIFEST_TEST)/altered.txt
+	grep -q '^manifest_1.0: differs: rumonge_bfn_ss.lib: .* the record has ' $(MANIFEST_TEST)/altered.log
+	sed 's|  rumonge_bfn/final.gds$$|  rumonge_bfn/missing.gds|' runs/manifest-1.0.txt >$(MANIFEST_TEST)/missing.txt
+	$(EXPECT_FAIL) manifest_1.0 $(MANIFEST_TEST)/missing.log -- \
+	    $(RELEASE_MANIFEST) compare --release 1.0 --build $(BUILD) $(MANIFEST_TEST)/missing.txt
+	grep -q '^manifest_1.0: differs: rumonge_bfn.gds: no file ' $(MANIFEST_TEST)/missing.log
+	{ cat runs/manifest-1.0.txt; echo "rumonge_bfn.def build/rumonge_bfn/final.def"; } >$(MANIFEST_TEST)/unread.txt
+	$(EXPECT_FAIL) manifest_1.0 $(MANIFEST_TEST)/unread.log -- \
+	    $(RELEASE_MANIFEST) compare --release 1.0 --build $(BUILD) $(MANIFEST_TEST)/unread.txt
+	grep -q "cannot read 'rumonge_bfn.def" $(MANIFEST_TEST)/unread.log
 
 # Sign-off checks that CI runs: the function group on the RTL with coverage
-# and mutants at both levels, and the early checks of each level's constraints and taps, on
-# the placed tile and on the top's synthesized netlist. A failing check stops
-# make.
+# and mutants on the tile, the frozen top and the newest ECO, and the early
+# checks of each level's constraints and taps, on the placed tile and on the
+# top's synthesized netlist. The restart ECO's function checks run as
+# ci-function-restart. A failing check stops make.
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= $(THREADS)
 CI_FUNCTION  ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci-model ci-function ci-early unit
+.PHONY: ci-model ci-function ci-function-restart ci-early unit
 ci-model:
 	python3 tests/test_model.py
 
@@ -90,9 +137,12 @@ unit:
 sim-odd-tiles:
 	BUILD=$(BUILD) THREADS=$(THREADS) scripts/sim_odd_tiles.sh
 
-ci-function: restart-src
+ci-function: symbol-src
 	$(SIGNOFF) run signoff/rumonge_bfn.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-function -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/beam_tile.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-function-tile -j $(SIGNOFF_JOBS)
+	cd $(SYMBOL_SRC) && python3 tests/test_model.py
+	$(SIGNOFF) run signoff/rumonge_bfn_symbol.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-function-symbol -j $(SIGNOFF_JOBS)
+ci-function-restart: restart-src
 	cd $(RESTART_SRC) && python3 tests/test_model.py
 	$(SIGNOFF) run signoff/rumonge_bfn_restart.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-function-restart -j $(SIGNOFF_JOBS)
 
@@ -105,20 +155,24 @@ ci-early: tile-stitch top-synth
 .PHONY: all ci test-checks
 all: tile $(TOP_ALL)
 ci: ci-model unit ci-function ci-tile $(TOP_CI) ci-early
-test-checks: test-check-floorplan test-flow-checks $(TOP_TEST_CHECKS)
+test-checks: test-check-floorplan test-flow-checks test-release-manifest $(TOP_TEST_CHECKS)
 
-# Every level from the committed sources, the released top and its restart
-# ECO, the sign-off command on all three, and the project's own checks on
-# the ECO's layout. Every step runs, and make fails if any did.
-# SIGNOFF_FLAGS=--release holds the runs to the release bars.
+# Every level from the committed sources, releases 1.0 and 1.1 and the
+# symbol ECO of release 1.2; the views of 1.0 and 1.1 against their
+# manifests; the sign-off command on the tile and on the symbol ECO; and the
+# project's own checks on the symbol ECO's layout. Every step runs, and make
+# fails if any did. SIGNOFF_FLAGS=--release holds the runs to the release
+# bars. The sign-off command runs on the top of 1.0 and on the restart ECO
+# of 1.1 as signoff-top and signoff-restart.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := signoff-tile signoff-top signoff-restart checks-restart
-.PHONY: signoff signoff-tile signoff-top signoff-restart
+SIGNOFF_STEPS := compare-1.0 compare-1.1 signoff-tile signoff-symbol checks-symbol
+.PHONY: signoff signoff-tile signoff-top signoff-restart signoff-symbol
 signoff: all top-bumps
+	-$(MAKE) compare-1.0; echo $$? >$(BUILD)/compare-1.0.status
+	-$(MAKE) compare-1.1; echo $$? >$(BUILD)/compare-1.1.status
 	-$(MAKE) signoff-tile; echo $$? >$(BUILD)/signoff-tile.status
-	-$(MAKE) signoff-top; echo $$? >$(BUILD)/signoff-top.status
-	-$(MAKE) signoff-restart; echo $$? >$(BUILD)/signoff-restart.status
-	-$(MAKE) -k checks-restart; echo $$? >$(BUILD)/checks-restart.status
+	-$(MAKE) signoff-symbol; echo $$? >$(BUILD)/signoff-symbol.status
+	-$(MAKE) -k checks-symbol; echo $$? >$(BUILD)/checks-symbol.status
 	@for step in $(SIGNOFF_STEPS); do grep -qx 0 $(BUILD)/$$step.status || { echo "signoff: $$step failed"; exit 1; }; done
 signoff-tile:
 	$(SIGNOFF) run signoff/beam_tile.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/beam_tile -j $(SIGNOFF_JOBS)
@@ -126,3 +180,5 @@ signoff-top:
 	$(SIGNOFF) run signoff/rumonge_bfn.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rumonge_bfn -j $(SIGNOFF_JOBS)
 signoff-restart:
 	$(SIGNOFF) run signoff/rumonge_bfn_restart.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rumonge_bfn_restart -j $(SIGNOFF_JOBS)
+signoff-symbol:
+	$(SIGNOFF) run signoff/rumonge_bfn_symbol.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rumonge_bfn_symbol -j $(SIGNOFF_JOBS)

@@ -41,7 +41,7 @@ restart_stage = $(STAGE) -d $(RESTART_TOP_DIR) -n $(1) \
     env FLOW_LEVEL=$(TOP) FLOW_STAGE=$(1) FLOW_BUILD=$(RESTART_TOP_DIR) FLOW_SDC=$(rumonge_bfn_SDC) \
         FLOW_SETTINGS=flow/top/settings.tcl RESTART_CONE=$(RESTART_TOP_DIR)/cone.tcl $(PNR_RUN) $(2)
 
-.PHONY: top-handoff restart-start restart-cone restart-eco restart-final restart-gds restart-abstract restart-picture restart
+.PHONY: top-handoff-1.1 restart-start restart-cone restart-eco restart-final restart-gds restart-abstract restart-picture restart
 
 # start: the top's database after the link input hold step
 restart-start: top-eco
@@ -94,8 +94,8 @@ restart-equivalence: restart-final restart-synth
 	    $(EQUIVALENCE_RUN) $(TOP) $(RESTART_TOP_DIR)/final.v $(RESTART_TOP_DIR)/stages $(RESTART_TOP_DIR)/equivalence $(RESTART_RTL)
 
 # Hand-off views of release 1.1, from the ECO, as top-handoff-1.0 gives
-# those of 1.0. The tile's views are those of 1.0, and the manifest gives
-# their checksums.
+# those of 1.0 and top-handoff those of the newest release. The tile's views
+# are those of 1.0, and the manifest gives their checksums.
 RESTART_HANDOFF := $(RESTART_TOP_DIR)/handoff
 RESTART_POWER_DIR = $(RESTART_CHECKS_DIR)/power
 RESTART_POWER_REPORTS = $(RESTART_POWER_DIR)/power_summary.txt $(RESTART_POWER_DIR)/power/beam_tile.power.rpt \
@@ -119,7 +119,7 @@ restart-views: restart-gds restart-abstract
 	@$(call restart_timing,func_ff)
 	@$(call restart_timing,shift_ss)
 	@$(call restart_timing,shift_ff)
-top-handoff: tile-handoff restart-views check-power-restart
+top-handoff-1.1: tile-handoff restart-views check-power-restart
 	@mkdir -p $(RESTART_HANDOFF)/power
 	cp -p $(RESTART_POWER_REPORTS) $(RESTART_HANDOFF)/power/
 	$(PYTHON) scripts/handoff_manifest.py --folder $(RESTART_HANDOFF) --title "rumonge_bfn hand-off, release 1.1 (restart ECO)" \
@@ -137,4 +137,4 @@ top-handoff: tile-handoff restart-views check-power-restart
 	    --note "Read as they stand, the mode SDC files give the constraints that sign-off times. The flow sets flow_timing_view to write the Liberty views without port drivers." \
 	    --note "Power figures are estimates: the SRAMs have a typical-only model."
 
-TOP_ALL += restart restart-equivalence top-handoff
+TOP_ALL += restart restart-equivalence

@@ -52,3 +52,18 @@ rumonge_bfn_restart,setup_slack_ns,0.024706
 rumonge_bfn_restart,synth_cells,12385
 rumonge_bfn_restart,timed_endpoints,25262
 rumonge_bfn_restart,wire_length_um,499996
+rumonge_bfn_symbol,bench_cycles,7900
+rumonge_bfn_symbol,bench_latency_cycles,19
+rumonge_bfn_symbol,bench_steady_end_ns,6126.5
+rumonge_bfn_symbol,bench_steady_start_ns,2833.7
+rumonge_bfn_symbol,bench_subcarriers_per_us,140.61
+rumonge_bfn_symbol,cell_area_um2,3902.15
+rumonge_bfn_symbol,core_area_um2,134907
+rumonge_bfn_symbol,die_area_um2,138167
+rumonge_bfn_symbol,hold_slack_ns,0.007266
+rumonge_bfn_symbol,period_ns,0.889
+rumonge_bfn_symbol,power_mw,144.857
+rumonge_bfn_symbol,setup_slack_ns,0.024541
+rumonge_bfn_symbol,synth_cells,12516
+rumonge_bfn_symbol,timed_endpoints,25346
+rumonge_bfn_symbol,wire_length_um,516802

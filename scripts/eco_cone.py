@@ -227,11 +227,13 @@ def identifier(name):
     return "\\" + name + " "
 
 
-def write_cut(netlist, cells, drivers, sinks, combinational, names, path, side):
+def write_cut(netlist, cells, drivers, sinks, combinational, names, path, side, inputs=None, outputs=None):
     """The combinational block, with the cut points as ports named by names.
-    Its own nets get the side's prefix, so that only the ports pair up."""
-    inputs = sorted(set(drivers.values()))
-    outputs = sorted(sinks)
+    Its own nets get the side's prefix, so that only the ports pair up. A
+    cut input that this side lacks is left unread, and a cut output that it
+    lacks reads 0."""
+    inputs = sorted(inputs if inputs is not None else set(drivers.values()))
+    outputs = sorted(outputs if outputs is not None else sinks)
     lines = ["module cut(%s);" % ", ".join(names[point] for point in inputs + outputs)]
     for point in inputs:
         lines.append("  input %s;" % names[point])
@@ -247,7 +249,8 @@ def write_cut(netlist, cells, drivers, sinks, combinational, names, path, side):
         lines.append("  wire %s;" % identifier(side + "." + net))
     for net, point in sorted(drivers.items()):
         lines.append("  assign %s = %s;" % (identifier(side + "." + net), names[point]))
-    for point, net in sorted(sinks.items()):
+    for point in outputs:
+        net = sinks.get(point, "1'b0")
         source = net if net.startswith("1'b") else identifier(side + "." + net)
         lines.append("  assign %s = %s;" % (names[point], source))
     for name in combinational:
@@ -303,7 +306,7 @@ def differing_points(old, new, cells, old_cut_data, new_cut_data, rounds=8, widt
     import random
     generator = random.Random(1)
     mask = (1 << width) - 1
-    inputs = sorted(set(old_cut_data[0].values()))
+    inputs = sorted(set(old_cut_data[0].values()) | set(new_cut_data[0].values()))
     differ = set()
     for round_number in range(rounds):
         words = {}
@@ -403,6 +406,9 @@ def main():
     parser.add_argument("--macro-liberty", nargs="*", default=[], help="macros, read for their pins")
     parser.add_argument("--work", required=True)
     parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--added-registers", action="store_true",
+                        help="allow flops that only the new netlist has; their data inputs are endpoints, "
+                        "and their clocks are listed for the layout to join to its tree")
     parser.add_argument("--ignore-pins", nargs="*", default=[],
                         help="pins of cut cells left out, such as scan inputs")
     parser.add_argument("--tcl", required=True, help="patch for the database")
@@ -419,17 +425,34 @@ def main():
     # Cut points of both sides, under one set of port names
     old_points = set(old_drivers.values()) | set(old_sinks)
     new_points = set(new_drivers.values()) | set(new_sinks)
-    if set(old_drivers.values()) != set(new_drivers.values()):
-        missing = sorted(set(old_drivers.values()) ^ set(new_drivers.values()))
+    # Flops that only the new netlist has, when they are allowed: their
+    # outputs are new cut inputs, their data inputs new endpoints, and their
+    # clocks come from the layout's tree.
+    added = {}
+    if args.added_registers:
+        for name in new.order:
+            master = new.instances[name][0]
+            if name in old.instances or not cells[master]["stateful"]:
+                continue
+            pins = cells[master]["pins"]
+            if master.startswith(("ICG", "fakeram", "beam_tile")) or "CLK" not in pins or "D" not in pins:
+                die("%s (%s) is added, and only flops may be" % (name, master))
+            added[name] = master
+    added_points = {point for point in new_points if point.rpartition("/")[0] in added}
+    clock_points = {"%s/CLK" % name for name in added}
+    if set(old_drivers.values()) != set(new_drivers.values()) - added_points:
+        missing = sorted(set(old_drivers.values()) ^ (set(new_drivers.values()) - added_points))
         die("the cut inputs differ, for example %s" % ", ".join(missing[:5]))
-    if set(old_sinks) != set(new_sinks):
-        missing = sorted(set(old_sinks) ^ set(new_sinks))
+    if set(old_sinks) != set(new_sinks) - added_points:
+        missing = sorted(set(old_sinks) ^ (set(new_sinks) - added_points))
         die("the cut outputs differ, for example %s" % ", ".join(missing[:5]))
     names = {point: "p%d" % number for number, point in enumerate(sorted(old_points | new_points))}
     old_cut = Path(args.work) / "old_cut.v"
     new_cut = Path(args.work) / "new_cut.v"
-    write_cut(old, cells, old_drivers, old_sinks, old_comb, names, old_cut, "old")
-    write_cut(new, cells, new_drivers, new_sinks, new_comb, names, new_cut, "new")
+    cut_inputs = set(new_drivers.values())
+    cut_outputs = set(new_sinks) - clock_points
+    write_cut(old, cells, old_drivers, old_sinks, old_comb, names, old_cut, "old", cut_inputs, cut_outputs)
+    write_cut(new, cells, new_drivers, new_sinks, new_comb, names, new_cut, "new", cut_inputs, cut_outputs)
     changed, compared = changed_points(args.work, old_cut, new_cut, args.liberty, names)
     # Random vectors as well: an endpoint that they tell apart has changed,
     # whatever the proof says.
@@ -448,6 +471,8 @@ def main():
         print("eco_cone: %d more endpoints read other cut points: %s" %
               (len(moved - changed), ", ".join(sorted(moved - changed)[:8])))
     changed |= moved
+    # An added flop's clock is joined to the tree in the layout, not copied.
+    changed -= clock_points
     if not changed:
         die("no endpoint changed")
 
@@ -526,6 +551,22 @@ def main():
             instance, _, pin = point.rpartition("/")
             end_lines.append("{pin %s %s %s}" % (tcl(instance), tcl(pin), tcl(target)))
     lines.append("set eco_ends [list %s]" % " ".join(end_lines))
+    # Added flops come first in the layout, so that the cone's leaves find
+    # their outputs. Each names what drives its clock in the new netlist: a
+    # clock gate's output pin or a clock port.
+    if added:
+        flop_lines = []
+        for name in sorted(added, key=new.order.index):
+            source = new_drivers.get(new.instances[name][1]["CLK"][0])
+            if source is None:
+                die("the clock of %s has no cut point as its driver" % name)
+            if source.startswith("port:"):
+                clock = "port %s" % tcl(source[5:])
+            else:
+                instance, _, pin = source.rpartition("/")
+                clock = "pin %s %s" % (tcl(instance), tcl(pin))
+            flop_lines.append("{%s %s {%s}}" % (tcl(name), added[name], clock))
+        lines.append("set eco_flops [list %s]" % " ".join(flop_lines))
     Path(args.tcl).write_text("\n".join(lines) + "\n")
 
     masters = {}
@@ -537,10 +578,16 @@ def main():
         "cone cells: %d" % len(cone),
         "cone nets: %d" % len(cone_nets),
         "leaves: %d" % len(leaves),
+    ]
+    if args.added_registers:
+        report += ["added flops: %d" % len(added)]
+    report += [
         "",
         "changed endpoints:",
     ] + ["  " + point for point in sorted(changed)] + ["", "cone cells by master:"] + \
         ["  %5d %s" % (count, master) for master, count in sorted(masters.items())]
+    if added:
+        report += ["", "added flops:"] + ["  %s %s" % (name, added[name]) for name in sorted(added)]
     Path(args.report).write_text("\n".join(report) + "\n")
     print("eco_cone: %d of %d endpoints changed, cone of %d cells" % (len(changed), compared, len(cone)))
 

@@ -88,7 +88,12 @@ def main():
     if vias == 0:
         sys.exit("stream_gds: the layout has no vias")
 
-    layout.write(args.out)
+    # No timestamps, so that a rebuild of the same layout gives the same
+    # bytes and the release manifests can compare GDS by checksum.
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"stream_gds: {args.out}: top cell {top.name}, {len(list(top.each_inst()))} instances")
 
 
