@@ -552,7 +552,9 @@ discarded with its symbol like any other head, and it makes the restart's
 slot start add zero only when the start before it had index 13, because
 only then does it stand where symbol 0 begins. The restart's outcomes
 therefore stay those of the restart table, with a lost marker of symbol 0
-costing symbol 0.
+costing symbol 0. An upstream that leads by more than a symbol breaks the
+skew limit: when the start of symbol 1 also arrives before the first
+admission, the prestart rule trims it, and symbols 0 and 1 both add zero.
 
 At L = 1 every subcarrier starts a symbol, so the count finds a lost marker
 at the first subcarrier after any start, and no marker can be early. At L of
@@ -772,7 +774,10 @@ Requests that meet
        start and the receiver's count.
    * - lost start that becomes whole at the head within the three cycles
        before a local symbol start is admitted
-     - free, so that start may add zero or wait for its decision
+     - free, so that start may add zero at once or be decided by the next
+       upstream start. A local start that was already waiting when an
+       upstream start of known index reached the head is decided by the
+       pairing table.
    * - next_bank write against a slot start
      - the same rule, at slot starts
    * - credit pulse and word in one cycle

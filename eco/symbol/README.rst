@@ -91,3 +91,35 @@ Model
    symbol with lost starts, their discard with the rest of their symbol, and
    the zero for the next local symbol start. The receiver's count uses the
    SYMBOL_LEN in force at the beat at which an upstream start arrives.
+
+Testbench
+   ``tb.patch`` adds two runs and extends a third. Sign-off takes at most 12
+   runs, so the new ones follow existing runs in the same simulation
+   (``+test=slip,lost_marker`` and ``+test=registers,symbol_len``).
+
+   ``test=symbol_len`` computes whole symbols of 3456 subcarriers at
+   SYMBOL_LEN 0 from a slot start, then after 4095 is written in mid-slot,
+   and across a second slot start at 4095, word by word against the bench's
+   own arithmetic, which follows the model's rules. A 3457th subcarrier must
+   be dropped with ``STATUS.framing``, SYMBOL_LEN must read back as written,
+   and a lost ``up_sym`` after a whole symbol at each setting must set
+   ``STATUS.slip``, which shows that the receiver counts 3456 too.
+
+   ``test=lost_marker`` runs 31-symbol streams at SYMBOL_LEN 1, 127 and 128:
+   a reference with every marker present and starts held back 128
+   subcarriers, then markers lost at a middle symbol, at the first and the
+   last symbol of a slot and two in a row, with the upstream 128 behind and
+   then 100 ahead, and a symbol five subcarriers short on both nodes, whose
+   marker comes early by the receiver's count. At 3456 it runs a reference
+   and one lost start each behind and ahead. It adds an upstream symbol
+   longer than SYMBOL_LEN, five restarts with lost starts before the first
+   admission, and a core reset, a link-down and a fabric reset during a
+   recovery, each with a register write at the first edge after the reset.
+   Every case counts the symbols that lose upstream sums (one for each lost
+   marker, neighbours in full) and checks that no subcarrier waits longer
+   than the reference 128 behind, plus two cycles.
+
+   ``test=slip`` gains a lost marker in running at SYMBOL_LEN 240, behind
+   and ahead, with the same bounds. The upstream node of the bench now
+   drives a random ``up_sym_index`` on words without ``up_sym``.
+
