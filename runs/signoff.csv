@@ -60,7 +60,10 @@ rumonge_bfn_symbol,bench_subcarriers_per_us,140.61
 rumonge_bfn_symbol,cell_area_um2,3902.15
 rumonge_bfn_symbol,core_area_um2,134907
 rumonge_bfn_symbol,die_area_um2,138167
+rumonge_bfn_symbol,excepted_endpoints,1356
+rumonge_bfn_symbol,exceptions,19
 rumonge_bfn_symbol,hold_slack_ns,0.007266
+rumonge_bfn_symbol,max_delays_ns,0.889
 rumonge_bfn_symbol,period_ns,0.889
 rumonge_bfn_symbol,power_mw,144.857
 rumonge_bfn_symbol,setup_slack_ns,0.024541
