@@ -232,7 +232,8 @@ specification, the model and the RTL patch before the patch was first run.
        symbol and queues a lost start at the count, and the next local
        symbol start adds zero once it is discarded (rows M1 to M5).
      - ``test=slip``, ``test=lost_marker``
-     - open, release 1.2 runs to come
+     - passes, signoff-symbol-2; a lost marker waited 1,033 cycles
+       against 1,032 for the upstream 128 behind (2,945 in release 1.1)
    * - E3
      - With SYMBOL_LEN 8 and the upstream 20 behind, a whole slot fits in the
        buffer before the first admission, so the slot start pairs with the
@@ -396,7 +397,7 @@ it found.
        keeps, including those that the pairing discards later.
      - ``test=lost_marker`` (two lost in a row at 128 and 3456, ahead and
        behind), model test ``test_two_lost_markers_in_a_row``
-     - open, release 1.2 runs to come
+     - passes, signoff-symbol-2 and the model tests of the patched copy
    * - M2
      - A core reset with the receiver synchronized on symbol 12 and the
        marker of symbol 13 lost: the lost start set the zero for the next
@@ -408,7 +409,7 @@ it found.
        only when the known start before it had index 13.
      - ``test=lost_marker`` (core reset with the marker of 13 lost),
        model test ``test_lost_marker_of_symbol_13_before_the_restart``
-     - open, release 1.2 runs to come
+     - passes, signoff-symbol-2 and the model tests of the patched copy
    * - M3
      - An upstream node set one subcarrier longer than this node loses every
        symbol, where release 1.1 discarded the extra subcarrier and paired
@@ -433,7 +434,7 @@ it found.
        start is taken. "When registers take effect" has a row for it and
        "Requests that meet" makes the arrival cycle free.
      - model test ``test_count_takes_the_length_in_force_at_each_upstream_start``
-     - open, release 1.2 runs to come
+     - passes, the model tests of the patched copy
    * - M5
      - At SYMBOL_LEN 8 behind an upstream set to 3456 a lost start comes
        every 8 subcarriers, more than the queue of 8 starts holds.

@@ -5,13 +5,15 @@ rumonge-bfn integration notes
 its datapath at 1.125 GHz (``core_clk``, 889 ps) and its AHB-Lite slave at
 250 MHz (``fabric_clk``), and it holds 16 placements of the hardened
 partition ``beam_tile`` (62.802 x 41.850 um) and eight SRAM macros. These
-notes describe release 1.1, the restart ECO on the released layout of 1.0.
-Its top passed sign-off under the release bars in signoff-restart-3 and the
-tile in signoff-tile-9, both from ``make signoff`` of release 1.1. Every
-figure below comes from those two runs unless its line names another. The
-clock table and the comparison of the timing model with the reports were
-read on release 1.0's layout and were not read again for 1.1; the ECO
-changed no clock net and left the clock tree as it was. These notes give what the chip must provide around
+notes were written for release 1.1, the restart ECO on the released layout
+of 1.0, whose top passed sign-off under the release bars in
+signoff-restart-3 and the tile in signoff-tile-9. Every figure below comes
+from those two runs unless its line names another. Release 1.2, the symbol
+ECO on 1.1's layout, keeps the ports, pins, outline and placement and adds
+21 flops on existing clock leaves. Its top passed in signoff-symbol-2 at
++24.5 ps of setup and +7.3 ps of hold, and the figures here were not read
+again for it. The clock table and the comparison of the timing model with
+the reports were read on release 1.0's layout. These notes give what the chip must provide around
 the block. What the ports do cycle by cycle is in the rumonge-bfn interface
 specification, and the sizes and margins are derived in the rumonge-bfn
 plan.
@@ -20,11 +22,14 @@ Hand-off views
 --------------
 
 ``make tile-handoff`` writes the tile's views to ``build/beam_tile/handoff/``
-and ``make top-handoff`` writes the top's views of release 1.1, the restart
-ECO on the released layout, to ``build/restart/rumonge_bfn/handoff/``,
-building the tile's first. The tile is the same in both releases. The views
-of release 1.0 stay buildable with ``make top-handoff-1.0``, which writes them
-to ``build/rumonge_bfn/handoff/``. Each folder holds a manifest that lists
+and ``make top-handoff`` writes the top's views of release 1.2, the symbol
+ECO, to ``build/symbol/rumonge_bfn/handoff/``, building the tile's first.
+The tile is the same in every release. The views of release 1.1 stay
+buildable with ``make top-handoff-1.1`` (``build/restart/rumonge_bfn/handoff/``)
+and those of release 1.0 with ``make top-handoff-1.0``
+(``build/rumonge_bfn/handoff/``). ``runs/manifest-1.0.txt`` and
+``runs/manifest-1.1.txt`` hold the checksums of the netlist, GDS, LEF,
+Liberty and SPEF of both earlier releases. Each folder holds a manifest that lists
 every file with its checksum, so a delivery can be checked against its
 build, and the 1.1 manifest also gives the checksums of the tile's GDS,
 Liberty and LEF that it was built with.

@@ -232,6 +232,18 @@ the paths, the diagnosis and the fix that followed.
      - 0
      - 0
      - 1,443 cells added, 560 removed, 0 moved, 2,591 nets rerouted
+   * - top-route-13
+     - 5fad7cc (the symbol patch after the restart patch)
+     - rumonge_bfn
+     - symbol ECO on top-route-12's route, 21 scan flops added, through GDS
+       and views, SIGNOFF PASS (signoff-symbol-2)
+     - 0 (worst +5.0 at global route, +21.9 routed; sign-off +24.5)
+     - 0
+     - +7.7 at global route, +7.1 routed (sign-off +7.3)
+     - 0
+     - 0
+     - 2,190 cells added, 1,523 removed, 0 moved, 4,534 nets rerouted
+       (sign-off)
 
 The top's runs 4 to 7 were built from a working tree that held a change to
 the collection unit's hand-over from the alignment buffer before it was
@@ -257,4 +269,13 @@ views that it built. ``eco-restart.rst`` records the restart ECO of release
 signoff-top-7 and signoff-restart-1 from a first clean run at d595601,
 signoff-restart-2 with ``--record``, and signoff-tile-9, signoff-top-8 and
 signoff-restart-3 from the release run; ``eco-restart.png`` draws its
-layout from the DEF with the added cells marked.
+layout from the DEF with the added cells marked. ``eco-symbol.rst`` records
+the symbol ECO of release 1.2 (top-route-13) and ``make signoff`` of that
+release, with signoff-tile-10 and signoff-symbol-1 from the release run,
+the record rows written by two partial runs with ``--record``, and
+signoff-symbol-2, the sign-off command run again with the release bars on
+the same build once the record was whole; ``eco-symbol.png`` draws its
+layout with the added cells and flops marked. ``manifest-1.0.txt`` and
+``manifest-1.1.txt`` are the hand-off manifests of releases 1.0 and 1.1,
+written by ``scripts/release_manifest.py`` (``make manifest-1.0``,
+``make manifest-1.1``).
