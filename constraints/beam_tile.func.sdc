@@ -1,7 +1,13 @@
 # beam_tile, functional mode (ps, fF)
 
+# Core clock period. A speed grade's constraints set core_period before they
+# read this file, and the budgets below that follow the period go with it.
+if {![info exists ::core_period]} {
+    set ::core_period 889
+}
+
 # core clock
-create_clock -name core_clk -period 889 [get_ports core_clk]
+create_clock -name core_clk -period $::core_period [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -38,8 +44,9 @@ set_output_delay {*}$outside -max 450 $gather_outputs
 set_output_delay {*}$outside -min 0 $gather_outputs
 
 # scan ports, half the period outside
+set scan_budget [expr {$::core_period / 2.0}]
 set scan_inputs [get_ports {scan_en scan_in}]
-set_input_delay {*}$outside -max 444.5 $scan_inputs
+set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 444.5 [get_ports scan_out]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]

@@ -2,8 +2,14 @@
 
 source /opt/signoff/sdc.tcl
 
+# Core clock period. A speed grade's constraints set core_period before they
+# read this file, and the budgets below that follow the period go with it.
+if {![info exists ::core_period]} {
+    set ::core_period 889
+}
+
 # clocks
-create_clock -name core_clk -period 889 [get_ports core_clk]
+create_clock -name core_clk -period $::core_period [get_ports core_clk]
 create_clock -name fabric_clk -period 4000 [get_ports fabric_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -40,20 +46,24 @@ set_input_delay {*}$core_outside -min 0 $antenna_inputs
 set_output_delay {*}$core_outside -max 400 [get_ports ant_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports ant_ready]
 
+# Both links leave 35% of the core period inside the block; the 65% outside
+# is rounded up to the next picosecond (578 at 889 ps, 542 at 833 ps).
+set link_budget [expr {int(ceil(0.65 * $::core_period))}]
+
 # upstream link
 set upstream_inputs [get_ports {up_valid up_sym up_sym_index[*] up_data[*] up_tx_online}]
 set upstream_outputs [get_ports {up_credit up_rx_online}]
-set_input_delay {*}$core_outside -max 578 $upstream_inputs
+set_input_delay {*}$core_outside -max $link_budget $upstream_inputs
 set_input_delay {*}$core_outside -min 0 $upstream_inputs
-set_output_delay {*}$core_outside -max 578 $upstream_outputs
+set_output_delay {*}$core_outside -max $link_budget $upstream_outputs
 set_output_delay {*}$core_outside -min 0 $upstream_outputs
 
 # downstream link
 set downstream_inputs [get_ports {dn_credit dn_rx_online}]
 set downstream_outputs [get_ports {dn_valid dn_sym dn_sym_index[*] dn_data[*] dn_tx_online}]
-set_input_delay {*}$core_outside -max 578 $downstream_inputs
+set_input_delay {*}$core_outside -max $link_budget $downstream_inputs
 set_input_delay {*}$core_outside -min 0 $downstream_inputs
-set_output_delay {*}$core_outside -max 578 $downstream_outputs
+set_output_delay {*}$core_outside -max $link_budget $downstream_outputs
 set_output_delay {*}$core_outside -min 0 $downstream_outputs
 
 # AHB-Lite, 45% of the fabric period
@@ -74,9 +84,10 @@ for {set chain 0} {$chain < $fabric_chain} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_outside -max 444.5 [get_ports $core_scan_in]
+set core_scan_budget [expr {$::core_period / 2.0}]
+set_input_delay {*}$core_outside -max $core_scan_budget [get_ports $core_scan_in]
 set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_outside -max 444.5 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -max $core_scan_budget [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$fabric_outside -max 2000 [get_ports "scan_in\[$fabric_chain\]"]
 set_input_delay {*}$fabric_outside -min 0 [get_ports "scan_in\[$fabric_chain\]"]
@@ -105,7 +116,7 @@ set_false_path -setup -to [get_ports {scan_out[*]}]
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock fabric_clk 0 [get_ports fabric_rst_n]
 set raw_resets [get_ports {core_rst_n fabric_rst_n}]
-set_max_delay 889 -ignore_clock_latency -from $raw_resets
+set_max_delay $::core_period -ignore_clock_latency -from $raw_resets
 set_false_path -hold -from $raw_resets
 
 # clock-domain crossings
@@ -117,9 +128,9 @@ set_false_path -hold -from $raw_resets
 # hold does not apply between asynchronous clocks.
 set synchronizer_inputs [get_pins {*.sync_first*/D}]
 set held_captures [get_pins {u_control.u_config_receiver.config_word*/D u_control.u_row_receiver.*row_word*/D u_control.u_row_receiver.wrow_row*/D}]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks fabric_clk] -to $synchronizer_inputs
-set_max_delay 889 -ignore_clock_latency -from [get_clocks core_clk] -to $synchronizer_inputs
-set_max_delay 889 -ignore_clock_latency -from [get_clocks fabric_clk] -to $held_captures
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to $synchronizer_inputs
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks core_clk] -to $synchronizer_inputs
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to $held_captures
 set_false_path -hold -from [get_clocks fabric_clk] -to $synchronizer_inputs
 set_false_path -hold -from [get_clocks core_clk] -to $synchronizer_inputs
 set_false_path -hold -from [get_clocks fabric_clk] -to $held_captures

@@ -65,6 +65,12 @@ set_input_delay {*}$fabric_outside -min 0 [get_ports "scan_in\[$fabric_chain\]"]
 set_output_delay {*}$fabric_outside -max 3000 [get_ports "scan_out\[$fabric_chain\]"]
 set_output_delay {*}$fabric_outside -min 0 [get_ports "scan_out\[$fabric_chain\]"]
 
+# Core clock period. A speed grade's constraints set core_period before they
+# read this file, and the budgets below that follow the period go with it.
+if {![info exists ::core_period]} {
+    set ::core_period 889
+}
+
 # clock-domain crossings
 # Chains stay within one clock, so no shift path crosses. The functional
 # crossings stay in this mode's timing, into the synchronizers' first stages
@@ -73,9 +79,9 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports "scan_out\[$fabric_chain\]
 # asynchronous clocks.
 set synchronizer_inputs [get_pins {*.sync_first*/D}]
 set held_captures [get_pins {u_control.u_config_receiver.config_word*/D u_control.u_row_receiver.*row_word*/D u_control.u_row_receiver.wrow_row*/D}]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks fabric_clk] -to $synchronizer_inputs
-set_max_delay 889 -ignore_clock_latency -from [get_clocks core_clk] -to $synchronizer_inputs
-set_max_delay 889 -ignore_clock_latency -from [get_clocks fabric_clk] -to $held_captures
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to $synchronizer_inputs
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks core_clk] -to $synchronizer_inputs
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to $held_captures
 set_false_path -hold -from [get_clocks fabric_clk] -to $synchronizer_inputs
 set_false_path -hold -from [get_clocks core_clk] -to $synchronizer_inputs
 set_false_path -hold -from [get_clocks fabric_clk] -to $held_captures
