@@ -13,8 +13,17 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
-# threshold flavours of the cells; SLVT may be added, up to 28% of the cells
-VT_FLAVOURS ?= RVT LVT
+# Speed grade: empty for the released 1.125 GHz levels, 1200mhz for the
+# 1.2 GHz grade, which flow/grade.mk builds in a folder of its own with the
+# grade's constraints and settings files (NAME_1200mhz).
+GRADE ?=
+grade_suffix := $(if $(GRADE),_$(GRADE))
+
+# Threshold flavours of the cells. The grade also reads SLVT, which only
+# setup repair may place, on the paths that fail (flow/common.tcl), up to
+# 28% of the cells.
+VT_FLAVOURS ?= RVT LVT $(if $(GRADE),SLVT)
+SLVT_REPAIR_CELLS := $(if $(GRADE),*_ASAP7_75t_SL)
 kit_libs = $(foreach vt,$(VT_FLAVOURS), \
     $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
@@ -32,41 +41,59 @@ PYTHON ?= python3
 
 # Flops without a scan twin, scan flops (swapped in after the floorplan),
 # negative-edge flops and latches stay out of synthesis and repair.
-DONT_USE_CELLS := SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+DONT_USE_CELLS := SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* $(SLVT_REPAIR_CELLS)
 
 # helper for port budgets against the mean clock arrival
 SDC_HELPER_DIR := /opt/signoff
 
 # These settings reach every tool, and a change of any of them redoes the stages.
-STAGE_ENV := PLATFORM_DIR TECH_LEF CELL_LEFS LIBS_SS LIBS_FF LIBS_TT DONT_USE_CELLS SDC_HELPER_DIR
+STAGE_ENV := PLATFORM_DIR TECH_LEF CELL_LEFS LIBS_SS LIBS_FF LIBS_TT DONT_USE_CELLS SDC_HELPER_DIR \
+    $(if $(GRADE),GRADE SLVT_REPAIR_CELLS)
 export THREADS STAGE_ENV $(STAGE_ENV)
 
 FLOW_COMMON := flow/common.tcl tools/tools.mk $(PNR_TOOL_SCRIPT)
 
 # One layout stage of a level: $(call pnr_stage,LEVEL,FLOW_DIR,STAGE,INPUTS,OUTPUTS[,SCRIPT])
 # runs flow/FLOW_DIR/SCRIPT.tcl (default STAGE) on the level's settings and constraints.
+# A grade's settings file reads the level's own first.
 stage_script = flow/$(2)/$(if $(6),$(6),$(3)).tcl
+level_settings = flow/$(1)/settings$(grade_suffix).tcl
 pnr_stage = $(STAGE) -d $(BUILD)/$(1) -n $(3) \
-    -i "$(stage_script) flow/$(2)/settings.tcl $($(1)_SDC) $(FLOW_COMMON) $(4)" -o "$(5)" -- \
+    -i "$(stage_script) flow/$(2)/settings.tcl $(if $(GRADE),$(call level_settings,$(2))) $($(1)_SDC) $($(1)_SDC_BASE) $(FLOW_COMMON) $(4)" -o "$(5)" -- \
     env FLOW_LEVEL=$(1) FLOW_STAGE=$(3) FLOW_BUILD=$(BUILD)/$(1) FLOW_SDC=$($(1)_SDC) \
-        FLOW_SETTINGS=flow/$(2)/settings.tcl $(PNR_RUN) $(stage_script)
+        FLOW_SETTINGS=$(call level_settings,$(2)) $(PNR_RUN) $(stage_script)
 
 # Synthesis of a level: $(call synth_stage,LEVEL,FILES,BLACKBOXES,MACRO_LIBS)
 synth_stage = $(STAGE) -d $(BUILD)/$(1) -n synth \
-    -i "$(2) $(4) $($(1)_SDC) tools/synth.tcl tools/tools.mk" -o "$(BUILD)/$(1)/synth.v" -- \
+    -i "$(2) $(4) $($(1)_SDC) $($(1)_SDC_BASE) tools/synth.tcl tools/tools.mk" -o "$(BUILD)/$(1)/synth.v" -- \
     env SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$($(1)_SDC) \
         SYNTH_BLACKBOXES="$(3)" SYNTH_MACRO_LIBS="$(4)" $(SYNTH_RUN)
 
 # Floorplan and scan targets of a level: $(call floorplan_check,LEVEL,FLOW_DIR,DATABASE[,STAGE_DIR]),
 # with its stamp and log in STAGE_DIR, by default the level's build folder
 floorplan_check = $(STAGE) -d $(if $(4),$(4),$(BUILD)/$(1)) -n floorplan_check -o "" \
-    -i "scripts/check_floorplan.tcl flow/$(2)/settings.tcl $(3)" -- \
-    env CHECK_LEVEL=$(1) CHECK_DB=$(3) CHECK_SETTINGS=flow/$(2)/settings.tcl $(PNR_RUN) scripts/check_floorplan.tcl
+    -i "scripts/check_floorplan.tcl flow/$(2)/settings.tcl $(if $(GRADE),$(call level_settings,$(2))) $(3)" -- \
+    env CHECK_LEVEL=$(1) CHECK_DB=$(3) CHECK_SETTINGS=$(call level_settings,$(2)) $(PNR_RUN) scripts/check_floorplan.tcl
+
+# Timing of a saved stage, by endpoint and with its worst paths, into the
+# level's reports/report_FROM.paths.rpt: make stage-report LEVEL=top FROM=groute
+LEVEL ?= top
+FROM  ?= groute
+stage_level = $(if $(filter top,$(LEVEL)),rumonge_bfn,beam_tile)
+.PHONY: stage-report
+stage-report:
+	rm -f $(BUILD)/$(stage_level)/reports/report_$(FROM).paths.rpt
+	env FLOW_LEVEL=$(stage_level) FLOW_STAGE=report_$(FROM) FLOW_BUILD=$(BUILD)/$(stage_level) \
+	    FLOW_SDC=$($(stage_level)_SDC) FLOW_SETTINGS=$(call level_settings,$(LEVEL)) REPORT_FROM=$(FROM) REPORT_TO='$(TO)' \
+	    $(PNR_RUN) flow/$(LEVEL)/report.tcl
 
 include flow/tile.mk
 -include flow/top.mk
 -include flow/restart.mk
 -include flow/symbol.mk
+-include flow/grade.mk
+-include flow/grade_gap.mk
+-include flow/grade_checks.mk
 include flow/checks.mk
 -include flow/restart_checks.mk
 -include flow/symbol_checks.mk

@@ -36,6 +36,36 @@ proc flow_options {command} {
     return [::tool_options $command]
 }
 
+# A speed grade gives its SLVT cells to setup repair alone, so that they go
+# only onto the paths that it repairs. Every other step keeps them out as
+# cells not to use, and hold repair runs after setup repair as it did.
+if {[info exists ::env(SLVT_REPAIR_CELLS)] && $::env(SLVT_REPAIR_CELLS) ne ""} {
+    rename ::repair_timing ::flow_repair_timing
+    proc ::repair_timing {args} {
+        set setup_args {}
+        set hold_args {}
+        for {set index 0} {$index < [llength $args]} {incr index} {
+            set word [lindex $args $index]
+            switch -- $word {
+                -setup - -hold {}
+                -hold_margin { lappend hold_args $word [lindex $args [incr index]] }
+                -setup_margin - -max_passes - -repair_tns - -max_utilization {
+                    lappend setup_args $word [lindex $args [incr index]]
+                }
+                default { lappend setup_args $word }
+            }
+        }
+        if {"-hold" ni $args} {
+            unset_dont_use $::env(SLVT_REPAIR_CELLS)
+            ::flow_repair_timing -setup {*}$setup_args
+            set_dont_use $::env(SLVT_REPAIR_CELLS)
+        }
+        if {"-setup" ni $args} {
+            ::flow_repair_timing -hold {*}$hold_args
+        }
+    }
+}
+
 proc flow_read_kit {} {
     read_lef $::env(TECH_LEF)
     foreach lef $::env(CELL_LEFS) {

@@ -7,7 +7,8 @@
 set mode [lindex [split $stage _] end-1]
 set handoff_dir $build_dir/handoff
 set spef $handoff_dir/${level}_$corner.spef
-set sdc constraints/$level.$mode.sdc
+set grade [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? "_$::env(GRADE)" : ""}]
+set sdc constraints/$level$grade.$mode.sdc
 set name ${level}_${mode}_$corner
 file mkdir $handoff_dir/timing
 

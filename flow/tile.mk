@@ -3,7 +3,8 @@
 TILE          := beam_tile
 TILE_DIR      := $(BUILD)/$(TILE)
 TILE_RTL      ?= rtl/beam_tile.sv $(sort $(wildcard rtl/tile_*.sv)) rtl/bfn_clock_gate.sv
-beam_tile_SDC := constraints/beam_tile.func.sdc
+beam_tile_SDC := constraints/beam_tile$(grade_suffix).func.sdc
+beam_tile_SDC_BASE := $(if $(GRADE),constraints/beam_tile.func.sdc)
 
 .PHONY: tile tile-synth tile-floorplan tile-scan tile-place tile-stitch tile-checks tile-placed \
         tile-cts tile-groute tile-route tile-eco tile-final tile-gds tile-typical tile-picture \
@@ -80,9 +81,9 @@ tile-abstract: tile-final
 # not changed are left as they are, since the top's sign-off reads the
 # tile's views from here.
 TILE_HANDOFF := $(TILE_DIR)/handoff
-TILE_MODE_SDC := constraints/beam_tile.func.sdc constraints/beam_tile.shift.sdc
+TILE_MODE_SDC := $(foreach mode,func shift,constraints/beam_tile$(grade_suffix).$(mode).sdc $(if $(GRADE),constraints/beam_tile.$(mode).sdc))
 TILE_TIMING := func_ss func_ff shift_ss shift_ff
-tile_timing = $(call pnr_stage,$(TILE),tile,timing_$(1),flow/handoff.tcl constraints/beam_tile.shift.sdc $(SDC_HELPER_DIR)/sdc.tcl \
+tile_timing = $(call pnr_stage,$(TILE),tile,timing_$(1),flow/handoff.tcl $(filter-out $(beam_tile_SDC) $(beam_tile_SDC_BASE),$(TILE_MODE_SDC)) $(SDC_HELPER_DIR)/sdc.tcl \
     $(TILE_DIR)/final.odb $(TILE_HANDOFF)/beam_tile_$(lastword $(subst _, ,$(1))).spef, \
     $(TILE_HANDOFF)/timing/beam_tile_$(1).rpt $(TILE_HANDOFF)/timing/beam_tile_$(1).sdc,handoff)
 tile-handoff: tile-gds tile-abstract

@@ -3,8 +3,9 @@
 TOP           := rumonge_bfn
 TOP_DIR       := $(BUILD)/$(TOP)
 TOP_RTL       ?= $(sort $(wildcard rtl/*.sv))
-rumonge_bfn_SDC := constraints/rumonge_bfn.func.sdc
-TOP_SHIFT_SDC := constraints/rumonge_bfn.shift.sdc
+rumonge_bfn_SDC := constraints/rumonge_bfn$(grade_suffix).func.sdc
+rumonge_bfn_SDC_BASE := $(if $(GRADE),constraints/rumonge_bfn.func.sdc constraints/rumonge_bfn.shift.sdc)
+TOP_SHIFT_SDC := constraints/rumonge_bfn$(grade_suffix).shift.sdc
 export TOP_SHIFT_SDC
 
 # The tile enters as its abstract and its slow-corner timing view, from the
@@ -73,7 +74,7 @@ TOP_ALL := top
 TOP_CI := top-synth
 
 # back end: clock tree, routing, ECO, fill, GDS and hand-off views
-TOP_BACK := $(TOP_FLOW) $(TOP_MACRO_LIBS_FF) $(TOP_SHIFT_SDC)
+TOP_BACK := $(TOP_FLOW) $(TOP_MACRO_LIBS_FF) $(TOP_SHIFT_SDC) flow/top/link_steps.tcl
 
 top-cts: top-placed
 	@$(call pnr_stage,$(TOP),top,cts,$(TOP_BACK) flow/top/clock_plan.tcl $(TOP_DIR)/placed.odb,$(TOP_DIR)/cts.odb)
@@ -120,7 +121,7 @@ top-abstract: top-final
 # have not changed are left as they are, and the power reports keep the time
 # at which the check wrote them.
 TOP_HANDOFF := $(TOP_DIR)/handoff
-TOP_MODE_SDC := $(rumonge_bfn_SDC) $(TOP_SHIFT_SDC)
+TOP_MODE_SDC := $(rumonge_bfn_SDC) $(TOP_SHIFT_SDC) $(rumonge_bfn_SDC_BASE)
 TOP_TIMING := func_ss func_ff shift_ss shift_ff
 TOP_POWER_REPORTS = $(POWER_DIR)/power_summary.txt $(POWER_DIR)/power/beam_tile.power.rpt \
     $(POWER_DIR)/power/rumonge_bfn.power.rpt

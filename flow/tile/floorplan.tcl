@@ -28,6 +28,21 @@ set cells [llength [[ord::get_db_block] getInsts]]
 set placed_area [expr {$cell_area * (1 + $placement_growth)}]
 lassign [flow_outline $placed_area $utilization $aspect $core_margins] \
     die_width die_height core_width core_height rows tap_area used
+
+# A speed grade keeps the released outline, so that a chip can take either
+# grade in the same place, and its cells fill the core to what they need.
+if {[info exists fixed_outline]} {
+    lassign $fixed_outline die_width die_height
+    lassign $core_margins bottom top left right
+    set core_width [expr {$die_width - $left - $right}]
+    set core_height [expr {$die_height - $bottom - $top}]
+    set rows [expr {int(round($core_height / $row_height))}]
+    set tap_area [expr {$rows * (ceil($core_width / $tap_distance) + 2) * $site_width * $row_height}]
+    set used [expr {($placed_area + $tap_area) / ($core_width * $core_height)}]
+    if {$used > $fixed_outline_utilization} {
+        error "the fixed outline is filled to [format %.2f [expr {100 * $used}]]%, over $fixed_outline_utilization"
+    }
+}
 flow_figure cells $cells
 flow_figure flops $flops
 flow_figure cell_area_um2 [format %.1f $cell_area]

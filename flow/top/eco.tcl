@@ -48,87 +48,17 @@ proc unchanged {inst} {
 
 global_route -start_incremental
 
-# Link input hold cells
-#
-# Hold repair pads the link inputs for FF, and on some of them the padding
-# costs the setup at SS that these paths have least of. Each path under the
-# setup aim gets one hold cell a size faster: of the cells on its worst
-# path, the one whose step gains most setup while every endpoint behind it
-# keeps the hold floor. Each step is timed on the extracted wires and taken
-# back if it fails either test. The flow's timer reads hold on these paths
-# 1 to 2 ps under sign-off, so a floor of 9.5 ps here keeps about 10.5 there.
-set link_setup_aim 25.0
-set link_hold_floor 9.5
+# Link input hold cells, one size faster where the padding costs setup
+# (flow/top/link_steps.tcl). The flow's timer reads hold on these paths 1 to
+# 2 ps under sign-off, so the settings' floor of 9.5 ps keeps about 10.5 there.
+source flow/top/link_steps.tcl
 set link_ports [get_ports -filter "direction == input" {up_* dn_credit dn_rx_online}]
 set link_ends [get_fanout -from $link_ports -endpoints_only -flat]
-
-proc link_slacks {ends} {
-    set setup 1e9
-    set hold 1e9
-    foreach pin $ends {
-        set setup [expr {min($setup, [get_property $pin slack_max])}]
-        set hold [expr {min($hold, [get_property $pin slack_min])}]
-    }
-    return [list [format %.1f $setup] [format %.1f $hold]]
-}
-
-proc faster_hold_cell {master} {
-    if {[regexp {^HB([2-4])xp67_(ASAP7_75t_.*)$} $master -> size flavour]} {
-        return HB[expr {$size - 1}]xp67_$flavour
-    }
-    if {[regexp {^HB1xp67_(ASAP7_75t_.*)$} $master -> flavour]} {
-        return BUFx2_$flavour
-    }
-    return ""
-}
-
 lassign [link_slacks $link_ends] link_setup link_hold
 flow_figure link_setup_before_ps $link_setup
 flow_figure link_hold_before_ps $link_hold
-
-set stepped {}
-set grown 0
-set steps_report [open $build_dir/reports/eco.link_steps.rpt w]
-foreach entry [lsort -real -index 1 [lmap pin $link_ends { list $pin [get_property $pin slack_max] }]] {
-    set end [lindex $entry 0]
-    set end_setup [get_property $end slack_max]
-    if {$end_setup >= $link_setup_aim} continue
-    set path [lindex [find_timing_paths -from $link_ports -to $end -path_delay max] 0]
-    set best {}
-    set best_setup $end_setup
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} continue
-        set cell [get_cells -of_objects $pin]
-        set master [get_property $cell ref_name]
-        set faster [faster_hold_cell $master]
-        if {$faster eq "" || [get_full_name $cell] in $stepped} continue
-        replace_cell $cell $faster
-        set setup [get_property $end slack_max]
-        set hold 1e9
-        foreach load [get_fanout -from $pin -endpoints_only -flat] {
-            set hold [expr {min($hold, [get_property $load slack_min])}]
-        }
-        replace_cell $cell $master
-        if {$hold >= $link_hold_floor && $setup > $best_setup} {
-            set best [list $cell $master $faster $hold]
-            set best_setup $setup
-        }
-    }
-    if {![llength $best]} continue
-    lassign $best cell master faster hold
-    replace_cell $cell $faster
-    lappend stepped [get_full_name $cell]
-    if {[[[ord::get_db] findMaster $faster] getWidth] > [[[ord::get_db] findMaster $master] getWidth]} { incr grown }
-    puts $steps_report [format "%s %s %s -> %s, setup %.1f -> %.1f ps, hold %.1f ps" [get_full_name $end] \
-        [get_full_name $cell] $master $faster $end_setup [get_property $end slack_max] $hold]
-}
-foreach pin $link_ends {
-    if {[get_property $pin slack_max] < $link_setup_aim} {
-        puts $steps_report [format "%s setup %.1f ps, under the aim" [get_full_name $pin] [get_property $pin slack_max]]
-    }
-}
-close $steps_report
+lassign [top_step_link_hold_cells $link_ports $link_ends $link_setup_aim $link_hold_floor \
+    $build_dir/reports/eco.link_steps.rpt] stepped grown
 flow_figure link_cells_stepped [llength $stepped]
 flow_figure link_cells_grown $grown
 lassign [link_slacks $link_ends] link_setup link_hold

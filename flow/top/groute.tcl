@@ -22,6 +22,14 @@ flow_report_timing
 # are the ECO's.
 global_route -start_incremental
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+if {[info exists link_steps_at_groute] && $link_steps_at_groute} {
+    source flow/top/link_steps.tcl
+    set link_ports [get_ports -filter "direction == input" {up_* dn_credit dn_rx_online}]
+    set link_ends [get_fanout -from $link_ports -endpoints_only -flat]
+    lassign [top_step_link_hold_cells $link_ports $link_ends $link_setup_aim $link_hold_floor \
+        $build_dir/reports/groute.link_steps.rpt] stepped grown
+    flow_figure link_cells_stepped [llength $stepped]
+}
 detailed_placement
 global_route -end_incremental
 

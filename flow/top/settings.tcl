@@ -90,6 +90,11 @@ set port_register_ports {ant_* up_* dn_*}
 set setup_margin 10
 set hold_margin 5
 
+# Link input hold cells: paths under the setup aim get a faster hold cell
+# where every endpoint behind it keeps the floor (ps, flow/top/link_steps.tcl)
+set link_setup_aim 25.0
+set link_hold_floor 9.5
+
 # Global route: capacity kept back for the detailed router on each layer.
 # M2 and M3 keep 15% for the ways into cell pins, and the upper layers
 # little or none. With a quarter on M2 and M3 and 10 to 15% above, the

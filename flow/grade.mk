@@ -1,0 +1,40 @@
+# 1.2 GHz grade: both levels implemented again from synthesis at a core clock
+# of 0.833 ns, from release 1.2's sources, in release 1.2's floorplan. Each
+# target runs the level's own target in a make of its own, with GRADE set,
+# on a build folder of its own, so that every stage of releases 1.0 to 1.2
+# keeps its recipe and its stamp.
+
+ifeq ($(GRADE),)
+
+GRADE_NAME  := 1200mhz
+GRADE_BUILD := $(BUILD)/grade_$(GRADE_NAME)
+GRADE_TILE_DIR := $(GRADE_BUILD)/beam_tile
+GRADE_TOP_DIR  := $(GRADE_BUILD)/rumonge_bfn
+GRADE_DESIGN   := designs/rumonge_bfn_$(GRADE_NAME).json
+
+# The top reads release 1.2's patched copy of the sources.
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) GRADE=$(GRADE_NAME) \
+    TOP_RTL="$(SYMBOL_RTL)"
+
+GRADE_TILE_TARGETS := tile-synth tile-floorplan tile-scan tile-place tile-stitch tile-checks tile-placed \
+    tile-cts tile-groute tile-route tile-eco tile-final tile-gds tile-typical tile-picture tile-abstract \
+    tile-handoff tile-equivalence tile-floorplan-check
+GRADE_TOP_TARGETS := top-synth top-floorplan top-scan top-place top-stitch top-placed top-checks top-bumps \
+    top-cts top-groute top-route top-eco top-final top-gds top-final-picture top-abstract
+
+.PHONY: grade grade-tile grade-top grade-stage-report $(addprefix grade-,$(GRADE_TILE_TARGETS) $(GRADE_TOP_TARGETS))
+
+# grade-tile-final, grade-top-groute and so on: one stage and those before it
+$(addprefix grade-,$(GRADE_TILE_TARGETS)):
+	@$(GRADE_MAKE) $(patsubst grade-%,%,$@)
+$(addprefix grade-,$(GRADE_TOP_TARGETS)): symbol-src
+	@$(GRADE_MAKE) $(patsubst grade-%,%,$@)
+
+grade-stage-report:
+	@$(GRADE_MAKE) stage-report LEVEL=$(LEVEL) FROM=$(FROM) TO='$(TO)'
+
+grade-tile: grade-tile-handoff grade-tile-typical grade-tile-picture
+grade-top: grade-top-gds grade-top-abstract grade-top-final-picture grade-top-bumps
+grade: grade-tile grade-top
+
+endif

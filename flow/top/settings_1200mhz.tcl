@@ -1,0 +1,18 @@
+# rumonge_bfn, 1.2 GHz grade: the 1.125 GHz settings and what the grade changes
+
+source flow/top/settings.tcl
+
+# At 0.833 ns the link inputs are held between setup at SS and hold at FF,
+# because their registers' clock arrives before the mean at SS and after it
+# at FF. Hold repair pads them at the clock tree, on placement wires, and
+# global routing leaves some of them padded past their need. Their hold
+# cells are therefore stepped at global route as well as in the ECO, and the
+# floor comes down to 6 ps, which the sign-off timer reads 1 to 2 ps higher.
+set link_steps_at_groute 1
+set link_hold_floor 6.0
+
+# The steps may also take a hold cell to the same size in LVT, whose delay
+# falls by about 2.7 ps at SS for each picosecond at FF, against 2.0 for a
+# size step, and run three passes.
+set link_step_flavours {R L}
+set link_step_passes 3
