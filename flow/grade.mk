@@ -22,7 +22,7 @@ GRADE_TILE_TARGETS := tile-synth tile-floorplan tile-scan tile-place tile-stitch
 GRADE_TOP_TARGETS := top-synth top-floorplan top-scan top-place top-stitch top-placed top-checks top-bumps \
     top-cts top-groute top-route top-eco top-final top-gds top-final-picture top-abstract
 
-.PHONY: grade grade-tile grade-top grade-stage-report $(addprefix grade-,$(GRADE_TILE_TARGETS) $(GRADE_TOP_TARGETS))
+.PHONY: grade grade-tile grade-top grade-stage-report grade-pictures $(addprefix grade-,$(GRADE_TILE_TARGETS) $(GRADE_TOP_TARGETS))
 
 # grade-tile-final, grade-top-groute and so on: one stage and those before it
 $(addprefix grade-,$(GRADE_TILE_TARGETS)):
@@ -32,6 +32,17 @@ $(addprefix grade-,$(GRADE_TOP_TARGETS)): symbol-src
 
 grade-stage-report:
 	@$(GRADE_MAKE) stage-report LEVEL=$(LEVEL) FROM=$(FROM) TO='$(TO)'
+
+# Pictures of the grade's routed levels with the SLVT cells marked
+GRADE_CELL_LEFS := $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+GRADE_SLVT_GROUP := --master-group "SLVT cells=*_ASAP7_75t_SL"
+grade-pictures: grade-tile-final grade-top-final
+	$(PYTHON) scripts/layout_picture.py --def $(GRADE_TILE_DIR)/final.def --lef $(TECH_LEF) $(GRADE_CELL_LEFS) \
+	    --title "beam_tile at 1.2 GHz, SLVT cells marked" --out $(GRADE_TILE_DIR)/beam_tile_slvt.png $(GRADE_SLVT_GROUP)
+	$(PYTHON) scripts/layout_picture.py --def $(GRADE_TOP_DIR)/final.def \
+	    --lef $(TECH_LEF) $(GRADE_CELL_LEFS) $(TOP_MACRO_LEFS:$(TILE_DIR)/%=$(GRADE_TILE_DIR)/%) \
+	    --title "rumonge_bfn at 1.2 GHz, SLVT cells marked, supply mesh not drawn" --out $(GRADE_TOP_DIR)/rumonge_bfn_slvt.png \
+	    $(GRADE_SLVT_GROUP)
 
 grade-tile: grade-tile-handoff grade-tile-typical grade-tile-picture
 grade-top: grade-top-gds grade-top-abstract grade-top-final-picture grade-top-bumps

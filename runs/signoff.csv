@@ -16,6 +16,23 @@ beam_tile,setup_slack_ns,0.032414
 beam_tile,synth_cells,9131
 beam_tile,timed_endpoints,7480
 beam_tile,wire_length_um,44220.3
+beam_tile_1200mhz,bench_cycles,7788
+beam_tile_1200mhz,bench_latency_cycles,19
+beam_tile_1200mhz,bench_steady_end_ns,5645.7
+beam_tile_1200mhz,bench_steady_start_ns,2560.2
+beam_tile_1200mhz,bench_subcarriers_per_us,150.06
+beam_tile_1200mhz,cell_area_um2,1546.25
+beam_tile_1200mhz,core_area_um2,2483.08
+beam_tile_1200mhz,die_area_um2,2628.26
+beam_tile_1200mhz,excepted_endpoints,0
+beam_tile_1200mhz,exceptions,2
+beam_tile_1200mhz,hold_slack_ns,0.012242
+beam_tile_1200mhz,period_ns,0.833
+beam_tile_1200mhz,power_mw,3.87753
+beam_tile_1200mhz,setup_slack_ns,0.037165
+beam_tile_1200mhz,synth_cells,9428
+beam_tile_1200mhz,timed_endpoints,7480
+beam_tile_1200mhz,wire_length_um,44866.8
 rumonge_bfn,bench_cycles,7613
 rumonge_bfn,bench_latency_cycles,19
 rumonge_bfn,bench_steady_end_ns,5867.8

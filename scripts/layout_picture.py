@@ -257,7 +257,7 @@ def draw(canvas, die, regions, components, pins, macros, wires, groups, title):
     legend = [(f"macro_{master}", text) for master, text in masters]
     legend += [("macro_pins", "macro pins"), ("cells", "standard cells")]
     legend += [(f"cells_{name}", f"region {name}") for name in sorted(regions)]
-    legend += [(f"cells_{label}", label) for label, _ in groups]
+    legend += [(f"cells_{label}", label) for label, _, _ in groups]
     legend += [("wires", "signal wires")]
     draw_legend(canvas, die, legend)
 
@@ -265,7 +265,7 @@ def draw(canvas, die, regions, components, pins, macros, wires, groups, title):
 def draw_cells(canvas, regions, components, macros, groups):
     """Standard cells, coloured by their region or group, and the regions' outlines."""
     colours = {}
-    for name in sorted(regions) + [label for label, _ in groups]:
+    for name in sorted(regions) + [label for label, _, _ in groups]:
         colours[name] = GROUP_COLOURS[len(colours) % len(GROUP_COLOURS)]
         canvas.shapes(f"cells_{name}", colours[name])
 
@@ -275,8 +275,8 @@ def draw_cells(canvas, regions, components, macros, groups):
             continue
         box = placement(macro, component) * db.Box(0, 0, *macro["size"])
         layer = component["region"]
-        for label, patterns in groups:
-            if any(fnmatch.fnmatchcase(component["name"], pattern) for pattern in patterns):
+        for label, patterns, key in groups:
+            if any(fnmatch.fnmatchcase(component[key], pattern) for pattern in patterns):
                 layer = label
                 break
         canvas.shapes(f"cells_{layer}" if layer else "cells").insert(box)
@@ -466,17 +466,20 @@ def main():
                         help="signal routing layers drawn faintly, none for a bare floorplan")
     parser.add_argument("--group", nargs="*", default=[], metavar="LABEL=PATTERN[,PATTERN]",
                         help="standard cells whose instance names match, coloured as one group")
+    parser.add_argument("--master-group", nargs="*", default=[], metavar="LABEL=PATTERN[,PATTERN]",
+                        help="standard cells whose cell names match, coloured as one group ahead of --group")
     args = parser.parse_args()
 
     missing = [path for path in [args.def_file] + args.lef if not os.path.isfile(path)]
     if missing:
         fail(f"missing input {' '.join(missing)}")
     groups = []
-    for entry in args.group:
-        label, _, patterns = entry.partition("=")
-        if not label or not patterns:
-            fail(f"group {entry} is not LABEL=PATTERN")
-        groups.append((label, patterns.split(",")))
+    for key, entries in (("master", args.master_group), ("name", args.group)):
+        for entry in entries:
+            label, _, patterns = entry.partition("=")
+            if not label or not patterns:
+                fail(f"group {entry} is not LABEL=PATTERN")
+            groups.append((label, patterns.split(","), key))
 
     dbu, die, regions, components, pins = read_def(args.def_file)
     macros = read_lefs(args.lef[1:], dbu)

@@ -82,7 +82,7 @@ if {$limits} {
 if {$setup < 0} {
     repair_timing -setup -setup_margin 0
 }
-if {$hold < 0} {
+if {$hold < $eco_hold_aim} {
     repair_timing -hold -hold_margin $hold_margin
 }
 

@@ -95,6 +95,10 @@ set hold_margin 5
 set link_setup_aim 25.0
 set link_hold_floor 9.5
 
+# The ECO repairs hold on the routed wires when the worst endpoint lies under
+# this aim (ps), and then to the hold margin.
+set eco_hold_aim 0.0
+
 # Global route: capacity kept back for the detailed router on each layer.
 # M2 and M3 keep 15% for the ways into cell pins, and the upper layers
 # little or none. With a quarter on M2 and M3 and 10 to 15% above, the
