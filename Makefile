@@ -186,7 +186,7 @@ ci-early: tile-stitch top-synth
 .PHONY: all ci test-checks
 all: tile $(TOP_ALL)
 ci: ci-model unit ci-function ci-tile $(TOP_CI) ci-early
-test-checks: test-check-floorplan test-flow-checks test-release-manifest $(TOP_TEST_CHECKS)
+test-checks: test-check-floorplan test-flow-checks test-release-manifest test-timing-classes $(TOP_TEST_CHECKS)
 
 # Every level from the committed sources, releases 1.0 and 1.1 and the
 # symbol ECO of release 1.2; the views of 1.0 and 1.1 against their

@@ -525,3 +525,135 @@ cells. The other two figures are measured on the layout.
 The top is sparse by design. Its own logic is the spine's registers, the link
 and the control unit, and most of its area outside the macros is the
 channels, the spine and the spare bands above and below the array.
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade is release 1.2 implemented again from synthesis with
+``core_clk`` at 833 ps. Function, outlines (62.802 x 41.850 um for the tile,
+455.274 x 303.480 um for the die), pins, floorplan and clock structure stay
+those of release 1.2, so that a chip can take either grade in the same place.
+The levels are ``beam_tile_1200mhz`` and ``rumonge_bfn_1200mhz``.
+
+The specification's rule carries over with the period. The link budgets are
+65% of the period outside, rounded up to the next picosecond, so 542 ps, and
+the antenna input keeps its 400 ps. AHB-Lite keeps 45% of the fabric period
+and scan shift keeps its 3.0 ns at 10 ns, since neither clock changes. The
+sustained throughput goal scales with the clock to 149.3 subcarriers/us
+(140 x 1200/1125), and the latency stays at most 24 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 16 22
+
+   * - ports
+     - outside (ps)
+     - inside (ps)
+     - after margins (ps)
+     - source
+   * - link, ``up_*`` and ``dn_*``
+     - 542
+     - 291
+     - about 210
+     - specification, 65%
+   * - antenna input and ``ant_ready``
+     - 400
+     - 433
+     - about 345
+     - specification, as before
+   * - AHB-Lite
+     - 1,800
+     - 2,200
+     - about 1,870
+     - specification, 45% of 4 ns
+   * - tile inputs, ``bc_*``, ``wt_*``, ``rst_n``
+     - 300
+     - 533
+     - about 440
+     - kept from 1.125 GHz
+   * - tile outputs, ``res_*``
+     - 450
+     - 383
+     - about 300
+     - kept from 1.125 GHz
+   * - other ports in ``func``
+     - 50% (416.5)
+     - 50%
+     -
+     - specification
+   * - every port in ``shift``
+     - 3,000
+     - 7,000
+     -
+     - plan assumption, 10 ns period
+
+The margins are those of the port budget section, with sign-off's allowed
+port-register offset now 42 ps (5% of 833). At a link port 833 less 542 less
+the 27 ps uncertainty leaves 264 ps, 20 ps less than at 1.125 GHz, and about
+210 ps after the offset and the derate. The port-register rule stays: one
+register next to each link pin, with no logic between them.
+
+The tile keeps its port budgets of 300 ps on the spine inputs and 450 ps on
+the ``res_*`` outputs. Both follow from the top's wires and the spine and
+gather registers' clock-to-output, which do not scale with the period. The
+gap analysis of release 1.2 at 833 ps (the grade's run record, Gap analysis)
+also shows nothing to gain from moving them. Every failing tile endpoint is
+between registers in the multiplier, while the tile's input-port paths pass
+with +30.8 ps (``bc_valid`` through the weight select) and its outputs with
++188.0 ps. At the top the spine's paths into the tiles pass with +58.3 ps and
+the tiles' outputs into the gather registers with +124.8 ps.
+
+Closing the grade
+~~~~~~~~~~~~~~~~~
+
+Timed at 833 ps, release 1.2's tile misses setup at SS by 23.6 ps in the
+first multiplier stage and 11.0 ps in the second, and its accumulator loop
+keeps +7.6 ps. The top misses by 16.4 ps in the sequencer's and link unit's
+counters, whose launch clocks arrive 48 to 67 ps after their capture clocks
+(17 to 37 ps after the credit for the common clock path), and its SRAM inputs and link inputs keep only +2.4 and +4.5 ps. Hold does
+not move with the period. We aim both levels at +10 ps of setup at sign-off,
+and each step of the flow must give its share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - step
+     - tile
+     - top
+   * - synthesis at 833 ps
+     - maps both multiplier stages and the accumulator for the new period,
+       about 20 ps of the 34 ps that stage 1 needs
+     - maps the counters, the admission logic and the credit counter for
+       the new period, so that no control path is longer than about 0.70 ns
+   * - SLVT
+     - the cones that still fail after the tree, in setup repair only,
+       about 10 ps on the last adder levels of stage 1 and stage 2
+     - only cones that fail after repair, most likely the link input and
+       SRAM input paths, which have no logic to remove
+   * - sizing
+     - the weight bits' high-fanout nets at the head of stage 1 (one OR2
+       drives 25 loads for 66 ps), about 5 ps
+     - the hold buffers that the SRAM inputs need must leave those paths
+       +10 ps of setup
+   * - placement
+     - operand registers beside the stage 1 cones, with no loss in
+       legalisation at the 58% outline
+     - link port registers within 50 um of their pins and SRAM input
+       registers at the macros' pin channel, as at 1.125 GHz
+   * - clock tree
+     - the input gate's and stage 1 gate's branches within 10 ps, where
+       the worst path sees 21 ps against it, without taking from the
+       accumulator loop
+     - at least 20 ps less skew against the paths into the link unit's and
+       the sequencer's counters, which alone closes the 10 failing
+       endpoints
+
+SLVT cells go only where setup repair puts them, on cones that fail without
+them, and never as a library preference. The specification allows 28% of all
+cells. We give the tile at most 15% of its cells and the top at most 10% of
+its own cells, which at release 1.2's counts (16 x 10,931 and 30,138) is
+about 29,000 SLVT cells, 14% of all cells. The first grade tile run reached
++28.0 ps setup at SS and +12.4 ps hold with 9.7% SLVT (1,099 of 11,375 cells)
+in the flow's own timing, the flow's figure of that run and not a sign-off
+result.
