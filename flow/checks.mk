@@ -45,6 +45,11 @@ CHECK_BENCH_DIR ?= tb
 CHECK_RTL   := $(shell $(CHECK_PYTHON) -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["files"]))')
 CHECK_BENCH := $(patsubst tb/%,$(CHECK_BENCH_DIR)/%,$(shell $(CHECK_PYTHON) -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["files"]))'))
 
+# Plusargs that every run of the testbench appends, such as a speed grade's
+# +period_ns, and the limits file with the SRAMs' power figures
+CHECK_PLUSARGS ?=
+CHECK_LIMITS   ?= signoff/rumonge_bfn.limits.toml
+
 # Cell models for the two-state gate simulations, and the kit's own models
 # for the four-state runs
 CHECK_CELLS := $(CHECKS_DIR)/cells
@@ -95,7 +100,7 @@ operand_hold_build = $(STAGE) -d $(1) -n build -i "$(2) $(CHECK_MACRO_MODELS) $(
 check-operand-hold: check-cells
 	@$(call operand_hold_build,$(OPERAND_DIR),$(CHECK_RTL))
 	scripts/check_run.sh -n operand_hold -l $(OPERAND_DIR)/run.log -t 600 -r "BENCH PASS" -- \
-	    $(OPERAND_DIR)/obj/Voperand_hold_tb +test=partial_load
+	    $(OPERAND_DIR)/obj/Voperand_hold_tb +test=partial_load $(CHECK_PLUSARGS)
 
 # scan flush through every chain of each level's stitched netlist
 SCAN_LIBS := $(LIBS_SS) $(CHECK_MACRO_LIBS)
@@ -120,14 +125,15 @@ POWER_ENV = CHECK_WORK=$(POWER_DIR) CHECK_CELLS=$(CHECK_CELLS) CHECK_MODELS="$(C
     CHECK_TILE_SDC=$(beam_tile_SDC) CHECK_TOP_SDC=$(rumonge_bfn_SDC) CHECK_TILE_SPEF=$(CHECK_TILE_SPEF) \
     CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) CHECK_MACRO_LIBS="$(CHECK_MACRO_LIBS)" \
     CHECK_TILE_CLOCKED=$(call check_clocked,$(CHECK_TILE_STAGE)) CHECK_TOP_CLOCKED=$(call check_clocked,$(CHECK_TOP_STAGE)) \
-    CHECK_LIMITS=signoff/rumonge_bfn.limits.toml
+    CHECK_LIMITS=$(CHECK_LIMITS)$(if $(CHECK_PLUSARGS), CHECK_PLUSARGS="$(CHECK_PLUSARGS)")
 # The hand-off and the sign-off target both ask for it, so it is a stage that
 # runs again only when its inputs change, and its table is shown either way.
 POWER_INPUTS = scripts/check_power.sh scripts/check_power.tcl scripts/power_sram.py scripts/power_summary.py \
     scripts/check_netlist_names.py tb/checks/activity.vlt tb/checks/activity_main.cpp $(CHECK_CELLS) \
     $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(BUILD)/beam_tile/$(CHECK_TILE_STAGE).odb \
     $(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).odb $(CHECK_TILE_SPEF) $(CHECK_TOP_SPEF) $(beam_tile_SDC) \
-    $(rumonge_bfn_SDC) $(CHECK_MACRO_MODELS) $(CHECK_MACRO_LIBS) $(CHECK_BENCH) signoff/rumonge_bfn.limits.toml
+    $(rumonge_bfn_SDC) $(beam_tile_SDC_BASE) $(rumonge_bfn_SDC_BASE) $(CHECK_MACRO_MODELS) $(CHECK_MACRO_LIBS) \
+    $(CHECK_BENCH) $(CHECK_LIMITS)
 check-power: check-cells
 	@$(STAGE) -d $(POWER_DIR) -n check -i "$(POWER_INPUTS)" -o "$(POWER_DIR)/power_summary.txt" -- \
 	    env $(POWER_ENV) scripts/check_power.sh -- $(PNR_RUN) || { cat $(POWER_DIR)/power_summary.txt; exit 1; }
@@ -187,7 +193,7 @@ test-check-operand-hold: check-cells
 	@$(call operand_hold_build,$(OPERAND_TEST),$(patsubst rtl/beam_tile.sv,$(OPERAND_TEST)/beam_tile.sv,$(CHECK_RTL)))
 	$(EXPECT_FAIL) operand_hold $(OPERAND_TEST)/expect.log -- \
 	    scripts/check_run.sh -n operand_hold -l $(OPERAND_TEST)/run.log -t 600 -r "BENCH PASS" -- \
-	    $(OPERAND_TEST)/obj/Voperand_hold_tb +test=partial_load
+	    $(OPERAND_TEST)/obj/Voperand_hold_tb +test=partial_load $(CHECK_PLUSARGS)
 
 # The tile's netlist with one scan connection cut: the trace fails on it,
 # and so does the flush with the chains of the good netlist.
@@ -219,7 +225,7 @@ test-check-power:
 	    { echo "test-check-power: no $(POWER_WINDOWS)/$$run.saif, run check-power first"; exit 1; }; done
 	@rm -rf $(POWER_TEST) && mkdir -p $(POWER_TEST)/activity $(POWER_TEST)/none $(POWER_TEST)/full \
 	    $(POWER_TEST)/no_sram $(POWER_TEST)/busy_sram
-	$(POWER_DIR)/obj/activity +test=idle +activity_file=$(POWER_TEST)/activity/idle.saif \
+	$(POWER_DIR)/obj/activity +test=idle $(CHECK_PLUSARGS) +activity_file=$(POWER_TEST)/activity/idle.saif \
 	    +activity_from_ns=1000 +activity_to_ns=2000 >$(POWER_TEST)/idle.log 2>&1 || grep -q '^activity: ' $(POWER_TEST)/idle.log
 	for run in workload partial_load; do cp $(POWER_TEST)/activity/idle.saif $(POWER_TEST)/activity/$$run.saif; done
 	$(EXPECT_FAIL) idle_power $(POWER_TEST)/idle_as_full.log -- \
@@ -255,11 +261,13 @@ FLAT_TILE_STAGE ?= final
 FLAT_TILE_SPEF  ?= $(BUILD)/beam_tile/abstract_ss.spef
 FLAT_TOP_SPEF   ?= $(CHECK_TOP_DIR)/abstract_ss.spef
 FLAT_TOP_CLOCKED ?= $(call check_clocked,$(CHECK_TOP_STAGE))
+FLAT_SDC_func   ?= constraints/rumonge_bfn.func.sdc
+FLAT_SDC_shift  ?= constraints/rumonge_bfn.shift.sdc
 FLAT_ENV = CHECK_WORK=$(FLAT_DIR) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
     CHECK_TILE_NETLIST=$(BUILD)/beam_tile/$(FLAT_TILE_STAGE).v CHECK_TOP_SPEF=$(FLAT_TOP_SPEF) \
     CHECK_TOP_DB=$(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).odb CHECK_TILE_SPEF=$(FLAT_TILE_SPEF) \
     CHECK_TILE_DB=$(BUILD)/beam_tile/$(FLAT_TILE_STAGE).odb CHECK_TOP_CLOCKED=$(FLAT_TOP_CLOCKED) \
-    CHECK_SDC_func=constraints/rumonge_bfn.func.sdc CHECK_SDC_shift=constraints/rumonge_bfn.shift.sdc \
+    CHECK_SDC_func=$(FLAT_SDC_func) CHECK_SDC_shift=$(FLAT_SDC_shift) \
     CHECK_MACRO_LIBS="$(CHECK_MACRO_LIBS)"
 check-flat-timing:
 	env $(FLAT_ENV) scripts/check_flat_timing.sh -- $(PNR_RUN)

@@ -108,6 +108,12 @@ foreach name [dict get $target settings] {
 }
 pass settings "[llength [dict get $target settings]] settings read"
 
+# A level kept in a fixed outline, as a speed grade is, fills its core to
+# what its cells need, up to the ceiling that its settings give.
+if {[info exists fixed_outline]} {
+    set most $fixed_outline_utilization
+}
+
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -333,9 +339,10 @@ proc clock_root {inst} {
     }
     return ""
 }
-# Scan inputs and ports that a net reaches through buffers alone. A
-# hardened block's scan_in counts as a scan input; its chain is the
-# block's own check.
+# Scan inputs and ports that a net reaches through buffers and inverters
+# alone. Timing repair after routing may put an inverter pair on a scan
+# connection, and the scan flush checks its polarity. A hardened block's
+# scan_in counts as a scan input; its chain is the block's own check.
 proc reach {net {depth 0}} {
     set pins {}
     set ports [lmap bterm [$net getBTerms] { $bterm getName }]
@@ -346,7 +353,7 @@ proc reach {net {depth 0}} {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SI" || ([$master getType] eq "BLOCK" && $pin eq "scan_in")} {
             lappend pins $iterm
-        } elseif {[regexp {^(BUF|HB)} [$master getName]]} {
+        } elseif {[regexp {^(BUF|HB|INV)} [$master getName]]} {
             lassign [reach [[[$iterm getInst] getFirstOutput] getNet] [expr {$depth + 1}]] more_pins more_ports
             lappend pins {*}$more_pins
             lappend ports {*}$more_ports

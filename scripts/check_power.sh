@@ -19,7 +19,8 @@
 # CHECK_TOP_NETLIST, CHECK_TILE_DB, CHECK_TOP_DB, CHECK_TILE_SDC,
 # CHECK_TOP_SDC, CHECK_TILE_SPEF and CHECK_TOP_SPEF (empty: estimates from
 # placement), CHECK_TILE_CLOCKED and CHECK_TOP_CLOCKED (1 once a level has its
-# clock tree), CHECK_MACRO_LIBS, CHECK_LIMITS (with power.macro_mw), LIBS_TT,
+# clock tree), CHECK_MACRO_LIBS, CHECK_LIMITS (with power.macro_mw),
+# CHECK_PLUSARGS (optional, appended to every run of the testbench), LIBS_TT,
 # PLATFORM_DIR, THREADS.
 
 set -u
@@ -122,8 +123,10 @@ if [ -z "$activity_given" ]; then
 
     # The runs are independent, so each pass runs them side by side.
     mkdir -p "$work/activity"
+    plusargs=${CHECK_PLUSARGS:-}
     for run in $runs; do
-        timeout 3600 "$simulation" +test="$run" >"$work/activity/$run.window.log" 2>&1 &
+        # shellcheck disable=SC2086
+        timeout 3600 "$simulation" +test="$run" $plusargs >"$work/activity/$run.window.log" 2>&1 &
     done
     wait
     for run in $runs; do
@@ -154,7 +157,8 @@ WINDOW
             partial_load) from=$partial_start; to=$partial_end ;;
         esac
         echo "$run $from $to" >>"$work/activity/windows.txt"
-        timeout 3600 "$simulation" +test="$run" +activity_file="$work/activity/$run.saif" \
+        # shellcheck disable=SC2086
+        timeout 3600 "$simulation" +test="$run" $plusargs +activity_file="$work/activity/$run.saif" \
             +activity_from_ns="$from" +activity_to_ns="$to" >"$work/activity/$run.log" 2>&1 &
     done
     wait
