@@ -147,15 +147,16 @@ test-release-manifest:
 	grep -q "cannot read 'rumonge_bfn.def" $(MANIFEST_TEST)/unread.log
 
 # Sign-off checks that CI runs: the function group on the RTL with coverage
-# and mutants on the tile, the frozen top and the newest ECO, and the early
-# checks of each level's constraints and taps, on the placed tile and on the
-# top's synthesized netlist. The restart ECO's function checks run as
-# ci-function-restart. A failing check stops make.
+# and mutants on the tile and the frozen top, and the early checks of each
+# level's constraints and taps, on the placed tile and on the top's
+# synthesized netlist; flow/grade.mk adds the same for the 1.2 GHz grade. The
+# function checks of the restart and symbol ECOs run as ci-function-restart
+# and ci-function-symbol. A failing check stops make.
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= $(THREADS)
 CI_FUNCTION  ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci-model ci-function ci-function-restart ci-early unit
+.PHONY: ci-model ci-function ci-function-symbol ci-function-restart ci-early unit
 ci-model:
 	python3 tests/test_model.py
 
@@ -168,9 +169,10 @@ unit:
 sim-odd-tiles:
 	BUILD=$(BUILD) THREADS=$(THREADS) scripts/sim_odd_tiles.sh
 
-ci-function: symbol-src
+ci-function:
 	$(SIGNOFF) run signoff/rumonge_bfn.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-function -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/beam_tile.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-function-tile -j $(SIGNOFF_JOBS)
+ci-function-symbol: symbol-src
 	cd $(SYMBOL_SRC) && python3 tests/test_model.py
 	$(SIGNOFF) run signoff/rumonge_bfn_symbol.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-function-symbol -j $(SIGNOFF_JOBS)
 ci-function-restart: restart-src
@@ -185,26 +187,32 @@ ci-early: tile-stitch top-synth
 # top's make include adds its own targets to both lists.
 .PHONY: all ci test-checks
 all: tile $(TOP_ALL)
-ci: ci-model unit ci-function ci-tile $(TOP_CI) ci-early
+ci: ci-model unit ci-function ci-tile $(TOP_CI) ci-early ci-1200mhz
 test-checks: test-check-floorplan test-flow-checks test-release-manifest test-timing-classes $(TOP_TEST_CHECKS)
 
-# Every level from the committed sources, releases 1.0 and 1.1 and the
-# symbol ECO of release 1.2; the views of 1.0 and 1.1 against their
-# manifests; the sign-off command on the tile and on the symbol ECO; and the
-# project's own checks on the symbol ECO's layout. Every step runs, and make
-# fails if any did. SIGNOFF_FLAGS=--release holds the runs to the release
-# bars. The sign-off command runs on the top of 1.0 and on the restart ECO
-# of 1.1 as signoff-top and signoff-restart.
-SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := compare-1.0 compare-1.1 signoff-tile signoff-symbol checks-symbol
-.PHONY: signoff signoff-tile signoff-top signoff-restart signoff-symbol
+# Every level from the committed sources: releases 1.0, 1.1 and 1.2 and the
+# 1.2 GHz grade of both levels; the views of 1.0, 1.1 and 1.2 against their
+# manifests; the sign-off command on the tile, on the symbol ECO of 1.2 and on
+# both grade levels; and the project's own checks on the layouts of 1.2 and of
+# the grade. The sign-off runs go one after another, and the comparisons and
+# own checks run beside them. Every step runs, and make fails if any did.
+# SIGNOFF_FLAGS=--release holds the runs to the release bars. The sign-off
+# command runs on the top of 1.0 and on the restart ECO of 1.1 as signoff-top
+# and signoff-restart.
+SIGNOFF_FLAGS  ?=
+SIGNOFF_RUNS   := signoff-tile signoff-symbol signoff-tile-1200mhz signoff-1200mhz
+SIGNOFF_BESIDE := compare-1.0 compare-1.1 compare-1.2 checks-symbol checks-1200mhz
+SIGNOFF_STEPS  := $(SIGNOFF_RUNS) $(SIGNOFF_BESIDE)
+.PHONY: signoff signoff-runs signoff-beside signoff-tile signoff-top signoff-restart signoff-symbol
 signoff: all top-bumps
-	-$(MAKE) compare-1.0; echo $$? >$(BUILD)/compare-1.0.status
-	-$(MAKE) compare-1.1; echo $$? >$(BUILD)/compare-1.1.status
-	-$(MAKE) signoff-tile; echo $$? >$(BUILD)/signoff-tile.status
-	-$(MAKE) signoff-symbol; echo $$? >$(BUILD)/signoff-symbol.status
-	-$(MAKE) -k checks-symbol; echo $$? >$(BUILD)/checks-symbol.status
-	@for step in $(SIGNOFF_STEPS); do grep -qx 0 $(BUILD)/$$step.status || { echo "signoff: $$step failed"; exit 1; }; done
+	@rm -f $(foreach step,$(SIGNOFF_STEPS),$(BUILD)/$(step).status)
+	-$(MAKE) --no-print-directory -j 2 signoff-runs signoff-beside
+	@for step in $(SIGNOFF_STEPS); do grep -qx 0 $(BUILD)/$$step.status 2>/dev/null || { echo "signoff: $$step failed"; exit 1; }; done
+	@echo "signoff: $(SIGNOFF_STEPS) passed"
+signoff-runs:
+	-@for step in $(SIGNOFF_RUNS); do $(MAKE) --no-print-directory $$step; echo $$? >$(BUILD)/$$step.status; done
+signoff-beside:
+	-@for step in $(SIGNOFF_BESIDE); do $(MAKE) --no-print-directory -k $$step; echo $$? >$(BUILD)/$$step.status; done
 signoff-tile:
 	$(SIGNOFF) run signoff/beam_tile.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/beam_tile -j $(SIGNOFF_JOBS)
 signoff-top:

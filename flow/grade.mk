@@ -44,8 +44,41 @@ grade-pictures: grade-tile-final grade-top-final
 	    --title "rumonge_bfn at 1.2 GHz, SLVT cells marked, supply mesh not drawn" --out $(GRADE_TOP_DIR)/rumonge_bfn_slvt.png \
 	    $(GRADE_SLVT_GROUP)
 
+# Hand-off views of both grade levels: the tile's as for release 1.0, and
+# the top's with the power check's reports of the grade (flow/grade_checks.mk)
+.PHONY: handoff-$(GRADE_NAME)
+handoff-$(GRADE_NAME): grade-tile-handoff grade-top-gds grade-top-abstract
+	@$(GRADE_CHECK_MAKE) TOP_RTL="$(SYMBOL_RTL)" top-handoff-1.0 \
+	    TOP_HANDOFF_TITLE="rumonge_bfn hand-off, 1.2 GHz grade (release 1.3)" TOP_HANDOFF_POWER_RUN=check-power-$(GRADE_NAME)
+
+# Sign-off of the grade's levels; the top's levels check finds the tile's run
+# by its GDS.
+.PHONY: signoff-tile-$(GRADE_NAME) signoff-$(GRADE_NAME)
+signoff-tile-$(GRADE_NAME):
+	$(SIGNOFF) run signoff/beam_tile_$(GRADE_NAME).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/beam_tile_$(GRADE_NAME) -j $(SIGNOFF_JOBS)
+signoff-$(GRADE_NAME):
+	$(SIGNOFF) run signoff/rumonge_bfn_$(GRADE_NAME).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rumonge_bfn_$(GRADE_NAME) -j $(SIGNOFF_JOBS)
+
+# CI of the grade: the function group on the top's configuration with
+# coverage and mutants, the tile through global placement with the flow's
+# checks, its equivalence with the RTL and the floorplan check, and the early
+# checks of both levels, on the placed tile and the top's synthesized netlist
+.PHONY: ci-$(GRADE_NAME) ci-function-$(GRADE_NAME) ci-tile-$(GRADE_NAME) ci-early-$(GRADE_NAME)
+ci-$(GRADE_NAME): ci-function-$(GRADE_NAME) ci-tile-$(GRADE_NAME) ci-early-$(GRADE_NAME)
+ci-function-$(GRADE_NAME): symbol-src
+	cd $(SYMBOL_SRC) && python3 tests/test_model.py
+	$(SIGNOFF) run signoff/rumonge_bfn_$(GRADE_NAME).toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-function-$(GRADE_NAME) -j $(SIGNOFF_JOBS)
+ci-tile-$(GRADE_NAME): grade-tile-checks grade-tile-equivalence grade-tile-floorplan-check
+ci-early-$(GRADE_NAME): grade-tile-stitch grade-top-synth
+	$(SIGNOFF) run signoff/beam_tile_$(GRADE_NAME).toml --early $(GRADE_TILE_DIR)/stitch.def \
+	    --out $(BUILD)/signoff/ci-early-tile-$(GRADE_NAME) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/rumonge_bfn_$(GRADE_NAME).toml --early $(GRADE_TOP_DIR)/synth.v \
+	    --out $(BUILD)/signoff/ci-early-top-$(GRADE_NAME) -j $(SIGNOFF_JOBS)
+
 grade-tile: grade-tile-handoff grade-tile-typical grade-tile-picture
 grade-top: grade-top-gds grade-top-abstract grade-top-final-picture grade-top-bumps
 grade: grade-tile grade-top
+
+TOP_ALL += grade handoff-$(GRADE_NAME) grade-pictures
 
 endif

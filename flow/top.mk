@@ -128,6 +128,8 @@ TOP_POWER_REPORTS = $(POWER_DIR)/power_summary.txt $(POWER_DIR)/power/beam_tile.
 top_timing = $(call pnr_stage,$(TOP),top,timing_$(1),$(TOP_FLOW) $(TOP_MACRO_LIBS_FF) flow/handoff.tcl $(TOP_SHIFT_SDC) \
     $(SDC_HELPER_DIR)/sdc.tcl $(TOP_DIR)/final.odb $(TOP_HANDOFF)/rumonge_bfn_$(lastword $(subst _, ,$(1))).spef, \
     $(TOP_HANDOFF)/timing/rumonge_bfn_$(1).rpt $(TOP_HANDOFF)/timing/rumonge_bfn_$(1).sdc,handoff)
+TOP_HANDOFF_TITLE ?= rumonge_bfn hand-off
+TOP_HANDOFF_POWER_RUN ?= check-power
 top-handoff-1.0: top-gds top-abstract check-power
 	@mkdir -p $(TOP_HANDOFF)/timing $(TOP_HANDOFF)/power
 	install -C -m 644 $(TOP_DIR)/final.gds $(TOP_HANDOFF)/rumonge_bfn.gds
@@ -142,18 +144,18 @@ top-handoff-1.0: top-gds top-abstract check-power
 	@$(call top_timing,func_ff)
 	@$(call top_timing,shift_ss)
 	@$(call top_timing,shift_ff)
-	$(PYTHON) scripts/handoff_manifest.py --folder $(TOP_HANDOFF) --title "rumonge_bfn hand-off" \
+	$(PYTHON) scripts/handoff_manifest.py --folder $(TOP_HANDOFF) --title "$(TOP_HANDOFF_TITLE)" \
 	    --stage $(TOP_DIR)/gds.stamp rumonge_bfn.gds \
 	    --stage $(TOP_DIR)/final.stamp rumonge_bfn.v \
 	    --stage $(TOP_DIR)/abstract_ss.stamp rumonge_bfn.lef rumonge_bfn_ss.lib rumonge_bfn_ss.spef \
 	    --stage $(TOP_DIR)/abstract_ff.stamp rumonge_bfn_ff.lib rumonge_bfn_ff.spef \
 	    $(foreach run,$(TOP_TIMING),--stage $(TOP_DIR)/timing_$(run).stamp timing/rumonge_bfn_$(run).rpt timing/rumonge_bfn_$(run).sdc) \
 	    --committed $(TOP_MODE_SDC) \
-	    --run "make check-power, the testbench's runs on the routed netlists" $(addprefix power/,$(notdir $(TOP_POWER_REPORTS))) \
+	    --run "make $(TOP_HANDOFF_POWER_RUN), the testbench's runs on the routed netlists" $(addprefix power/,$(notdir $(TOP_POWER_REPORTS))) \
 	    --note "The kit has one set of extraction rules, so the SPEF of each corner holds the same extraction, written in that corner's session." \
 	    --note "timing/*.sdc are the constraints as the timer held them in each report's session, with the reference pins of the port budgets resolved." \
 	    --note "Read as they stand, the mode SDC files give the constraints that sign-off times. The flow sets flow_timing_view to write the Liberty views without port drivers." \
-	    --note "The top is timed with the tile's Liberty views, build/beam_tile/beam_tile_ss.lib and beam_tile_ff.lib, which are also in the tile's hand-off." \
+	    --note "The top is timed with the tile's Liberty views, $(TILE_DIR)/beam_tile_ss.lib and beam_tile_ff.lib, which are also in the tile's hand-off." \
 	    --note "Power figures are estimates: the SRAMs have a typical-only model."
 
 # sign-off of the routed top's timing and clocks, without the testbench

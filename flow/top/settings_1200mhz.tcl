@@ -16,3 +16,4 @@ set link_hold_floor 6.0
 # size step, and run three passes.
 set link_step_flavours {R L}
 set link_step_passes 3
+
