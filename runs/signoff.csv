@@ -51,6 +51,24 @@ rumonge_bfn,setup_slack_ns,0.009274
 rumonge_bfn,synth_cells,12349
 rumonge_bfn,timed_endpoints,25262
 rumonge_bfn,wire_length_um,486687
+rumonge_bfn_1200mhz,bench_cycles,8081
+rumonge_bfn_1200mhz,bench_latency_cycles,19
+rumonge_bfn_1200mhz,bench_steady_end_ns,5889.7
+rumonge_bfn_1200mhz,bench_steady_start_ns,2804.3
+rumonge_bfn_1200mhz,bench_subcarriers_per_us,150.06
+rumonge_bfn_1200mhz,cell_area_um2,3805.28
+rumonge_bfn_1200mhz,core_area_um2,134907
+rumonge_bfn_1200mhz,die_area_um2,138167
+rumonge_bfn_1200mhz,excepted_endpoints,1356
+rumonge_bfn_1200mhz,exceptions,19
+rumonge_bfn_1200mhz,hold_slack_ns,0.000223
+rumonge_bfn_1200mhz,max_delays_ns,0.833
+rumonge_bfn_1200mhz,period_ns,0.833
+rumonge_bfn_1200mhz,power_mw,152.013
+rumonge_bfn_1200mhz,setup_slack_ns,0.017284
+rumonge_bfn_1200mhz,synth_cells,12574
+rumonge_bfn_1200mhz,timed_endpoints,25346
+rumonge_bfn_1200mhz,wire_length_um,474859
 rumonge_bfn_restart,bench_cycles,7900
 rumonge_bfn_restart,bench_latency_cycles,19
 rumonge_bfn_restart,bench_steady_end_ns,6126.5
