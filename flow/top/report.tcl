@@ -1,49 +1,13 @@
-# Timing of a saved stage of the top, by endpoint and with the worst paths,
-# at SS and FF in both modes (stage report_FROM, make stage-report)
+# Timing of a saved stage of the top at SS and FF in both modes (stage
+# report_FROM, make stage-report)
 
 source flow/common.tcl
 source flow/top/geometry.tcl
 source flow/top/load.tcl
 source flow/top/clock_plan.tcl
+source flow/report_stage.tcl
 set from $::env(REPORT_FROM)
 set clock_tree_built [expr {$from ni {floorplan scan place stitch placed}}]
 top_load $from {ss ff}
 top_read_shift_mode {ss ff}
-
-# routed stages on extracted wires, global routes on their estimate
-if {$from in {route eco final}} {
-    set_extraction_rules_file $platform_dir/rcx_patterns.rules
-    extract_parasitics -for_timing
-} elseif {$clock_tree_built} {
-    foreach {layer adjustment} $route_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    global_route
-    estimate_parasitics -global_routing
-} else {
-    estimate_parasitics -placement
-}
-
-set report $build_dir/reports/$stage.paths.rpt
-foreach scene [sta::scenes] {
-    set name [$scene name]
-    report_checks -path_delay max -scenes $name -group_path_count 40 -endpoint_path_count 1 -sort_by_slack \
-        -format end >> $report
-    report_checks -path_delay min -scenes $name -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-        -format end >> $report
-    report_checks -path_delay max -scenes $name -group_path_count 3 -sort_by_slack \
-        -fields {slew capacitance fanout} -digits 1 >> $report
-    report_checks -path_delay min -scenes $name -group_path_count 3 -sort_by_slack -digits 1 >> $report
-}
-flow_report_timing
-
-# the full paths to named endpoints, at every corner and mode
-if {[info exists ::env(REPORT_TO)] && $::env(REPORT_TO) ne ""} {
-    set ends [get_pins [string map {[ \\[ ] \\]} $::env(REPORT_TO)]]
-    foreach scene [sta::scenes] {
-        foreach delay {max min} {
-            report_checks -path_delay $delay -scenes [$scene name] -to $ends \
-                -fields {slew capacitance fanout} -digits 1 >> $report
-        }
-    }
-}
+flow_stage_report $from
