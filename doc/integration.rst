@@ -12,7 +12,9 @@ from those two runs unless its line names another. Release 1.2, the symbol
 ECO on 1.1's layout, keeps the ports, pins, outline and placement and adds
 21 flops on existing clock leaves. Its top passed in signoff-symbol-2 at
 +24.5 ps of setup and +7.3 ps of hold, and the figures here were not read
-again for it. The clock table and the comparison of the timing model with
+again for it. Release 1.3 adds a 1.2 GHz grade of release 1.2, whose figures
+are given in the section 1.2 GHz grade.
+The clock table and the comparison of the timing model with
 the reports were read on release 1.0's layout. These notes give what the chip must provide around
 the block. What the ports do cycle by cycle is in the rumonge-bfn interface
 specification, and the sizes and margins are derived in the rumonge-bfn
@@ -466,6 +468,213 @@ analysis rests) counts differently. It averages the whole workload run,
 bring-up and drain included, takes each tile at the figure of the tile's own
 sign-off run, and counts the SRAMs both by their Liberty views (25.3 mW) and
 by the specification's figures (52.0 mW).
+
+1.2 GHz grade
+-------------
+
+Release 1.3 is a 1.2 GHz grade of release 1.2. Both levels were implemented
+again from synthesis with ``core_clk`` at 833 ps, from release 1.2's sources
+and in its outlines, pins and floorplan, so that a chip can take either
+grade in the same place. The grade's levels are ``beam_tile_1200mhz`` and
+``rumonge_bfn_1200mhz``, and both gave SIGNOFF PASS in whole sign-off runs
+of those names with ``--record`` (27 and 30 checks passed, the rest with
+nothing to judge). The tile passed with +37.2 ps of setup and +12.2 ps of
+hold, and the top with +17.3 ps and +0.2 ps. The figures of this section
+come from the grade's sign-off runs, beam_tile_1200mhz and
+rumonge_bfn_1200mhz, unless a line names another source.
+
+What changes for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. csv-table::
+   :header: "item", "1.2 GHz grade", "release 1.2"
+   :widths: 30 40 30
+
+   "function and registers", "release 1.2's sources", "the same"
+   "outline, pins and pin order", "the same, see below", "as in Outline and placement"
+   "bump pattern", "the same bump model (``signoff/rumonge_bfn.bumps.toml``)", "as in Supply"
+   "``core_clk``", "833 ps", "889 ps"
+   "``fabric_clk`` and uncertainty", "4 ns, 27 ps setup and 8 ps hold", "the same"
+   "link budget that the neighbour must meet", "542 ps", "578 ps"
+   "longest link round trip, 192 cycles", "159.9 ns", "170.7 ns"
+   "shortest ``core_rst_n`` assertion, 32 cycles", "26.7 ns", "28.4 ns"
+   "throughput (``test=workload``)", "150.06 subcarriers/us", "140.61"
+   "SLVT cells (``make checks-1200mhz``)", "9.4% of all cells (tile 9.7%, top level 7.7%)", "none"
+   "netlist, Liberty, SPEF and GDS", "new, from the grade's layouts", ""
+
+The grade's own check (``make checks-1200mhz``) compares both LEF views
+with release 1.2's and finds the same outline, class, pins and port shapes,
+62.802 x 41.85 um, CLASS BLOCK, 210 pins and 290 port shapes for the tile,
+and 455.274 x 303.48 um, CLASS BLOCK, 490 pins and 740 port shapes for the
+top. The pin counts include VDD and VSS, so the 208 and 488 signal pins of
+Outline and placement stand where they were. The grade's top configuration
+includes the same committed bump model as release 1.2, and sign-off's
+rebuilt check found it equal to the one that the grade's build wrote, so
+the chip's bump layout serves both grades.
+
+Hand-off views of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-1200mhz`` writes the grade's views to
+``build/grade_1200mhz/beam_tile/handoff/`` and
+``build/grade_1200mhz/rumonge_bfn/handoff/``. Each folder holds the views
+of the table in Hand-off views, built from the grade's layouts, and a
+``MANIFEST.txt`` with the commit and each file's size, SHA-256 and origin:
+
+- ``LEVEL.gds``, ``LEVEL.lef`` and the routed netlist ``LEVEL.v``,
+- ``LEVEL_ss.lib`` and ``LEVEL_ff.lib`` with ``LEVEL_ss.spef`` and
+  ``LEVEL_ff.spef``, and for the tile also ``beam_tile_tt.lib`` and
+  ``beam_tile_tt.spef``,
+- ``LEVEL_1200mhz.func.sdc`` and ``LEVEL_1200mhz.shift.sdc``, with
+  ``LEVEL.func.sdc`` and ``LEVEL.shift.sdc`` beside them,
+- ``timing/LEVEL_MODE_CORNER.rpt`` for ``func`` and ``shift`` at SS and FF,
+  each with the constraints as the timer held them in ``.sdc``,
+- in the top's folder, ``power/`` with the grade's ``power_summary.txt`` and
+  a report of each level.
+
+The file names are those of the 1.125 GHz views, so a delivery is told
+apart by its folder and manifest. The grade's constraints are the
+``_1200mhz`` files. Each sets the core period to 833 ps and then reads the
+1.125 GHz file of its mode from its own folder, whose period-dependent
+budgets follow that period, so both files must stay together. The top's
+reports time the tiles with the grade tile's Liberty views, which the top's
+manifest names.
+
+Clocks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The clock structure is that of Clocks. Sign-off now allows each port
+register 41.65 ps (5% of 833 ps) from the mean arrival on ``core_clk``, and
+still 200 ps on ``fabric_clk``. The top has 344 port registers on
+``core_clk`` and 337 on ``fabric_clk``, and the tile has 271. The worst
+offsets are those of the clocks check.
+
+.. csv-table::
+   :header: "clock", "insertion delay SS / TT / FF (ps)", "port registers, worst offset at SS / TT / FF (ps)", "hand-off timing reports, SS and FF"
+   :widths: 18 20 26 36
+
+   "top ``core_clk``", "458.3 / 341.3 / 275.4", "15.1 / 9.9 / 6.4 of 41.65", "mean 453.0 and 270.7, link input registers 8.6 ps before to 6.3 ps after the mean at SS and 1.9 before to 5.5 after at FF"
+   "top ``fabric_clk``", "132.2 / 95.5 / 75.3", "5.2 / 4.2 / 4.5 of 200", "mean 133.0 and 75.6"
+   "tile ``core_clk``", "180.6 / 131.3 / 103.7", "9.3 / 6.6 / 5.8 of 41.65", "mean 181.8 and 104.1, port registers 9.6 ps before to 3.3 ps after the mean at SS and FF"
+
+As at 1.125 GHz, the means in the top's hand-off reports lie about 5 ps
+before sign-off's.
+
+Port budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival and assume the driver and load of
+Ports and budgets. Only those that follow the core period change.
+
+.. csv-table::
+   :header: "ports", "outside in ``func`` at 833 ps", "release 1.2", "source"
+   :widths: 34 22 16 28
+
+   "antenna input and ``ant_ready``", "400 ps", "400 ps", "specification"
+   "links, ``up_*`` and ``dn_*``, data, credit and online", "542 ps", "578 ps", "specification, 65% of the period, rounded up"
+   "AHB-Lite", "1,800 ps", "1,800 ps", "specification, 45% of 4 ns"
+   "other ports in ``func`` (the scan ports)", "50% of their chain's clock period, 416.5 ps on ``core_clk`` and 2,000 ps on ``fabric_clk``", "444.5 and 2,000 ps", "specification"
+   "every port in ``shift``", "3.0 ns of 10 ns", "the same", "plan assumption"
+   "tile ``bc_*``, ``wt_*`` and ``rst_n``", "300 ps", "300 ps", "kept from 1.125 GHz"
+   "tile ``res_*``", "450 ps", "450 ps", "kept from 1.125 GHz"
+
+The link layer on each side must therefore fit into 542 ps outside every
+link port, in both directions, in place of 578 ps. The worst setup path
+starts at ``up_data[11]`` with +17.3 ps at SS, and the worst hold path at
+``up_data[64]`` with +0.2 ps at FF. The data at the link input pins must not
+change before the block's mean clock arrival, since the grade has only
+0.2 ps to spare there.
+
+Timing model against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table sets a few arcs of the grade top's Liberty views
+(``rumonge_bfn_ss.lib`` and ``_ff.lib`` of its hand-off) beside the same
+paths in its hand-off timing reports (``timing/rumonge_bfn_func_ss.rpt`` and
+``_func_ff.rpt``), and gives the slack of each path there and at sign-off in
+rumonge_bfn_1200mhz. Each Liberty figure is read from its table at the
+path's own clock and data slews and, for outputs, at the path's load (the
+4 fF and the pin's own capacitance, where the tables start). Since the views
+leave out the port drivers, the report figures count from the clock pin, not
+from the clock source, and leave out the uncertainty. For an input they are
+the setup or hold time at the pin that the path implies, and for an output
+the arrival at the pin.
+
+.. csv-table::
+   :header: "arc", "corner", "Liberty (ps)", "report (ps)", "slack in the report (ps)", "slack at sign-off (ps)"
+   :widths: 34 8 14 14 15 15
+
+   "``up_data[11]`` setup to ``core_clk``", "SS", "-232.4", "-232.9", "16.9", "17.3"
+   "``up_data[64]`` hold to ``core_clk``", "FF", "238.2", "239.0", "3.0", "0.2"
+   "``dn_tx_online`` clock to output, late", "SS", "624.7", "655.7", "58.3", "80.2"
+   "``dn_data[101]`` clock to output, early", "SS", "536.3", "509.7", "74.3", "93.1"
+   "``dn_tx_online`` clock to output, late", "FF", "370.1", "388.7", "135.4", "159.7"
+   "``dn_data[48]`` clock to output, early", "FF", "322.7", "307.1", "29.4", "52.0"
+   "``core_clk`` insertion, min and max tree path", "SS", "408.9, 457.6", "392.8, 480.6", "", ""
+   "``core_clk`` insertion, min and max tree path", "FF", "246.6, 276.4", "240.1, 290.6", "", ""
+
+The input arcs agree with the reports within 1 ps. The output arcs match
+the reports once the 5% derate is put on them. Multiplied by 1.05 on the
+late side and 0.95 on the early side they come within 0.5 ps of the
+reports, so a parent that derates the block's arcs as it derates its own
+cells times the outputs as the reports do. The model's insertion delays lie
+6 to 23 ps inside the earliest and latest register arrivals of the reports.
+Sign-off, with its own
+extraction, puts the clock about 5 ps later at the registers than the
+reports, which takes 2.8 ps from the link input hold at FF. At the outputs
+sign-off reads 19 to 24 ps more slack than the reports, as for release 1.1,
+and the cause was not traced here either.
+
+Supply and power of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply pins, the mesh and the bump pattern are those of Supply, and the
+IR analysis is fed from the same bump model. The drops are those of the
+grade's sign-off ir checks.
+
+.. csv-table::
+   :header: "supply figure", "top, grade", "top, release 1.2 (signoff-symbol-2)", "tile, grade", "tile, release 1.2 (signoff-tile-9, as in Supply)"
+   :widths: 24 22 20 17 17
+
+   "power at full load, TT, ``test=workload``", "152.0 mW", "144.9 mW", "3.878 mW", "3.564 mW"
+   "current in each rail at 0.70 V", "217 mA, about 3.1 mA a pad", "207 mA", "5.5 mA", "5.1 mA"
+   "static drop on VDD", "2.11% (14.8 mV), at an alignment SRAM", "2.07%", "0.040% (0.28 mV)", "0.033%"
+   "static drop on VSS", "1.58% (11.1 mV), at a clock buffer", "1.14%", "0.039% (0.27 mV)", "0.031%"
+
+The two levels' drops add to 2.15% on VDD and 1.62% on VSS of the 3%.
+Against the 0.63 V of the slow corner the top's 14.8 mV are 2.35%, within
+its 2.5%. Power and drop are estimates for the reasons given in Supply.
+
+The power check of the grade (``make check-power-1200mhz``, whose table is
+``power/power_summary.txt`` of the top's hand-off) counts as in Power, with
+the testbench's runs at ``+period_ns=0.833`` on the grade's routed netlists.
+
+.. csv-table::
+   :header: "run", "standard cells (mW)", "SRAMs (mW)", "total (mW)", "of full load", "release 1.2"
+   :widths: 18 13 10 10 25 24
+
+   "full load, ``test=workload``", "115.5", "52.0", "167.5", "100%", "104.7 mW of cells, 156.7 mW in all"
+   "idle, ``test=idle``", "7.0", "0.0", "7.0", "6.1% of cells, 4.2% of total", "6.7 mW, 6.4% of cells, 4.3% of total"
+   "partial load, ``test=partial_load``", "21.4", "20.2", "41.6", "24.9% of total, 18.5% of cells", "40.1 mW, 25.6% of total, 18.9% of cells"
+
+Release 1.2's figures are those of its own power check (``make
+checks-symbol``). Of the standard cells at full load, the 16 tiles draw
+99.2 mW and the top level 16.3 mW. Standard cells draw 10% more than in
+release 1.2, at a clock 6.7% faster. Every figure is an estimate.
+
+The grade at 1.125 GHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+A chip can also run the grade at 889 ps. The grade was signed off at 833 ps
+only, and no sign-off run was made at 889 ps, so what follows is arithmetic
+on the grade's sign-off and not a result. Every setup check between
+registers on ``core_clk`` gains the 56 ps of longer period. The port budgets
+at 889 ps would be those of release 1.2, so the link ports gain 20 ps (56 ps
+of period less 36 ps of budget) and the antenna ports the full 56 ps, while
+paths on ``fabric_clk`` alone do not change. Hold does not depend on the
+period, so the link inputs keep the +0.2 ps of hold at FF. The hand-off's
+``LEVEL.func.sdc`` and ``LEVEL.shift.sdc``, read without the ``_1200mhz``
+files, give release 1.2's constraints with ``core_clk`` at 889 ps.
 
 Known limits
 ------------
