@@ -188,7 +188,7 @@ ci-early: tile-stitch top-synth
 .PHONY: all ci test-checks
 all: tile $(TOP_ALL)
 ci: ci-model unit ci-function ci-tile $(TOP_CI) ci-early ci-1200mhz
-test-checks: test-check-floorplan test-flow-checks test-release-manifest test-timing-classes $(TOP_TEST_CHECKS)
+test-checks: test-check-floorplan test-flow-checks test-release-manifest test-timing-classes test-checks-1200mhz $(TOP_TEST_CHECKS)
 
 # Every level from the committed sources: releases 1.0, 1.1 and 1.2 and the
 # 1.2 GHz grade of both levels; the views of 1.0, 1.1 and 1.2 against their

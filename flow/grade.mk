@@ -14,7 +14,7 @@ GRADE_DESIGN   := designs/rumonge_bfn_$(GRADE_NAME).json
 
 # The top reads release 1.2's patched copy of the sources.
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) GRADE=$(GRADE_NAME) \
-    TOP_RTL="$(SYMBOL_RTL)"
+    TOP_RTL="$(SYMBOL_RTL)" TILE_HANDOFF_TITLE="beam_tile hand-off, 1.2 GHz grade (release 1.3)"
 
 GRADE_TILE_TARGETS := tile-synth tile-floorplan tile-scan tile-place tile-stitch tile-checks tile-placed \
     tile-cts tile-groute tile-route tile-eco tile-final tile-gds tile-typical tile-picture tile-abstract \

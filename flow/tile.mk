@@ -86,6 +86,7 @@ TILE_TIMING := func_ss func_ff shift_ss shift_ff
 tile_timing = $(call pnr_stage,$(TILE),tile,timing_$(1),flow/handoff.tcl $(filter-out $(beam_tile_SDC) $(beam_tile_SDC_BASE),$(TILE_MODE_SDC)) $(SDC_HELPER_DIR)/sdc.tcl \
     $(TILE_DIR)/final.odb $(TILE_HANDOFF)/beam_tile_$(lastword $(subst _, ,$(1))).spef, \
     $(TILE_HANDOFF)/timing/beam_tile_$(1).rpt $(TILE_HANDOFF)/timing/beam_tile_$(1).sdc,handoff)
+TILE_HANDOFF_TITLE ?= beam_tile hand-off
 tile-handoff: tile-gds tile-abstract
 	@mkdir -p $(TILE_HANDOFF)/timing
 	install -C -m 644 $(TILE_DIR)/final.gds $(TILE_HANDOFF)/beam_tile.gds
@@ -99,7 +100,7 @@ tile-handoff: tile-gds tile-abstract
 	@$(call tile_timing,func_ff)
 	@$(call tile_timing,shift_ss)
 	@$(call tile_timing,shift_ff)
-	$(PYTHON) scripts/handoff_manifest.py --folder $(TILE_HANDOFF) --title "beam_tile hand-off" \
+	$(PYTHON) scripts/handoff_manifest.py --folder $(TILE_HANDOFF) --title "$(TILE_HANDOFF_TITLE)" \
 	    --stage $(TILE_DIR)/gds.stamp beam_tile.gds \
 	    --stage $(TILE_DIR)/final.stamp beam_tile.v \
 	    --stage $(TILE_DIR)/abstract_ss.stamp beam_tile.lef beam_tile_ss.lib beam_tile_ss.spef \

@@ -63,9 +63,15 @@ def sourced_notes(folder, names):
         if not name.endswith(".sdc"):
             continue
         for line in (folder / name).read_text().splitlines():
-            found = re.match(r"\s*source\s+(\S+)", line)
-            if found and not (folder / Path(found.group(1)).name).is_file():
-                notes.append(f"{name} sources {found.group(1)}, which comes with the sign-off installation "
+            found = re.match(r"\s*source\s+(.+?)\s*$", line)
+            if not found:
+                continue
+            target = found.group(1)
+            # A path that Tcl builds names its file last, in the folder of the one that reads it.
+            if target.startswith("["):
+                target = target.rstrip("]").split()[-1]
+            if not (folder / Path(target).name).is_file():
+                notes.append(f"{name} sources {target}, which comes with the sign-off installation "
                              "and is not part of this hand-off. It must be present where the constraints are read.")
     return notes
 
