@@ -244,6 +244,111 @@ the paths, the diagnosis and the fix that followed.
      - 0
      - 2,190 cells added, 1,523 removed, 0 moved, 4,534 nets rerouted
        (sign-off)
+   * - gap-tile-1200mhz
+     - 762b260 (release 1.2's tile)
+     - beam_tile
+     - tile-route-6's layout timed by sign-off's slack check at 0.833 ns,
+       SIGNOFF FAIL (slack)
+     - -23.6 (sign-off)
+     - -694.7, 91 endpoints
+     - +12.2 (sign-off)
+     - not routed again
+     - not run
+     - 10,931 cells
+   * - gap-top-1200mhz
+     - 5fad7cc (release 1.2's top)
+     - rumonge_bfn
+     - top-route-13's layout timed by sign-off's slack check at 0.833 ns,
+       SIGNOFF FAIL (slack)
+     - -16.4 (sign-off)
+     - -58.1, 10 endpoints
+     - +7.3 (sign-off)
+     - not routed again
+     - not run
+     - -
+   * - grade-tile-1
+     - 96ce107 (release 1.2's sources, 1.2 GHz grade)
+     - beam_tile
+     - GDS and views in release 1.2's outline
+     - 0 (worst +28.0; -43.6 after the tree before repair)
+     - 0 (-295.8 after the tree before repair)
+     - +12.4
+     - 0
+     - 3 router markers, 0 after the ECO
+     - 11,375 cells, 9.7% SLVT, 58.72% at the floorplan
+   * - grade-top-1
+     - 96ce107 (1.2 GHz grade)
+     - rumonge_bfn
+     - global route, stopped by the gate
+     - -24.3 (+0.4 after the tree)
+     - -
+     - -8.3
+     - 0
+     - not routed
+     - 7.7% SLVT at the top level
+   * - grade-top-2
+     - 96ce107 (1.2 GHz grade)
+     - rumonge_bfn
+     - global route with the link hold-cell steps, stopped by the gate
+     - -16.2
+     - -
+     - -
+     - -
+     - not routed
+     - -
+   * - grade-top-3
+     - 96ce107 (1.2 GHz grade), flow of 0628bc9
+     - rumonge_bfn
+     - GDS and views, link steps with LVT at global route and in the ECO,
+       SIGNOFF PASS (rumonge_bfn_1200mhz)
+     - 0 (worst +12.3; -10.8 at global route; sign-off +17.3)
+     - 0 (-190.5 at global route)
+     - +1.7 (sign-off +0.2)
+     - 0
+     - 0
+     - 30,001 cells at the top level, 7.7% SLVT
+   * - grade-top-4
+     - 96ce107 (1.2 GHz grade)
+     - rumonge_bfn
+     - ECO with hold repair under 4 ps, taken back
+     - 0 (worst +3.2)
+     - 0
+     - +1.7
+     - 0
+     - -
+     - -
+   * - grade-top-5
+     - 96ce107 (1.2 GHz grade)
+     - rumonge_bfn
+     - ECO that slows link input cells under a setup floor, taken back
+     - 0 (worst +8.9 at a 10 ps floor, +4.7 at 5 ps)
+     - 0
+     - +1.7, +1.8
+     - 0
+     - -
+     - 10 cells slowed at the 10 ps floor
+   * - beam_tile_1200mhz
+     - 96ce107 (1.2 GHz grade)
+     - beam_tile
+     - whole sign-off run on grade-tile-1 with ``--record``, SIGNOFF PASS
+       (27 passed)
+     - 0 (worst +37.2, sign-off)
+     - 0
+     - +12.2 (sign-off)
+     - -
+     - 0
+     - 1,546.3 um2 of cells, 62.8%
+   * - rumonge_bfn_1200mhz
+     - 96ce107 (1.2 GHz grade)
+     - rumonge_bfn
+     - whole sign-off run on grade-top-3 with ``--record``, SIGNOFF PASS
+       (30 passed)
+     - 0 (worst +17.3, sign-off)
+     - 0
+     - +0.2 (sign-off)
+     - -
+     - 0 on 286 of 1,426 windows
+     - 3,805.3 um2 of top-level cells
 
 The top's runs 4 to 7 were built from a working tree that held a change to
 the collection unit's hand-over from the alignment buffer before it was
@@ -279,3 +384,13 @@ layout with the added cells and flops marked. ``manifest-1.0.txt`` and
 ``manifest-1.1.txt`` are the hand-off manifests of releases 1.0 and 1.1,
 written by ``scripts/release_manifest.py`` (``make manifest-1.0``,
 ``make manifest-1.1``).
+
+``grade-1200mhz.rst`` records the 1.2 GHz grade of release 1.3: the gap
+analysis of release 1.2 at 0.833 ns (gap-tile-1200mhz and gap-top-1200mhz,
+with gap-tile-889 and gap-top-889 timing release 1.2 again at 0.889 ns), the
+tile's run grade-tile-1, the top's attempts grade-top-1 to grade-top-5, the
+whole sign-off runs beam_tile_1200mhz and rumonge_bfn_1200mhz, the SLVT
+share by unit, timing by class, power and the grade's own checks.
+``grade-1200mhz-tile.png`` and ``grade-1200mhz-top.png`` draw the final
+layouts of grade-tile-1 and grade-top-3 with their SLVT cells marked
+(``make grade-pictures``).

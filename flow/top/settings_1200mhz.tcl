@@ -7,7 +7,8 @@ source flow/top/settings.tcl
 # at FF. Hold repair pads them at the clock tree, on placement wires, and
 # global routing leaves some of them padded past their need. Their hold
 # cells are therefore stepped at global route as well as in the ECO, and the
-# floor comes down to 6 ps, which the sign-off timer reads 1 to 2 ps higher.
+# floor comes down to 6 ps. Routing then takes up to 4 ps of that, and on the
+# worst link input sign-off read 1.5 ps less hold than the flow's timer.
 set link_steps_at_groute 1
 set link_hold_floor 6.0
 
@@ -16,4 +17,3 @@ set link_hold_floor 6.0
 # size step, and run three passes.
 set link_step_flavours {R L}
 set link_step_passes 3
-
