@@ -653,7 +653,8 @@ SLVT cells go only where setup repair puts them, on cones that fail without
 them, and never as a library preference. The specification allows 28% of all
 cells. We give the tile at most 15% of its cells and the top at most 10% of
 its own cells, which at release 1.2's counts (16 x 10,931 and 30,138) is
-about 29,000 SLVT cells, 14% of all cells. The first grade tile run reached
-+28.0 ps setup at SS and +12.4 ps hold with 9.7% SLVT (1,099 of 11,375 cells)
-in the flow's own timing, the flow's figure of that run and not a sign-off
-result.
+about 29,000 SLVT cells, 14% of all cells. The grade came in under both
+shares. Its sign-off runs passed the tile at +37.2 ps of setup with 9.7% SLVT
+(1,099 of 11,375 cells) and the top at +17.3 ps with 7.7% of its own cells,
+9.4% of all cells with every tile counted (the grade's run record,
+Implementation and SLVT share).
