@@ -383,7 +383,8 @@ the same build once the record was whole; ``eco-symbol.png`` draws its
 layout with the added cells and flops marked. ``manifest-1.0.txt`` and
 ``manifest-1.1.txt`` are the hand-off manifests of releases 1.0 and 1.1,
 written by ``scripts/release_manifest.py`` (``make manifest-1.0``,
-``make manifest-1.1``).
+``make manifest-1.1``); ``manifest-1.2.txt`` is that of release 1.2
+(``make manifest-1.2``), written from a rebuild at 05e1bd1.
 
 ``grade-1200mhz.rst`` records the 1.2 GHz grade of release 1.3: the gap
 analysis of release 1.2 at 0.833 ns (gap-tile-1200mhz and gap-top-1200mhz,
@@ -394,3 +395,8 @@ share by unit, timing by class, power and the grade's own checks.
 ``grade-1200mhz-tile.png`` and ``grade-1200mhz-top.png`` draw the final
 layouts of grade-tile-1 and grade-top-3 with their SLVT cells marked
 (``make grade-pictures``).
+
+``release-1.3.rst`` records ``make signoff`` of release 1.3 from a clean
+clone of b1d0361: the views of 1.0, 1.1 and 1.2 against their manifests, the
+release verdicts of the tile, the symbol ECO and both grade levels, and the
+own checks on the grade's layouts.

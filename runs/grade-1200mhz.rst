@@ -1265,10 +1265,12 @@ top by the tile's Liberty views, gives +0.2 ps.
 Release run
 ~~~~~~~~~~~
 
-``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a clean clone
-rebuilds the grade beside releases 1.0 to 1.2 and gives the release
-verdicts of both grade levels and their own checks. The release run is
-recorded in the README's Release 1.3 section.
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a clean clone of
+b1d0361 beside the lock folder rebuilt the grade beside releases 1.0 to 1.2
+in 111 minutes and gave SIGNOFF PASS for ``beam_tile_1200mhz`` (28 passed)
+and ``rumonge_bfn_1200mhz`` (31 passed), with the lock and record checks
+passing and every figure equal to the runs above, and every own check on
+the grade's layouts passed again with the same lines (runs/release-1.3.rst).
 
 Not checked
 -----------
