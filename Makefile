@@ -19,6 +19,12 @@ TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 GRADE ?=
 grade_suffix := $(if $(GRADE),_$(GRADE))
 
+# Derivative: empty for the 16-tile node, b12 for the 12-beam derivative,
+# whose top flow/b12.mk builds in a folder of its own with the top's
+# settings_b12.tcl.
+VARIANT ?=
+level_suffix := $(grade_suffix)$(if $(VARIANT),_$(VARIANT))
+
 # Threshold flavours of the cells. The grade also reads SLVT, which only
 # setup repair may place, on the paths that fail (flow/common.tcl), up to
 # 28% of the cells.
@@ -55,11 +61,11 @@ FLOW_COMMON := flow/common.tcl tools/tools.mk $(PNR_TOOL_SCRIPT)
 
 # One layout stage of a level: $(call pnr_stage,LEVEL,FLOW_DIR,STAGE,INPUTS,OUTPUTS[,SCRIPT])
 # runs flow/FLOW_DIR/SCRIPT.tcl (default STAGE) on the level's settings and constraints.
-# A grade's settings file reads the level's own first.
+# A grade's or derivative's settings file reads the level's own first.
 stage_script = flow/$(2)/$(if $(6),$(6),$(3)).tcl
-level_settings = flow/$(1)/settings$(grade_suffix).tcl
+level_settings = flow/$(1)/settings$(level_suffix).tcl
 pnr_stage = $(STAGE) -d $(BUILD)/$(1) -n $(3) \
-    -i "$(stage_script) flow/$(2)/settings.tcl $(if $(GRADE),$(call level_settings,$(2))) $($(1)_SDC) $($(1)_SDC_BASE) $(FLOW_COMMON) $(4)" -o "$(5)" -- \
+    -i "$(stage_script) flow/$(2)/settings.tcl $(if $(level_suffix),$(call level_settings,$(2))) $($(1)_SDC) $($(1)_SDC_BASE) $(FLOW_COMMON) $(4)" -o "$(5)" -- \
     env FLOW_LEVEL=$(1) FLOW_STAGE=$(3) FLOW_BUILD=$(BUILD)/$(1) FLOW_SDC=$($(1)_SDC) \
         FLOW_SETTINGS=$(call level_settings,$(2)) $(PNR_RUN) $(stage_script)
 
@@ -72,14 +78,14 @@ synth_stage = $(STAGE) -d $(BUILD)/$(1) -n synth \
 # Floorplan and scan targets of a level: $(call floorplan_check,LEVEL,FLOW_DIR,DATABASE[,STAGE_DIR]),
 # with its stamp and log in STAGE_DIR, by default the level's build folder
 floorplan_check = $(STAGE) -d $(if $(4),$(4),$(BUILD)/$(1)) -n floorplan_check -o "" \
-    -i "scripts/check_floorplan.tcl flow/$(2)/settings.tcl $(if $(GRADE),$(call level_settings,$(2))) $(3)" -- \
+    -i "scripts/check_floorplan.tcl flow/$(2)/settings.tcl $(if $(level_suffix),$(call level_settings,$(2))) $(3)" -- \
     env CHECK_LEVEL=$(1) CHECK_DB=$(3) CHECK_SETTINGS=$(call level_settings,$(2)) $(PNR_RUN) scripts/check_floorplan.tcl
 
 # Timing of a saved stage, by endpoint and with its worst paths, into the
 # level's reports/report_FROM.paths.rpt: make stage-report LEVEL=top FROM=groute
 LEVEL ?= top
 FROM  ?= groute
-stage_level = $(if $(filter top,$(LEVEL)),rumonge_bfn,beam_tile)
+stage_level = $(if $(filter top,$(LEVEL)),$(TOP),beam_tile)
 .PHONY: stage-report
 stage-report:
 	rm -f $(BUILD)/$(stage_level)/reports/report_$(FROM).paths.rpt
@@ -91,12 +97,15 @@ include flow/tile.mk
 -include flow/top.mk
 -include flow/restart.mk
 -include flow/symbol.mk
+-include flow/b12_source.mk
 -include flow/grade.mk
+-include flow/b12.mk
 -include flow/grade_gap.mk
 -include flow/grade_checks.mk
 include flow/checks.mk
 -include flow/restart_checks.mk
 -include flow/symbol_checks.mk
+-include flow/b12_checks.mk
 
 # Release manifests: the checksums of the netlist, GDS, LEF, Liberty and SPEF
 # of releases 1.0 to 1.3, committed under runs/. make manifest-R writes one

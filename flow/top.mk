@@ -107,12 +107,12 @@ top-final-picture: top-final
 	@$(STAGE) -d $(TOP_DIR) -n final_picture -o "$(TOP_DIR)/final.png" \
 	    -i "scripts/layout_picture.py $(TOP_DIR)/final.def $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" -- \
 	    $(PYTHON) scripts/layout_picture.py --def $(TOP_DIR)/final.def --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) \
-	    --title "rumonge_bfn routed, supply mesh not drawn" --out $(TOP_DIR)/final.png
+	    --title "$(TOP) routed, supply mesh not drawn" --out $(TOP_DIR)/final.png
 
 # abstract, parasitics and timing views, one corner a session
 top-abstract: top-final
-	@$(call pnr_stage,$(TOP),top,abstract_ss,$(TOP_FLOW) $(TOP_DIR)/final.odb,$(TOP_DIR)/rumonge_bfn.lef $(TOP_DIR)/rumonge_bfn_ss.lib $(TOP_DIR)/abstract_ss.spef,abstract)
-	@$(call pnr_stage,$(TOP),top,abstract_ff,$(TOP_FLOW) $(TOP_MACRO_LIBS_FF) $(TOP_DIR)/final.odb,$(TOP_DIR)/rumonge_bfn_ff.lib,abstract)
+	@$(call pnr_stage,$(TOP),top,abstract_ss,$(TOP_FLOW) $(TOP_DIR)/final.odb,$(TOP_DIR)/$(TOP).lef $(TOP_DIR)/$(TOP)_ss.lib $(TOP_DIR)/abstract_ss.spef,abstract)
+	@$(call pnr_stage,$(TOP),top,abstract_ff,$(TOP_FLOW) $(TOP_MACRO_LIBS_FF) $(TOP_DIR)/final.odb,$(TOP_DIR)/$(TOP)_ff.lib,abstract)
 
 # Hand-off views: GDS, LEF, Liberty and SPEF at SS and FF, netlist, the
 # constraints of both modes, timing reports on the SPEF of each mode at SS
@@ -126,8 +126,8 @@ TOP_TIMING := func_ss func_ff shift_ss shift_ff
 TOP_POWER_REPORTS = $(POWER_DIR)/power_summary.txt $(POWER_DIR)/power/beam_tile.power.rpt \
     $(POWER_DIR)/power/rumonge_bfn.power.rpt
 top_timing = $(call pnr_stage,$(TOP),top,timing_$(1),$(TOP_FLOW) $(TOP_MACRO_LIBS_FF) flow/handoff.tcl $(TOP_SHIFT_SDC) \
-    $(SDC_HELPER_DIR)/sdc.tcl $(TOP_DIR)/final.odb $(TOP_HANDOFF)/rumonge_bfn_$(lastword $(subst _, ,$(1))).spef, \
-    $(TOP_HANDOFF)/timing/rumonge_bfn_$(1).rpt $(TOP_HANDOFF)/timing/rumonge_bfn_$(1).sdc,handoff)
+    $(SDC_HELPER_DIR)/sdc.tcl $(TOP_DIR)/final.odb $(TOP_HANDOFF)/$(TOP)_$(lastword $(subst _, ,$(1))).spef, \
+    $(TOP_HANDOFF)/timing/$(TOP)_$(1).rpt $(TOP_HANDOFF)/timing/$(TOP)_$(1).sdc,handoff)
 TOP_HANDOFF_TITLE ?= rumonge_bfn hand-off
 TOP_HANDOFF_POWER_RUN ?= check-power
 top-handoff-1.0: top-gds top-abstract check-power

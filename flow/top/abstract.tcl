@@ -20,9 +20,9 @@ set spef $build_dir/abstract_$corner.spef
 write_spef $spef
 read_spef $spef
 flow_report_timing
-write_timing_model -library_name rumonge_bfn_$corner -cell_name rumonge_bfn $build_dir/rumonge_bfn_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/${level}_$corner.lib
 
 # Every layer is closed over the whole die; the pins stay open at the edges.
 if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $build_dir/rumonge_bfn.lef
+    write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
 }

@@ -6,7 +6,6 @@
 # same arrival. Placement keeps a site free for every trunk buffer and for the
 # root, and the clock-tree stage puts the buffers into them.
 
-set trunk_step 60.0
 set trunk_layer M6
 set trunk_site {2.16 1.08}
 set root_site {4.32 2.16}
@@ -77,6 +76,15 @@ proc top_trunk_keepouts {} {
 # The trunk: each keep-out is cleared and takes one buffer, fixed, so that
 # the run from the pin to the root follows the spine. The port's loads move
 # to the root's output, which is returned.
+# A cell takes the orientation of the row that it stands on: the spine's
+# middle falls on a flipped row on some dies.
+proc top_row_orient {y} {
+    foreach row [[ord::get_db_block] getRows] {
+        if {[[$row getBBox] yMin] == [top_dbu $y]} { return [$row getOrient] }
+    }
+    error "no row at y $y"
+}
+
 proc top_build_trunk {cell} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $cell]
@@ -110,6 +118,7 @@ proc top_build_trunk {cell} {
 
         set buffer [odb::dbInst_create $block $master clock_trunk_buffer_$index]
         lassign $corner x1 y1
+        $buffer setOrient [top_row_orient $y1]
         $buffer setLocation [top_dbu $x1] [top_dbu $y1]
         $buffer setPlacementStatus FIRM
         if {$index == $last} {

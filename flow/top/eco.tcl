@@ -86,6 +86,23 @@ if {$hold < $eco_hold_aim} {
     repair_timing -hold -hold_margin $hold_margin
 }
 
+# A cell that a marker names moves a few sites, because routing its nets
+# again from the same pin access brought the same end-of-line marker back.
+# The legalizer then finds it a place among the locked cells.
+set marked {}
+foreach marker $markers {
+    foreach source [lindex $marker 1] {
+        if {[regexp {^inst:(.*)$} $source -> name]} { dict set marked [string map {\\ {}} $name] 1 }
+    }
+}
+foreach name [dict keys $marked] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + 4 * [top_dbu $site_width]}] $y
+    puts "flow: moved $name by four sites for a marker"
+}
+
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
         $inst setPlacementStatus LOCKED

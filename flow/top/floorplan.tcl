@@ -10,7 +10,7 @@ flow_read_kit
 top_read_macro_lefs
 top_read_libs
 read_verilog $build_dir/synth.v
-link_design rumonge_bfn
+link_design $level
 flow_read_sdc
 
 set db [ord::get_db]

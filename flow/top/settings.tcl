@@ -75,6 +75,7 @@ set scan_max_length 2000
 # priced as M6, where the trunk and the upper levels run. Skew is held to
 # 20 ps, under half of the 44 ps that port registers may lie from the mean.
 set clock_trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_step 60.0
 set clock_wire_layer M6
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
