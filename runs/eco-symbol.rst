@@ -244,7 +244,7 @@ run::
     CHECK flat_timing_shift PASS between registers: setup SS 532.0 ps, FF 723.4 ps, hold SS 35.8 ps, FF 7.2 ps, port paths: setup SS 6073.1 ps, hold FF 9.6 ps
     CHECK floorplan_rumonge_bfn PASS die 455.274 x 303.48 um, 46.8% of the core, 274 ports, registers at most 28.6 um from their pins, 22 chains
 
-eqcheck proved the ECO's routed netlist equal to the patched RTL with
+The equivalence checker proved the ECO's routed netlist equal to the patched RTL with
 ``scan_en`` at 0 (``make symbol-equivalence``).
 
 The bench on release 1.1
