@@ -6,11 +6,21 @@
 include tools/sim.mk
 
 # An ECO runs them on its own top, RTL and testbench, in a work folder of its
-# own, through CHECKS_DIR, CHECK_TOP_DIR, CHECK_DESIGN and CHECK_BENCH_DIR.
+# own, through CHECKS_DIR, CHECK_TOP_DIR, CHECK_DESIGN and CHECK_BENCH_DIR,
+# and a derivative also with its top module and check benches
+# (CHECK_TOP_MODULE, CHECK_BENCHES_DIR).
 CHECKS_DIR    ?= $(BUILD)/checks
 CHECK_TOP_DIR ?= $(BUILD)/rumonge_bfn
 CHECK_DESIGN  ?= design.json
 CHECK_PYTHON := python3
+CHECK_TOP_MODULE  ?= rumonge_bfn
+CHECK_BENCHES_DIR ?= tb/checks
+
+# The scripts take both from the environment, and they reach it only when
+# they differ from these defaults, so that the releases' stage commands and
+# their stamps stay as they were.
+top_module_env = $(if $(filter-out rumonge_bfn,$(CHECK_TOP_MODULE)), CHECK_TOP_MODULE=$(CHECK_TOP_MODULE))
+benches_env = $(if $(filter-out tb/checks,$(CHECK_BENCHES_DIR)), CHECK_BENCHES_DIR=$(CHECK_BENCHES_DIR))
 
 comma := ,
 empty :=
@@ -73,19 +83,19 @@ check-cells:
 
 # SLVT share, per level and for the design with every tile counted
 check-slvt:
-	$(CHECK_PYTHON) scripts/check_slvt.py $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) --top rumonge_bfn \
+	$(CHECK_PYTHON) scripts/check_slvt.py $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) --top $(CHECK_TOP_MODULE) \
 	    --macros $(subst $(space),$(comma),$(CHECK_MACROS))
 
 # flops behind clock gates, per level and for the design
 check-clock-gating:
-	$(CHECK_PYTHON) scripts/check_clock_gating.py $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) --top rumonge_bfn \
+	$(CHECK_PYTHON) scripts/check_clock_gating.py $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) --top $(CHECK_TOP_MODULE) \
 	    --liberty $(LIBS_SS) $(CHECK_MACRO_LIBS)
 
 # no output unknown after reset, four-state RTL run with every input idle
 RESET_X_DIR := $(CHECKS_DIR)/reset_x
 check-reset-x:
 	@mkdir -p $(RESET_X_DIR)
-	@printf '%s\n' $(CHECK_RTL) $(CHECK_MACRO_MODELS) tb/checks/reset_x_tb.sv >$(RESET_X_DIR)/files.f
+	@printf '%s\n' $(CHECK_RTL) $(CHECK_MACRO_MODELS) $(CHECK_BENCHES_DIR)/reset_x_tb.sv >$(RESET_X_DIR)/files.f
 	scripts/check_run.sh -n reset_x -l $(RESET_X_DIR)/run.log -t 600 -- \
 	    $(call sim_four_state,reset_x_tb,$(RESET_X_DIR)/files.f,$(CHECK_FOUR_STATE_CELLS))
 
@@ -93,10 +103,10 @@ check-reset-x:
 # partial-load run on the RTL
 OPERAND_DIR := $(CHECKS_DIR)/operand_hold
 # $(call operand_hold_build,DIR,RTL)
-operand_hold_build = $(STAGE) -d $(1) -n build -i "$(2) $(CHECK_MACRO_MODELS) $(CHECK_BENCH) tb/checks/operand_hold_tb.sv $(CHECK_CELLS)" \
+operand_hold_build = $(STAGE) -d $(1) -n build -i "$(2) $(CHECK_MACRO_MODELS) $(CHECK_BENCH) $(CHECK_BENCHES_DIR)/operand_hold_tb.sv $(CHECK_CELLS)" \
     -o "$(1)/obj/Voperand_hold_tb" -- \
     $(SIM_TWO_STATE) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module operand_hold_tb -j $(THREADS) \
-        --Mdir $(1)/obj -I$(CHECK_BENCH_DIR) $(CHECK_CELLS)/sequential.v $(CHECK_MACRO_MODELS) $(2) $(CHECK_BENCH) tb/checks/operand_hold_tb.sv
+        --Mdir $(1)/obj -I$(CHECK_BENCH_DIR) $(CHECK_CELLS)/sequential.v $(CHECK_MACRO_MODELS) $(2) $(CHECK_BENCH) $(CHECK_BENCHES_DIR)/operand_hold_tb.sv
 check-operand-hold: check-cells
 	@$(call operand_hold_build,$(OPERAND_DIR),$(CHECK_RTL))
 	scripts/check_run.sh -n operand_hold -l $(OPERAND_DIR)/run.log -t 600 -r "BENCH PASS" -- \
@@ -107,11 +117,11 @@ SCAN_LIBS := $(LIBS_SS) $(CHECK_MACRO_LIBS)
 check-scan-flush: check-scan-flush-tile check-scan-flush-top
 check-scan-flush-tile: check-cells
 	scripts/check_scan_flush.sh -n scan_flush_beam_tile -w $(CHECKS_DIR)/scan_flush_beam_tile \
-	    -d tb/checks/scan_flush_tile.sv -c $(CHECK_CELLS) -l "$(SCAN_LIBS)" -- \
+	    -d $(CHECK_BENCHES_DIR)/scan_flush_tile.sv -c $(CHECK_CELLS) -l "$(SCAN_LIBS)" -- \
 	    $(BUILD)/beam_tile/$(CHECK_SCAN_STAGE).v
 check-scan-flush-top: check-cells
-	scripts/check_scan_flush.sh -n scan_flush_rumonge_bfn -w $(CHECKS_DIR)/scan_flush_rumonge_bfn \
-	    -d tb/checks/scan_flush_top.sv -c $(CHECK_CELLS) -l "$(SCAN_LIBS)" -m "$(CHECK_MACRO_MODELS)" -- \
+	scripts/check_scan_flush.sh -n scan_flush_$(CHECK_TOP_MODULE) -w $(CHECKS_DIR)/scan_flush_$(CHECK_TOP_MODULE) \
+	    -d $(CHECK_BENCHES_DIR)/scan_flush_top.sv -c $(CHECK_CELLS) -l "$(SCAN_LIBS)" -m "$(CHECK_MACRO_MODELS)" -- \
 	    $(CHECK_TOP_DIR)/$(CHECK_SCAN_STAGE).v $(BUILD)/beam_tile/$(CHECK_SCAN_STAGE).v
 
 # idle and partial-load power against full load, from the testbench's runs on
@@ -125,11 +135,11 @@ POWER_ENV = CHECK_WORK=$(POWER_DIR) CHECK_CELLS=$(CHECK_CELLS) CHECK_MODELS="$(C
     CHECK_TILE_SDC=$(beam_tile_SDC) CHECK_TOP_SDC=$(rumonge_bfn_SDC) CHECK_TILE_SPEF=$(CHECK_TILE_SPEF) \
     CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) CHECK_MACRO_LIBS="$(CHECK_MACRO_LIBS)" \
     CHECK_TILE_CLOCKED=$(call check_clocked,$(CHECK_TILE_STAGE)) CHECK_TOP_CLOCKED=$(call check_clocked,$(CHECK_TOP_STAGE)) \
-    CHECK_LIMITS=$(CHECK_LIMITS)$(if $(CHECK_PLUSARGS), CHECK_PLUSARGS="$(CHECK_PLUSARGS)")
+    CHECK_LIMITS=$(CHECK_LIMITS)$(if $(CHECK_PLUSARGS), CHECK_PLUSARGS="$(CHECK_PLUSARGS)")$(top_module_env)$(benches_env)
 # The hand-off and the sign-off target both ask for it, so it is a stage that
 # runs again only when its inputs change, and its table is shown either way.
 POWER_INPUTS = scripts/check_power.sh scripts/check_power.tcl scripts/power_sram.py scripts/power_summary.py \
-    scripts/check_netlist_names.py tb/checks/activity.vlt tb/checks/activity_main.cpp $(CHECK_CELLS) \
+    scripts/check_netlist_names.py $(CHECK_BENCHES_DIR)/activity.vlt $(CHECK_BENCHES_DIR)/activity_main.cpp $(CHECK_CELLS) \
     $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(BUILD)/beam_tile/$(CHECK_TILE_STAGE).odb \
     $(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).odb $(CHECK_TILE_SPEF) $(CHECK_TOP_SPEF) $(beam_tile_SDC) \
     $(rumonge_bfn_SDC) $(beam_tile_SDC_BASE) $(rumonge_bfn_SDC_BASE) $(CHECK_MACRO_MODELS) $(CHECK_MACRO_LIBS) \
@@ -161,10 +171,20 @@ test-check-slvt:
 	$(EXPECT_FAIL) slvt_share $(CHECK_TEST_DIR)/slvt_no_tile.log -- \
 	    $(CHECK_PYTHON) scripts/check_slvt.py $(CHECK_TOP_NETLIST) --macros $(subst $(space),$(comma),$(CHECK_MACROS))
 
-# 72.7% behind gates, a gate with its enable tied high, a level left out
+# 72.7% behind gates, a gate with its enable tied high, a level left out, a
+# flop with tied inputs that lacks the spare prefix; the same flop with the
+# prefix passes
 test-check-clock-gating:
 	$(EXPECT_FAIL) clock_gating $(CHECK_TEST_DIR)/clock_gating_short.log -- \
 	    $(CHECK_PYTHON) scripts/check_clock_gating.py $(CHECK_CASES)/clock_gating_short.v --liberty $(LIBS_SS)
+	$(EXPECT_FAIL) clock_gating $(CHECK_TEST_DIR)/clock_gating_stray.log -- \
+	    $(CHECK_PYTHON) scripts/check_clock_gating.py $(CHECK_CASES)/clock_gating_stray.v --liberty $(LIBS_SS)
+	@grep -q 'stray_flop has its clock tied' $(CHECK_TEST_DIR)/clock_gating_stray.log || \
+	    { echo "test-check-clock-gating: $(CHECK_TEST_DIR)/clock_gating_stray.log does not fail on the tied clock"; exit 1; }
+	sed 's/stray_/spare_/g' $(CHECK_CASES)/clock_gating_stray.v >$(CHECK_TEST_DIR)/clock_gating_spare.v
+	$(CHECK_PYTHON) scripts/check_clock_gating.py $(CHECK_TEST_DIR)/clock_gating_spare.v --liberty $(LIBS_SS) \
+	    >$(CHECK_TEST_DIR)/clock_gating_spare.log
+	@grep -q '^CHECK clock_gating PASS .*, 1 spare flop left out$$' $(CHECK_TEST_DIR)/clock_gating_spare.log
 	$(EXPECT_FAIL) clock_gating $(CHECK_TEST_DIR)/clock_gating_unreadable.log -- \
 	    $(CHECK_PYTHON) scripts/check_clock_gating.py $(CHECK_CASES)/unreadable.v --liberty $(LIBS_SS)
 	$(EXPECT_FAIL) clock_gating $(CHECK_TEST_DIR)/clock_gating_no_tile.log -- \
@@ -181,7 +201,7 @@ RESET_X_TEST := $(CHECK_TEST_DIR)/reset_x
 test-check-reset-x:
 	@$(call check_mutant,$(RESET_X_TEST),rtl/bfn_link_holdoff.sv,$(CHECK_CASES)/reset_x.sed)
 	@printf '%s\n' $(patsubst rtl/bfn_link_holdoff.sv,$(RESET_X_TEST)/bfn_link_holdoff.sv,$(CHECK_RTL)) \
-	    $(CHECK_MACRO_MODELS) tb/checks/reset_x_tb.sv >$(RESET_X_TEST)/files.f
+	    $(CHECK_MACRO_MODELS) $(CHECK_BENCHES_DIR)/reset_x_tb.sv >$(RESET_X_TEST)/files.f
 	$(EXPECT_FAIL) reset_x $(RESET_X_TEST)/expect.log -- \
 	    scripts/check_run.sh -n reset_x -l $(RESET_X_TEST)/run.log -t 600 -- \
 	    $(call sim_four_state,reset_x_tb,$(RESET_X_TEST)/files.f,$(CHECK_FOUR_STATE_CELLS))
@@ -202,10 +222,10 @@ test-check-scan-flush: check-scan-flush-tile
 	@mkdir -p $(SCAN_TEST)
 	$(CHECK_PYTHON) $(CHECK_CASES)/cut_scan_chain.py $(BUILD)/beam_tile/$(CHECK_SCAN_STAGE).v $(SCAN_TEST)/beam_tile_cut.v
 	$(EXPECT_FAIL) scan_flush_beam_tile $(SCAN_TEST)/trace.log -- \
-	    scripts/check_scan_flush.sh -n scan_flush_beam_tile -w $(SCAN_TEST)/traced -d tb/checks/scan_flush_tile.sv \
+	    scripts/check_scan_flush.sh -n scan_flush_beam_tile -w $(SCAN_TEST)/traced -d $(CHECK_BENCHES_DIR)/scan_flush_tile.sv \
 	    -c $(CHECK_CELLS) -l "$(SCAN_LIBS)" -- $(SCAN_TEST)/beam_tile_cut.v
 	$(EXPECT_FAIL) scan_flush_beam_tile $(SCAN_TEST)/flush.log -- \
-	    scripts/check_scan_flush.sh -n scan_flush_beam_tile -w $(SCAN_TEST)/flushed -d tb/checks/scan_flush_tile.sv \
+	    scripts/check_scan_flush.sh -n scan_flush_beam_tile -w $(SCAN_TEST)/flushed -d $(CHECK_BENCHES_DIR)/scan_flush_tile.sv \
 	    -c $(CHECK_CELLS) -l "$(SCAN_LIBS)" -k $(CHECKS_DIR)/scan_flush_beam_tile/chains.txt -- $(SCAN_TEST)/beam_tile_cut.v
 
 # One idle window given as all three runs, which selects no SRAM at full load,
@@ -213,8 +233,9 @@ test-check-scan-flush: check-scan-flush-tile
 # end, with the simulation that check-power built. Then, from the windows that
 # check-power wrote: the full-load window as all three runs, so that idle and
 # partial load equal full load; the full-load window without the SRAMs' pins;
-# and the partial load with every SRAM selected in every cycle, which fails on
-# the total while its standard cells alone pass.
+# the partial load with every SRAM selected in every cycle, which fails on
+# the total while its standard cells alone pass; and the table of groups
+# from a level whose clock group no longer adds up with the others.
 POWER_TEST := $(CHECK_TEST_DIR)/power
 POWER_WINDOWS := $(abspath $(POWER_DIR)/activity)
 POWER_EDIT := $(CHECK_PYTHON) $(CHECK_CASES)/power_edit_saif.py
@@ -251,6 +272,11 @@ test-check-power:
 	    env $(POWER_ENV) CHECK_WORK=$(POWER_TEST)/work scripts/check_power.sh -a $(POWER_TEST)/busy_sram -- $(PNR_RUN)
 	@$(call power_cause,$(POWER_TEST)/busy_sram.log,^CHECK partial_load_power FAIL [0-9.]+% of full load with the SRAMs)
 	@$(call power_cause,$(POWER_TEST)/busy_sram.log,^CHECK idle_power PASS)
+	sed 's/^\(groups: [^ ]* workload clock \)[0-9.]*/\1999.0/' $(POWER_TEST)/work/power/top.log >$(POWER_TEST)/top_groups.log
+	! $(CHECK_PYTHON) scripts/power_summary.py --levels $(POWER_TEST)/work/power/tile.log $(POWER_TEST)/top_groups.log \
+	    --sram $(POWER_TEST)/work/power/sram.json --full workload --partial partial_load --idle idle --idle-limit 15 \
+	    --partial-limit 35 --basis test --output $(POWER_TEST)/top_groups.txt >$(POWER_TEST)/top_groups.out
+	@$(call power_cause,$(POWER_TEST)/top_groups.out,groups of [a-z0-9_]+ in workload add up to [0-9.]+ mW$(comma) not)
 
 # Flat timing of the top with every tile's netlist and parasitics, in both
 # modes, on the routed levels with their extracted parasitics. With the top
@@ -268,7 +294,7 @@ FLAT_ENV = CHECK_WORK=$(FLAT_DIR) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
     CHECK_TOP_DB=$(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).odb CHECK_TILE_SPEF=$(FLAT_TILE_SPEF) \
     CHECK_TILE_DB=$(BUILD)/beam_tile/$(FLAT_TILE_STAGE).odb CHECK_TOP_CLOCKED=$(FLAT_TOP_CLOCKED) \
     CHECK_SDC_func=$(FLAT_SDC_func) CHECK_SDC_shift=$(FLAT_SDC_shift) \
-    CHECK_MACRO_LIBS="$(CHECK_MACRO_LIBS)"
+    CHECK_MACRO_LIBS="$(CHECK_MACRO_LIBS)"$(top_module_env)
 check-flat-timing:
 	env $(FLAT_ENV) scripts/check_flat_timing.sh -- $(PNR_RUN)
 

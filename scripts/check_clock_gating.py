@@ -2,13 +2,17 @@
 """Share of flops whose clock passes through a clock gate, for the design with every tile counted.
 
 The limit applies to the design, as the specification states it. Each level's
-own share is printed beside it.
+own share is printed beside it. A flop whose clock is tied fails the check.
 """
 
 import argparse
 import sys
 
 from check_netlist import NetlistError, find_top, is_physical, read_liberty, read_netlists
+
+
+def counted(number, noun, rest=""):
+    return f"{number} {noun}{'' if number == 1 else 's'}{rest}"
 
 
 class Level:
@@ -69,7 +73,7 @@ class Tracer:
 
     def trace(self, module, bit):
         """Where a clock bit comes from inside one module: ('gated', gate),
-        ('port', input bit) or ('stopped', reason)."""
+        ('port', input bit), ('tied', reason) or ('stopped', reason)."""
         key = (module, bit)
         if key in self.memo:
             return self.memo[key]
@@ -85,7 +89,7 @@ class Tracer:
             if kind == "port":
                 result = ("port", driver[1])
             elif kind == "constant":
-                result = ("stopped", f"clock tied to {bit}")
+                result = ("tied", f"clock tied to {bit}")
             elif kind == "none":
                 result = ("stopped", f"undriven net {bit}")
             elif kind == "module":
@@ -102,6 +106,8 @@ class Tracer:
                 cell = self.cells[instance.master]
                 if cell.is_clock_gate:
                     result = self.gate(module, instance, cell)
+                elif not cell.inputs() and cell.functions.get(pin) in ("0", "1"):
+                    result = ("tied", f"clock tied to {cell.functions[pin]} by {instance.master} {instance.name}")
                 elif cell.is_buffer_or_inverter():
                     bit = instance.pins[cell.inputs()[0]][0]
                 else:
@@ -134,6 +140,7 @@ def main():
     parser.add_argument("--top")
     parser.add_argument("--limit-pct", type=float, default=92.0)
     parser.add_argument("--list", type=int, default=10, help="ungated flops to list per level")
+    parser.add_argument("--spare-prefix", default="spare_", help="instance names of spare cells")
     options = parser.parse_args()
 
     try:
@@ -152,8 +159,12 @@ def main():
 
         tracer = Tracer(modules, cells)
 
-        # flops of each level, traced inside it
+        # Flops of each level, traced inside it. Spare flops are left out:
+        # they stand ready for metal-only changes, on no scan chain and with
+        # every input tied, their clock included, so they are neither gated
+        # nor ungated.
         own = {}
+        spares = {}
         order = []
 
         def collect(name):
@@ -161,9 +172,12 @@ def main():
                 return
             order.append(name)
             results = []
+            spares[name] = 0
             for instance in modules[name].instances:
                 cell = cells.get(instance.master)
-                if cell is not None and cell.is_flop:
+                if cell is not None and cell.is_flop and instance.name.startswith(options.spare_prefix):
+                    spares[name] += 1
+                elif cell is not None and cell.is_flop:
                     if len(cell.clock_pins) != 1 or cell.clock_pins[0] not in instance.pins:
                         raise NetlistError(f"{name}: flop {instance.name} has no single connected clock pin")
                     results.append((instance.name, tracer.trace(name, instance.pins[cell.clock_pins[0]][0])))
@@ -184,12 +198,15 @@ def main():
                 parents = parents[:-1]
             return result
 
-        design = {"gated": 0, "total": 0}
+        design = {"gated": 0, "total": 0, "spares": 0, "tied": 0}
 
         def walk(name, parents):
+            design["spares"] += spares[name]
             for flop, result in own[name]:
                 design["total"] += 1
-                design["gated"] += resolve(name, result, parents)[0] == "gated"
+                resolved = resolve(name, result, parents)[0]
+                design["gated"] += resolved == "gated"
+                design["tied"] += resolved == "tied"
             for instance in modules[name].instances:
                 if instance.master in modules:
                     walk(instance.master, parents + [(name, instance)])
@@ -205,6 +222,9 @@ def main():
     for name in order:
         results = own[name]
         gated = sum(1 for _, result in results if result[0] == "gated")
+        if spares[name]:
+            print(f"check_clock_gating: level {name}: {counted(spares[name], 'spare flop')} "
+                  f"({options.spare_prefix}*) left out")
         if not results:
             print(f"check_clock_gating: level {name}: no flops")
             continue
@@ -213,6 +233,12 @@ def main():
         for flop, result in [item for item in results if item[1][0] != "gated"][:options.list]:
             reason = "reaches the clock port ungated" if result[0] == "port" else result[1]
             print(f"check_clock_gating:   {flop}: {reason}")
+        # A flop with a tied clock never loads, so it can only be a spare
+        # that lacks its prefix.
+        for flop, result in results:
+            if result[0] == "tied":
+                print(f"check_clock_gating: level {name}: {flop} has its {result[1]}, and its name does not "
+                      f"begin with {options.spare_prefix}")
         figures.append(f"{name} {share:.1f}%")
 
     if design["total"] == 0:
@@ -220,11 +246,14 @@ def main():
         return 1
     share = 100.0 * design["gated"] / design["total"]
     print(f"check_clock_gating: design {top}: {design['gated']} of {design['total']} flops, {share:.1f}%, "
-          f"limit {options.limit_pct:g}%")
-    failed = failed or share < options.limit_pct
+          f"limit {options.limit_pct:g}%, {counted(design['spares'], 'spare flop')} left out")
+    failed = failed or share < options.limit_pct or design["tied"] > 0
     verdict = "FAIL" if failed else "PASS"
     levels = ", ".join(figures)
-    print(f"CHECK clock_gating {verdict} {share:.1f}% of {design['total']} flops behind clock gates in {top} ({levels})")
+    notes = "".join([f", {counted(design['tied'], 'flop')} with a tied clock" if design["tied"] else "",
+                     f", {counted(design['spares'], 'spare flop')} left out" if design["spares"] else ""])
+    print(f"CHECK clock_gating {verdict} {share:.1f}% of {design['total']} flops behind clock gates in {top} "
+          f"({levels}){notes}")
     return 1 if failed else 0
 
 

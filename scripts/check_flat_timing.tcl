@@ -10,6 +10,7 @@
 #                     clock is ideal, as the top's tree will balance its
 #                     registers with the tiles' own
 # CHECK_REPORTS       folder for the path reports
+# CHECK_TOP_MODULE    the top's module, rumonge_bfn unless given
 
 proc fail {message} {
     set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "unknown"}]
@@ -43,7 +44,8 @@ foreach corner {ss ff} {
 # both levels, flat
 read_verilog $::env(CHECK_TOP_NETLIST)
 read_verilog $::env(CHECK_TILE_NETLIST)
-if {[catch {link_design rumonge_bfn} message]} { fail "link: $message" }
+set top_module [expr {[info exists ::env(CHECK_TOP_MODULE)] ? $::env(CHECK_TOP_MODULE) : "rumonge_bfn"}]
+if {[catch {link_design $top_module} message]} { fail "link: $message" }
 set tiles [get_cells -filter "ref_name == beam_tile" *]
 if {[llength $tiles] == 0} { fail "no beam_tile instance in the top" }
 
@@ -83,12 +85,27 @@ if {$clocked} {
 }
 if {$clocked && ![dict size $::flat_arrival::references]} { fail "the constraints took no reference pin" }
 
-# unclocked registers would read as met
+# Unclocked registers would read as met. Spare flops (spare_*) are left
+# out: they wait for metal-only changes with their clock tied off.
 set setup_report $::env(CHECK_REPORTS)/flat_$mode.setup.rpt
 check_setup -verbose -no_clock > $setup_report
 set file [open $setup_report]
-set unclocked [regexp -nocase {unclocked|no clock} [read $file]]
+set unclocked 0
+set spare_pins 0
+set warned 0
+set listing 0
+foreach line [split [read $file] \n] {
+    if {[regexp -nocase {unclocked|no clock} $line]} {
+        set warned 1
+        set listing 1
+    } elseif {$listing && [regexp {^\s+(\S+)\s*$} $line -> pin]} {
+        if {[string match spare_* $pin]} { incr spare_pins } else { incr unclocked }
+    } else {
+        set listing 0
+    }
+}
 close $file
+if {$warned && $unclocked + $spare_pins == 0} { set unclocked 1 }
 
 group_path -name input_ports -from [all_inputs -no_clocks]
 group_path -name output_ports -to [all_outputs]
@@ -206,6 +223,9 @@ foreach {class patterns} $classes {
 puts [format "flat_timing_%s: %d tiles, %s" $mode [llength $tiles] $clocks]
 if {$unclocked} {
     puts "flat_timing_$mode: unclocked registers, see $setup_report"
+}
+if {$spare_pins} {
+    puts "flat_timing_$mode: $spare_pins spare [expr {$spare_pins == 1 ? "flop" : "flops"}] with a tied clock left out"
 }
 dict for {clock figures} $::flat_arrival::references {
     dict for {corner times} [dict get $figures corners] {

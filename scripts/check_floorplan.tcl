@@ -48,6 +48,20 @@ set targets {
     }
 }
 
+# The 12-beam derivative (the plan, Derivative with 12 beams) is held to the
+# top's targets, with its 18 chains and the spare cells that its settings
+# must place.
+dict set targets rumonge_bfn_b12 [dict merge [dict get $targets rumonge_bfn] {
+    scan_chains {{scan_in[0] scan_out[0] core_clk} {scan_in[1] scan_out[1] core_clk} {scan_in[2] scan_out[2] core_clk} {scan_in[3] scan_out[3] core_clk} {scan_in[4] scan_out[4] core_clk} {scan_in[5] scan_out[5] core_clk} {scan_in[6] scan_out[6] core_clk} {scan_in[7] scan_out[7] core_clk} {scan_in[8] scan_out[8] core_clk} {scan_in[9] scan_out[9] core_clk} {scan_in[10] scan_out[10] core_clk} {scan_in[11] scan_out[11] core_clk} {scan_in[12] scan_out[12] core_clk} {scan_in[13] scan_out[13] core_clk} {scan_in[14] scan_out[14] core_clk} {scan_in[15] scan_out[15] core_clk} {scan_in[16] scan_out[16] core_clk} {scan_in[17] scan_out[17] fabric_clk}}
+    settings    {aspect signal_layers clock_layers top_layer scan_max_length spare_prefix spare_reach}
+}]
+
+# Spare cells carry this prefix, and a cluster holds these cells, by master
+# without its threshold flavour. The clock gating check leaves out the same
+# prefix.
+set spare_cell_prefix spare_
+set spare_cluster {NAND2xp5 2 NOR2xp33 2 INVx2 2 BUFx2 1 AOI21xp5 1 OAI21xp5 1 SDFHx1 1 TIELOx1 1}
+
 set level $::env(CHECK_LEVEL)
 set failures 0
 proc fail {rule detail} {
@@ -66,8 +80,10 @@ lassign [dict get $target utilization] least most
 lassign [dict get $target aspect] want tolerance
 set pin_places [lmap {pattern place} [dict get $target pins] { set place }]
 
-# the flow's settings for the level
+# the flow's settings for the level; a level has spare cells where they set
+# their prefix
 source $::env(CHECK_SETTINGS)
+set spares_placed [info exists spare_prefix]
 foreach name [dict get $target settings] {
     if {![info exists $name]} {
         fail settings "$name is not set"
@@ -100,6 +116,12 @@ foreach name [dict get $target settings] {
         }
         scan_chains {
             if {$value ne [dict get $target scan_chains]} { fail settings "chains $value, not [dict get $target scan_chains]" }
+        }
+        spare_prefix {
+            if {$value ne $spare_cell_prefix} { fail settings "spare prefix $value, not $spare_cell_prefix" }
+        }
+        spare_reach {
+            if {![string is double -strict $value] || $value <= 0} { fail settings "spare reach $value is no distance" }
         }
         default {
             fail settings "no rule for $name"
@@ -324,6 +346,9 @@ if {[dict exists $target port_reach]} {
 
 # scan: each chain from its input port through SI pins to its output port,
 # within one clock domain, and every flop on a chain
+proc is_spare {inst} {
+    string match $::spare_cell_prefix* [$inst getName]
+}
 proc clock_root {inst} {
     set net [[$inst findITerm CLK] getNet]
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -361,11 +386,19 @@ proc reach {net {depth 0}} {
     }
     return [list $pins $ports]
 }
+# Spare flops are left out: they stand ready for metal-only changes, with
+# every input tied, their clock and scan input among them, so they are on
+# no chain and no clock. The spares rule below holds them instead.
 set flops {}
 set registers 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "BLOCK"} continue
+    if {[is_spare $inst]} {
+        if {[$master findMTerm SI] ne "NULL"} { incr spare_flops }
+        continue
+    }
     set exempt 0
     foreach pattern [dict get $target scan_exempt] {
         if {[string match $pattern [$inst getName]]} { set exempt 1 }
@@ -429,8 +462,153 @@ foreach name $flops {
     dict unset chained $name
 }
 if {$missing} { fail scan "$missing scan flops are on no chain" }
-foreach name [dict keys $chained] { fail scan "$name is on a chain, but exempt from scan" }
-pass scan "$registers registers, [llength $flops] scan flops"
+foreach name [dict keys $chained] {
+    if {[string match $spare_cell_prefix* $name]} {
+        fail scan "spare flop $name is on a chain"
+    } else {
+        fail scan "$name is on a chain, but exempt from scan"
+    }
+}
+pass scan "$registers registers, [llength $flops] scan flops, $spare_flops spare [expr {$spare_flops == 1 ? "flop" : "flops"}] left out"
+
+# Spares, where the settings place them: every cluster (the prefix and the
+# name up to the next underscore) complete, every input of a spare cell
+# driven by a tie cell and every output open, no cell with every input tied
+# outside the prefix, and every register of the level within spare_reach of
+# a spare flop.
+proc base_master {inst} {
+    regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {} name
+    return $name
+}
+proc input_terms {inst} {
+    lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+}
+proc center {inst} {
+    set box [$inst getBBox]
+    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {$spares_placed} {
+    if {$spare_prefix ne $spare_cell_prefix} {
+        fail spares "the settings name the prefix $spare_prefix, but the checks leave out $spare_cell_prefix"
+    }
+    if {![info exists spare_reach]} {
+        fail spares "the settings give spare_prefix but no spare_reach"
+        set spare_reach 0.0
+    }
+
+    # nets that a tie cell alone drives
+    set tie_nets [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp {^TIE(LO|HI)} [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            set drivers [llength [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }]]
+            if {$drivers == 1 && [llength [$net getBTerms]] == 0} { dict set tie_nets [$net getName] 1 }
+        }
+    }
+    proc tied {iterm} {
+        set net [$iterm getNet]
+        expr {$net ne "NULL" && [dict exists $::tie_nets [$net getName]]}
+    }
+    proc open_output {iterm} {
+        set net [$iterm getNet]
+        expr {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)}
+    }
+
+    # clusters, and the wiring of each spare cell
+    set clusters [dict create]
+    set spare_count 0
+    set flop_places {}
+    foreach inst [$block getInsts] {
+        if {![is_spare $inst]} continue
+        incr spare_count
+        set name [$inst getName]
+        set cluster $spare_cell_prefix[lindex [split [string range $name [string length $spare_cell_prefix] end] _] 0]
+        dict lappend clusters $cluster [base_master $inst]
+        if {[[$inst getMaster] findMTerm SI] ne "NULL"} { lappend flop_places [list $name {*}[center $inst]] }
+        foreach iterm [input_terms $inst] {
+            if {![tied $iterm]} {
+                fail spares "input [[$iterm getMTerm] getName] of $name is not tied off"
+            }
+        }
+        if {[regexp {^TIE} [base_master $inst]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && ![open_output $iterm]} {
+                fail spares "output [[$iterm getMTerm] getName] of $name drives [[$iterm getNet] getName]"
+            }
+        }
+    }
+    set complete 0
+    set wanted [lsort -stride 2 $spare_cluster]
+    dict for {cluster masters} $clusters {
+        set found [dict create]
+        foreach master $masters { dict incr found $master }
+        if {[lsort -stride 2 $found] eq $wanted} {
+            incr complete
+        } else {
+            set differences {}
+            foreach {master count} [dict merge [dict map {master count} $spare_cluster { set count 0 }] $found] {
+                set expected [expr {[dict exists $spare_cluster $master] ? [dict get $spare_cluster $master] : 0}]
+                if {$count != $expected} { lappend differences "$count $master, not $expected" }
+            }
+            fail spares "cluster $cluster holds [join $differences {, }]"
+        }
+    }
+    if {[dict size $clusters] == 0} {
+        fail spares "no cell named $spare_cell_prefix*"
+    }
+
+    # A cell outside the prefix with every input tied and every output open
+    # is a spare that lost its name. Cells that pass a constant on, such as
+    # the buffers of tied output ports, are not.
+    set strays [dict create]
+    dict for {net_name unused} $tie_nets {
+        foreach iterm [[$block findNet $net_name] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || [is_spare $inst] || [dict exists $strays [$inst getName]]} continue
+            dict set strays [$inst getName] 1
+            if {[llength [lmap input [input_terms $inst] { expr {[tied $input] ? [continue] : $input} }]]} continue
+            if {[llength [lmap output [$inst getITerms] { expr {[$output isOutputSignal] && ![open_output $output] ? $output : [continue]} }]]} continue
+            fail spares "[$inst getName] ([[$inst getMaster] getName]) has every input tied and every output open, but no spare prefix"
+        }
+    }
+
+    # every register near a spare flop
+    set far 0
+    set farthest 0.0
+    set farthest_name ""
+    set checked 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "BLOCK" || [is_spare $inst]} continue
+        set clocked 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] eq "CLOCK" && [$mterm getIoType] eq "INPUT"} { set clocked 1 }
+            if {[$mterm getName] eq "GCLK"} { set clocked 0; break }
+        }
+        if {!$clocked} continue
+        incr checked
+        lassign [center $inst] x y
+        set nearest 1e9
+        foreach place $flop_places {
+            set nearest [expr {min($nearest, hypot([lindex $place 1] - $x, [lindex $place 2] - $y))}]
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_name [$inst getName]
+        }
+        if {$nearest > $spare_reach} {
+            incr far
+            if {$far <= 10} {
+                fail spares "register [$inst getName] stands [format %.1f $nearest] um from the nearest spare flop, over $spare_reach"
+            }
+        }
+    }
+    if {$far > 10} { fail spares "[expr {$far - 10}] more registers stand over $spare_reach um from a spare flop" }
+    pass spares [format "%d clusters, %d complete, %d spare cells, %d spare flops, %d registers, farthest %.1f um from a spare flop (%s), reach %s um" \
+        [dict size $clusters] $complete $spare_count [llength $flop_places] $checked $farthest $farthest_name $spare_reach]
+}
 
 if {$failures} {
     puts "check_floorplan: $level FAILED, $failures faults"

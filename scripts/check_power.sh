@@ -20,7 +20,9 @@
 # CHECK_TOP_SDC, CHECK_TILE_SPEF and CHECK_TOP_SPEF (empty: estimates from
 # placement), CHECK_TILE_CLOCKED and CHECK_TOP_CLOCKED (1 once a level has its
 # clock tree), CHECK_MACRO_LIBS, CHECK_LIMITS (with power.macro_mw),
-# CHECK_PLUSARGS (optional, appended to every run of the testbench), LIBS_TT,
+# CHECK_PLUSARGS (optional, appended to every run of the testbench),
+# CHECK_TOP_MODULE (the testbench's dut, rumonge_bfn unless given),
+# CHECK_BENCHES_DIR (the check benches, tb/checks unless given), LIBS_TT,
 # PLATFORM_DIR, THREADS.
 
 set -u
@@ -38,6 +40,8 @@ idle_limit=15
 partial_limit=35
 runs="workload partial_load idle"
 work=$CHECK_WORK
+top_module=${CHECK_TOP_MODULE:-rumonge_bfn}
+benches=${CHECK_BENCHES_DIR:-tb/checks}
 summary=$work/power_summary.txt
 
 # A check that cannot run leaves its reason in the summary, so that no
@@ -104,21 +108,21 @@ if [ -z "$activity_given" ]; then
     ls "$CHECK_CELLS"/*.v >/dev/null 2>&1 || cannot_run "no cell models in $CHECK_CELLS"
     simulation=$work/obj/activity
     bench_file=${CHECK_BENCH_DIR:-tb}/rumonge_bfn_tb.sv
-    dut_line=$(grep -n '^ *rumonge_bfn\b.* dut ' "$bench_file" | head -n 1 | cut -d: -f1)
-    [ -n "$dut_line" ] || cannot_run "no dut instance of rumonge_bfn in $bench_file"
+    dut_line=$(grep -n "^ *$top_module\\b.* dut " "$bench_file" | head -n 1 | cut -d: -f1)
+    [ -n "$dut_line" ] || cannot_run "no dut instance of $top_module in $bench_file"
     mkdir -p "$work"
     {
-        cat tb/checks/activity.vlt
+        cat "$benches/activity.vlt"
         echo "tracing_off -file \"*rumonge_bfn_tb.sv\" -lines 1-$((dut_line - 1))"
         echo "tracing_off -file \"*rumonge_bfn_tb.sv\" -lines $((dut_line + 1))-1000000"
     } >"$work/activity.vlt"
     # shellcheck disable=SC2086
     "$here/stage.sh" -d "$work" -n build -i "$TILE_NETLIST $TOP_NETLIST $CHECK_MODELS $CHECK_BENCH $CHECK_CELLS \
-        tb/checks/activity.vlt tb/checks/activity_main.cpp" -o "$simulation" -- \
+        $benches/activity.vlt $benches/activity_main.cpp" -o "$simulation" -- \
         $SIM_TWO_STATE --cc --exe --build --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
             --prefix Vsim --top-module rumonge_bfn_tb -j "${THREADS:-4}" --Mdir "$work/obj" -o activity \
             -I"${CHECK_BENCH_DIR:-tb}" "$work/activity.vlt" "$CHECK_CELLS"/*.v $CHECK_MODELS \
-            "$TILE_NETLIST" "$TOP_NETLIST" $CHECK_BENCH tb/checks/activity_main.cpp ||
+            "$TILE_NETLIST" "$TOP_NETLIST" $CHECK_BENCH "$benches/activity_main.cpp" ||
         cannot_run "the simulation of the netlists did not build, see $work/logs/build.log"
 
     # The runs are independent, so each pass runs them side by side.

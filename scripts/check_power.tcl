@@ -1,6 +1,7 @@
 # Standard-cell power of one level at the typical corner, from the activity of
 # testbench runs. Every instance of the level in the simulation is read in
 # turn and the powers are added. Prints "power: LEVEL RUN MW BASIS" a run,
+# "groups: LEVEL RUN clock MW registers MW combinational MW" for its parts,
 # and "macros: LEVEL RUN MW" for the SRAMs, which are counted apart.
 #
 # CHECK_DB       the level's database
@@ -61,12 +62,14 @@ set level [[ord::get_db_block] getName]
 # Standard cells only: the macro group holds the SRAMs and the tiles, which
 # count at their own level. The timer gives total, sequential,
 # combinational, clock, macro and pad power, each as internal, switching,
-# leakage and total.
+# leakage and total. The standard cells' total comes with its clock,
+# sequential and combinational parts.
 proc level_power {} {
     set groups [sta::design_power [sta::cmd_scene]]
     if {[llength $groups] != 24} { fail "the timer gave [llength $groups] power figures, not 24" }
     report_power > [file join $::env(CHECK_REPORTS) $::level.power.rpt]
-    return [list [expr {[lindex $groups 3] - [lindex $groups 19] - [lindex $groups 23]}] [lindex $groups 19]]
+    return [list [expr {[lindex $groups 3] - [lindex $groups 19] - [lindex $groups 23]}] [lindex $groups 19] \
+        [lindex $groups 15] [lindex $groups 7] [lindex $groups 11]]
 }
 
 proc annotated_share {} {
@@ -93,6 +96,9 @@ foreach run $::env(CHECK_RUNS) {
     if {![file readable $activity]} { fail "$activity is missing" }
     set total 0.0
     set macros 0.0
+    set clock 0.0
+    set registers 0.0
+    set logic 0.0
     set worst_share 100.0
     foreach scope $::env(CHECK_SCOPES) {
         read_saif -scope $scope $activity
@@ -101,11 +107,16 @@ foreach run $::env(CHECK_RUNS) {
             fail [format "%s covers %.1f%% of the pins of %s at %s, below %g%%" $activity $share $level $scope $min_annotated]
         }
         set worst_share [expr {min($worst_share, $share)}]
-        lassign [level_power] cells macro
+        lassign [level_power] cells macro clock_part register_part logic_part
         set total [expr {$total + $cells}]
         set macros [expr {$macros + $macro}]
+        set clock [expr {$clock + $clock_part}]
+        set registers [expr {$registers + $register_part}]
+        set logic [expr {$logic + $logic_part}]
     }
     puts [format "power: %s %s %.4f mW, %d instances, %.1f%% of pins annotated at least, %s, %s" \
         $level $run [expr {1e3 * $total}] [llength $::env(CHECK_SCOPES)] $worst_share $basis $clocks]
+    puts [format "groups: %s %s clock %.4f registers %.4f combinational %.4f mW" \
+        $level $run [expr {1e3 * $clock}] [expr {1e3 * $registers}] [expr {1e3 * $logic}]]
     puts [format "macros: %s %s %.4f mW" $level $run [expr {1e3 * $macros}]]
 }

@@ -71,8 +71,9 @@ if [ "$count" -eq 0 ]; then
 fi
 echo "$name: $count chains, lengths $(cut -d' ' -f4 "$chains" | sort -n | uniq -c | awk '{printf "%s%sx%s", sep, $1, $2; sep=" "}')"
 
-# gate simulation, rebuilt only when its inputs change
-bench=tb/checks/scan_flush_tb.sv
+# gate simulation, rebuilt only when its inputs change; the testbench lies
+# beside the wrapper
+bench=$(dirname "$wrapper")/scan_flush_tb.sv
 binary=$work/obj/Vscan_flush_tb
 if ! "$here/stage.sh" -d "$work" -n build -i "$* $models $wrapper $bench $cells" -o "$binary" -- \
     $SIM_TWO_STATE --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module scan_flush_tb \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Table of each run's power by level and SRAM, and the idle and partial-load checks against full load."""
+"""Table of each run's power by level, SRAM and group, and the idle and partial-load checks against full load."""
 
 import argparse
 import json
@@ -7,6 +7,8 @@ import re
 import sys
 
 LEVEL_LINE = re.compile(r"^power: (\S+) (\S+) ([0-9.]+) mW, (\d+) instances")
+GROUP_LINE = re.compile(r"^groups: (\S+) (\S+) clock ([0-9.]+) registers ([0-9.]+) combinational ([0-9.]+) mW$")
+GROUPS = ("clock", "registers", "combinational")
 
 
 class Failure(Exception):
@@ -16,6 +18,7 @@ class Failure(Exception):
 def level_power(logs, runs):
     power = {}
     instances = {}
+    groups = {}
     for log in logs:
         with open(log) as source:
             for line in source:
@@ -26,13 +29,22 @@ def level_power(logs, runs):
                     level, run, mw, count = found.groups()
                     power.setdefault(level, {})[run] = float(mw)
                     instances[level] = int(count)
+                found = GROUP_LINE.match(line)
+                if found:
+                    level, run = found.group(1), found.group(2)
+                    groups.setdefault(level, {})[run] = dict(zip(GROUPS, map(float, found.groups()[2:])))
     if not power:
         raise Failure(f"no level power in {' '.join(logs)}")
     for level, by_run in power.items():
-        missing = [run for run in runs if run not in by_run]
+        missing = [run for run in runs if run not in by_run or run not in groups.get(level, {})]
         if missing:
-            raise Failure(f"level {level} has no power for {' '.join(missing)}")
-    return power, instances
+            raise Failure(f"level {level} has no power or no groups for {' '.join(missing)}")
+        # the groups must make up the level's standard cells
+        for run in runs:
+            parts = sum(groups[level][run].values())
+            if abs(parts - by_run[run]) > 0.002 + 1e-4 * by_run[run]:
+                raise Failure(f"the groups of {level} in {run} add up to {parts:.4f} mW, not {by_run[run]:.4f}")
+    return power, instances, groups
 
 
 def main():
@@ -50,7 +62,11 @@ def main():
     runs = [options.full, options.partial, options.idle]
 
     try:
-        power, instances = level_power(options.levels, runs)
+        power, instances, groups = level_power(options.levels, runs)
+        tops = [level for level in power if instances[level] == 1]
+        if len(tops) != 1:
+            raise Failure(f"no single level with one instance among {' '.join(sorted(power))}")
+        top = tops[0]
         with open(options.sram) as source:
             sram = json.load(source)
         missing = [run for run in runs if run not in sram["runs"]]
@@ -103,6 +119,32 @@ def main():
     lines.append(f"{'core cycles':<{width}}" + "".join(
         f"{next(iter(sram['runs'][run]['macros'].values()))['cycles']:>14}" for run in runs))
     lines.append("")
+
+    # Groups of each level and of the design. The top's macros are its SRAMs
+    # and its tiles, whose cells the design's groups count in place.
+    label_width = max(len(f"{level} ({instances[level]} instances)") for level in power) + 2
+    heads = ("clock network", "registers", "combinational", "SRAMs", "tiles", "total")
+    for run in runs:
+        lines.append(f"Power by group in mW, {run} run")
+        lines.append(f"{'':<{label_width}}" + "".join(f"{head:>15}" for head in heads))
+        design = {name: sum(groups[level][run][name] for level in power) for name in GROUPS}
+        for level in sorted(power, key=lambda name: -instances[name]):
+            label = level + (f" ({instances[level]} instances)" if instances[level] > 1 else "")
+            values = [groups[level][run][name] for name in GROUPS]
+            if level == top:
+                tiles = sum(power[other][run] for other in power if other != top)
+                values += [memories[run], tiles, power[level][run] + memories[run] + tiles]
+                lines.append(f"{label:<{label_width}}" + "".join(f"{value:15.3f}" for value in values))
+            else:
+                lines.append(f"{label:<{label_width}}" + "".join(f"{value:15.3f}" for value in values) +
+                             f"{'':>15}{'':>15}{power[level][run]:15.3f}")
+        values = [design[name] for name in GROUPS] + [memories[run]]
+        lines.append(f"{'design':<{label_width}}" + "".join(f"{value:15.3f}" for value in values) +
+                     f"{'':>15}{total[run]:15.3f}")
+        shares = [100 * value / total[run] for value in values]
+        lines.append(f"{'design share':<{label_width}}" + "".join(f"{share:14.1f}%" for share in shares) +
+                     f"{'':>15}{100.0:14.1f}%")
+        lines.append("")
 
     # checks
     idle_cells = 100 * cells[options.idle] / cells[options.full]
