@@ -50,7 +50,7 @@ top-stitch: top-place
 	@$(call pnr_stage,$(TOP),top,stitch,$(TOP_FLOW) $(TOP_DIR)/place.odb,$(TOP_DIR)/stitch.odb $(TOP_DIR)/stitch.v)
 
 top-placed: top-stitch
-	@$(call pnr_stage,$(TOP),top,placed,$(TOP_FLOW) $(TOP_DIR)/stitch.odb,$(TOP_DIR)/placed.odb $(TOP_DIR)/placed.def)
+	@$(call pnr_stage,$(TOP),top,placed,$(TOP_FLOW) flow/top/spares.tcl $(TOP_DIR)/stitch.odb,$(TOP_DIR)/placed.odb $(TOP_DIR)/placed.def)
 
 top-checks: top-stitch
 	@$(call pnr_stage,$(TOP),top,checks,$(TOP_FLOW) $(TOP_DIR)/stitch.odb,$(TOP_DIR)/reports/checks.faults.rpt)

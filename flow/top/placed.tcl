@@ -5,6 +5,11 @@ source flow/top/geometry.tcl
 source flow/top/load.tcl
 top_load stitch
 
+# spare cells, where the settings ask for them
+if {[info exists spare_pitch]} {
+    source flow/top/spares.tcl
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
