@@ -457,3 +457,82 @@ cycle of the first admission. An extra marker of a newer index pairs up to
 SYMBOL_LEN - 1 subcarriers with the wrong upstream ones, which the
 specification states as that case's own outcome.
 
+12-beam derivative review
+-------------------------
+
+The plan's section Derivative with 12 beams was read against the
+specification, the plan and the released design of release 1.2, in one
+reading that covered ordinary operation, limits, errors and mode changes,
+and the budgets. Each fault was checked against the files that it cites, and
+the plan was changed as the fix column says. Rows D1 to D5 are what it
+found. No run of the derivative is recorded yet, so every result is open,
+and the column will name the run in which each test passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 22 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - D1
+     - Sign-off's bench overrides no parameter, and the RTL and the bench
+       both default to 16 tiles. Bench, coverage and mutants would run the
+       16-tile design, and the gate-level and equivalence runs would meet a
+       12-tile netlist with 18 scan chains against 22.
+     - high
+     - A top module ``rumonge_bfn_b12`` that fixes ``NUM_TILES`` at 12,
+       which synthesis reads and the derivative's bench patch instantiates
+       at 12 tiles.
+     - ``make signoff-b12`` (bench, gate-level simulation and equivalence on
+       ``rumonge_bfn_b12``, PARAM read as 12 tiles and 6 words),
+       ``make ci-function-b12``
+     - open
+   * - D2
+     - ``test=vectors`` at 12 tiles finds no case. The model writes a fixed
+       list of cases, and the builds of releases 1.1 and 1.2 compare what
+       their patched model writes with the committed case list, so 12-tile
+       cases committed there break both builds.
+     - high
+     - The derivative's own patch series, applied after release 1.2's to a
+       copy, adds the 12-tile cases to the model and the case list and
+       compares them in that copy.
+     - ``make b12-src`` (the model's cases equal the patched case list),
+       ``test=vectors`` at 12 tiles in ``make ci-function-b12`` and
+       ``make signoff-b12``, ``make compare-1.0`` to ``make compare-1.3``
+     - open
+   * - D3
+     - The partial-load run writes a beam mask of 0x8421, and the register
+       file keeps only the low ``NUM_TILES`` bits, so only beams 0, 5 and 10
+       run. The 35% ratio and the operand-hold activity would be taken at
+       three beams.
+     - high
+     - The derivative's bench patch enables four beams below ``NUM_TILES``,
+       spread over the columns, and changes nothing else. The plan
+       estimates the ratio before the flow (about 30%).
+     - ``test=partial_load`` at 12 tiles with four beams enabled, checked
+       from the activity, and ``make check-power-b12`` against 35%
+     - open
+   * - D4
+     - A spare scan flop with tied inputs is on no chain and has no clock,
+       so the floorplan check reports scan flops off every chain and the
+       gating check counts them as ungated.
+     - medium
+     - Spare cells carry the prefix ``spare_``. The project's scan and
+       gating checks leave that prefix out, with the reason beside the
+       rule, and report the count.
+     - ``make check-floorplan-b12`` and ``make check-clock-gating-b12``,
+       each seen to fail once on an unprefixed stray flop
+     - open
+   * - D5
+     - 259.632 um less the margins is 945.6 rows of 0.27 um. The floorplan
+       rounds to 946 rows, 259.740 um and 101,155 um2, over a goal set from
+       the unrounded height.
+     - low
+     - The plan states 389.448 x 259.740 um, and the locked die goal is
+       101,160 um2.
+     - sign-off's ``die_area_um2`` goal in ``make signoff-b12``
+     - open

@@ -961,3 +961,56 @@ from the first cycle of a reset until the first ``res_valid`` after it. The
 active weights are undefined after a reset until the first ``bc_swap``, and a
 sum computed on them is undefined too, although its ``res_valid`` comes as
 usual.
+
+12-beam derivative
+------------------
+
+``rumonge_bfn_b12`` is the node with ``NUM_TILES`` fixed at 12, and
+everything above holds for it with that value. It forms beams 0 to 11, and a
+subcarrier takes six link words, beams 2p and 2p+1 in word p.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - ``rumonge_bfn_b12``
+     - ``rumonge_bfn``
+   * - link words per subcarrier (``NUM_PAIRS``), credits reserved per
+       subcarrier
+     - 6
+     - 8
+   * - receiver depth, returned as credits at link-up
+     - 1024 words
+     - 1024 words
+   * - ``STEP``, buffer words per subcarrier
+     - 6
+     - 8
+   * - ``PRESTART_LIMIT``
+     - 128 subcarriers
+     - 96 subcarriers
+   * - PARAM
+     - 0x0000060C (12 tiles, 6 words)
+     - 0x00000810 (16 tiles, 8 words)
+   * - BEAM_MASK
+     - [11:0], reset 0x0FFF
+     - [15:0], reset 0xFFFF
+   * - GROUP_MASK
+     - [15:0], reset 0xFFFF
+     - [15:0], reset 0xFFFF
+   * - ``scan_in``, ``scan_out``
+     - 18 chains, 0 to 11 through tile t, 12 to 16 the top's core chains,
+       17 the fabric chain
+     - 22 chains
+
+A write of BEAM_MASK keeps bits 11:0 and drops bits 15:12, which read 0.
+WEIGHTS writes for tiles 12 to 15 are accepted with OKAY and stored in their
+SRAM rows, and the loader never reads them. A WEIGHTS read gets ERROR for
+these tiles as for every other. Because a set now loads 24 rows, the wait of
+a beat 0 while group 0 is reloaded is about 100 cycles with all 12 beams
+enabled.
+
+Every node of a chain must be the same derivative. A receiver counts
+``NUM_PAIRS`` words a subcarrier from each ``up_sym``, so a 12-beam node
+behind a 16-beam one, or in front of it, would pair words of different
+subcarriers and beams. Software can read PARAM on every node to check.

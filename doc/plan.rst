@@ -658,3 +658,506 @@ shares. Its sign-off runs passed the tile at +37.2 ps of setup with 9.7% SLVT
 (1,099 of 11,375 cells) and the top at +17.3 ps with 7.7% of its own cells,
 9.4% of all cells with every tile counted (the grade's run record,
 Implementation and SLVT share).
+
+Derivative with 12 beams
+------------------------
+
+``rumonge_bfn_b12`` is the node for radio units that form 12 beams. It is
+release 1.2 with ``NUM_TILES`` fixed at 12 and no change of function, and it
+reuses release 1.2's ``beam_tile`` as a hardened macro with its released GDS,
+LEF and timing views. A subcarrier still takes eight cycles, so the throughput
+stays at 140.6 M subcarriers/s, and it leaves the node as six link words
+instead of eight. The last word of a subcarrier therefore goes out two cycles
+earlier, and we expect the measured latency to fall from 19 to 17 cycles. The
+clocks, modes, port names, budgets and targets are those of release 1.2, and
+only the die goal changes. The scan ports follow the tile count, 18 chains
+(``NUM_TILES + 6``), and every node of a chain must be the same derivative.
+
+This section was written before the derivative's flow ran, by arithmetic on
+release 1.2's design and figures. Those come from the symbol ECO's run record
+(signoff-symbol-2 and the project's own checks of its release run), the
+release 1.3 run record (the own checks on release 1.2's layout), the
+integration notes, release 1.2's routed layout (top-route-13) and the grade's
+run record (gap-top-889, sign-off's timing of release 1.2's top at 889 ps).
+Every figure below for the derivative is a plan or an estimate. Its run
+record will give the built figures.
+
+Die and array
+~~~~~~~~~~~~~
+
+The die follows release 1.0's width rule (First synthesis) with three tile
+columns in place of four, so one 62.802 um column and one 3.024 um channel
+come out of release 1.0's width. The 3:2 height is then 945.6 rows of 0.27 um
+inside the margins, which the floorplan rounds to 946 rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - part
+     - size (um)
+     - derivation
+   * - weight block
+     - 88.100
+     - 2 x 33.25 with a 21.6 um channel, as before
+   * - sequencer strip
+     - 17.28
+     - as before
+   * - tile columns
+     - 194.454
+     - 3 x 62.802 with two 3.024 um channels
+   * - collection strip
+     - 17.28
+     - as before
+   * - alignment block
+     - 50.720
+     - 2 x 16.72 with a 17.28 um channel, as before
+   * - port strip
+     - 17.28
+     - as before
+   * - core width
+     - 385.128
+     - 385.114 rounded up to the 0.054 um site
+   * - die width
+     - 389.448
+     - with 2.16 um margins, and 455.274 - 62.802 - 3.024
+   * - die height
+     - 259.740
+     - 389.448 / 1.5 = 259.632, or 945.6 rows inside the margins, rounded
+       to 946 rows (255.42 um)
+   * - die area
+     - 101,155 um2
+     - against the specification's limit of 101,160 um2, and 138,167 um2
+       at 16 tiles
+   * - array height
+     - 203.04
+     - 4 x 41.85 with the 11.88 um spine and two 11.88 um row channels
+   * - bands above and below the array
+     - 28.35 each
+     - from the die's edge, 26.19 um of rows inside the margin (50.22 um at
+       16 tiles)
+
+The 12 tiles sit in four rows of three about the spine. Tile t stands in
+column t/4, west to east, at x 107.568, 173.664 and 239.328 um. Within a
+column the pair 4c and 4c+1 takes the inner rows, so that the two beams of a
+link word come from one column, and 4c+2 and 4c+3 take the outer rows. The
+north rows are flipped, so every pin edge faces the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 20 30
+
+   * - row
+     - y (um)
+     - orientation
+     - tiles, west to east
+   * - north outer
+     - 189.54 to 231.39
+     - MX
+     - 3, 7, 11
+   * - north inner
+     - 135.81 to 177.66
+     - MX
+     - 1, 5, 9
+   * - spine
+     - 123.93 to 135.81
+     -
+     -
+   * - south inner
+     - 82.08 to 123.93
+     - R0
+     - 0, 4, 8
+   * - south outer
+     - 28.35 to 70.20
+     - R0
+     - 2, 6, 10
+
+The south band holds the control band, that is the AHB-Lite slave, the
+register file and the crossings, with the fabric clock's small tree, at the
+west end above the AHB-Lite pins. In release 1.2 the control unit's 1,013
+named cells (377 um2) stood between y 37 and 97 um, mostly west of x 110 um,
+in the room that the weight block left below it. The weight block now starts
+38.88 um above the die's edge, so that room is 105 x 36 um, about
+3,800 um2, which holds the control unit well under the 50% that the
+floorplan allows top logic. The north band carries only spare clusters and
+the supply mesh. It is there because of the 3:2 outline, as at 16 tiles.
+
+Pins
+~~~~
+
+Release 1.2's pin rules apply to the new edges unchanged, and every port
+keeps its edge. The spine's middle line is at y 129.87 um. Spans are in um
+from the lower left corner in R0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 8 27 15
+
+   * - edge
+     - ports
+     - pins
+     - span (um)
+     - layer
+   * - west
+     - ``core_clk``, ``core_rst_n`` on the spine's middle line
+     - 2
+     - y 129.67 to 130.47
+     - M4
+   * - west
+     - ``ant_data[31:0]``, ``ant_valid``, ``ant_ready`` below the clock
+     - 34
+     - y 123.38 to 129.27
+     - M4
+   * - west
+     - ``ant_sym``, ``ant_slot``, ``ant_data[63:32]`` above the reset
+     - 34
+     - y 130.47 to 135.58
+     - M4
+   * - east
+     - upstream link, ``up_data`` first and the handshakes next to the
+       spine
+     - 137
+     - y 89.91 to 129.37
+     - M4, 0.288 um pitch
+   * - east
+     - downstream link, the handshakes next to the spine
+     - 137
+     - y 130.37 to 169.83
+     - M4, 0.288 um pitch
+   * - south
+     - AHB-Lite, ``fabric_clk``, ``fabric_rst_n``
+     - 99
+     - x 6.16 to 101.20
+     - M5, 0.96 um pitch
+   * - south
+     - ``scan_in`` and ``scan_out`` (18 each), ``scan_en``
+     - 37
+     - x 40.7 to 349.9 (pin centres)
+     - M5, 1.08 um apart
+   * - north
+     - none
+     -
+     -
+     -
+
+That is 480 signal pins, 8 fewer than release 1.2, since four tiles' scan
+ports go. The antenna pins stay in the 13.2 um gap between the weight SRAM
+pairs, at about 0.15 um between centres in the upper group (0.14 um in
+release 1.2). The link pins stand beside the alignment block, so each link
+port register can stay within about 50 um of its pin in the 16.76 um port
+strip. Each scan chain's pins lie below its flops: a tile chain's below its
+column (x 139.0, 205.1 and 270.7 um), a top core chain's below its fifth of
+the core (x 40.7, 117.7, 194.7, 271.8 and 348.8 um), the fabric chain's at
+x 103.2 um beside the AHB-Lite pins and ``scan_en`` at the die's middle,
+each moved east by 1.08 um where it would meet another.
+
+SRAM blocks
+~~~~~~~~~~~
+
+The weight block stays at the west end of the spine and the alignment block
+at its east end, four ``fakeram7_256x256`` and four ``fakeram_256x128`` as
+before. Each block is two mirrored pairs facing their channel, one pair below
+the spine and one above it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 35 15
+
+   * - block
+     - x (um)
+     - y (um)
+     - height (um)
+   * - weight SRAMs
+     - 2.16 to 90.27
+     - 38.88 to 122.88 and 136.08 to 220.08
+     - 181.2
+   * - alignment SRAMs
+     - 319.68 to 370.53
+     - 38.88 to 122.88 and 136.08 to 220.08
+     - 181.2
+   * - tile array
+     - 107.57 to 302.13
+     - 28.35 to 231.39
+     - 203.04
+
+The floorplan reserves two 84 um macros, the spine and two 2.16 um grid
+steps for each block, 184.2 um, which stays inside the array's 203.04 um. So
+the array sets the die's height, as at 16 tiles.
+
+Why the memories stay four and four
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The weight store addresses a row as {bank, group, tile, half}, and the two
+top bits (bank and group[3]) pick the macro, so each macro holds eight weight
+sets of 32 rows. The tile field keeps its four bits at 12 tiles. A set then
+fills 24 of its 32 rows, three quarters of the store, and the rows of tiles
+12 to 15 stay in the map, as the AHB-Lite weight addresses do. Three macros
+would just hold 32 sets of 24 rows (768 rows), but only with a new map whose
+sets are 24 rows apart, so that its fields are no longer address bits, and
+a translation from the register file's weight addresses.
+
+The alignment buffer keeps slot s of its 1024-word ring in row s[9:2] of
+macro s[1:0]. Every subcarrier starts on an even slot, a write puts two
+words into the two macros of an even/odd pair in an even cycle, and reads
+take the odd cycles, so a write and a read never meet on a macro. That rule
+relies on four macros. At 12 tiles a subcarrier is six words, an even count,
+so the ring keeps all 1024 words and returns 1024 credits. Three macros would
+hold 768 words, exactly the specification's 128 subcarriers of skew at six
+words, with nothing left for the 192 words of the longest link round trip.
+
+Neither change would narrow the die. Its width is set by the tile columns
+and the widths of the two blocks, and a block of three macros is still two
+macros wide. Each block's 184 um fit inside the array's 203 um, so the height
+does not shrink either. The unused rows cost only leakage.
+
+Clock plan
+~~~~~~~~~~
+
+The clock structure of release 1.2 carries over. ``core_clk`` enters on the
+west edge at the spine, one buffered trunk runs to the middle of the spine,
+and a balanced tree reaches every tile clock pin, the SRAMs and both ends
+from its root. The tree balances each tile's pin against the tile's own
+insertion delay, so the insertion at the port registers (the link and
+antenna registers) is the trunk, the top's tree down to a tile's pin and the
+tile's own tree together. We split release 1.2's insertion that way. The
+trunk's share is read from sign-off's clock paths in gap-top-889, the mean
+and the tile's tree come from the integration notes (Clocks), and the top's
+tree takes the difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - part of the insertion (ps)
+     - release 1.2, SS
+     - aim, SS
+     - release 1.2, FF
+     - aim, FF
+   * - pin, input buffer and trunk to the root's output
+     - about 180 (168 early, 192 late)
+     - about 150
+     - about 108 (101 early, 115 late)
+     - about 92
+   * - the top's tree, root to a tile's clock pin
+     - about 83
+     - about 80
+     - about 53
+     - about 50
+   * - the tile's own tree
+     - 170.4
+     - 170.4
+     - 97.4
+     - 97.4
+   * - mean arrival at the top's registers, the port registers within
+       22 ps of it
+     - 432.9
+     - about 400
+     - 258.9
+     - about 240
+
+The tile's own tree is fixed by the reused tile, so the whole saving has to
+come from the top. The trunk now runs 194.7 um from the pin to the die's
+middle, against 227.6 um. Its sites stood 60 um apart in release 1.2, which on
+the narrower die would still give four buffers and the root. We set them
+about 63 um apart, three buffers and the root, which takes one BUFx12f stage
+(25 to 28 ps at SS in release 1.2's trunk) and 33 um of wire out. Release
+1.2's 55 um segments kept the trunk's slew at 16 to 19 ps, so 63 um segments
+stay well under the tree's 50 ps aim. Below the root the tree spans three
+columns instead of four and drives 12 tile pins instead of 16, and we aim at
+a few picoseconds less there. The top's registers stay balanced against the
+tiles' registers. Clocking them earlier than the tiles would take the
+difference out of the spine's hold into the tiles.
+
+Less insertion matters because of OCV. A port path's budget counts from the
+reference register's late clock, the capturing register's clock is early,
+and the two get no credit for their common path. The 5% derate on each side
+thus falls on the whole insertion, about 43 ps at SS on release 1.2's 433 ps.
+At FF the same spread works against hold, which is why the 1.2 GHz grade
+held its link inputs by only 0.2 ps. At the aim the spread shrinks by about
+3 ps at SS and 2 ps at FF, which the link inputs gain in setup and in hold.
+The port registers still aim at half of sign-off's 44 ps window from the
+mean.
+
+Supply mesh and bumps
+~~~~~~~~~~~~~~~~~~~~~
+
+The supply mesh is release 1.2's. M5 straps pick up the cell rails, M8 runs
+2.0 um straps every 10.8 um (1.6 um every 5.4 um over the SRAMs), and M9 runs
+3.2 um straps every 10.8 um for each net, about 36 of each net across the
+new die (42 at 16 tiles). Signals route on M2 to M7, and the tiles' M5 supply
+pins join the M8 straps through stacked vias.
+
+The bump model keeps its rule: 16 um pads on M9, each rail on a 50 um grid,
+the two grids a quarter pitch either side of the die's centre, and one more
+row or column as close to an edge as the pads fit where the grid leaves more
+than half a pitch. On the new die that gives 8 x 6 pads of each rail, 96 in
+all (140 at 16 tiles):
+
+- VDD at x 10.0 and 57.224 + 50 i (i from 0 to 6), and at y 17.37 + 50 j
+  (j from 0 to 4) and 249.74,
+- VSS at x 32.224 + 50 i (i from 0 to 6) and 379.448, and at y 10.0 and
+  42.37 + 50 j (j from 0 to 4).
+
+Both blocks have pads of both rails over them, as before. Sign-off's power
+of release 1.2 (144.9 mW) less four tiles at 3.564 mW gives about 131 mW,
+187 mA in each rail at 0.70 V, or about 3.9 mA a pad against 3.0 mA. The
+SRAMs keep their power on a smaller die, so the current per pad rises.
+Release 1.2's worst drop (2.07% on VDD) sits at an alignment SRAM, whose
+mesh and pad pitch do not change, so we expect the derivative's worst drop
+near 2.1% against the top's 2.5%. Only the ir check will tell.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries spare cells at the top level for later metal-only
+changes. A cluster has 11 cells, all ASAP7 RVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - cell
+     - count
+   * - ``NAND2xp5``
+     - 2
+   * - ``NOR2xp33``
+     - 2
+   * - ``INVx2``
+     - 2
+   * - ``BUFx2``
+     - 1
+   * - ``AOI21xp5``
+     - 1
+   * - ``OAI21xp5``
+     - 1
+   * - ``SDFHx1``, a scan flop
+     - 1
+   * - ``TIELOx1``
+     - 1
+
+The tie cell holds every input of the cluster low, the flop's clock, data,
+scan input and scan enable included. Outputs stay open. Every cell is named
+with the prefix ``spare_``, the cluster's number and its own name (for
+example ``spare_c07_nand2_1``). A cluster is 3.6 um wide in one row. The
+clusters are placed after global placement and scan stitching, at the points
+of a 40 um grid over the core that fall in the top's standard-cell rows and
+not on a macro or its halo, and then legalized with the rest. The floorplan
+check holds the cluster count and that every top-level register has a cluster
+within 60 um. The reused tile has none.
+
+We lay the grid so that one row of its points runs along the spine (y 126.16
+um), which puts two more rows in the bands (y 6.16 and 246.16 um), with its
+columns at x 16.16 + 40 i um. The points that fall in rows are 10 in each
+band, 10 in the spine and 4 each in the sequencer strip (x 96.16 um) and the
+port strip (x 376.16 um), which estimates 38 clusters, 418 cells. Mapped onto
+the new die, release 1.2's placed registers (less those of the fourth column)
+all lie within about 57 um of such a grid's points. A grid laid from the
+core's corner instead would put no point in the spine and leave the antenna
+input and the weight store's read registers up to about 90 um from a cluster.
+The count is an estimate, and the derivative's run record will give the built
+one.
+
+A spare flop is on no chain and has no clock, so the project's scan and
+gating checks leave out every cell with the prefix, with the reason written
+beside the rule, and report their count.
+
+Cell counts
+~~~~~~~~~~~
+
+The tile is release 1.2's, so its counts stand. In the RTL the top loses one
+broadcast column, whose 265 flops, two clock gates and a few gates make about
+300 synthesized cells, and four bits of each beam mask, so we take about 350
+cells off the synthesized count. In the layout it also loses the repeaters,
+hold cells and clock buffers that the fourth column's spine and row channels
+carried. In release 1.2's layout 2,631 of the top's 31,688 cells stand over
+the fourth column's span, and we take that share off the routed count.
+Release 1.2's routed top count is that of signoff-top-5 with both ECOs' cells
+added and removed. All derivative figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.2
+     - derivative, estimate
+   * - tile cells, routed
+     - 10,931
+     - 10,931
+   * - tile flops
+     - 1,826
+     - 1,826
+   * - top's own cells, synthesized
+     - 12,516
+     - about 12,150
+   * - top's own cells, routed
+     - 31,688
+     - about 29,000, and 418 spare cells
+   * - top's own flops
+     - 4,309
+     - about 4,040
+   * - whole design, routed
+     - 206,584 (16 x 10,931 + 31,688)
+     - about 160,600 (12 x 10,931 + 29,400)
+
+Flops behind clock gates come to 94.5% of 33,525 in release 1.2, with the
+tile at 96.1% and the top level at 83.2%. At 12 tiles the tiles give 21,912
+flops at 96.1%, and the top about 4,040 at about 82%, since the flops of the
+broadcast column that goes are gated but for two. That is about 93.9% of
+25,956 flops against the specification's 92%. Spare flops are left out of the
+count.
+
+Power estimates
+~~~~~~~~~~~~~~~
+
+We estimate the derivative's power from release 1.2's power check (TT, the
+workload, idle and partial-load runs), which gives totals per run. The tiles'
+share comes from release 1.1's check (89.4 mW for 16 tiles, the integration
+notes' Power), since the tile did not change, and the top level takes the
+rest (15.3 mW). A tile draws 5.59 mW at full load and about 0.22 mW with its
+root gate closed, as in idle (3.56 mW for 16 tiles in the hand-off record of
+release 1.0). We keep the top's own cells at release 1.2's figures in every
+run. They will draw somewhat less, since the links carry six words a
+subcarrier and one broadcast column goes, but that lowers partial load more
+than full load, so keeping them errs toward higher ratios. The power check
+scales each SRAM from its selects to the specification's figure at full load,
+so the SRAMs count 52.0 mW at full load at any tile count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - run
+     - release 1.2 (mW)
+     - derivative, estimate (mW)
+     - against full load (limit)
+   * - full load, standard cells
+     - 104.7 (tiles 89.4)
+     - 82.3 (tiles 67.1)
+     - 100%
+   * - full load with the SRAMs
+     - 156.7
+     - 134.3
+     - 100%
+   * - idle, standard cells
+     - 6.7 (6.4%)
+     - 5.8
+     - 7.0% (15%)
+   * - partial load with the SRAMs
+     - 40.1 (25.6%)
+     - 39.3
+     - 29.3% (35%)
+   * - partial load, standard cells
+     - 19.8 (18.9%)
+     - 18.9
+     - 23.0%
+
+Full load loses four tiles at full activity. Idle and partial load lose four
+closed tiles only, 0.9 mW, because partial load keeps its four enabled beams
+and a quarter of the PRB groups, and the alignment buffer, collection and
+links still run at the full rate to pass the upstream sums. The alignment
+SRAMs keep their 19.8 mW at partial load, and the weight SRAMs rise from 0.5
+to about 0.7 mW, since a full load now reads 24 rows a set while four beams
+still read 8. So the partial-load ratio rises from 25.6% to about 30%, and
+idle stays near release 1.2's ratio, both within their limits. Every figure
+here is an estimate for the reasons given in the integration notes (Power).
