@@ -162,9 +162,11 @@ test-release-manifest:
 # Sign-off checks that CI runs: the function group on the RTL with coverage
 # and mutants on the tile and the frozen top, and the early checks of each
 # level's constraints and taps, on the placed tile and on the top's
-# synthesized netlist; flow/grade.mk adds the same for the 1.2 GHz grade. The
-# function checks of the restart and symbol ECOs run as ci-function-restart
-# and ci-function-symbol. A failing check stops make.
+# synthesized netlist. flow/grade.mk adds the grade's tile and early checks,
+# and flow/b12.mk the derivative's function group and early checks. The
+# function checks of the restart and symbol ECOs and of the grade run as
+# ci-function-restart, ci-function-symbol and ci-function-1200mhz. A failing
+# check stops make.
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= $(THREADS)
 CI_FUNCTION  ?= lock,design,bench,coverage,mutants

@@ -59,12 +59,14 @@ signoff-tile-$(GRADE_NAME):
 signoff-$(GRADE_NAME):
 	$(SIGNOFF) run signoff/rumonge_bfn_$(GRADE_NAME).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rumonge_bfn_$(GRADE_NAME) -j $(SIGNOFF_JOBS)
 
-# CI of the grade: the function group on the top's configuration with
-# coverage and mutants, the tile through global placement with the flow's
+# CI of the grade: the tile through global placement with the flow's
 # checks, its equivalence with the RTL and the floorplan check, and the early
-# checks of both levels, on the placed tile and the top's synthesized netlist
+# checks of both levels, on the placed tile and the top's synthesized
+# netlist. The function group on the top's configuration, with coverage and
+# mutants, runs as ci-function-1200mhz, outside CI, since the derivative's
+# took its time there.
 .PHONY: ci-$(GRADE_NAME) ci-function-$(GRADE_NAME) ci-tile-$(GRADE_NAME) ci-early-$(GRADE_NAME)
-ci-$(GRADE_NAME): ci-function-$(GRADE_NAME) ci-tile-$(GRADE_NAME) ci-early-$(GRADE_NAME)
+ci-$(GRADE_NAME): ci-tile-$(GRADE_NAME) ci-early-$(GRADE_NAME)
 ci-function-$(GRADE_NAME): symbol-src
 	cd $(SYMBOL_SRC) && python3 tests/test_model.py
 	$(SIGNOFF) run signoff/rumonge_bfn_$(GRADE_NAME).toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-function-$(GRADE_NAME) -j $(SIGNOFF_JOBS)

@@ -26,12 +26,12 @@ set die_height [top_um [$die yMax]]
 # row of pads and the die's edge, one more row goes in as close to the edge
 # as the pads fit, so that neither rail's edge band is fed from afar.
 proc pad_centres {offset} {
-    global bump_pitch pad_size edge_clearance die_width die_height
+    global bump_pitch pad_size edge_clearance die_width die_height bump_shift
     set reach [expr {$pad_size / 2 + $edge_clearance}]
     set centres {}
-    foreach axis {x y} size [list $die_width $die_height] {
+    foreach axis {x y} size [list $die_width $die_height] shift $bump_shift {
         set count [expr {int(floor(($size - 2 * $reach) / $bump_pitch)) + 1}]
-        set first [expr {($size - ($count - 1) * $bump_pitch) / 2 + $offset}]
+        set first [expr {($size - ($count - 1) * $bump_pitch) / 2 + $offset + $shift}]
         set values {}
         for {set index 0} {$index < $count} {incr index} {
             set value [expr {$first + $index * $bump_pitch}]
@@ -99,6 +99,9 @@ set file [open $build_dir/bumps.toml w]
 puts $file "# Supply feed points under the top's bump pads, written by flow/top/bumps.tcl:"
 puts $file "# $pad_size um pads on M9, each rail on a $bump_pitch um grid, the ground grid offset"
 puts $file "# by half a pitch, and points every $point_step um along the straps under each pad."
+if {[lindex $bump_shift 0] != 0 || [lindex $bump_shift 1] != 0} {
+    puts $file "# Both grids are moved by [lindex $bump_shift 0] um in x and [lindex $bump_shift 1] um in y from the die's centre."
+}
 puts $file "\[power\]"
 puts $file [join $lines "\n"]
 close $file

@@ -51,7 +51,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch $cell_strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset 2.7 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_max_rows -max_columns $stack_max_columns

@@ -111,6 +111,11 @@ set route_adjustments {M2 0.15 M3 0.15 M4 0.05 M5 0.05 M6 0.0 M7 0.0}
 # with setup missed by no more than this (ps).
 set route_start_wns -15.0
 
+# Offset of the first M9 strap from the core's edge (um), and the bump
+# grids of both rails, moved from the die's centre by {x y} um
+set m9_offset 2.7
+set bump_shift {0.0 0.0}
+
 # Fill of the rows after routing, largest first, in every flavour, since a
 # gap takes the threshold implant of the cells beside it.
 set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*

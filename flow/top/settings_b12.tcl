@@ -9,6 +9,17 @@ source flow/top/settings.tcl
 # insertion on the port registers' paths.
 set trunk_step 63.0
 
+# An alignment SRAM draws its supply through the M9 straps that cross it,
+# and its drop is low only where a pad of that net sits on one of them. With
+# the 16-tile settings the east pair had one ground strap, under no ground
+# pad, and sign-off's drop there was 3.9% on VSS. The M9 straps move 1.8 um
+# west, so that each alignment SRAM has two power straps and one or two
+# ground straps, and both bump grids 8.7 um west, so that a ground pad sits
+# on a ground strap of each alignment SRAM and a power pad on a power strap
+# of the east pair.
+set m9_offset 0.9
+set bump_shift {-8.7 0.0}
+
 # Spare cells for metal-only changes. A cluster stands at each point of a
 # grid over the core that falls in the top's free rows, and the floorplan
 # check wants every top-level register within spare_reach of a cluster's

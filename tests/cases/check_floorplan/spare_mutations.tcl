@@ -16,10 +16,20 @@ set spare_mutations {
     spare_flop          {tied_flop spare_flop [[lindex [flops] 0] getLocation]}
     spare_clusters      {cluster_grid 40.0}
     spare_one_cluster   {lassign [core_origin] x y; add_cluster spare_c00 $x $y}
-    spare_flop_removed  {odb::dbInst_destroy [lindex [spare_flops] 0]}
-    spare_flop_renamed  {[lindex [spare_flops] 0] rename stray_flop}
-    spare_input_driven  {set iterm [[spare_cell NAND2xp5] findITerm A]; $iterm disconnect; $iterm connect [[[lindex [flops] 0] findITerm QN] getNet]}
-    spare_output_used   {set net [odb::dbNet_create $block spare_output_used]; [[spare_cell INVx2] findITerm Y] connect $net; set iterm [[spare_cell BUFx2] findITerm A]; $iterm disconnect; $iterm connect $net}
+    spare_flop_removed  {odb::dbInst_destroy [touchable [lindex [spare_flops] 0]]}
+    spare_flop_renamed  {[touchable [lindex [spare_flops] 0]] rename stray_flop}
+    spare_input_driven  {set iterm [[touchable [spare_cell NAND2xp5]] findITerm A]; $iterm disconnect; $iterm connect [[[lindex [flops] 0] findITerm QN] getNet]}
+    spare_output_used   {set net [odb::dbNet_create $block spare_output_used]; [[touchable [spare_cell INVx2]] findITerm Y] connect $net; set iterm [[touchable [spare_cell BUFx2]] findITerm A]; $iterm disconnect; $iterm connect $net}
+}
+
+# The flow keeps spare cells and their tie nets from repair, so a mutation
+# clears that mark on the cell it edits first.
+proc touchable {inst} {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
+    }
+    return $inst
 }
 
 proc flops {} {
