@@ -40,9 +40,12 @@ B12_TOP_TARGETS := top-synth top-floorplan top-scan top-place top-stitch top-pla
 
 .PHONY: b12 b12-stage-report b12-picture b12-insertion $(addprefix b12-,$(B12_TOP_TARGETS))
 
-# b12-top-groute and so on: one stage and those before it
-$(addprefix b12-,$(B12_TOP_TARGETS)): b12-src tile-abstract tile-gds
+# b12-top-groute and so on: one stage and those before it. Synthesis needs
+# no tile, so CI's early checks build none.
+$(addprefix b12-,$(filter-out top-synth,$(B12_TOP_TARGETS))): b12-src tile-abstract tile-gds
 	@$(B12_MAKE) $(patsubst b12-%,%,$@)
+b12-top-synth: b12-src
+	@$(B12_MAKE) top-synth
 
 b12-insertion: b12-src tile-handoff
 	@$(B12_MAKE) insertion
