@@ -69,6 +69,24 @@ rumonge_bfn_1200mhz,setup_slack_ns,0.017284
 rumonge_bfn_1200mhz,synth_cells,12574
 rumonge_bfn_1200mhz,timed_endpoints,25346
 rumonge_bfn_1200mhz,wire_length_um,474859
+rumonge_bfn_b12,bench_cycles,7275
+rumonge_bfn_b12,bench_latency_cycles,17
+rumonge_bfn_b12,bench_steady_end_ns,5596.7
+rumonge_bfn_b12,bench_steady_start_ns,2303.8
+rumonge_bfn_b12,bench_subcarriers_per_us,140.61
+rumonge_bfn_b12,cell_area_um2,3544.14
+rumonge_bfn_b12,core_area_um2,98369.4
+rumonge_bfn_b12,die_area_um2,101155
+rumonge_bfn_b12,excepted_endpoints,1332
+rumonge_bfn_b12,exceptions,19
+rumonge_bfn_b12,hold_slack_ns,0.005017
+rumonge_bfn_b12,max_delays_ns,0.889
+rumonge_bfn_b12,period_ns,0.889
+rumonge_bfn_b12,power_mw,128.969
+rumonge_bfn_b12,setup_slack_ns,0.029432
+rumonge_bfn_b12,synth_cells,12108
+rumonge_bfn_b12,timed_endpoints,23514
+rumonge_bfn_b12,wire_length_um,409974
 rumonge_bfn_restart,bench_cycles,7900
 rumonge_bfn_restart,bench_latency_cycles,19
 rumonge_bfn_restart,bench_steady_end_ns,6126.5
