@@ -676,6 +676,325 @@ period, so the link inputs keep the +0.2 ps of hold at FF. The hand-off's
 ``LEVEL.func.sdc`` and ``LEVEL.shift.sdc``, read without the ``_1200mhz``
 files, give release 1.2's constraints with ``core_clk`` at 889 ps.
 
+12-beam derivative
+------------------
+
+Release 1.4 adds ``rumonge_bfn_b12``, the node for radio units that form 12
+beams. It is release 1.2 with ``NUM_TILES`` fixed at 12 and no change of
+function, on a smaller die. Its 12 placements of ``beam_tile`` are release
+1.2's tile, reused as a hardened macro with the views of the tile's hand-off
+(``build/beam_tile/handoff/``), so everything these notes say about the tile
+holds as written. The top was implemented again from synthesis with the
+top's scripts and the derivative's settings (``make b12``, run b12-5 of the
+derivative's run record). Its whole sign-off run of the name
+``rumonge_bfn_b12``, with ``--record``, gave SIGNOFF PASS (30 checks passed,
+the rest with nothing to judge) with +29.4 ps of setup and +5.0 ps of hold,
+and its levels check found the tile's own run passed on the same GDS. The
+figures of this section come from that run and from the layout's reports in
+``build/b12/rumonge_bfn_b12/`` unless a line names another source.
+
+What changes for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. csv-table::
+   :header: "item", "``rumonge_bfn_b12``", "release 1.2"
+   :widths: 34 38 28
+
+   "tiles and beams", "12, beams 0 to 11", "16"
+   "outline", "389.448 x 259.740 um (101,155 um2)", "455.274 x 303.480 um (138,167 um2)"
+   "signal pins", "480, on the same edges", "488"
+   "link words per subcarrier, credits reserved per subcarrier", "6, beams 2p and 2p+1 in word p", "8"
+   "receiver depth, returned as credits at link-up", "1,024 words", "the same"
+   "PARAM", "0x0000060C (12 tiles, 6 words)", "0x00000810"
+   "BEAM_MASK", "bits 11:0, reset 0x0FFF", "bits 15:0, reset 0xFFFF"
+   "scan chains", "18", "22"
+   "spare cells", "38 clusters of 11 cells", "none"
+   "bump pads in the IR model", "102, both grids 8.7 um west of the centre", "140, centred"
+   "throughput (``test=workload``)", "140.61 subcarriers/us", "140.61"
+   "latency, last antenna beat to last downstream word (``test=workload``)", "17 cycles", "19"
+   "clocks, modes, resets, port budgets and AHB-Lite", "the same", ""
+
+A subcarrier still takes eight cycles at the antenna input, so the node runs
+at the rate of release 1.2. Its six words leave two cycles earlier than the
+eight did, which is where the latency drops. GROUP_MASK, the weight
+addresses and the other registers keep their layout. Writes to BEAM_MASK
+keep bits 11:0 and read 0 in bits 15:12, and WEIGHTS writes for tiles 12 to
+15 are accepted and never used, as the interface specification gives in
+12-beam derivative.
+
+Hand-off views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-b12`` writes the derivative's views to
+``build/b12/rumonge_bfn_b12/handoff/``. They are the views of the table in
+Hand-off views, built from the derivative's layout and named after it:
+
+- ``rumonge_bfn_b12.gds``, ``rumonge_bfn_b12.lef`` and the routed netlist
+  ``rumonge_bfn_b12.v``,
+- ``rumonge_bfn_b12_ss.lib`` and ``_ff.lib``, with ``rumonge_bfn_b12_ss.spef``
+  and ``_ff.spef``,
+- ``rumonge_bfn_b12.func.sdc`` and ``rumonge_bfn_b12.shift.sdc``, with
+  ``rumonge_bfn.func.sdc`` and ``rumonge_bfn.shift.sdc`` beside them,
+- ``timing/rumonge_bfn_b12_MODE_CORNER.rpt`` for ``func`` and ``shift`` at SS
+  and FF, each with the constraints as the timer held them in ``.sdc``,
+- ``power/`` with the power check's ``power_summary.txt`` and its report of
+  each level,
+- ``MANIFEST.txt`` with the commit and each file's size, SHA-256 and origin.
+
+The derivative's constraint files add nothing of their own. Each reads the
+top's file of its mode from its own folder, so the two must be delivered
+together. The tile's views are not copied. The manifest gives the checksums
+of the tile's GDS, Liberty and LEF that the derivative was built with, and
+they are those of the tile's hand-off. For timing across the hierarchy the
+tile's netlist and SPEF go under each of the 12 tile instances.
+
+Outline and pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract (``rumonge_bfn_b12.lef``) is a CLASS BLOCK that blocks M1 to M9
+and the threshold implants over the whole outline, and its supply pins are
+the M9 straps, now 36 of each net.
+Every pin shape is 0.024 x 0.084 um and touches the outline, and every port
+keeps the edge and layer that it has in release 1.2. The table counts the
+pins of the LEF. Positions are pin centres in um from the lower left corner
+in R0.
+
+.. csv-table::
+   :header: "edge", "ports", "pins", "span (um)", "layer and pitch"
+   :widths: 8 46 7 22 17
+
+   "west", "``ant_data[31:0]``, ``ant_valid``, ``ant_ready``", "34", "y 123.468 to 129.180", "M4, 0.144 and 0.192 um"
+   "west", "``core_clk``, ``core_rst_n``", "2", "y 129.852 and 130.284", "M4"
+   "west", "``ant_sym``, ``ant_slot``, ``ant_data[63:32]``", "34", "y 130.524 to 135.516", "M4, 0.144 and 0.192 um"
+   "east", "upstream link, ``up_data`` lowest and the handshakes next to the spine", "137", "y 90.060 to 129.228", "M4, 0.288 um"
+   "east", "downstream link, the handshakes next to the spine and ``dn_data`` above them", "137", "y 130.524 to 169.692", "M4, 0.288 um"
+   "south", "AHB-Lite, with ``fabric_clk`` at x 36.396 and ``fabric_rst_n`` at x 37.356", "99", "x 6.636 to 100.716", "M5, 0.96 um"
+   "south", "``scan_in`` and ``scan_out``, 18 each, and ``scan_en`` at x 196.908", "37", "x 40.668 to 349.836", "M5, in pairs about 1.1 um apart"
+   "north", "none", "", "", ""
+
+The antenna, clock and reset pins sit about the spine's middle line
+(y 129.87 um), and the link pins in the port strip beside the alignment
+SRAMs. Each scan pair lies below its chain's
+flops, with ``scan_in[t]`` and ``scan_out[t]`` of tile t below its column
+(x 139.0 to 146.5 um for tiles 0 to 3, 205.1 to 212.6 for 4 to 7 and 270.7
+to 278.3 for 8 to 11). The 8 pins fewer than release 1.2 are the scan ports
+of tiles 12 to 15.
+
+The orientation and keep-outs are those of Outline and placement. The block
+was signed off in R0 only, and the mirrors given there move its edges in the
+same way. Inside, the tiles stand three to a row in four rows about the
+spine, R0 in the two south rows and MX in the two north rows, at x 107.568,
+173.664 and 239.328 um.
+
+Scan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. csv-table::
+   :header: "chains", "clock", "flops each", "flops of"
+   :widths: 15 20 30 35
+
+   "0 to 11", "``core_clk``", "1,826", "tile 0 to tile 11"
+   "12 to 16", "``core_clk``", "610, 755, 376, 436, 1,318", "the top's core logic, west to east"
+   "17", "``fabric_clk``", "611", "AHB-Lite slave, register file and crossings"
+
+The lengths are those of the layout's stitch stage (``logs/stitch.log``),
+and the scan flush of ``make checks-b12`` passes all 18 chains on the routed
+netlists. ``scan_out`` shows ``scan_in`` inverted on chains 13 and 17, whose
+lengths are odd. Shift mode and the rules of Scan are unchanged, and the
+spare flops are on no chain.
+
+Clocks of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock structure is that of Clocks, with a shorter trunk. ``core_clk``
+enters at the spine's middle line, and three buffers and the root, about
+63 um apart, carry it to the middle of the spine, one stage fewer than at 16
+tiles. The tree below the root balances the 12 tile clock pins against the
+tile's own tree and the top's registers against the tiles' registers.
+
+The table splits the insertion at the port registers and the tiles into the
+trunk (pin to the root's output), the top's tree below the root and the
+tile's own tree. It gives the midway point between early and late arrival,
+as the port budgets count it, from the routed layouts with their extracted
+parasitics, read by ``make b12-insertion`` (``reports/insertion_ss.rpt`` and
+``insertion_ff.rpt``) and ``make symbol-insertion`` for release 1.2
+(``build/symbol/rumonge_bfn/reports/``). The tile's own tree is the mean
+insertion of the tile's hand-off timing reports, 171.8 ps at SS and 97.9 ps
+at FF.
+
+.. csv-table::
+   :header: "segment (ps)", "SS, ``rumonge_bfn_b12``", "SS, release 1.2", "FF, ``rumonge_bfn_b12``", "FF, release 1.2"
+   :widths: 32 17 17 17 17
+
+   "trunk, pin to the root", "153.2", "176.6", "92.1", "104.9"
+   "top's tree, root to the link registers (275)", "240.2", "254.9", "144.0", "152.5"
+   "link registers, total, mean (min to max)", "393.4 (388.3 to 397.3)", "431.5 (427.0 to 444.8)", "236.1 (232.7 to 242.1)", "257.3 (254.2 to 266.3)"
+   "antenna registers (69), total", "391.5 (389.9 to 392.9)", "423.6 (419.0 to 424.4)", "230.7 (230.2 to 231.7)", "254.3 (249.4 to 255.2)"
+   "tile clock pins (12 or 16), total", "231.2 (222.7 to 238.1)", "266.6 (259.8 to 276.2)", "140.4 (133.7 to 143.2)", "161.5 (154.8 to 167.1)"
+   "tile registers, with the tile's own tree", "403.0", "438.4", "238.3", "259.4"
+
+The port registers see 38.1 ps less at SS and 21.2 ps less at FF on the
+links, and 32.1 and 23.6 ps less at the antenna input. The trunk gives 23.4
+and 12.8 ps of that, and the top's tree, which now spans three columns, the
+rest.
+
+Sign-off puts the insertion delay on ``core_clk`` at 397.5 / 295.0 /
+237.6 ps at SS / TT / FF (432.9 / 321.4 / 258.9 ps at 16 tiles, in Clocks),
+with the 344 port registers at most 6.2, 7.9 and 9.4 ps from the mean, of
+the 44.45 ps allowed. ``fabric_clk`` arrives at 127.6 / 91.7 / 72.5 ps, and
+its 333 port registers lie within 4.6 ps of the mean.
+
+The link inputs gained setup at SS, about what the 5% derate on each side
+gives on 38 ps less insertion. Their worst path (``up_data[81]``) has
++29.4 ps against release 1.2's +24.5 ps (signoff-symbol-2). Hold at FF did
+not gain. The worst hold path is still a link input (``up_data[11]``), with
++5.0 ps against release 1.2's +7.3 ps, so the data at the link input pins
+must not change before the block's mean clock arrival, as in Ports and
+budgets.
+
+Supply and bumps of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply mesh is that of Supply, with the M9 straps (3.2 um wide, each net
+every 10.8 um) starting 1.8 um further west. VDD straps are centred at
+x 8.46 + 10.8 k um and VSS straps at x 3.06 + 10.8 k um.
+
+For the IR analysis the derivative is fed from 102 C4 pads on M9, 54 for VDD
+and 48 for VSS. The rule is that of Supply, 16 um square pads with each net
+on a 50 um grid and the two grids 25 um apart in x and y, but both grids are
+moved 8.7 um west of the die's centre. The chip's bump layout must put the
+pads where the model did (``signoff/rumonge_bfn_b12.bumps.toml``, written by
+``make b12-top-bumps``):
+
+- VDD pad centres at x 10.0, 48.524 + 50 i (i from 0 to 6) and 379.448, and
+  at y 17.37 + 50 j (j from 0 to 4) and 249.74,
+- VSS pad centres at x 23.524 + 50 i (i from 0 to 7), and at y 10.0 and
+  42.37 + 50 j (j from 0 to 4),
+- each pad feeding the M9 straps of its own net under it, at points 4 um
+  apart along each strap (336 points for VDD and 288 for VSS).
+
+The shift puts a ground pad on a ground strap of each alignment SRAM and a
+power pad on a power strap of the east pair. With release 1.2's strap
+positions and the grids centred, the east pair's drop on VSS came to 3.9%
+(sign-off run b12-layout-1, on layout b12-4). As in Supply, sign-off takes
+every point as an ideal source, so the package, the bumps and the chip's
+grid are outside the block's 3%, and the chip must deliver the nominal
+supply at each of the 102 pads within its own budget.
+
+.. csv-table::
+   :header: "supply figure", "top, ``rumonge_bfn_b12``", "top, release 1.2 (signoff-symbol-2)", "tile (its own run, as in Supply)"
+   :widths: 28 32 20 20
+
+   "power at full load, TT, ``test=workload``", "129.0 mW, 12 tiles included", "144.9 mW", "3.564 mW"
+   "current in each rail at 0.70 V", "184 mA, about 3.4 mA a VDD pad and 3.8 mA a VSS pad", "207 mA, about 3.0 mA a pad", "5.1 mA"
+   "static drop on VDD", "2.14% (15.0 mV), at weight SRAM ``u_wstore.g_macro[1]``", "2.07%", "0.033% (0.23 mV)"
+   "static drop on VSS", "1.00% (7.0 mV), at a clock buffer", "1.14%", "0.031% (0.22 mV)"
+
+The drops of the two levels add to 2.18% on VDD and 1.03% on VSS of the 3%.
+Against the 0.63 V of the slow corner the top's 15.0 mV are 2.38%, within
+its 2.5%. Sign-off counts each tile at the 3.564 mW of the tile's own run
+and the SRAMs at the specification's figures, so power and drop are
+estimates for the reasons given in Supply.
+
+Chains of derivatives
+~~~~~~~~~~~~~~~~~~~~~
+
+Every node of a chain must be the same derivative. A receiver counts
+``NUM_PAIRS`` words a subcarrier from each ``up_sym``, six at 12 tiles and
+eight at 16, so a 12-beam node behind a 16-beam one, or in front of it,
+would pair words of different subcarriers and beams and add the wrong partial
+sums. Nothing on the link tells the two apart, so software reads PARAM on
+every node before it sets CTRL.run. A chain of four 12-beam nodes serves 64
+antennas and 12 beams. The link figures of Chain links hold with six words
+in place of eight. With the receiver's 1,024 credits a node can have 170
+whole subcarriers (1,020 words) in flight, and four credits stay unused.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries 38 clusters of spare cells at the top level, 418
+cells in all, for metal-only changes (``logs/placed.log`` of the layout).
+The tile has none. Each cluster holds the 11 RVT cells
+below in one row, about 3.6 um wide.
+
+.. csv-table::
+   :header: "cell", "count", "name in cluster NN"
+   :widths: 30 15 55
+
+   "``NAND2xp5``", "2", "``spare_cNN_nand2_0``, ``spare_cNN_nand2_1``"
+   "``NOR2xp33``", "2", "``spare_cNN_nor2_0``, ``spare_cNN_nor2_1``"
+   "``INVx2``", "2", "``spare_cNN_inv_0``, ``spare_cNN_inv_1``"
+   "``BUFx2``", "1", "``spare_cNN_buf``"
+   "``AOI21xp5``", "1", "``spare_cNN_aoi21``"
+   "``OAI21xp5``", "1", "``spare_cNN_oai21``"
+   "``SDFHx1``, a scan flop", "1", "``spare_cNN_flop``"
+   "``TIELOx1``", "1", "``spare_cNN_tie``, driving ``spare_cNN_low``"
+
+The cluster's own tie cell holds every input of the cluster low, the flop's
+clock, data, scan input and scan enable included, and every output is open.
+The clusters stand at the points of a 40 um grid (x 16.16 + 40 i and
+y 6.16 + 40 j um) that fall in the top's free rows, ten in each band, ten
+along the spine and four each in the sequencer and port strips. They were
+legalized with the rest, which moved nine of them by up to 20 um, and their
+places are those of ``spare_cNN_tie`` in ``final.def``. The floorplan check
+(``make checks-b12``) found every one of the top's 4,136 registers within
+52.8 um of a spare flop, of the 60 um it allows. Every spare cell and its
+tie net carry a do-not-touch mark in the layout, so the flow's repair
+neither resized them nor gave each tied input a tie cell of its own. The
+project's scan, gating and flat timing checks leave out every cell with the
+prefix ``spare_`` and count them.
+
+In a metal-only change we take the cluster nearest the logic to be changed,
+move the inputs that the fix needs from the cluster's tie net onto their new
+nets, and route the output to its load. Inputs that the fix does not use stay
+on the tie net. A spare flop also needs its clock from a nearby leaf of its
+clock's tree. Only wires and vias change, and no cell moves, so no placement
+or repair step may run, and the do-not-touch mark must stay on every spare
+that is left. A cell put to use loses the prefix in the netlist, so that the
+project's checks see it as logic again. A flop that is put to use then needs
+a place on a scan chain as well, which is wiring too. The floorplan check
+wants every cluster complete, so it fails on a used cluster until its rule
+changes with the ECO.
+
+Power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The power check of the derivative (``make check-power-b12``, whose table is
+``power/power_summary.txt`` of the hand-off) counts as in Power, with the
+testbench's runs at 12 tiles on the derivative's routed netlists. Its
+partial-load run enables beams 0, 5, 7 and 10 (BEAM_MASK 0x04A1) and a
+quarter of the PRB groups. Release 1.2's figures are those of its own power
+check (``make checks-symbol``). Every figure is an estimate.
+
+.. csv-table::
+   :header: "at full load, ``test=workload``", "``rumonge_bfn_b12`` (mW)", "share", "release 1.2 (mW)"
+   :widths: 40 20 15 25
+
+   "clock network", "11.6", "8.8%", "15.1"
+   "registers", "26.1", "19.9%", "34.3"
+   "combinational", "41.4", "31.6%", "55.4"
+   "SRAMs", "52.0", "39.7%", "52.0"
+   "total", "131.1", "100%", "156.7"
+   "of the standard cells, the tiles", "67.0 (12 tiles)", "", "89.4 (16 tiles)"
+   "of the standard cells, the top level", "12.1", "", "15.2"
+
+.. csv-table::
+   :header: "run", "standard cells (mW)", "SRAMs (mW)", "total (mW)", "of full load", "release 1.2", "limit"
+   :widths: 18 11 9 9 21 22 10
+
+   "full load, ``test=workload``", "79.1", "52.0", "131.1", "100%", "104.7 mW of cells, 156.7 mW in all", ""
+   "idle, ``test=idle``", "5.5", "0.0", "5.5", "6.9% of cells, 4.2% of total", "6.4% of cells, 4.3% of total", "15%, on cells"
+   "partial load, ``test=partial_load``", "17.0", "20.3", "37.3", "28.4% of total, 21.5% of cells", "25.6% of total, 18.9% of cells", "35%, on total"
+
+Full load loses 25.6 mW, all of it in the standard cells, 22.4 mW with the
+four tiles and 3.2 mW at the top level. Partial load loses only 2.8 mW,
+because the alignment buffer still passes the upstream sums at the
+workload's rate, and its four SRAMs count 19.7 mW of the 20.3. The ratio
+therefore rises from 25.6% to 28.4%, within the 35% limit, against 29.3% in
+the estimate of the rumonge-bfn plan (Derivative with 12 beams, Power
+estimates). Sign-off's own figure of 129.0 mW, on which the IR analysis
+rests, counts as described in Power.
+
 Known limits
 ------------
 
@@ -695,6 +1014,10 @@ The README's Open items list what this release leaves open. In short:
   specification's figures and glitch power is left out.
 - Sign-off's comparison of the tile's netlist with its RTL rests 384 of its
   5,543 compare points on random simulation.
+- A 12-beam and a 16-beam node in one chain pair the wrong words, and the
+  link cannot tell them apart, so software must read PARAM on every node.
+- The derivative's spare cells have not been used in a metal-only change,
+  and the floorplan check fails on a cluster that has been used.
 
 Three more limits come from the kit. The SRAMs are abstract macros without
 a layout, so the top's GDS holds them as empty cells, which the chip must
