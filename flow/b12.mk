@@ -59,6 +59,16 @@ b12-picture: b12-top-final
 	    --group "spare cells=spare_*" \
 	    --title "rumonge_bfn_b12 routed, spare clusters marked, supply mesh not drawn" --out $(B12_TOP_DIR)/final_spares.png
 
+# the derivative's routed netlist against its RTL in functional mode; the
+# spare cells drive nothing, so they stand outside every compare point
+.PHONY: b12-equivalence
+b12-equivalence: b12-top-final
+	@$(STAGE) -d $(B12_TOP_DIR) -n equivalence -o "" \
+	    -i "$(B12_TOP_DIR)/final.v $(B12_TOP_DIR)/stages $(B12_SRC)/rtl $(TOP_SRAM_LIBS) $(EQUIVALENCE_INPUTS)" -- \
+	    env EQUIV_CLOCKS="core_clk fabric_clk" EQUIV_CONSTANTS=scan_en=0 EQUIV_REMOVE=scan_out \
+	        EQUIV_MACRO_LIBS="$(TOP_SRAM_LIBS)" EQUIV_BLACKBOXES=beam_tile \
+	    $(EQUIVALENCE_RUN) $(B12_TOP) $(B12_TOP_DIR)/final.v $(B12_TOP_DIR)/stages $(B12_TOP_DIR)/equivalence $(B12_RTL)
+
 # Sign-off of the derivative; its levels check finds the tile's run by its GDS.
 .PHONY: signoff-b12 ci-b12 ci-early-b12
 signoff-b12:
