@@ -1006,6 +1006,12 @@ Release 1.2's worst drop (2.07% on VDD) sits at an alignment SRAM, whose
 mesh and pad pitch do not change, so we expect the derivative's worst drop
 near 2.1% against the top's 2.5%. Only the ir check will tell.
 
+As built, the ir check found 3.9% on VSS at the east alignment SRAMs with
+the grids centred, because no ground pad sat on the one ground strap that
+crosses them. The layout therefore moves the M9 straps 1.8 um and both
+bump grids 8.7 um west, which gives 102 pads and 2.14% on VDD and 1.00% on
+VSS (runs/derivative-b12.rst).
+
 Spare cells
 ~~~~~~~~~~~
 

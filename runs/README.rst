@@ -349,6 +349,57 @@ the paths, the diagnosis and the fix that followed.
      - -
      - 0 on 286 of 1,426 windows
      - 3,805.3 um2 of top-level cells
+   * - b12-1
+     - 96ce107 with eco/b12 (12-beam derivative)
+     - rumonge_bfn_b12
+     - clock tree, stopped by the placement check (trunk buffers on a
+       flipped row)
+     - +60.3 (placed)
+     - -
+     - -
+     - -
+     - not routed
+     - die 389.448 x 259.740 um
+   * - b12-2
+     - 96ce107 with eco/b12
+     - rumonge_bfn_b12
+     - final
+     - 0 (worst +25.0)
+     - 0
+     - +9.6
+     - 0
+     - 3 router markers on one net
+     - 22 spare clusters
+   * - b12-3
+     - 96ce107 with eco/b12
+     - rumonge_bfn_b12
+     - final; sign-off on the layout groups
+     - 0 (worst +26.3; sign-off +27.9)
+     - 0
+     - +5.3 (sign-off +3.7)
+     - 0
+     - 0
+     - 38 spare clusters, 14 tie cells in each
+   * - b12-4
+     - 96ce107 with eco/b12
+     - rumonge_bfn_b12
+     - final; sign-off on the layout groups (b12-layout-1)
+     - 0 (worst +18.1)
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - ir 3.9% on VSS
+   * - b12-5
+     - 96ce107 with eco/b12, flow of e534826
+     - rumonge_bfn_b12
+     - whole sign-off run with ``--record``, SIGNOFF PASS (30 passed)
+     - 0 (worst +25.3; sign-off +29.4)
+     - 0
+     - +7.9 (sign-off +5.0)
+     - 0
+     - 0 on 203 of 1,014 windows
+     - 3,544.1 um2 of top-level cells, 38 spare clusters
 
 The top's runs 4 to 7 were built from a working tree that held a change to
 the collection unit's hand-over from the alignment buffer before it was
@@ -400,3 +451,15 @@ layouts of grade-tile-1 and grade-top-3 with their SLVT cells marked
 clone of b1d0361: the views of 1.0, 1.1 and 1.2 against their manifests, the
 release verdicts of the tile, the symbol ECO and both grade levels, and the
 own checks on the grade's layouts.
+
+``derivative-b12.rst`` records the 12-beam derivative of release 1.4: the
+floorplan as planned and built, the runs b12-1 to b12-5, b12-layout-1 and
+b12-ir (sign-off on the layout groups and on power and IR), the whole
+sign-off run ``rumonge_bfn_b12`` with ``--record``, the clock insertion by
+segment beside release 1.2's, timing by class, power by group, IR, the
+spare cells and the release run's verdicts. ``derivative-b12.png`` draws
+the routed layout of b12-5 with its spare clusters marked (``make
+b12-picture``). ``manifest-1.3.txt`` is the hand-off manifest of release
+1.3 (``make manifest-1.3``), written from a rebuild of both grade levels in
+a clean clone of e66ec3d. ``release-1.4.rst`` records ``make signoff`` of
+release 1.4 from a clean clone.
