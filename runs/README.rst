@@ -462,4 +462,6 @@ the routed layout of b12-5 with its spare clusters marked (``make
 b12-picture``). ``manifest-1.3.txt`` is the hand-off manifest of release
 1.3 (``make manifest-1.3``), written from a rebuild of both grade levels in
 a clean clone of e66ec3d. ``release-1.4.rst`` records ``make signoff`` of
-release 1.4 from a clean clone.
+release 1.4 from a clean clone of 60bca95: the views of 1.0 to 1.3 against
+their manifests, the release verdicts of the tile, the symbol ECO, both
+grade levels and the derivative, and the own checks on their layouts.

@@ -228,16 +228,16 @@ timing check, which times the top with every tile's netlist and parasitics
      - release 1.2
      - derivative
    * - link inputs, setup at SS (sign-off)
-     - +24.5 ps
+     - +24.5 ps (``up_data[103]``)
      - +29.4 ps (``up_data[81]``)
    * - link inputs, hold at FF (sign-off)
-     - +7.3 ps
+     - +7.3 ps (``up_data[59]``)
      - +5.0 ps (``up_data[11]``)
    * - outputs, setup at SS (sign-off)
-     - see runs/release-1.4.rst
+     - +81.8 ps (``dn_data[26]``)
      - +64.7 ps (``dn_data[83]``)
    * - outputs, hold at FF (sign-off)
-     - see runs/release-1.4.rst
+     - +55.1 ps (``dn_data[51]``)
      - +51.2 ps (``dn_sym_index[1]``)
    * - port paths, flat, setup SS / hold FF
      - +22.9 / +9.6 ps
@@ -255,8 +255,10 @@ which read the worst of them 4.7 ps above sign-off here (9.7 ps). Nothing was do
 the hold back, since it passes and every picosecond of it costs two to
 three of setup at SS on these paths (the plan, Port budgets).
 
-The flat check's worst register-to-register setup (+23.8 ps at SS) lies
-inside the tile in both, since the tile is the same.
+The outputs lost 17 ps of setup at SS, to +64.7 ps, which leaves them well
+inside their budget; the path was not examined. The flat check's worst
+register-to-register setup (+23.8 ps at SS) lies inside the tile in both,
+since the tile is the same.
 
 Power by group
 --------------
@@ -400,7 +402,10 @@ SIGNOFF PASS, 28 passed) on the same GDS. The own checks on b12-5
     CHECK flat_timing_shift PASS between registers: setup SS 547.0 ps, FF 729.1 ps, hold SS 35.8 ps, FF 7.9 ps, port paths: setup SS 6243.5 ps, hold FF 7.9 ps
     CHECK floorplan_rumonge_bfn_b12 PASS die 389.448 x 259.74 um, 53.0% of the core, 274 ports, registers at most 31.6 um from their pins, 18 chains, 38 spare clusters, registers at most 52.8 um from a spare flop
 
-The release run of ``make signoff`` is recorded in runs/release-1.4.rst.
+The release run (``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a
+clean clone of 60bca95, runs/release-1.4.rst) rebuilt the derivative with
+the same figures and gave ``SIGNOFF PASS rumonge_bfn_b12: 31 passed``, its
+record check holding all 18 figures, with the same own checks.
 
 What went unchecked
 -------------------
