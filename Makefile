@@ -108,34 +108,41 @@ include flow/checks.mk
 -include flow/b12_checks.mk
 
 # Release manifests: the checksums of the netlist, GDS, LEF, Liberty and SPEF
-# of releases 1.0 to 1.3, committed under runs/. make manifest-R writes one
+# of releases 1.0 to 1.4, committed under runs/. make manifest-R writes one
 # from the build folder, and make compare-R rebuilds that release's views and
 # fails on any view that differs from the record or is missing.
 manifest_tile = beam_tile.v=$(1)/final.v beam_tile.gds=$(1)/final.gds beam_tile.lef=$(1)/beam_tile.lef \
     $(foreach corner,ss ff tt,beam_tile_$(corner).lib=$(1)/beam_tile_$(corner).lib beam_tile_$(corner).spef=$(1)/abstract_$(corner).spef)
 manifest_top = rumonge_bfn.v=$(1)/final.v rumonge_bfn.gds=$(1)/final.gds rumonge_bfn.lef=$(1)/rumonge_bfn.lef \
     $(foreach corner,ss ff,rumonge_bfn_$(corner).lib=$(1)/rumonge_bfn_$(corner).lib rumonge_bfn_$(corner).spef=$(1)/abstract_$(corner).spef)
+manifest_b12 = rumonge_bfn_b12.v=$(1)/final.v rumonge_bfn_b12.gds=$(1)/final.gds rumonge_bfn_b12.lef=$(1)/rumonge_bfn_b12.lef \
+    $(foreach corner,ss ff,rumonge_bfn_b12_$(corner).lib=$(1)/rumonge_bfn_b12_$(corner).lib \
+        rumonge_bfn_b12_$(corner).spef=$(1)/abstract_$(corner).spef)
 MANIFEST_VIEWS_1.0 = $(call manifest_tile,$(TILE_DIR)) $(call manifest_top,$(TOP_DIR))
 MANIFEST_VIEWS_1.1 = $(call manifest_tile,$(TILE_DIR)) $(call manifest_top,$(RESTART_TOP_DIR))
 MANIFEST_VIEWS_1.2 = $(call manifest_tile,$(TILE_DIR)) $(call manifest_top,$(SYMBOL_TOP_DIR))
 MANIFEST_VIEWS_1.3 = $(call manifest_tile,$(GRADE_TILE_DIR)) $(call manifest_top,$(GRADE_TOP_DIR))
+MANIFEST_VIEWS_1.4 = $(call manifest_tile,$(TILE_DIR)) $(call manifest_b12,$(B12_TOP_DIR))
 MANIFEST_TITLE_1.0 := rumonge_bfn release 1.0, the tile and the top as released
 MANIFEST_TITLE_1.1 := rumonge_bfn release 1.1, the tile as released and the restart ECO
 MANIFEST_TITLE_1.2 := rumonge_bfn release 1.2, the tile as released and the symbol ECO
 MANIFEST_TITLE_1.3 := rumonge_bfn release 1.3, both levels of the 1.2 GHz grade
+MANIFEST_TITLE_1.4 := rumonge_bfn release 1.4, the tile as released and the 12-beam derivative's top
 RELEASE_MANIFEST := $(PYTHON) scripts/release_manifest.py
 
-.PHONY: views-1.0 views-1.1 views-1.2 views-1.3 manifest-1.0 manifest-1.1 manifest-1.2 manifest-1.3 \
-        compare-1.0 compare-1.1 compare-1.2 compare-1.3 \
+.PHONY: views-1.0 views-1.1 views-1.2 views-1.3 views-1.4 \
+        manifest-1.0 manifest-1.1 manifest-1.2 manifest-1.3 manifest-1.4 \
+        compare-1.0 compare-1.1 compare-1.2 compare-1.3 compare-1.4 \
         test-release-manifest
 views-1.0: tile-gds tile-abstract top-gds top-abstract
 views-1.1: tile-gds tile-abstract restart-gds restart-abstract
 views-1.2: tile-gds tile-abstract symbol-gds symbol-abstract
 views-1.3: grade-tile-gds grade-tile-abstract grade-top-gds grade-top-abstract
-manifest-1.0 manifest-1.1 manifest-1.2 manifest-1.3: manifest-%: views-%
+views-1.4: tile-gds tile-abstract b12-top-gds b12-top-abstract
+manifest-1.0 manifest-1.1 manifest-1.2 manifest-1.3 manifest-1.4: manifest-%: views-%
 	$(RELEASE_MANIFEST) write --release $* --title "$(MANIFEST_TITLE_$*)" --build $(BUILD) \
 	    --out runs/manifest-$*.txt $(MANIFEST_VIEWS_$*)
-compare-1.0 compare-1.1 compare-1.2 compare-1.3: compare-%: views-%
+compare-1.0 compare-1.1 compare-1.2 compare-1.3 compare-1.4: compare-%: views-%
 	$(RELEASE_MANIFEST) compare --release $* --build $(BUILD) runs/manifest-$*.txt
 
 # The comparison must fail on a record with one checksum altered, one that
