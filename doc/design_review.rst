@@ -536,3 +536,69 @@ and the column will name the run in which each test passed.
        101,160 um2.
      - sign-off's ``die_area_um2`` goal in ``make signoff-b12``
      - open
+
+Low-power version review
+------------------------
+
+The plan's section Low-power version and its locked limits were read once
+against the specification, the plan and release 1.2's figures, for faults in
+the goal arithmetic, the measurement and the other targets. Rows L1 to L4
+are what that reading found. No measure of the version changes the
+multipliers' structure or the pipeline (the one RTL change puts the weight
+load register behind a clock gate), so no second review of the section was
+needed. The result column names the run in which each test passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 22 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - L1
+     - Sign-off's 144.86 mW at the top holds 25.3 mW from the SRAMs' timing
+       views, nearly all clock-pin energy (1.345 pJ an edge, about 3 mW a
+       macro). Gating each SRAM clock by its select would take some 20 mW
+       off and meet a total goal with no standard cell saved.
+     - high
+     - The top's goal is on its own standard cells, sign-off's clock,
+       sequential and combinational groups (10.5 mW in release 1.2, at most
+       9.4 mW). SRAM clock gating counts toward neither goal.
+     - sign-off's ``cell_power_mw`` goal on ``rumonge_bfn_lp``; the first
+       top run shows that the formula equals the top's own cells in
+       ``power/instances.tsv``
+     - open
+   * - L2
+     - 3.564 mW is the tile on the locked tile design file's bench (7,613
+       cycles, whole run). On release 1.2's patched bench (7,900 cycles) the
+       same cells read about 3.43 mW, a third of the cut, and a window on
+       the steady part would read about 5.6 mW.
+     - high
+     - The tile's bench keeps the locked design file's top-level sources and
+       runs, and neither configuration sets a power window or workload.
+     - release 1.2's tile and the low-power tile in the same workload run
+       (sign-off's power check on ``beam_tile`` and ``beam_tile_lp``); the
+       configurations carry no power keys beyond the limits'
+     - open
+   * - L3
+     - Sign-off and the power check both take zero-delay activity, so a
+       multiplier change that cuts glitches earns nothing, and a stage of 64
+       flops a tile would read about 0.04 mW worse.
+     - medium
+     - Multiplier candidates are judged by cell count and zero-delay
+       toggles. Glitching is not a candidate.
+     - the analysis in runs/low-power.rst
+     - open
+   * - L4
+     - Release 1.2's tile is 57.1% of its core, and the floorplan check's
+       floor is 56%, so a 3% cut of placed area (55.4%) fails CI.
+     - medium
+     - The plan says that the outline is release 1.2's and that its
+       utilization follows the cells. The floorplan check holds the outline
+       for ``beam_tile_lp`` and states its floor and reason.
+     - ``make check-floorplan-tile-lp``, seen to fail on a changed outline
+       (``make test-check-floorplan-lp``)
+     - open

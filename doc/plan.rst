@@ -1167,3 +1167,157 @@ to about 0.7 mW, since a full load now reads 24 rows a set while four beams
 still read 8. So the partial-load ratio rises from 25.6% to about 30%, and
 idle stays near release 1.2's ratio, both within their limits. Every figure
 here is an estimate for the reasons given in the integration notes (Power).
+
+Low-power version
+-----------------
+
+The low-power version is release 1.2 with less standard-cell power at full
+load, for radio units with a tighter power budget. Its levels are
+``beam_tile_lp`` and ``rumonge_bfn_lp``. They keep release 1.2's function,
+``core_clk`` at 1.125 GHz, outlines, pins and bump grid, and the locked
+testbench, so that a chip can take either version in the same place. The
+goals are measured as release 1.2's figures were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 1.2
+     - goal
+     - cut
+   * - sign-off's ``power_mw`` of the tile, on the locked tile design
+       file's bench (whole run)
+     - 3.564 mW
+     - 3.20 mW
+     - 10.2%
+   * - sign-off's ``cell_power_mw`` of the top (clock, sequential and
+       combinational groups, macros left out)
+     - 10.46 mW
+     - 9.4 mW
+     - 10.1%
+   * - the power check's standard cells at full load (TT, workload window)
+     - 104.7 mW
+     - 94.2 mW
+     - 10.0%
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make lp-analysis-1.2`` reads release 1.2's routed levels with the
+activity of the power check's workload window and gives each instance's
+internal, switching and leakage power at TT (scripts/power_breakdown.tcl),
+then sums them by unit and by cell class (scripts/power_breakdown.py). A
+logic cell counts toward the register group whose inputs it reaches, and a
+buffer toward the cell that drives it. The tables are in the run record
+(runs/low-power.rst, Analysis). In short, for one tile (5.59 mW in the
+window):
+
+* The multipliers, the stage-1 product registers and the buffers on their
+  operands take 3.18 mW, 57%: 1.91 mW in logic, 1.01 mW in the 384
+  product flops and 0.25 mW in repair buffers.
+* The clock tree and gates take 0.76 mW (14%): 203 buffers for 1,848 clock
+  pins, most of them there to hold skew to 20 ps.
+* The adder tree, accumulators and control take 0.49, 0.30 and 0.39 mW.
+* The weight load register, 67 flops on the free-running clock, takes
+  0.094 mW although it loads in about 4% of the cycles.
+* Leakage is 0.004 mW, so threshold choice saves only the few percent of
+  dynamic energy by which LVT cells exceed RVT ones.
+
+The top's own cells take 15.23 mW in the window. Buffers from repair take
+7.0 mW (46%), nearly all on the broadcast to the 16 tiles, the collection
+from them and the wires to the alignment SRAMs. The clock tree takes
+2.9 mW, flops 4.1 mW and hold cells 0.5 mW.
+
+Measures
+~~~~~~~~
+
+Each measure was judged on the routed tile (about two minutes a run) with
+sign-off's power check in a run of its own, and for the top on a routed top
+built on the version's tile. The tile's figures below are those runs'
+results against release 1.2's tile built again in the same flow (3.564 mW,
+equal to release 1.2's).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 32 14 30
+
+   * - measure
+     - cause in the reports
+     - tile, measured
+     - cost
+   * - synthesis with a price on power (weight 100: 1% of power is worth
+       100% of area)
+     - the multipliers' logic is 34% of the tile; synthesis at its default
+       maps them for area and delay alone
+     - -0.19 mW with the clock clusters (3.371 mW)
+     - 6% more cell area, utilization 61% against 57%; setup slack rose
+       from 24 to 56 ps
+   * - clock gate on the weight load register (``eco/lp/rtl.patch``)
+     - 0.094 mW of clock-pin power in 67 flops that load in 4% of cycles
+     - -0.100 mW (3.464 mW)
+     - one clock gate; 67 more flops behind gates
+   * - clock tree: sink clusters of up to 32 within 50 um, skew limit
+       30 ps instead of 20
+     - 203 clock buffers, most of them for balance
+     - -0.13 mW (0.49 to 0.38 mW of clock)
+     - port registers still within 30 ps of each other, against sign-off's
+       44 ps from the mean
+   * - repair margin of 5 ps instead of 10, placement density 0.70
+       instead of 0.65
+     - upsizing for slack that the netlist no longer needs; wire between
+       the products and sums
+     - -0.035 and -0.025 mW
+     - none measured beyond the slack given back
+   * - together
+     -
+     - 3.119 mW, -12.5%
+     - goal 3.20 mW
+
+The weight load register's gate opens on ``wt_valid`` itself. This departs
+from the plan's rule that every clock gate in the tile takes an enable
+registered inside the tile: that rule serves the beam-mask and busy
+enables, which the top computes late in the cycle. ``wt_valid`` leaves the
+spine register with the weight data that it qualifies and has the same
+300 ps input budget, and the shadow registers read the load register only
+in the cycle after a beat, so the function and every port stay as they
+were.
+
+Measures that the runs rejected: power recovery after repair
+(``repair_timing -recover_power``) left setup 33 ps short after the tree
+and overflowed global routing; RVT clock buffers added 0.058 mW, since the
+weaker cells need more of them; larger clusters with a 65 ps slew aim gave
+less than the 30 ps skew limit alone; a synthesis weight of 300, high
+synthesis effort and densities of 0.75 and 0.85 overflowed global routing
+by one to five gcell edges.
+
+The top gains from the same synthesis weight, 10.46 to 10.10 mW in its
+first run (-3.5%), since it is built again from synthesis rather than by
+ECO. Its clock tree holds the link port registers, whose hold at FF has a
+few picoseconds to spare, so a wider skew limit is tried on the top only
+with the link timing in view. The remaining candidates there are the skew
+limit, slack given back for power by placement and repair, and a higher
+synthesis weight; the run record gives the outcome of each.
+
+Ratios
+~~~~~~
+
+Idle and partial load are taken against the new full load, so both rise.
+With the tiles at about 12% less and the top's cells at about 5% less, full
+load with the SRAMs falls from 156.7 to about 145 mW. Idle is mostly the
+open part of the clock trees and the ungated flops, which the measures cut
+by about as much as full load, so it stays near 6.5% of standard cells
+(limit 15%). Partial load keeps its SRAM share (20.2 mW) and its open tiles
+and top logic fall less than full load, so its ratio rises from 25.6% to
+about 27% (limit 35%). The run record gives the figures after the flow.
+
+Tile utilization
+~~~~~~~~~~~~~~~~
+
+The tile keeps release 1.2's outline, 62.802 x 41.850 um, and its
+utilization follows its cells. The synthesis weight makes the cells larger,
+not smaller, so the tile fills 61% of its core at synthesis against 57%.
+The floorplan check holds the outline itself for ``beam_tile_lp`` and takes
+its floor from the settings, 0.50, with the reason beside it: a tile that
+fell below half its core would have lost logic, not gained a saving. The
+ceiling stays the grade's 0.66.
