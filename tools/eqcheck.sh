@@ -8,7 +8,9 @@
 # (port=value, held in the proof), EQUIV_REMOVE (outputs that the layout
 # drives and the RTL ties, taken off both sides), EQUIV_WALL (seconds),
 # EQUIV_MACRO_LIBS (macros' views, compared at their pins), EQUIV_BLACKBOXES
-# (modules of the RTL that stand as boxes). With two clocks or more the
+# (modules of the RTL that stand as boxes), EQUIV_UNDEFINED (every: the
+# netlist agrees with each value of an x of the RTL, the default; any: such
+# an x lets any value of the netlist pass). With two clocks or more the
 # clock-control rule is off, so glitches and crossings stay unchecked here.
 
 set -eu
@@ -18,6 +20,12 @@ netlist=$2
 stages=$3
 work=$4
 shift 4
+
+case ${EQUIV_UNDEFINED:-every} in
+    every) golden_x=free ;;
+    any) golden_x=dont_care ;;
+    *) echo "eqcheck.sh: EQUIV_UNDEFINED is every or any, not $EQUIV_UNDEFINED" >&2; exit 2 ;;
+esac
 
 # eqcheck refuses paths through links and inputs beside its job file
 mkdir -p "$work"
@@ -79,7 +87,7 @@ for pair in ${EQUIV_CONSTANTS:-}; do
     constants="$constants${constants:+, }${pair%%=*}: ${pair#*=}"
 done
 sed -e "s|@TOP@|$top|" -e "s|@LIBS@|$libs|" -e "s|@CLOCKS@|$clocks|" \
-    -e "s|@CONSTANTS@|$constants|" -e "s|@WALL@|${EQUIV_WALL:-900}|" -e "s|@THREADS@|${THREADS:-4}|" -e "s|@CONTROL@|$control|" \
+    -e "s|@CONSTANTS@|$constants|" -e "s|@GOLDEN_X@|$golden_x|" -e "s|@WALL@|${EQUIV_WALL:-900}|" -e "s|@THREADS@|${THREADS:-4}|" -e "s|@CONTROL@|$control|" \
     "$(dirname "$0")/eqcheck/job.yaml.in" >"$work/job.yaml"
 
 cd "$work"
