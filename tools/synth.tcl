@@ -26,8 +26,16 @@ read_rtl -top $top {*}$boxes {*}$::env(SYNTH_FILES)
 # The constraints source the sign-off helper for their port budgets.
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
 
-# The stages guide the equivalence check of the layout's netlists.
-synthesize -stages $out/stages
+# The stages guide the equivalence check of the layout's netlists. A level
+# built for power sets SYNTH_POWER, the weight of 1% of power in % of area.
+set power_args {}
+if {[info exists ::env(SYNTH_POWER)] && $::env(SYNTH_POWER) ne ""} {
+    set power_args [list -power $::env(SYNTH_POWER)]
+}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+    lappend power_args -effort $::env(SYNTH_EFFORT)
+}
+synthesize -stages $out/stages {*}$power_args
 report_results
 report_cell_usage
 write_netlist $out/synth.v
