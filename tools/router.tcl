@@ -7,11 +7,6 @@ proc tool_options {command} {
         clock_tree_synthesis {
             return [list -max_skew $::clock_skew_limit -max_slew $::clock_slew_aim]
         }
-        set_opt_config {
-            # slack beyond the aim goes to power, and register clock pins
-            # are priced by their clocks
-            return [list -spend_slack 1 -area_per_power 1]
-        }
     }
     return {}
 }

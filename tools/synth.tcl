@@ -32,9 +32,6 @@ set power_args {}
 if {[info exists ::env(SYNTH_POWER)] && $::env(SYNTH_POWER) ne ""} {
     set power_args [list -power $::env(SYNTH_POWER)]
 }
-if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
-    lappend power_args -effort $::env(SYNTH_EFFORT)
-}
 synthesize -stages $out/stages {*}$power_args
 report_results
 report_cell_usage
