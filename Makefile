@@ -13,9 +13,10 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
-# Speed grade: empty for the released 1.125 GHz levels, 1200mhz for the
-# 1.2 GHz grade, which flow/grade.mk builds in a folder of its own with the
-# grade's constraints and settings files (NAME_1200mhz).
+# Speed grade or version: empty for the released 1.125 GHz levels, 1200mhz
+# for the 1.2 GHz grade (flow/grade.mk) and lp for the low-power version
+# (flow/lp.mk), each built in a folder of its own with its constraints and
+# settings files (NAME_1200mhz, NAME_lp).
 GRADE ?=
 grade_suffix := $(if $(GRADE),_$(GRADE))
 
@@ -25,11 +26,12 @@ grade_suffix := $(if $(GRADE),_$(GRADE))
 VARIANT ?=
 level_suffix = $(grade_suffix)$(if $(VARIANT),_$(VARIANT))
 
-# Threshold flavours of the cells. The grade also reads SLVT, which only
-# setup repair may place, on the paths that fail (flow/common.tcl), up to
-# 28% of the cells.
-VT_FLAVOURS ?= RVT LVT $(if $(GRADE),SLVT)
-SLVT_REPAIR_CELLS := $(if $(GRADE),*_ASAP7_75t_SL)
+# Threshold flavours of the cells. The 1.2 GHz grade also reads SLVT, which
+# only setup repair may place, on the paths that fail (flow/common.tcl), up
+# to 28% of the cells. The low-power version closes without it.
+SLVT_GRADES := 1200mhz
+VT_FLAVOURS ?= RVT LVT $(if $(filter $(SLVT_GRADES),$(GRADE)),SLVT)
+SLVT_REPAIR_CELLS := $(if $(filter $(SLVT_GRADES),$(GRADE)),*_ASAP7_75t_SL)
 kit_libs = $(foreach vt,$(VT_FLAVOURS), \
     $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
@@ -73,7 +75,7 @@ pnr_stage = $(STAGE) -d $(BUILD)/$(1) -n $(3) \
 synth_stage = $(STAGE) -d $(BUILD)/$(1) -n synth \
     -i "$(2) $(4) $($(1)_SDC) $($(1)_SDC_BASE) tools/synth.tcl tools/tools.mk" -o "$(BUILD)/$(1)/synth.v" -- \
     env SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$($(1)_SDC) \
-        SYNTH_BLACKBOXES="$(3)" SYNTH_MACRO_LIBS="$(4)" $(SYNTH_RUN)
+        SYNTH_BLACKBOXES="$(3)" SYNTH_MACRO_LIBS="$(4)" $(if $(SYNTH_POWER),SYNTH_POWER=$(SYNTH_POWER)) $(SYNTH_RUN)
 
 # Floorplan and scan targets of a level: $(call floorplan_check,LEVEL,FLOW_DIR,DATABASE[,STAGE_DIR]),
 # with its stamp and log in STAGE_DIR, by default the level's build folder
@@ -99,9 +101,11 @@ include flow/tile.mk
 -include flow/symbol.mk
 -include flow/b12_source.mk
 -include flow/grade.mk
+-include flow/lp.mk
 -include flow/b12.mk
 -include flow/grade_gap.mk
 -include flow/grade_checks.mk
+-include flow/lp_checks.mk
 include flow/checks.mk
 -include flow/restart_checks.mk
 -include flow/symbol_checks.mk

@@ -66,6 +66,12 @@ if {[info exists ::env(SLVT_REPAIR_CELLS)] && $::env(SLVT_REPAIR_CELLS) ne ""} {
     }
 }
 
+# a level's optional setting, empty where its settings leave it out
+proc flow_setting {name} {
+    if {[info exists ::$name]} { return [set ::$name] }
+    return {}
+}
+
 proc flow_read_kit {} {
     read_lef $::env(TECH_LEF)
     foreach lef $::env(CELL_LEFS) {

@@ -131,9 +131,14 @@ foreach name [dict get $target settings] {
 pass settings "[llength [dict get $target settings]] settings read"
 
 # A level kept in a fixed outline, as a speed grade is, fills its core to
-# what its cells need, up to the ceiling that its settings give.
+# what its cells need, up to the ceiling that its settings give. The
+# low-power tile has fewer cells in release 1.2's outline, so its settings
+# also give the floor, with the reason beside it.
 if {[info exists fixed_outline]} {
     set most $fixed_outline_utilization
+    if {[info exists fixed_outline_floor]} {
+        set least $fixed_outline_floor
+    }
 }
 
 read_db $::env(CHECK_DB)
@@ -148,6 +153,14 @@ proc layer_number {name} { [$::tech findLayer $name] getRoutingLevel }
 # outline and utilization
 set width [um [$die dx]]
 set height [um [$die dy]]
+if {[info exists fixed_outline]} {
+    lassign $fixed_outline fixed_width fixed_height
+    if {abs($width - $fixed_width) > 0.001 || abs($height - $fixed_height) > 0.001} {
+        fail outline "die $width x $height um, not the fixed $fixed_width x $fixed_height um"
+    } else {
+        pass outline "die $width x $height um, the fixed outline"
+    }
+}
 if {abs($width / $height - $want) > $tolerance} {
     fail aspect "die $width x $height um, [format %.3f [expr {$width / $height}]] against $want"
 } else {

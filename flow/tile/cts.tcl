@@ -5,7 +5,7 @@ flow_load placed {ss ff}
 
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    {*}[flow_options clock_tree_synthesis]
+    {*}[flow_options clock_tree_synthesis] {*}[flow_setting clock_tree_args]
 
 # The port budgets count from the registers' mean clock arrival, which only
 # the tree gives, so the constraints are read again.
