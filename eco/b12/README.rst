@@ -41,9 +41,13 @@ The series applies in the order of the table.
      - The testbench instantiates ``rumonge_bfn_b12``, its own
        ``NUM_TILES`` is 12 (chains and word counts follow), and it reads the
        cases of the copy, because the 12-tile cases exist only there. The
-       partial-load run enables beams 0, 5, 7 and 10 (0x04A1): one in each
-       tile row, two in the middle column and one in each outer one. The
-       16-tile mask 0x8421 would leave beams 0, 5 and 10. The check benches
+       partial-load run, and the ``head_saturate`` run where it narrows the
+       beam mask at a symbol start in chain-head mode, enable beams 0, 5, 7
+       and 10 (0x04A1): one in each tile row, two in the middle column and
+       one in each outer one. At 16 tiles both runs write 0x8421, one beam
+       in each row and column, which would leave beams 0, 5 and 10 at 12
+       tiles. The later mask of ``head_saturate``, 0x7FFE, is kept and
+       enables beams 1 to 11 at 12 tiles. The check benches
        for the reset run, the operand hold and the scan flush (18 chains)
        instantiate ``rumonge_bfn_b12`` at 12 tiles. Beyond these the patch
        changes only two expectations that held eight words per subcarrier,
@@ -160,9 +164,11 @@ delays, the lags come out one cycle later (1,007 in place of 1,006).
 Results
 -------
 
-The run below is ``make ci-function-b12`` (sign-off's folder
-``build/signoff/ci-function-b12``). It took 6 min 26 s of wall time with 4
-jobs, the model's unit tests included, while the copy was up to date.
+The run below is ``make ci-function-b12 THREADS=4`` (sign-off's folder
+``build/signoff/ci-function-b12``) with the bench patch that gives
+``head_saturate`` the mask 0x04A1. It took 7 min 13 s of wall time, the
+model's unit tests included, while the copy was up to date. The run before
+that change, with the same results, took 6 min 26 s.
 
 .. list-table::
    :header-rows: 1
@@ -187,6 +193,11 @@ jobs, the model's unit tests included, while the copy was up to date.
      - pass, 30 of 30 caught (control 20 of 20). One more mutant was proved
        equivalent, and one that changes only a macro's enable was set aside
        by sign-off's rule and drawn again. No mutant survived.
+
+The ``head_saturate`` run checks 192 subcarriers (1,152 downstream words)
+and expects 132 saturated words at the high rail and 151 at the low rail,
+the same figures as with the 16-tile mask, because the rails come in the
+symbol before the mask changes.
 
 The partial-load run has four beams. The copy's operand-hold testbench on
 that run counted 27,648 operand loads, which is 4 tiles times 864 active

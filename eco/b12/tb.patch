@@ -153,7 +153,17 @@ diff -ru a/tb/rumonge_bfn_tb.sv b/tb/rumonge_bfn_tb.sv
      end
      u_downstream.stall = 1'b0;
      drain();
-@@ -3221,7 +3239,7 @@
+@@ -2923,7 +2941,8 @@
+     wait_source_at(1, 5);
+     set_ctrl(1'b1, 1'b1, 1'b0);
+     wait_source_at(2, 5);
+-    config_write(ADDR_BEAM_MASK, 32'h0000_8421);
++    // four beams, one in each tile row, as in the partial-load run (0x8421 leaves three at 12 tiles)
++    config_write(ADDR_BEAM_MASK, 32'h0000_04A1);
+     wait_source_at(3, 5);
+     config_write(ADDR_GROUP_MASK, 32'h0000_FFFE);
+     wait_source_at(4, 5);
+@@ -3221,7 +3240,7 @@
      int next_beat;
      string dir;
  
@@ -162,7 +172,7 @@ diff -ru a/tb/rumonge_bfn_tb.sv b/tb/rumonge_bfn_tb.sv
      vector_beat.delete();
      vector_flags.delete();
      vector_up_data.delete();
-@@ -3380,9 +3398,9 @@
+@@ -3380,9 +3399,9 @@
      int cases;
      watchdog_cycles = 60000;
      bring_up();
