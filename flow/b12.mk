@@ -59,15 +59,40 @@ b12-picture: b12-top-final
 	    --group "spare cells=spare_*" \
 	    --title "rumonge_bfn_b12 routed, spare clusters marked, supply mesh not drawn" --out $(B12_TOP_DIR)/final_spares.png
 
-# the derivative's routed netlist against its RTL in functional mode; the
-# spare cells drive nothing, so they stand outside every compare point
-.PHONY: b12-equivalence
+# The derivative's routed netlist against its RTL in functional mode, with
+# the symbol ECO's settings but one. The spare cells drive nothing, so they
+# stand outside every compare point.
+#
+# At 12 tiles the collection stage reads its 12-bit beam mask past the end
+# once the pair index has passed the last pair (stage1_enable in
+# bfn_collect.sv), which the RTL leaves undefined. The pair index loaded on
+# the same edge masks that value, but the equivalence checker finds no proof
+# while the netlist must match every value there, so undefined values of the
+# RTL may take any value here.
+B12_EQUIVALENCE_ENV = env EQUIV_CLOCKS="core_clk fabric_clk" EQUIV_CONSTANTS=scan_en=0 EQUIV_REMOVE=scan_out \
+    EQUIV_MACRO_LIBS="$(TOP_SRAM_LIBS)" EQUIV_BLACKBOXES=beam_tile EQUIV_UNDEFINED=any
+.PHONY: b12-equivalence test-b12-equivalence
 b12-equivalence: b12-top-final
 	@$(STAGE) -d $(B12_TOP_DIR) -n equivalence -o "" \
 	    -i "$(B12_TOP_DIR)/final.v $(B12_TOP_DIR)/stages $(B12_SRC)/rtl $(TOP_SRAM_LIBS) $(EQUIVALENCE_INPUTS)" -- \
-	    env EQUIV_CLOCKS="core_clk fabric_clk" EQUIV_CONSTANTS=scan_en=0 EQUIV_REMOVE=scan_out \
-	        EQUIV_MACRO_LIBS="$(TOP_SRAM_LIBS)" EQUIV_BLACKBOXES=beam_tile \
+	    $(B12_EQUIVALENCE_ENV) \
 	    $(EQUIVALENCE_RUN) $(B12_TOP) $(B12_TOP_DIR)/final.v $(B12_TOP_DIR)/stages $(B12_TOP_DIR)/equivalence $(B12_RTL)
+
+# The same check on the routed netlist with its first NOR2 of synthesis made
+# a NAND2 must end in a difference (exit 1), neither a pass nor no answer.
+B12_EQUIVALENCE_TEST := $(B12_TOP_DIR)/equivalence_test
+test-b12-equivalence:
+	@test -f $(B12_TOP_DIR)/final.v || { echo "$@: no $(B12_TOP_DIR)/final.v"; exit 1; }
+	@rm -rf $(B12_EQUIVALENCE_TEST) && mkdir -p $(B12_EQUIVALENCE_TEST)
+	@line=$$(grep -n -m 1 '^ *NOR2xp33_ASAP7_75t_R _' $(B12_TOP_DIR)/final.v | cut -d: -f1); \
+	    test -n "$$line" || { echo "$@: no NOR2xp33 of synthesis in $(B12_TOP_DIR)/final.v"; exit 1; }; \
+	    sed "$${line}s/NOR2xp33_/NAND2xp33_/" $(B12_TOP_DIR)/final.v >$(B12_EQUIVALENCE_TEST)/$(B12_TOP)_bad.v; \
+	    echo "$@: line $$line changed: $$(sed -n "$${line}p" $(B12_EQUIVALENCE_TEST)/$(B12_TOP)_bad.v)"
+	@status=0; \
+	    $(B12_EQUIVALENCE_ENV) $(EQUIVALENCE_RUN) $(B12_TOP) $(B12_EQUIVALENCE_TEST)/$(B12_TOP)_bad.v $(B12_TOP_DIR)/stages \
+	        $(B12_EQUIVALENCE_TEST)/run $(B12_RTL) >$(B12_EQUIVALENCE_TEST)/bad.log 2>&1 || status=$$?; \
+	    test $$status -eq 1 || { echo "$@: exit $$status on one gate changed, not 1, see $(B12_EQUIVALENCE_TEST)/bad.log"; exit 1; }; \
+	    echo "$@: one gate changed fails as it must: $$(grep '^equivalence:' $(B12_EQUIVALENCE_TEST)/bad.log)"
 
 # Sign-off of the derivative; its levels check finds the tile's run by its GDS.
 .PHONY: signoff-b12 ci-b12 ci-early-b12
