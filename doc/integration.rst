@@ -852,6 +852,44 @@ not gain. The worst hold path is still a link input (``up_data[11]``), with
 must not change before the block's mean clock arrival, as in Ports and
 budgets.
 
+Timing model of the derivative against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table sets a few arcs of the derivative's Liberty views
+(``rumonge_bfn_b12_ss.lib`` and ``_ff.lib`` of its hand-off) beside the same
+paths in its hand-off timing reports (``timing/rumonge_bfn_b12_func_ss.rpt``
+and ``_func_ff.rpt``), and gives the slack of each path there and in the
+sign-off run rumonge_bfn_b12. Each path is the worst of its kind in the
+reports, and at sign-off too except for the late output at FF, where
+``dn_data[80]`` has 0.5 ps less. The figures are read as for the grade (1.2 GHz
+grade, Timing model against sign-off). Each Liberty figure comes from its
+table at the path's own clock and data slews and, for outputs, at the 4 fF
+load plus the pin's own capacitance. The report figures count from the clock
+pin and leave out the uncertainty. ``scripts/liberty_lookup.py`` interpolates
+the tables, and it gives the grade's Liberty figures of that section again.
+
+.. csv-table::
+   :header: "arc", "corner", "Liberty (ps)", "report (ps)", "slack in the report (ps)", "slack at sign-off (ps)"
+   :widths: 34 8 14 14 15 15
+
+   "``up_data[81]`` setup to ``core_clk``", "SS", "-161.8", "-162.3", "29.1", "29.4"
+   "``up_data[11]`` hold to ``core_clk``", "FF", "198.0", "198.6", "7.5", "5.0"
+   "``dn_data[83]`` clock to output, late", "SS", "598.7", "628.3", "26.7", "64.7"
+   "``dn_sym_index[1]`` clock to output, early", "SS", "490.6", "466.2", "71.9", "106.8"
+   "``dn_data[83]`` clock to output, late", "FF", "332.6", "349.1", "164.4", "180.2"
+   "``dn_sym_index[1]`` clock to output, early", "FF", "284.7", "271.0", "36.6", "51.2"
+   "``core_clk`` insertion, min and max tree path", "SS", "358.6, 400.6", "343.6, 415.9", "", ""
+   "``core_clk`` insertion, min and max tree path", "FF", "213.2, 241.0", "204.2, 253.0", "", ""
+
+As for the grade, the input arcs agree with the reports within 0.6 ps, and
+the output arcs come within 0.5 ps of them once multiplied by 1.05 on the
+late side and 0.95 on the early side. The model's insertion delays lie 9 to
+15 ps inside the earliest and latest register arrivals of the reports.
+Sign-off leaves the worst link input hold at FF 2.5 ps below the report's,
+at +5.0 ps, while at the outputs it reads 15 to 38 ps more slack than the
+reports, 35 to 38 ps of it at SS against the grade's 19 to 24 ps. The cause
+of the difference at the outputs was not traced.
+
 Supply and bumps of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -69,7 +69,8 @@ release 1.2's figure beside each one for comparison (runs/derivative-b12.rst).
      - ``rumonge_bfn_b12``
    * - DRC, LVS
      - no class beyond a stock block's
-     - pass; the drc deck ran on 203 of the die's 1,014 windows
+     - pass; the drc deck ran on 203 of the die's 1,014 windows, and four
+       draws cover 388 (runs/derivative-b12-drc-seeds.rst)
      - ``rumonge_bfn_b12``
    * - coverage
      - at least 90% of lines and branches
@@ -175,10 +176,11 @@ Make targets
      - the project's own checks on the derivative's layout at 12 tiles, with
        its 18 chains and spare cells in the floorplan check; and their bad
        inputs, among them an unprefixed stray flop
-   * - ``make b12-equivalence``
+   * - ``make b12-equivalence``, ``make test-b12-equivalence``
      - the equivalence checker on the derivative's routed netlist against
-       its RTL, which gives no answer (see Open items); ``make signoff``
-       does not run it
+       its RTL, with undefined values of the RTL free (see Open items), and
+       the same on a netlist with one gate changed, which must fail;
+       ``make signoff`` does not run them
 
 Release 1.3, the 1.2 GHz grade
 ------------------------------
@@ -522,15 +524,19 @@ Open items
   only while no upstream subcarrier is missing from the plan; in the
   ``slip,lost_marker`` run it begins at 1,008 cycles, not 1,016. At six
   words the lag meets the window's lower bound exactly, because the bench's
-  upstream node waits at its allowance (eco/b12/README.rst). The
-  ``head_saturate`` run keeps its 16-tile beam mask, so it runs three beams
-  at 12 tiles.
-- ``make b12-equivalence``, the equivalence checker on the derivative's
-  routed netlist against its RTL with the settings that prove the symbol
-  ECO, gives no answer (exit 2, no relation found between the registers),
-  with or without the spare cells. The cause was not found. Sign-off's
-  equiv and rtl checks pass on the same netlist, and ``make signoff`` does
-  not run this target.
+  upstream node waits at its allowance (eco/b12/README.rst). The bench
+  patch gives the ``head_saturate`` run, like the partial-load run, beams 0,
+  5, 7 and 10 (0x04A1) at 12 tiles, and ``make ci-function-b12`` passes with
+  it. The whole sign-off run of the derivative was made before this change.
+  Its later mask 0x7FFE reads back as 0x0FFE at 12 tiles, so only beam 0 is
+  left out there, not both end beams.
+- ``make b12-equivalence`` proves the derivative's routed netlist equal to
+  its RTL only with every undefined value of the RTL free to take any value
+  in the netlist, where the symbol ECO's run asks the netlist to match each
+  one. With the symbol ECO's settings it gave no answer, because the
+  collection reads past the end of the 12-bit beam mask once a cycle after
+  its last pair, a value that never reaches a port (runs/derivative-b12.rst,
+  Equivalence with the RTL). ``make signoff`` does not run this target.
 - The spare cells have not been used in a metal-only change here, and
   their placement is judged only by distance (every top register within
   52.8 um). The drop at an alignment SRAM depends on a pad of its net

@@ -400,6 +400,17 @@ the paths, the diagnosis and the fix that followed.
      - 0
      - 0 on 203 of 1,014 windows
      - 3,544.1 um2 of top-level cells, 38 spare clusters
+   * - b12-drc-seed-2 to -4
+     - 96ce107 with eco/b12, flow of e534826
+     - rumonge_bfn_b12
+     - sign-off's drc on b12-5 with ``--seed`` 2, 3 and 4, PASS each
+       (derivative-b12-drc-seeds.rst)
+     - -
+     - -
+     - -
+     - -
+     - 0 on 203 windows each, 388 of 1,014 in the four draws
+     - -
 
 The top's runs 4 to 7 were built from a working tree that held a change to
 the collection unit's hand-over from the alignment buffer before it was

@@ -407,26 +407,58 @@ clean clone of 60bca95, runs/release-1.4.rst) rebuilt the derivative with
 the same figures and gave ``SIGNOFF PASS rumonge_bfn_b12: 31 passed``, its
 record check holding all 18 figures, with the same own checks.
 
+Equivalence with the RTL
+------------------------
+
+With the symbol ECO's settings the equivalence checker gave no answer on
+the derivative's routed netlist (``make b12-equivalence``, exit 2 after
+360 s), with the spare cells in the netlist and without them, while
+sign-off's equiv and rtl checks passed on the same netlist. The cause is
+a read past the end that only the 12-tile RTL has. The collection stage
+loads ``stage1_enable`` from ``mask_wide[2*run_pair +: 2]`` of a 12-bit
+mask, and ``run_pair`` counts on to 6 after the last pair, so the RTL leaves
+the value undefined there. The netlist loads ``run_mask[4] | run_mask[8]``
+into bit 0 in that case. ``stage1_pair`` comes from the same count and then
+matches no beam, so the value never reaches a port, but the checker finds no
+proof while the netlist must match every value of it. The checker's own
+hints pointed elsewhere: it asked for the reset, which gave no answer after
+614 s, and listed AHB read data as suspect, which it also lists for a netlist
+with a real fault.
+
+We tried one change at a time on the same inputs. With that one value
+written into the reference as the netlist's own, the symbol ECO's settings
+passed in 3 s with the spare cells in place, so the spares, the names, the
+tile boxes, scan and the clock gates were not the cause. ``make
+b12-equivalence`` now lets values that the RTL leaves undefined take any
+value and passes in 5 s. ``make test-b12-equivalence`` runs it on the
+routed netlist with one NOR2 made a NAND2 and expects a difference (exit 1,
+found at ``ahb_hrdata[2]`` in 25 s). Every run and its log lines are listed
+in the tools' README (Log excerpts).
+
 What went unchecked
 -------------------
 
-- The drc deck ran on 203 of the die's 1,014 windows, the sign-off
-  command's default draw; no other draw was run on the derivative.
+- The four draws of the drc deck (the default and seeds 2 to 4) cover 388
+  of the 1,014 windows, and 355 top-level windows were drawn by none
+  (runs/derivative-b12-drc-seeds.rst).
 - Power and IR drop are estimates: the SRAMs have no power view, and their
   currents are the specification's figures spread over their pins.
 - The spare cells were not used in a metal-only change. Their count and
   spread are checked, not whether an ECO can route to them.
-- The project's own equivalence run on the derivative's routed netlist
-  (``make b12-equivalence``, the same settings as the symbol ECO's, which
-  passes) gave no answer: the checker found no relation between the
-  registers (exit 2), with the spare cells in the netlist and again with
-  them taken out by hand (tools/README.rst, Log excerpts). It is a listed
-  miss. Sign-off's equiv check (final netlist against the synthesized one)
-  and rtl check (against the RTL) passed.
-- The derivative's Liberty views were not compared with sign-off's timing
-  of the same ports, as release 1.0's were (integration notes, Timing model
-  against the reports).
-- The bench's ``head_saturate`` run keeps its 16-tile beam mask and runs
-  three beams at 12 tiles; it passes.
+- The project's own equivalence run (``make b12-equivalence``) lets every
+  value that the RTL leaves undefined take any value in the netlist, where
+  the symbol ECO's run asks the netlist to match each such value. Only the
+  masked read of the collection stage needed it (Equivalence with the RTL).
+- The Liberty views were compared with the hand-off reports and sign-off
+  in the integration notes (12-beam derivative, Timing model of the
+  derivative against sign-off). At the outputs sign-off reads 15 to 38 ps
+  more slack than the reports, more than the grade's 19 to 24 ps, and the
+  cause was not traced.
+- The whole run above used the bench patch of its commit, in which the
+  ``head_saturate`` run kept its 16-tile beam mask 0x8421 and ran three
+  beams at 12 tiles. The patch now gives that run beams 0, 5, 7 and 10
+  (0x04A1), as in the partial-load run, and ``make ci-function-b12`` passed
+  on it with the same bench, coverage and mutants figures. Gatesim, which
+  runs the same testbench on the netlists, was not run again with it.
 - Sign-off's LVS traces the GDS's metal and vias to the cells' pins, since
   the kit has no LVS deck, and treats the tiles and SRAMs as black boxes.
