@@ -28,8 +28,12 @@ read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
 
 # The stages guide the equivalence check of the layout's netlists. A level
 # built for power sets SYNTH_POWER, the weight of 1% of power in % of area.
+# The design's clock gates stand in its RTL, so a price on power adds none:
+# the gates that it added to the low-power top broke two of its scan chains
+# in the project's flush.
 set power_args {}
 if {[info exists ::env(SYNTH_POWER)] && $::env(SYNTH_POWER) ne ""} {
+    set_clock_gating -off
     set power_args [list -power $::env(SYNTH_POWER)]
 }
 synthesize -stages $out/stages {*}$power_args
