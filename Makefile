@@ -213,23 +213,24 @@ ci-early: tile-stitch top-synth
 # top's make include adds its own targets to both lists.
 .PHONY: all ci test-checks
 all: tile $(TOP_ALL)
-ci: ci-model unit ci-function ci-tile $(TOP_CI) ci-early ci-1200mhz ci-b12
+ci: ci-model unit ci-function ci-tile $(TOP_CI) ci-early ci-1200mhz ci-b12 ci-lp
 test-checks: test-check-floorplan test-flow-checks test-release-manifest test-timing-classes test-checks-1200mhz \
-    test-checks-b12 $(TOP_TEST_CHECKS)
+    test-checks-b12 test-checks-lp $(TOP_TEST_CHECKS)
 
 # Every level from the committed sources: releases 1.0, 1.1 and 1.2, the
-# 1.2 GHz grade of both levels (1.3) and the 12-beam derivative (1.4); the
-# views of 1.0 to 1.3 against their manifests; the sign-off command on the
-# tile, on the symbol ECO of 1.2, on both grade levels and on the derivative;
-# and the project's own checks on the layouts of 1.2, the grade and the
-# derivative. The sign-off runs go one after another, and the comparisons and
+# 1.2 GHz grade of both levels (1.3), the 12-beam derivative (1.4) and the
+# low-power version of both levels (1.5); the views of 1.0 to 1.4 against
+# their manifests; the sign-off command on the tile, on the symbol ECO of
+# 1.2, on both grade levels, on the derivative and on both low-power levels;
+# and the project's own checks on the layouts of 1.2, the grade, the
+# derivative and the low-power version. The sign-off runs go one after another, and the comparisons and
 # own checks run beside them. Every step runs, and make fails if any did.
 # SIGNOFF_FLAGS=--release holds the runs to the release bars. The sign-off
 # command runs on the top of 1.0 and on the restart ECO of 1.1 as signoff-top
 # and signoff-restart.
 SIGNOFF_FLAGS  ?=
-SIGNOFF_RUNS   := signoff-tile signoff-symbol signoff-tile-1200mhz signoff-1200mhz signoff-b12
-SIGNOFF_BESIDE := compare-1.0 compare-1.1 compare-1.2 compare-1.3 checks-symbol checks-1200mhz checks-b12
+SIGNOFF_RUNS   := signoff-tile signoff-symbol signoff-tile-1200mhz signoff-1200mhz signoff-b12 signoff-tile-lp signoff-lp
+SIGNOFF_BESIDE := compare-1.0 compare-1.1 compare-1.2 compare-1.3 compare-1.4 checks-symbol checks-1200mhz checks-b12 checks-lp
 SIGNOFF_STEPS  := $(SIGNOFF_RUNS) $(SIGNOFF_BESIDE)
 .PHONY: signoff signoff-runs signoff-beside signoff-tile signoff-top signoff-restart signoff-symbol
 signoff: all top-bumps

@@ -22,7 +22,7 @@ LP_CHECK_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) GRADE=lp \
 LP_OWN_CHECKS := check-floorplan-tile-lp check-floorplan-top-lp check-lef-tile-lp check-lef-top-lp
 
 .PHONY: checks-lp check-floorplan-tile-lp check-floorplan-top-lp check-lef-tile-lp check-lef-top-lp \
-        check-flat-timing-lp test-checks-lp test-check-floorplan-lp lp-analysis lp-analysis-1.2
+        check-flat-timing-lp test-checks-lp test-check-floorplan-lp test-power-breakdown lp-analysis lp-analysis-1.2
 
 checks-lp:
 	@$(MAKE) --no-print-directory check-cells-lp
@@ -63,7 +63,7 @@ check-lef-top-lp:
 # The tile's floorplan check must fail on an outline other than release
 # 1.2's, and on a floor over the utilization that the version's cells give.
 LP_FLOORPLAN_TEST := $(LP_CHECKS_DIR)/tests/floorplan
-test-checks-lp: test-check-floorplan-lp
+test-checks-lp: test-check-floorplan-lp test-power-breakdown
 test-check-floorplan-lp:
 	@rm -rf $(LP_FLOORPLAN_TEST) && mkdir -p $(LP_FLOORPLAN_TEST)/outline $(LP_FLOORPLAN_TEST)/floor
 	@sed 's/^set fixed_outline {62.802 41.850}$$/set fixed_outline {62.802 42.120}/' $(call level_settings,tile) \
@@ -71,11 +71,20 @@ test-check-floorplan-lp:
 	@! cmp -s $(call level_settings,tile) $(LP_FLOORPLAN_TEST)/outline/settings.tcl || \
 	    { echo "test-check-floorplan-lp: $(call level_settings,tile) sets no outline of 62.802 x 41.850 um"; exit 1; }
 	@$(call grade_floorplan_expect,beam_tile,$(LP_FLOORPLAN_TEST)/outline/settings.tcl,$(LP_TILE_DIR)/final.odb,$(LP_FLOORPLAN_TEST)/outline,outline)
-	@sed 's/^set fixed_outline_floor .*/set fixed_outline_floor 0.60/' $(call level_settings,tile) \
+	@sed 's/^set fixed_outline_floor .*/set fixed_outline_floor 0.65/' $(call level_settings,tile) \
 	    >$(LP_FLOORPLAN_TEST)/floor/settings.tcl
 	@! cmp -s $(call level_settings,tile) $(LP_FLOORPLAN_TEST)/floor/settings.tcl || \
 	    { echo "test-check-floorplan-lp: $(call level_settings,tile) sets no fixed_outline_floor"; exit 1; }
 	@$(call grade_floorplan_expect,beam_tile,$(LP_FLOORPLAN_TEST)/floor/settings.tcl,$(LP_TILE_DIR)/final.odb,$(LP_FLOORPLAN_TEST)/floor,utilization)
+
+# Hand-off views of both levels: the tile's as for release 1.0, and the
+# top's with the power check's reports of the version
+.PHONY: handoff-lp
+handoff-lp: lp-tile-handoff lp-top-gds lp-top-abstract
+	@$(LP_CHECK_MAKE) TOP_RTL="$(SYMBOL_RTL)" top-handoff-1.0 \
+	    TOP_HANDOFF_TITLE="rumonge_bfn hand-off, low-power version (release 1.5)" TOP_HANDOFF_POWER_RUN=check-power-lp
+
+TOP_ALL += handoff-lp
 
 # Power of the routed levels by unit and cell class, on the workload run's
 # activity from the power check: release 1.2's levels (check-power-symbol)
@@ -93,6 +102,23 @@ power_breakdown = mkdir -p $(4) && \
     $(PYTHON) scripts/power_breakdown.py $(4)/tile.tsv --level tile --scale 16 --title "$(5): beam_tile, mean of 16 instances, mW" >$(4)/tile.txt && \
     $(PYTHON) scripts/power_breakdown.py $(4)/top.tsv --level top --title "$(5): rumonge_bfn's own cells, mW" >$(4)/top.txt && \
     cat $(4)/tile.txt $(4)/top.txt
+# The breakdown must fail on release 1.2's top with the cone and driver
+# columns emptied, which leaves most of its power with no unit, and on a
+# table without its header.
+BREAKDOWN_TEST := $(LP_CHECKS_DIR)/tests/breakdown
+test-power-breakdown: lp-analysis-1.2
+	@rm -rf $(BREAKDOWN_TEST) && mkdir -p $(BREAKDOWN_TEST)
+	awk -F'\t' -v OFS='\t' 'NR > 1 { $$6 = ""; $$7 = "" } { print }' $(LP_BUILD)/analysis/1.2/top.tsv >$(BREAKDOWN_TEST)/no_units.tsv
+	$(EXPECT_FAIL) power_breakdown $(BREAKDOWN_TEST)/no_units.log -- \
+	    $(PYTHON) scripts/power_breakdown.py $(BREAKDOWN_TEST)/no_units.tsv --level top --title test
+	@grep -q '^power_breakdown: .* mW is not attributed to a unit' $(BREAKDOWN_TEST)/no_units.log || \
+	    { echo "test-power-breakdown: $(BREAKDOWN_TEST)/no_units.log does not fail on the unattributed power"; exit 1; }
+	tail -n +2 $(LP_BUILD)/analysis/1.2/top.tsv >$(BREAKDOWN_TEST)/no_header.tsv
+	$(EXPECT_FAIL) power_breakdown $(BREAKDOWN_TEST)/no_header.log -- \
+	    $(PYTHON) scripts/power_breakdown.py $(BREAKDOWN_TEST)/no_header.tsv --level top --title test
+	@grep -q '^power_breakdown: .* has no table of instances' $(BREAKDOWN_TEST)/no_header.log || \
+	    { echo "test-power-breakdown: $(BREAKDOWN_TEST)/no_header.log does not fail on the missing header"; exit 1; }
+
 lp-analysis-1.2: check-power-symbol
 	@$(call power_breakdown,$(SYMBOL_CHECKS_DIR)/power,$(beam_tile_SDC),$(rumonge_bfn_SDC),$(LP_BUILD)/analysis/1.2,release 1.2 workload run)
 lp-analysis: check-power-lp
