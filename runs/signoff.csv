@@ -33,6 +33,23 @@ beam_tile_1200mhz,setup_slack_ns,0.037165
 beam_tile_1200mhz,synth_cells,9428
 beam_tile_1200mhz,timed_endpoints,7480
 beam_tile_1200mhz,wire_length_um,44866.8
+beam_tile_lp,bench_cycles,7613
+beam_tile_lp,bench_latency_cycles,19
+beam_tile_lp,bench_steady_end_ns,5867.8
+beam_tile_lp,bench_steady_start_ns,2575
+beam_tile_lp,bench_subcarriers_per_us,140.61
+beam_tile_lp,cell_area_um2,1565.25
+beam_tile_lp,core_area_um2,2483.08
+beam_tile_lp,die_area_um2,2628.26
+beam_tile_lp,excepted_endpoints,0
+beam_tile_lp,exceptions,2
+beam_tile_lp,hold_slack_ns,0.011701
+beam_tile_lp,period_ns,0.889
+beam_tile_lp,power_mw,3.11918
+beam_tile_lp,setup_slack_ns,0.031161
+beam_tile_lp,synth_cells,12007
+beam_tile_lp,timed_endpoints,7482
+beam_tile_lp,wire_length_um,43433.5
 rumonge_bfn,bench_cycles,7613
 rumonge_bfn,bench_latency_cycles,19
 rumonge_bfn,bench_steady_end_ns,5867.8
@@ -87,6 +104,25 @@ rumonge_bfn_b12,setup_slack_ns,0.029432
 rumonge_bfn_b12,synth_cells,12108
 rumonge_bfn_b12,timed_endpoints,23514
 rumonge_bfn_b12,wire_length_um,409974
+rumonge_bfn_lp,bench_cycles,7900
+rumonge_bfn_lp,bench_latency_cycles,19
+rumonge_bfn_lp,bench_steady_end_ns,6126.5
+rumonge_bfn_lp,bench_steady_start_ns,2833.7
+rumonge_bfn_lp,bench_subcarriers_per_us,140.61
+rumonge_bfn_lp,cell_area_um2,3846.8
+rumonge_bfn_lp,cell_power_mw,10.1514
+rumonge_bfn_lp,core_area_um2,134907
+rumonge_bfn_lp,die_area_um2,138167
+rumonge_bfn_lp,excepted_endpoints,1356
+rumonge_bfn_lp,exceptions,19
+rumonge_bfn_lp,hold_slack_ns,0.00837
+rumonge_bfn_lp,max_delays_ns,0.889
+rumonge_bfn_lp,period_ns,0.889
+rumonge_bfn_lp,power_mw,137.382
+rumonge_bfn_lp,setup_slack_ns,0.023664
+rumonge_bfn_lp,synth_cells,14217
+rumonge_bfn_lp,timed_endpoints,25346
+rumonge_bfn_lp,wire_length_um,480812
 rumonge_bfn_restart,bench_cycles,7900
 rumonge_bfn_restart,bench_latency_cycles,19
 rumonge_bfn_restart,bench_steady_end_ns,6126.5
