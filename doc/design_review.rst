@@ -546,7 +546,8 @@ the goal arithmetic, the measurement and the other targets. Rows L1 to L4
 are what that reading found. No measure of the version changes the
 multipliers' structure or the pipeline (the one RTL change puts the weight
 load register behind a clock gate), so no second review of the section was
-needed. The result column names the run in which each test passed.
+needed. The result column names the run in which each test passed, and
+runs/low-power.rst gives the figures.
 
 .. list-table::
    :header-rows: 1
@@ -570,7 +571,7 @@ needed. The result column names the run in which each test passed.
      - sign-off's ``cell_power_mw`` goal on ``rumonge_bfn_lp``; the first
        top run shows that the formula equals the top's own cells in
        ``power/instances.tsv``
-     - open
+     - rumonge_bfn_lp: 10.1514 mW both ways; the goal itself is missed
    * - L2
      - 3.564 mW is the tile on the locked tile design file's bench (7,613
        cycles, whole run). On release 1.2's patched bench (7,900 cycles) the
@@ -582,7 +583,7 @@ needed. The result column names the run in which each test passed.
      - release 1.2's tile and the low-power tile in the same workload run
        (sign-off's power check on ``beam_tile`` and ``beam_tile_lp``); the
        configurations carry no power keys beyond the limits'
-     - open
+     - beam_tile (3.564 mW) and beam_tile_lp (3.119 mW), both on 7,613 cycles
    * - L3
      - Sign-off and the power check both take zero-delay activity, so a
        multiplier change that cuts glitches earns nothing, and a stage of 64
@@ -591,7 +592,7 @@ needed. The result column names the run in which each test passed.
      - Multiplier candidates are judged by cell count and zero-delay
        toggles. Glitching is not a candidate.
      - the analysis in runs/low-power.rst
-     - open
+     - done: no multiplier candidate was tried
    * - L4
      - Release 1.2's tile is 57.1% of its core, and the floorplan check's
        floor is 56%, so a 3% cut of placed area (55.4%) fails CI.
@@ -601,4 +602,5 @@ needed. The result column names the run in which each test passed.
        for ``beam_tile_lp`` and states its floor and reason.
      - ``make check-floorplan-tile-lp``, seen to fail on a changed outline
        (``make test-check-floorplan-lp``)
-     - open
+     - ``make checks-lp`` (63.6% of the core) and ``make
+       test-checks-lp``

@@ -1033,6 +1033,82 @@ the estimate of the rumonge-bfn plan (Derivative with 12 beams, Power
 estimates). Sign-off's own figure of 129.0 mW, on which the IR analysis
 rests, counts as described in Power.
 
+Low-power version
+-----------------
+
+Release 1.5 is a low-power version of release 1.2. Both levels were built
+again from synthesis with a price on power, from release 1.2's sources with
+one tile patch, at 1.125 GHz and in release 1.2's outlines, pins, floorplan
+and bump grid, so that a chip can take it in release 1.2's place. Its levels
+are ``beam_tile_lp`` and ``rumonge_bfn_lp``. The tile gave SIGNOFF PASS in
+the whole sign-off run beam_tile_lp with ``--record`` (27 checks passed),
+with 3.119 mW against release 1.2's 3.564 mW. The figures of this section
+come from the version's sign-off runs, beam_tile_lp and rumonge_bfn_lp, and
+from ``make checks-lp``, unless a line names another source.
+
+What changes for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. csv-table::
+   :header: "item", "low-power version", "release 1.2"
+   :widths: 30 40 30
+
+   "function, registers and ports", "release 1.2's, with the tile's weight load register behind a clock gate", "as in Ports and budgets"
+   "outline, pins and pin order", "the same (``make check-lef-tile-lp``, ``check-lef-top-lp``)", "as in Outline and placement"
+   "bump pattern", "the same bump model (``signoff/rumonge_bfn.bumps.toml``)", "as in Supply"
+   "``core_clk``, budgets and modes", "the same", "889 ps"
+   "tile's clock insertion at SS (flow's final report)", "134 to 183 ps", "153 to 191 ps"
+   "tile's standard cells (sign-off, tile bench)", "3.119 mW", "3.564 mW"
+   "tile's cells and cell area", "13,406 cells, 1,565 um2 (sign-off)", "10,931 cells, 1,514 um2"
+   "netlist, Liberty, SPEF and GDS", "new, from the version's layouts", ""
+
+The tile's LEF view holds the same outline, class, pins and port shapes as
+release 1.2's (62.802 x 41.85 um, CLASS BLOCK, 210 pins and 290 port
+shapes), and so does the top's. Inside, the tile has more cells of less
+activity: synthesis with a price on power took 6% more cell area, and the
+tile fills 63.6% of its core (``make check-floorplan-tile-lp``). Its clock
+tree holds 30 ps of skew instead of 20 ps, so its registers' clocks spread
+further around a mean that comes earlier, and its timing views carry that.
+A parent must read the
+version's tile views, never release 1.2's, with the version's top.
+
+Hand-off views of the version
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-lp`` writes the version's views to
+``build/lp/beam_tile/handoff/`` and ``build/lp/rumonge_bfn/handoff/``, with
+the same files and names as the grade's (Hand-off views of the grade): GDS,
+LEF, routed netlist, Liberty and SPEF at SS and FF (and TT for the tile),
+the ``_lp`` constraints of both modes with release 1.2's files that they
+read, timing reports of each mode at SS and FF, and in the top's folder the
+version's power reports. The ``_lp`` constraint files set nothing of their
+own and read release 1.2's file of their mode from their own folder.
+
+Power of the version
+~~~~~~~~~~~~~~~~~~~~
+
+At full load (TT, the power check's workload window, ``make checks-lp``)
+the version's standard cells draw 94.6 mW against release 1.2's 104.7 mW:
+
+.. csv-table::
+   :header: "group (mW)", "16 tiles", "top's own cells", "release 1.2, tiles and top"
+   :widths: 28 20 24 28
+
+   "clock network", "8.51", "2.70", "12.16, 2.89"
+   "registers", "28.25", "4.07", "30.21, 4.06"
+   "combinational", "43.04", "8.03", "47.07, 8.29"
+   "standard cells", "79.80", "14.81", "89.44, 15.23"
+
+The SRAMs add the same 52.0 mW, so full load is 146.6 mW. Idle is 3.7 mW,
+3.9% of full load on standard cells (release 1.2: 6.4%), and partial load
+36.5 mW, 24.9% of full load with the SRAMs (release 1.2: 25.6%). Both fell
+rather than rose, because the tiles' weight load register and its clock no
+longer tick while a tile's root gate is closed. At sign-off the tile draws
+3.119 mW on its own bench (goal 3.20 mW) and the top's own cells 10.151 mW
+(goal 9.4 mW, missed). The static drop is 2.05% on VDD and 1.16% on VSS at
+the top and 0.04% in the tile. As for release 1.2, every figure is an
+estimate (Power).
+
 Known limits
 ------------
 
@@ -1056,6 +1132,8 @@ The README's Open items list what this release leaves open. In short:
   link cannot tell them apart, so software must read PARAM on every node.
 - The derivative's spare cells have not been used in a metal-only change,
   and the floorplan check fails on a cluster that has been used.
+- The low-power top draws 10.15 mW of its own cells at sign-off against a
+  goal of 9.4 mW, and its sign-off fails on that goal alone.
 
 Three more limits come from the kit. The SRAMs are abstract macros without
 a layout, so the top's GDS holds them as empty cells, which the chip must

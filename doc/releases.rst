@@ -4,7 +4,106 @@ rumonge-bfn releases
 Each release of rumonge-bfn is named by its commit. Release 1.2 is the
 current release of the 16-tile node at 1.125 GHz, and the README gives its
 targets and results. Release 1.3 implements it again at 1.2 GHz, and release
-1.4 derives a 12-beam top from it. Releases are given newest first.
+1.4 derives a 12-beam top from it, and release 1.5 builds it again for
+power. Releases are given newest first.
+
+Release 1.5, the low-power version
+----------------------------------
+
+Release 1.5 is a low-power version of release 1.2, ``beam_tile_lp`` and
+``rumonge_bfn_lp``, with release 1.2's function, clock, outlines, pins and
+bump grid, built again from synthesis with a price on power and with the
+tile's weight load register behind a clock gate (eco/lp). It is not signed
+off: the tile passes, and the top fails its power goal alone. The layouts
+and figures here come from the build of commit 4b3e09f's design files and
+scripts (the flow of 4b10c81 and synthesis of 4b3e09f), and the record of
+the runs is runs/low-power.rst. ``make signoff`` has not yet run from a
+clean clone with the version in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - figure
+     - release 1.2
+     - release 1.5
+     - goal, verdict
+   * - tile's standard cells at sign-off (``power_mw``)
+     - 3.564 mW
+     - 3.119 mW (-12.5%)
+     - at most 3.20 mW; SIGNOFF PASS, beam_tile_lp (27 passed)
+   * - top's own cells at sign-off (``cell_power_mw``)
+     - 10.463 mW
+     - 10.151 mW (-3.0%)
+     - at most 9.4 mW; SIGNOFF FAIL on this goal alone, rumonge_bfn_lp
+       (29 passed)
+   * - standard cells at full load, power check
+     - 104.67 mW
+     - 94.60 mW (-9.6%)
+     - at most 94.2 mW; missed by 0.40 mW
+   * - setup at SS, tile and top
+     - +32.4, +24.5 ps
+     - +31.2, +23.7 ps
+     - met
+   * - hold at FF, tile and top
+     - +12.2, +7.3 ps
+     - +11.7, +8.4 ps
+     - met
+   * - flat timing, port paths (setup SS, hold FF)
+     - 
+     - +24.9, +13.6 ps
+     - ``make checks-lp``, pass
+   * - idle, partial load
+     - 6.4%, 25.6%
+     - 3.9%, 24.9%
+     - at most 15%, 35%; pass
+   * - SLVT, flops behind clock gates
+     - 0.0%, 94.5%
+     - 0.0%, 97.6%
+     - at most 28%, at least 92%; pass
+   * - static drop at the top, VDD and VSS
+     - 2.07%, 1.14%
+     - 2.05%, 1.16%
+     - at most 2.5%; pass
+   * - throughput, latency
+     - 140.61 subcarriers/us, 19 cycles
+     - the same
+     - pass
+   * - operand hold, reset, scan flush, floorplan, LEF against 1.2
+     - pass
+     - pass
+     - ``make checks-lp``
+
+The top's miss cannot stand as an open item, since the locked testbench has
+no pending list and the project's own list may then hold only faults of the
+sign-off command. Its cause is in the run record: buffers from repair on the
+broadcast, collection and alignment wires take 46.9% of the top's own cells,
+and their length is the drop-in floorplan's.
+
+Make targets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``make lp``, ``make handoff-lp``, ``make lp-pictures``
+     - both levels under ``build/lp/`` from the patched copy (``make
+       lp-src``; ``make lp-tile-STAGE`` and ``lp-top-STAGE`` for one stage
+       and those before it), their hand-off views, and pictures of both
+       routed levels
+   * - ``make signoff-tile-lp``, ``make signoff-lp``
+     - the sign-off command on both levels
+   * - ``make checks-lp``, ``make test-checks-lp``
+     - the project's own checks on both routed levels, and their bad inputs
+   * - ``make lp-analysis-1.2``, ``make lp-analysis``
+     - power by unit and cell class of release 1.2's and the version's
+       routed levels, on the power check's workload window
+   * - ``make ci-lp``
+     - the tile's function group with the patch, its placement and
+       floorplan checks, and the early checks of both levels (part of
+       ``make ci``)
 
 Release 1.4, the 12-beam derivative
 -----------------------------------

@@ -411,6 +411,50 @@ the paths, the diagnosis and the fix that followed.
      - -
      - 0 on 203 windows each, 388 of 1,014 in the four draws
      - -
+   * - lp x0 to x22
+     - 96ce107 with eco/lp, flow of 4b10c81 with trial settings
+     - beam_tile_lp
+     - routed trial tiles judged by sign-off's power and slack checks
+       (low-power.rst, Trial runs); eight overflowed global routing by one
+       to five edges
+     - 0 (sign-off +29.8 to +56.5)
+     - 0
+     - -
+     - 0 on those judged
+     - -
+     - 3.112 to 3.622 mW at sign-off
+   * - lp top1, t1 to t6
+     - 96ce107 with eco/lp, flow of 4b10c81 with trial settings
+     - rumonge_bfn_lp
+     - routed trial tops judged the same way; t2, t5 and t6 overflowed
+       global routing by one edge
+     - 0 (sign-off +22.2 to +29.9)
+     - 0
+     - sign-off +3.7 to +8.7
+     - 0 on those judged
+     - -
+     - 10.096 to 10.322 mW of own cells
+   * - lp-tile
+     - 96ce107 with eco/lp, flow of 4b3e09f
+     - beam_tile_lp
+     - whole sign-off run with ``--record``, SIGNOFF PASS (27 passed)
+     - 0 (sign-off +31.2)
+     - 0
+     - sign-off +11.7
+     - 0
+     - 0
+     - 1,565.3 um2 of cells, 63.6% of the core, 3.119 mW
+   * - lp-top
+     - 96ce107 with eco/lp, flow of 4b3e09f
+     - rumonge_bfn_lp
+     - whole sign-off run with ``--record``, SIGNOFF FAIL on its
+       ``cell_power_mw`` goal alone (29 passed)
+     - 0 (sign-off +23.7)
+     - 0
+     - sign-off +8.4
+     - 0
+     - 0 on 286 of 1,426 windows
+     - 3,846.8 um2 of top-level cells, 10.151 mW of own cells
 
 The top's runs 4 to 7 were built from a working tree that held a change to
 the collection unit's hand-over from the alignment buffer before it was
@@ -476,3 +520,12 @@ a clean clone of e66ec3d. ``release-1.4.rst`` records ``make signoff`` of
 release 1.4 from a clean clone of 60bca95: the views of 1.0 to 1.3 against
 their manifests, the release verdicts of the tile, the symbol ECO, both
 grade levels and the derivative, and the own checks on their layouts.
+
+``low-power.rst`` records the low-power version of release 1.5: the analysis
+of release 1.2's power by unit and cell class, the trial runs of the tile
+(x0 to x22) and the top (top1, t1 to t6) with their verdicts, the scan flush
+that the synthesis tool's own clock gates broke, the whole sign-off runs
+``beam_tile_lp`` and ``rumonge_bfn_lp`` with ``--record``, the power check by
+group, unit and class before and after, timing by class beside release 1.2,
+the ratios, and what went unchecked. ``low-power-tile.png`` and
+``low-power-top.png`` draw both routed levels (``make lp-pictures``).
