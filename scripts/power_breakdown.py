@@ -39,6 +39,12 @@ TOP_UNITS = [
 ]
 
 
+def fail(message):
+    print(f"power_breakdown: {message}")
+    print(f"CHECK power_breakdown FAIL {message}")
+    sys.exit(1)
+
+
 def unit_of(name, level):
     if not name:
         return None
@@ -70,10 +76,10 @@ def read_table(path):
         reader = csv.DictReader(handle, delimiter="\t")
         needed = {"instance", "cell", "internal_w", "switching_w", "leakage_w", "cone", "root"}
         if not reader.fieldnames or not needed <= set(reader.fieldnames):
-            sys.exit(f"power_breakdown: {path} has no table of instances")
+            fail(f"{path} has no table of instances")
         rows = list(reader)
     if not rows:
-        sys.exit(f"power_breakdown: {path} holds no instances")
+        fail(f"{path} holds no instances")
     return rows
 
 
@@ -99,7 +105,7 @@ def main():
         try:
             power = [float(row[key]) * 1e3 / arguments.scale for key in ("internal_w", "switching_w", "leakage_w")]
         except ValueError:
-            sys.exit(f"power_breakdown: unreadable figures for {row['instance']}")
+            fail(f"unreadable figures for {row['instance']}")
         kind = cell_class(row)
         if kind in ("clock gates", "clock buffers"):
             unit = "clock tree and gates"
@@ -140,7 +146,7 @@ def main():
         print(f"  {unit + ', ' + kind:60s} {value:8.4f} mW {100 * value / whole:5.1f}%")
     unattributed = by_unit.get("unattributed")
     if unattributed and sum(unattributed[1:]) > 0.02 * whole:
-        sys.exit(f"power_breakdown: {sum(unattributed[1:]):.4f} mW is not attributed to a unit")
+        fail(f"{sum(unattributed[1:]):.4f} mW is not attributed to a unit")
 
 
 if __name__ == "__main__":
