@@ -213,7 +213,7 @@ ci-early: tile-stitch top-synth
 # top's make include adds its own targets to both lists.
 .PHONY: all ci test-checks
 all: tile $(TOP_ALL)
-ci: ci-model unit ci-function ci-tile $(TOP_CI) ci-early ci-1200mhz ci-b12 ci-lp
+ci: ci-model unit ci-function ci-tile $(TOP_CI) ci-early ci-1200mhz ci-early-b12 ci-lp
 test-checks: test-check-floorplan test-flow-checks test-release-manifest test-timing-classes test-checks-1200mhz \
     test-checks-b12 test-checks-lp $(TOP_TEST_CHECKS)
 
