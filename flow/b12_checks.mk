@@ -105,7 +105,7 @@ check-floorplan-b12:
 # top with clusters added; the others need the derivative's layout.
 .PHONY: test-checks-b12 test-check-spares test-check-floorplan-spares test-check-clock-gating-spares \
         test-check-flat-timing-spares test-check-floorplan-b12 test-check-clock-gating-b12 test-check-top-module-b12
-test-checks-b12: test-check-spares test-check-floorplan-b12 test-check-clock-gating-b12 test-check-top-module-b12
+test-checks-b12: test-check-spares test-check-floorplan-b12 test-check-clock-gating-b12 test-check-top-module-b12 test-b12-equivalence
 test-check-spares: test-check-floorplan-spares test-check-clock-gating-spares test-check-flat-timing-spares
 
 B12_TEST_DIR := $(B12_CHECKS_DIR)/tests
