@@ -534,6 +534,23 @@ workload window), beside the analysis of release 1.2 above::
       alignment buffer logic, flops                                  0.5273 mW   3.6%
       collection, logic                                              0.4008 mW   2.7%
 
+Release bars and the earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile then ran whole under the release bars (``signoff run
+signoff/beam_tile_lp.toml --release -j 6``), and its record check held all of
+the rows that the ``--record`` run wrote::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS beam_tile_lp: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top was not run under the release bars, which its missed goal fails.
+After the version's changes to the shared flow scripts (the clock tree's
+optional arguments and the floorplan check's outline rule), ``make
+compare-1.0 compare-1.1 compare-1.2 compare-1.3 compare-1.4 THREADS=8``
+rebuilt every earlier release and found all 80 views equal to their
+manifests, and ``make test-checks THREADS=8`` passed every bad-input test.
+
 Timing by class
 ~~~~~~~~~~~~~~~
 
