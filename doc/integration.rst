@@ -1117,10 +1117,6 @@ The README's Open items list what this release leaves open. In short:
 - Six mutants of the tile survive, all in the clock-gate wrapper's reset
   term, and none changes an output that the interface specification
   defines.
-- A lost ``up_sym`` can make the local input wait for a whole upstream
-  symbol, also after a core reset, before it pairs again.
-- SYMBOL_LEN 0 does not act as 3456 in the sequencer: software must write
-  a length of 1 to 3456.
 - Flat timing across the hierarchy takes one reference register for each
   clock at both corners, where sign-off picks one at each corner.
 - The DRC deck runs on a sample of the top's windows, and four draws pass.

@@ -249,7 +249,7 @@ After a core reset, beats are taken in and dropped until one carries
 ``ant_slot``, even while the source is in the middle of a subcarrier. That beat
 is beat 0 of subcarrier 0 of symbol 0, the bank in use is chosen from it, and
 every counter starts there. The rest of an interrupted slot is never computed,
-so it can never use the wrong bank.
+so it can never use the wrong bank. Markers on the dropped beats set no flag.
 
 Link protocol
 -------------
@@ -564,7 +564,8 @@ limits for short symbols hold as stated there. The queue holds 8 starts,
 which covers a full buffer of symbols of 16 subcarriers or more (22 or more
 at 12 tiles). A start that the receiver finds while the queue is full,
 lost or not, is not queued and sets ``STATUS.slip``, and its subcarriers
-count as part of the symbol before it.
+count as part of the symbol before it. The count of subcarriers starts again
+at it, as at a queued start.
 
 An upstream symbol that is shorter than L cannot be told from a symbol whose
 next marker came early, and the count only sees what exceeds L. Two cases
@@ -650,7 +651,7 @@ noted below.
      - see below
    * - 0x0014
      - PARAM
-     - RO
+     - RO, writes ignored
      - constant
      - [4:0] NUM_TILES, [15:8] NUM_PAIRS
    * - 0x8000 to 0xFFFC
@@ -670,7 +671,9 @@ noted below.
    * - 0
      - slip
      - W1C
-     - the upstream pairing discarded a subcarrier or added zero to a kept one
+     - the upstream pairing discarded a subcarrier, or a local subcarrier
+       added zero while the receiver was synchronized (every one in a skipped
+       symbol included)
    * - 1
      - core_in_reset
      - RO
@@ -692,7 +695,7 @@ noted below.
      - W1C
      - an antenna marker off beat 0, or a subcarrier past SYMBOL_LEN
 
-Writes to PARAM are ignored. A write to STATUS clears the W1C bits written with
+A write to STATUS clears the W1C bits written with
 1 and ignores the rest. When an event sets a sticky bit in the cycle that a
 write clears it, the bit stays set. The core-side bits reach STATUS through
 synchronizers, a few ``fabric_clk`` cycles late. SYMBOL_LEN reads back as
@@ -764,8 +767,11 @@ Requests that meet
        The loader reads at most one row in four cycles, so the row waits at
        most one cycle.
    * - AHB write to the bank in use while the loader reads it
-     - The row is written, and sets loaded after the write use it. A set being
-       loaded at that time may hold old and new rows, each row whole.
+     - The row is written, and sets loaded after the write use it. A row of
+       a set that the tiles hold or are loading makes that set load again,
+       so the next beat 0 of its group waits until about 130 cycles after
+       the last such row reaches the core, and the group goes on with the new
+       rows.
    * - AHB write to the bank chosen for the next slot, crossing the slot start
      - as a write to the bank in use once the slot start is admitted
    * - mask, SYMBOL_LEN or chain_head write against a symbol start
@@ -787,13 +793,19 @@ Requests that meet
    * - STATUS clear and a new event in one cycle
      - the bit stays set
    * - link going down during a subcarrier
-     - The sender stops at once and drops the rest of the subcarrier and every
-       word produced while the link is down. The receiver discards the partial
+     - The sender stops and drops the rest of the subcarrier and every word
+       produced while the link is down. Its last word can leave two cycles
+       after the cycle in which ``dn_rx_online`` falls at its pin. The receiver discards the partial
        subcarrier with the rest of its buffer.
    * - upstream ``up_sym`` word that reaches the ``up_*`` ports within the
        three cycles before an admission, or in its cycle
      - free, so that subcarrier may get zero or its partner, because the
        decision is made from the buffer as it stood two cycles before
+   * - upstream link going down after a subcarrier was paired
+     - all its beams add the partner, or all add zero, which of the two is
+       free
+   * - register read right after a write to the same register
+     - returns the written value
    * - any AHB access while the core is in reset (see Resets)
      - ERROR for WEIGHTS and for writes to CTRL, BEAM_MASK, GROUP_MASK and
        SYMBOL_LEN, OKAY for reads and STATUS writes
@@ -863,7 +875,7 @@ the last address phase. When the slave leaves reset with such a transfer
 pending, whether its address phase came before the reset or during it, the
 slave finishes it with the ERROR response. An address phase at the first or
 second ``fabric_clk`` edge after ``fabric_rst_n`` rises always falls in the
-reset and gets ERROR, the outcome at the third is free, and from the fourth
+reset and gets ERROR, the third gets ERROR or is served normally, and from the fourth
 edge on transfers are served normally. Edges are counted from the first
 ``fabric_clk`` edge at which the synchronizer samples ``fabric_rst_n`` high.
 
