@@ -303,7 +303,8 @@ of the other end are both high. While it is down the sender holds zero credits
 and sends nothing, and ignores credit pulses. The receiver empties its buffer,
 owes no credits, and ignores words. When the link comes up the receiver owes
 its depth, which it returns one pulse per cycle, and the sender starts from
-zero credits. ``STATUS`` shows both links' state.
+zero credits and counts every pulse from the cycle in which the link comes
+up, the first pulse included when it comes with the rising level. ``STATUS`` shows both links' state.
 
 After the link comes up, after a core reset and after chain-head mode ends,
 the receiver discards words (returning their credits) until the first word of
@@ -800,7 +801,13 @@ Requests that meet
    * - upstream ``up_sym`` word that reaches the ``up_*`` ports within the
        three cycles before an admission, or in its cycle
      - free, so that subcarrier may get zero or its partner, because the
-       decision is made from the buffer as it stood two cycles before
+       decision is made from the buffer as it stood two cycles before. When
+       the receiver synchronizes on that word and the subcarrier starts a
+       symbol of the same index, the upstream start pairs with it after all
+       if its last word reaches the ports by the eighth cycle after the
+       admission, as it does from a sender that sends a subcarrier's words
+       in consecutive cycles, and is otherwise discarded alone. Either way
+       the rest of its symbol pairs.
    * - upstream link going down after a subcarrier was paired
      - all its beams add the partner, or all add zero, which of the two is
        free
@@ -869,9 +876,11 @@ taken two or more ``core_clk`` cycles after that edge always sets
 
 The slave's logic stays in reset for the two synchronizer stages and one
 more register after ``fabric_rst_n`` rises, and ``ahb_hreadyout`` is 0 until it
-is out. A flop that the reset does not clear records whether a transfer was
+is out. A flop that no reset clears records whether a transfer was
 addressed to the slave (``hsel`` with ``htrans[1]`` while ``hready`` is high) in
-the last address phase. When the slave leaves reset with such a transfer
+the last address phase. It takes its first value at the first ``fabric_clk``
+edge with ``hready`` high, so the bus must drive ``ahb_hready`` high at one
+edge at least during the power-up reset. When the slave leaves reset with such a transfer
 pending, whether its address phase came before the reset or during it, the
 slave finishes it with the ERROR response. An address phase at the first or
 second ``fabric_clk`` edge after ``fabric_rst_n`` rises always falls in the
@@ -882,8 +891,10 @@ edge on transfers are served normally. Edges are counted from the first
 Both resets
 ~~~~~~~~~~~
 
-Everything starts from its reset values. The weight SRAMs keep their contents,
-but software must treat them as unknown after power-up.
+Everything starts from its reset values, apart from the AHB slave's record of
+a pending transfer, which both resets leave as a fabric reset alone does. The
+weight SRAMs keep their contents, but software must treat them as unknown
+after power-up.
 
 Beam tile ports
 ---------------
