@@ -18,13 +18,12 @@ if {![info exists ::flow_timing_view]} {
 }
 set_load 4 [all_outputs]
 
-# Shift mode holds scan_en high, which opens every clock gate through SE.
-set_case_analysis 1 [get_ports scan_en]
-
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# every other port, 3 ns outside
+# Every other port, 3 ns outside. scan_en is timed like the rest, from its
+# pin to every scan flop's SE and every clock gate's SE, so that the change
+# between shift and capture has one shift period, budget included.
 set shift_inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 3000 $shift_inputs
 set_input_delay {*}$outside -min 0 $shift_inputs

@@ -17,9 +17,6 @@ set sram_cells [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
-# Shift mode holds the scan enable high, so every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # The tester holds both resets released while it shifts, so no reset edge is timed in this mode.
 set_case_analysis 1 [get_ports {core_rst_n fabric_rst_n}]
 
@@ -45,6 +42,15 @@ set_input_delay {*}$fabric_outside -max 3000 $fabric_inputs
 set_input_delay {*}$fabric_outside -min 0 $fabric_inputs
 set_output_delay {*}$fabric_outside -max 3000 $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
+
+# The scan enable reaches the scan flops' SE pins and the clock gates' SE
+# pins of both clocks, so it is timed against each, with the budget of the
+# other scan ports. The change between shift and capture thus has one shift
+# period, budget included.
+set_input_delay {*}$core_outside -max 3000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric_outside -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
 
 # scan chains
 # The last chain runs on the fabric clock and every other chain on the core clock.

@@ -428,13 +428,21 @@ kit's scan flop has only an inverted output, so a chain inverts at every
 flop, and ``scan_out`` shows ``scan_in`` inverted on chains 16, 19, 20 and
 21, whose lengths are odd.
 
-In ``shift`` both clocks run at 10 ns (100 MHz), ``scan_en`` is high and
-opens every clock gate, both resets are held released, and every port has
-3.0 ns outside. The shift mode of signoff-restart-3 has +541 ps of setup slack
-at SS and +7.2 ps of hold slack at FF. In ``func`` ``scan_en`` is held at 0,
+In ``shift`` both clocks run at 10 ns (100 MHz), both resets are held
+released, and every port has 3.0 ns outside. ``scan_en`` is timed there like
+any input, with up to 3.0 ns outside, against both clocks from its pin to the
+SE pin of every scan flop and every clock gate, at SS and FF, in the
+sign-off of each level and in the flat timing check across the hierarchy.
+The change between shift and capture therefore has one shift period: the
+tester changes ``scan_en`` at most 3.0 ns after a clock edge, and the next
+edge, shift or capture, comes one shift period (10 ns) after that edge. The
+hand-off timing reports give the worst ``scan_en`` path of each level in the
+``shift`` mode's port table (group ``scan_en``). The tile's Liberty views hold
+``scan_en`` at 0 (above), so at the top the path into a tile is timed by the
+tile's own sign-off from its pin, with the same 3.0 ns outside, and across
+both levels by the flat timing check. In ``func`` ``scan_en`` is held at 0,
 the scan inputs are timed for hold only, and nothing samples the scan
-outputs. ``scan_en`` is thus timed at the shift period alone, so a capture
-edge must come at least one shift period after ``scan_en`` falls.
+outputs.
 
 Power
 -----

@@ -141,7 +141,8 @@ set classes {
     upstream   {up_*}
     downstream {dn_*}
     ahb        {ahb_*}
-    scan       {scan_*}
+    scan_en    {scan_en}
+    scan       {scan_in* scan_out*}
     resets     {*_rst_n}
 }
 set data_ports [concat [all_inputs -no_clocks] [all_outputs]]

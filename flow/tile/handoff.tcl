@@ -6,12 +6,13 @@ flow_read_libs $corner
 read_db $build_dir/final.odb
 
 # port groups by budget: spine inputs, reset, results to the gather
-# registers, and scan
+# registers, the scan enable and the scan data
 set port_groups {
     bc_* {bc_*}
     wt_* {wt_*}
     rst_n {rst_n}
     res_* {res_*}
-    scan {scan_en scan_in scan_out}
+    scan_en {scan_en}
+    scan {scan_in scan_out}
 }
 source flow/handoff.tcl

@@ -12,7 +12,8 @@ set port_groups {
     up_* {up_*}
     dn_* {dn_*}
     ahb_* {ahb_*}
-    scan {scan_en scan_in* scan_out*}
+    scan_en {scan_en}
+    scan {scan_in* scan_out*}
     resets {core_rst_n fabric_rst_n}
 }
 source flow/handoff.tcl
