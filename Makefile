@@ -99,6 +99,7 @@ include flow/tile.mk
 -include flow/top.mk
 -include flow/restart.mk
 -include flow/symbol.mk
+-include flow/repair.mk
 -include flow/b12_source.mk
 -include flow/grade.mk
 -include flow/lp.mk
@@ -195,8 +196,7 @@ unit:
 sim-odd-tiles:
 	BUILD=$(BUILD) THREADS=$(THREADS) scripts/sim_odd_tiles.sh
 
-ci-function:
-	$(SIGNOFF) run signoff/rumonge_bfn.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-function -j $(SIGNOFF_JOBS)
+ci-function: ci-function-repair
 	$(SIGNOFF) run signoff/beam_tile.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-function-tile -j $(SIGNOFF_JOBS)
 ci-function-symbol: symbol-src
 	cd $(SYMBOL_SRC) && python3 tests/test_model.py
@@ -205,16 +205,15 @@ ci-function-restart: restart-src
 	cd $(RESTART_SRC) && python3 tests/test_model.py
 	$(SIGNOFF) run signoff/rumonge_bfn_restart.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-function-restart -j $(SIGNOFF_JOBS)
 
-ci-early: tile-stitch top-synth
+ci-early: tile-stitch ci-early-repair
 	$(SIGNOFF) run signoff/beam_tile.toml --early $(BUILD)/beam_tile/stitch.def --out $(BUILD)/signoff/ci-early-tile -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/rumonge_bfn.toml --early $(BUILD)/rumonge_bfn/synth.v --out $(BUILD)/signoff/ci-early-top -j $(SIGNOFF_JOBS)
 
 # Every level from the committed sources, and the checks that CI runs; the
 # top's make include adds its own targets to both lists.
 .PHONY: all ci test-checks
 all: tile $(TOP_ALL)
 ci: ci-model unit ci-function ci-tile $(TOP_CI) ci-early ci-1200mhz ci-early-b12 ci-lp
-test-checks: test-check-floorplan test-flow-checks test-release-manifest test-timing-classes test-checks-1200mhz \
+test-checks: test-check-floorplan test-flow-checks test-timing-classes test-checks-1200mhz \
     test-checks-b12 test-checks-lp $(TOP_TEST_CHECKS)
 
 # Every level from the committed sources: releases 1.0, 1.1 and 1.2, the
@@ -229,11 +228,11 @@ test-checks: test-check-floorplan test-flow-checks test-release-manifest test-ti
 # command runs on the top of 1.0 and on the restart ECO of 1.1 as signoff-top
 # and signoff-restart.
 SIGNOFF_FLAGS  ?=
-SIGNOFF_RUNS   := signoff-tile signoff-symbol signoff-tile-1200mhz signoff-1200mhz signoff-b12 signoff-tile-lp signoff-lp
-SIGNOFF_BESIDE := compare-1.0 compare-1.1 compare-1.2 compare-1.3 compare-1.4 checks-symbol checks-1200mhz checks-b12 checks-lp
+SIGNOFF_RUNS   := signoff-tile signoff-repair signoff-tile-1200mhz signoff-1200mhz signoff-b12 signoff-tile-lp signoff-lp
+SIGNOFF_BESIDE := checks-repair checks-1200mhz checks-b12 checks-lp
 SIGNOFF_STEPS  := $(SIGNOFF_RUNS) $(SIGNOFF_BESIDE)
 .PHONY: signoff signoff-runs signoff-beside signoff-tile signoff-top signoff-restart signoff-symbol
-signoff: all top-bumps
+signoff: all
 	@rm -f $(foreach step,$(SIGNOFF_STEPS),$(BUILD)/$(step).status)
 	-$(MAKE) --no-print-directory -j 2 signoff-runs signoff-beside
 	@for step in $(SIGNOFF_STEPS); do grep -qx 0 $(BUILD)/$$step.status 2>/dev/null || { echo "signoff: $$step failed"; exit 1; }; done

@@ -76,10 +76,10 @@
       "+test=gaps",
       "+test=skew",
       "+test=slip,lost_marker",
-      "+test=core_reset",
+      "+test=core_reset,sync_race",
       "+test=fabric_reset",
-      "+test=neighbour_reset",
-      "+test=head_saturate",
+      "+test=neighbour_reset,credit_linkup",
+      "+test=reset_edges,reset_pending,head_saturate",
       "+test=registers,symbol_len",
       "+test=vectors"
     ]

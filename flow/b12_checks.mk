@@ -101,7 +101,7 @@ check-floorplan-b12:
 	    exit 1; \
 	fi
 
-# Bad inputs. Those of the spare cells run now, on copies of release 1.2's
+# Bad inputs. Those of the spare cells run now, on copies of the repaired 16-tile
 # top with clusters added; the others need the derivative's layout.
 .PHONY: test-checks-b12 test-check-spares test-check-floorplan-spares test-check-clock-gating-spares \
         test-check-flat-timing-spares test-check-floorplan-b12 test-check-clock-gating-b12 test-check-top-module-b12
@@ -133,7 +133,7 @@ b12_floorplan_expect = \
         echo "$@: $(4) fails on $(5): $$(grep -m 1 '^check_floorplan: FAIL ' $(4)/floorplan.log | cut -d' ' -f3-)"; \
     fi
 
-# Release 1.2's top with a cluster in each 40 um square that holds a
+# The repaired 16-tile top with a cluster in each 40 um square that holds a
 # register passes at the top's level with the derivative's settings, and
 # fails once a cluster loses its flop, a cluster's flop or a lone flop with
 # tied inputs stands without the prefix, a spare input is driven, a spare
@@ -141,7 +141,7 @@ b12_floorplan_expect = \
 # settings, which place no spares, a lone tied flop fails the scan rule
 # until it carries the prefix.
 SPARE_TEST := $(B12_TEST_DIR)/spares
-SPARE_GOOD := $(SYMBOL_TOP_DIR)/final.odb
+SPARE_GOOD := $(REPAIR_TOP_DIR)/final.odb
 SPARE_CASES := clusters:spare_clusters: \
     flop_removed:spare_clusters+spare_flop_removed:spares \
     flop_renamed:spare_clusters+spare_flop_renamed:scan+spares \
@@ -176,8 +176,8 @@ with_stray = sed -n 's/stray_/$(3)/g; /^ wire $(3)\|^ TIELOx1\|^ SDFHx1/p' $(SPA
         'NR == last { while ((getline line < cells) > 0) print line } { print }' $(1) >$(2)
 test-check-clock-gating-spares:
 	@rm -rf $(SPARE_GATING_TEST) && mkdir -p $(SPARE_GATING_TEST)
-	@$(call with_stray,$(SYMBOL_TOP_DIR)/final.v,$(SPARE_GATING_TEST)/top_stray.v,stray_)
-	@$(call with_stray,$(SYMBOL_TOP_DIR)/final.v,$(SPARE_GATING_TEST)/top_spare.v,spare_)
+	@$(call with_stray,$(REPAIR_TOP_DIR)/final.v,$(SPARE_GATING_TEST)/top_stray.v,stray_)
+	@$(call with_stray,$(REPAIR_TOP_DIR)/final.v,$(SPARE_GATING_TEST)/top_spare.v,spare_)
 	$(EXPECT_FAIL) clock_gating $(SPARE_GATING_TEST)/top_stray.log -- \
 	    $(CHECK_PYTHON) scripts/check_clock_gating.py $(SPARE_GATING_TEST)/top_stray.v $(CHECK_TILE_NETLIST) --top rumonge_bfn \
 	    --liberty $(LIBS_SS) $(CHECK_MACRO_LIBS)
@@ -187,14 +187,14 @@ test-check-clock-gating-spares:
 	    --liberty $(LIBS_SS) $(CHECK_MACRO_LIBS) >$(SPARE_GATING_TEST)/top_spare.log
 	@grep -q '^CHECK clock_gating PASS .*, 1 spare flop left out$$' $(SPARE_GATING_TEST)/top_spare.log
 
-# Flat timing of release 1.2 with the same flop in its top: unclocked when
+# Flat timing of the repaired 16-tile top with the same flop in it: unclocked when
 # it lacks the prefix, left out with it.
 SPARE_FLAT_TEST := $(B12_TEST_DIR)/flat_timing
-SPARE_FLAT_MAKE = $(MAKE) --no-print-directory check-flat-timing CHECK_TOP_DIR=$(SYMBOL_TOP_DIR)
+SPARE_FLAT_MAKE = $(MAKE) --no-print-directory check-flat-timing CHECK_TOP_DIR=$(REPAIR_TOP_DIR)
 test-check-flat-timing-spares:
 	@rm -rf $(SPARE_FLAT_TEST) && mkdir -p $(SPARE_FLAT_TEST)
-	@$(call with_stray,$(SYMBOL_TOP_DIR)/final.v,$(SPARE_FLAT_TEST)/top_stray.v,stray_)
-	@$(call with_stray,$(SYMBOL_TOP_DIR)/final.v,$(SPARE_FLAT_TEST)/top_spare.v,spare_)
+	@$(call with_stray,$(REPAIR_TOP_DIR)/final.v,$(SPARE_FLAT_TEST)/top_stray.v,stray_)
+	@$(call with_stray,$(REPAIR_TOP_DIR)/final.v,$(SPARE_FLAT_TEST)/top_spare.v,spare_)
 	$(EXPECT_FAIL) flat_timing_func $(SPARE_FLAT_TEST)/stray.log -- \
 	    $(SPARE_FLAT_MAKE) CHECKS_DIR=$(SPARE_FLAT_TEST)/stray CHECK_TOP_NETLIST=$(SPARE_FLAT_TEST)/top_stray.v
 	@grep -q '^flat_timing_func: unclocked registers' $(SPARE_FLAT_TEST)/stray.log || \

@@ -15,12 +15,12 @@ B12_UNLISTED = $(filter-out $(B12_PATCHES),$(wildcard eco/b12/*.patch))
 # The copy takes release 1.2's copy with its cases and the patches. The
 # patched model regenerates every case, which must equal the copy's own, so
 # the 12-tile cases come in the tests patch.
-b12-src: symbol-src
+b12-src: repair-src
 	@test -z "$(B12_UNLISTED)" || { echo "b12-src: $(B12_UNLISTED) not in B12_PATCHES"; exit 1; }
-	@$(STAGE) -d $(B12_DIR) -n src -i "$(RESTART_FROZEN) $(RESTART_PATCHES) $(SYMBOL_PATCHES) $(B12_PATCHES) $(B12_DESIGN)" -o "$(B12_SRC)/cases.ok" -- \
+	@$(STAGE) -d $(B12_DIR) -n src -i "$(RESTART_FROZEN) $(RESTART_PATCHES) $(SYMBOL_PATCHES) $(REPAIR_PATCHES) $(B12_PATCHES) $(B12_DESIGN)" -o "$(B12_SRC)/cases.ok" -- \
 	    sh -c 'rm -rf $(B12_SRC) && mkdir -p $(B12_SRC)/tests && \
-	        cp -r $(SYMBOL_SRC)/rtl $(SYMBOL_SRC)/model $(SYMBOL_SRC)/sim $(SYMBOL_SRC)/tb $(SYMBOL_SRC)/design.json $(B12_SRC)/ && \
-	        cp $(SYMBOL_SRC)/tests/test_model.py $(B12_SRC)/tests/ && cp -r $(SYMBOL_SRC)/tests/cases $(B12_SRC)/tests/ && \
+	        cp -r $(REPAIR_SRC)/rtl $(REPAIR_SRC)/model $(REPAIR_SRC)/sim $(REPAIR_SRC)/tb $(REPAIR_SRC)/design.json $(B12_SRC)/ && \
+	        cp $(REPAIR_SRC)/tests/test_model.py $(B12_SRC)/tests/ && cp -r $(REPAIR_SRC)/tests/cases $(B12_SRC)/tests/ && \
 	        rm -rf $(B12_SRC)/model/__pycache__ && \
 	        for patch in $(B12_PATCHES); do patch -p1 -s -d $(B12_SRC) <$$patch || exit 1; done && \
 	        cd $(B12_SRC) && python3 model/bfn_model.py gen --out generated >gen.log && \

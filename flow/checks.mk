@@ -6,11 +6,13 @@
 include tools/sim.mk
 
 # An ECO runs them on its own top, RTL and testbench, in a work folder of its
-# own, through CHECKS_DIR, CHECK_TOP_DIR, CHECK_DESIGN and CHECK_BENCH_DIR,
+# own, through CHECKS_DIR, CHECK_TOP_DIR, CHECK_DESIGN and CHECK_BENCH_DIR
+# (and CHECK_TILE_DIR where the tile lies outside the build folder),
 # and a derivative also with its top module and check benches
 # (CHECK_TOP_MODULE, CHECK_BENCHES_DIR).
 CHECKS_DIR    ?= $(BUILD)/checks
 CHECK_TOP_DIR ?= $(BUILD)/rumonge_bfn
+CHECK_TILE_DIR ?= $(BUILD)/beam_tile
 CHECK_DESIGN  ?= design.json
 CHECK_PYTHON := python3
 CHECK_TOP_MODULE  ?= rumonge_bfn
@@ -32,7 +34,7 @@ space := $(empty) $(empty)
 CHECK_TILE_STAGE ?= final
 CHECK_TOP_STAGE  ?= final
 CHECK_SCAN_STAGE ?= final
-CHECK_TILE_NETLIST = $(BUILD)/beam_tile/$(CHECK_TILE_STAGE).v
+CHECK_TILE_NETLIST = $(CHECK_TILE_DIR)/$(CHECK_TILE_STAGE).v
 CHECK_TOP_NETLIST  = $(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).v
 
 # stages from which a level has its clock tree
@@ -41,7 +43,7 @@ check_clocked = $(if $(filter floorplan scan place stitch placed,$(1)),0,1)
 # Extracted parasitics of the routed levels for the power check; empty for
 # estimates from placement. The kit has one set of extraction rules, so the
 # top's slow-corner file holds the same parasitics as a typical one would.
-CHECK_TILE_SPEF ?= $(BUILD)/beam_tile/abstract_tt.spef
+CHECK_TILE_SPEF ?= $(CHECK_TILE_DIR)/abstract_tt.spef
 CHECK_TOP_SPEF  ?= $(CHECK_TOP_DIR)/abstract_ss.spef
 
 # macros and their models
@@ -118,11 +120,11 @@ check-scan-flush: check-scan-flush-tile check-scan-flush-top
 check-scan-flush-tile: check-cells
 	scripts/check_scan_flush.sh -n scan_flush_beam_tile -w $(CHECKS_DIR)/scan_flush_beam_tile \
 	    -d $(CHECK_BENCHES_DIR)/scan_flush_tile.sv -c $(CHECK_CELLS) -l "$(SCAN_LIBS)" -- \
-	    $(BUILD)/beam_tile/$(CHECK_SCAN_STAGE).v
+	    $(CHECK_TILE_DIR)/$(CHECK_SCAN_STAGE).v
 check-scan-flush-top: check-cells
 	scripts/check_scan_flush.sh -n scan_flush_$(CHECK_TOP_MODULE) -w $(CHECKS_DIR)/scan_flush_$(CHECK_TOP_MODULE) \
 	    -d $(CHECK_BENCHES_DIR)/scan_flush_top.sv -c $(CHECK_CELLS) -l "$(SCAN_LIBS)" -m "$(CHECK_MACRO_MODELS)" -- \
-	    $(CHECK_TOP_DIR)/$(CHECK_SCAN_STAGE).v $(BUILD)/beam_tile/$(CHECK_SCAN_STAGE).v
+	    $(CHECK_TOP_DIR)/$(CHECK_SCAN_STAGE).v $(CHECK_TILE_DIR)/$(CHECK_SCAN_STAGE).v
 
 # idle and partial-load power against full load, from the testbench's runs on
 # the routed netlists with extracted parasitics, and the SRAMs scaled from the
@@ -131,7 +133,7 @@ POWER_DIR := $(CHECKS_DIR)/power
 POWER_ENV = CHECK_WORK=$(POWER_DIR) CHECK_CELLS=$(CHECK_CELLS) CHECK_MODELS="$(CHECK_MACRO_MODELS)" \
     CHECK_BENCH="$(CHECK_BENCH)" CHECK_BENCH_DIR=$(CHECK_BENCH_DIR) \
     CHECK_TILE_NETLIST=$(CHECK_TILE_NETLIST) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
-    CHECK_TILE_DB=$(BUILD)/beam_tile/$(CHECK_TILE_STAGE).odb CHECK_TOP_DB=$(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).odb \
+    CHECK_TILE_DB=$(CHECK_TILE_DIR)/$(CHECK_TILE_STAGE).odb CHECK_TOP_DB=$(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).odb \
     CHECK_TILE_SDC=$(beam_tile_SDC) CHECK_TOP_SDC=$(rumonge_bfn_SDC) CHECK_TILE_SPEF=$(CHECK_TILE_SPEF) \
     CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) CHECK_MACRO_LIBS="$(CHECK_MACRO_LIBS)" \
     CHECK_TILE_CLOCKED=$(call check_clocked,$(CHECK_TILE_STAGE)) CHECK_TOP_CLOCKED=$(call check_clocked,$(CHECK_TOP_STAGE)) \
@@ -140,7 +142,7 @@ POWER_ENV = CHECK_WORK=$(POWER_DIR) CHECK_CELLS=$(CHECK_CELLS) CHECK_MODELS="$(C
 # runs again only when its inputs change, and its table is shown either way.
 POWER_INPUTS = scripts/check_power.sh scripts/check_power.tcl scripts/power_sram.py scripts/power_summary.py \
     scripts/check_netlist_names.py $(CHECK_BENCHES_DIR)/activity.vlt $(CHECK_BENCHES_DIR)/activity_main.cpp $(CHECK_CELLS) \
-    $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(BUILD)/beam_tile/$(CHECK_TILE_STAGE).odb \
+    $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_TILE_DIR)/$(CHECK_TILE_STAGE).odb \
     $(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).odb $(CHECK_TILE_SPEF) $(CHECK_TOP_SPEF) $(beam_tile_SDC) \
     $(rumonge_bfn_SDC) $(beam_tile_SDC_BASE) $(rumonge_bfn_SDC_BASE) $(CHECK_MACRO_MODELS) $(CHECK_MACRO_LIBS) \
     $(CHECK_BENCH) $(CHECK_LIMITS)
@@ -220,7 +222,7 @@ test-check-operand-hold: check-cells
 SCAN_TEST := $(CHECK_TEST_DIR)/scan_flush
 test-check-scan-flush: check-scan-flush-tile
 	@mkdir -p $(SCAN_TEST)
-	$(CHECK_PYTHON) $(CHECK_CASES)/cut_scan_chain.py $(BUILD)/beam_tile/$(CHECK_SCAN_STAGE).v $(SCAN_TEST)/beam_tile_cut.v
+	$(CHECK_PYTHON) $(CHECK_CASES)/cut_scan_chain.py $(CHECK_TILE_DIR)/$(CHECK_SCAN_STAGE).v $(SCAN_TEST)/beam_tile_cut.v
 	$(EXPECT_FAIL) scan_flush_beam_tile $(SCAN_TEST)/trace.log -- \
 	    scripts/check_scan_flush.sh -n scan_flush_beam_tile -w $(SCAN_TEST)/traced -d $(CHECK_BENCHES_DIR)/scan_flush_tile.sv \
 	    -c $(CHECK_CELLS) -l "$(SCAN_LIBS)" -- $(SCAN_TEST)/beam_tile_cut.v
@@ -284,15 +286,15 @@ test-check-power:
 # estimated and its clocks ideal.
 FLAT_DIR := $(CHECKS_DIR)/flat_timing
 FLAT_TILE_STAGE ?= final
-FLAT_TILE_SPEF  ?= $(BUILD)/beam_tile/abstract_ss.spef
+FLAT_TILE_SPEF  ?= $(CHECK_TILE_DIR)/abstract_ss.spef
 FLAT_TOP_SPEF   ?= $(CHECK_TOP_DIR)/abstract_ss.spef
 FLAT_TOP_CLOCKED ?= $(call check_clocked,$(CHECK_TOP_STAGE))
 FLAT_SDC_func   ?= constraints/rumonge_bfn.func.sdc
 FLAT_SDC_shift  ?= constraints/rumonge_bfn.shift.sdc
 FLAT_ENV = CHECK_WORK=$(FLAT_DIR) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
-    CHECK_TILE_NETLIST=$(BUILD)/beam_tile/$(FLAT_TILE_STAGE).v CHECK_TOP_SPEF=$(FLAT_TOP_SPEF) \
+    CHECK_TILE_NETLIST=$(CHECK_TILE_DIR)/$(FLAT_TILE_STAGE).v CHECK_TOP_SPEF=$(FLAT_TOP_SPEF) \
     CHECK_TOP_DB=$(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).odb CHECK_TILE_SPEF=$(FLAT_TILE_SPEF) \
-    CHECK_TILE_DB=$(BUILD)/beam_tile/$(FLAT_TILE_STAGE).odb CHECK_TOP_CLOCKED=$(FLAT_TOP_CLOCKED) \
+    CHECK_TILE_DB=$(CHECK_TILE_DIR)/$(FLAT_TILE_STAGE).odb CHECK_TOP_CLOCKED=$(FLAT_TOP_CLOCKED) \
     CHECK_SDC_func=$(FLAT_SDC_func) CHECK_SDC_shift=$(FLAT_SDC_shift) \
     CHECK_MACRO_LIBS="$(CHECK_MACRO_LIBS)"$(top_module_env)
 check-flat-timing:

@@ -14,7 +14,7 @@ GRADE_DESIGN   := designs/rumonge_bfn_$(GRADE_NAME).json
 
 # The top reads release 1.2's patched copy of the sources.
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) GRADE=$(GRADE_NAME) \
-    TOP_RTL="$(SYMBOL_RTL)" TILE_HANDOFF_TITLE="beam_tile hand-off, 1.2 GHz grade (release 1.3)"
+    TOP_RTL="$(REPAIR_RTL)" TILE_HANDOFF_TITLE="beam_tile hand-off, 1.2 GHz grade (release 1.3)"
 
 GRADE_TILE_TARGETS := tile-synth tile-floorplan tile-scan tile-place tile-stitch tile-checks tile-placed \
     tile-cts tile-groute tile-route tile-eco tile-final tile-gds tile-typical tile-picture tile-abstract \
@@ -27,7 +27,7 @@ GRADE_TOP_TARGETS := top-synth top-floorplan top-scan top-place top-stitch top-p
 # grade-tile-final, grade-top-groute and so on: one stage and those before it
 $(addprefix grade-,$(GRADE_TILE_TARGETS)):
 	@$(GRADE_MAKE) $(patsubst grade-%,%,$@)
-$(addprefix grade-,$(GRADE_TOP_TARGETS)): symbol-src
+$(addprefix grade-,$(GRADE_TOP_TARGETS)): repair-src
 	@$(GRADE_MAKE) $(patsubst grade-%,%,$@)
 
 grade-stage-report:
@@ -48,7 +48,7 @@ grade-pictures: grade-tile-final grade-top-final
 # the top's with the power check's reports of the grade (flow/grade_checks.mk)
 .PHONY: handoff-$(GRADE_NAME)
 handoff-$(GRADE_NAME): grade-tile-handoff grade-top-gds grade-top-abstract
-	@$(GRADE_CHECK_MAKE) TOP_RTL="$(SYMBOL_RTL)" top-handoff-1.0 \
+	@$(GRADE_CHECK_MAKE) TOP_RTL="$(REPAIR_RTL)" top-handoff-1.0 \
 	    TOP_HANDOFF_TITLE="rumonge_bfn hand-off, 1.2 GHz grade (release 1.3)" TOP_HANDOFF_POWER_RUN=check-power-$(GRADE_NAME)
 
 # Sign-off of the grade's levels; the top's levels check finds the tile's run
@@ -67,8 +67,8 @@ signoff-$(GRADE_NAME):
 # took its time there.
 .PHONY: ci-$(GRADE_NAME) ci-function-$(GRADE_NAME) ci-tile-$(GRADE_NAME) ci-early-$(GRADE_NAME)
 ci-$(GRADE_NAME): ci-tile-$(GRADE_NAME) ci-early-$(GRADE_NAME)
-ci-function-$(GRADE_NAME): symbol-src
-	cd $(SYMBOL_SRC) && python3 tests/test_model.py
+ci-function-$(GRADE_NAME): repair-src
+	cd $(REPAIR_SRC) && python3 tests/test_model.py
 	$(SIGNOFF) run signoff/rumonge_bfn_$(GRADE_NAME).toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-function-$(GRADE_NAME) -j $(SIGNOFF_JOBS)
 ci-tile-$(GRADE_NAME): grade-tile-checks grade-tile-equivalence grade-tile-floorplan-check
 ci-early-$(GRADE_NAME): grade-tile-stitch grade-top-synth

@@ -21,7 +21,7 @@ GRADE_FLAT_SDC = $(foreach mode,func shift,$(GRADE_FLAT_SDC_DIR)/rumonge_bfn_$(G
 # constraints are the grade's files.
 GRADE_CHECK_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) GRADE=$(GRADE_NAME) \
     CHECKS_DIR=$(GRADE_CHECKS_DIR) CHECK_TOP_DIR=$(GRADE_TOP_DIR) CHECK_DESIGN=$(GRADE_DESIGN) \
-    CHECK_BENCH_DIR=$(SYMBOL_SRC)/tb CHECK_PLUSARGS=+period_ns=$(GRADE_PERIOD_NS) CHECK_LIMITS=$(GRADE_LIMITS) \
+    CHECK_BENCH_DIR=$(REPAIR_SRC)/tb CHECK_PLUSARGS=+period_ns=$(GRADE_PERIOD_NS) CHECK_LIMITS=$(GRADE_LIMITS) \
     FLAT_SDC_func=$(word 1,$(GRADE_FLAT_SDC)) FLAT_SDC_shift=$(word 2,$(GRADE_FLAT_SDC))
 
 .PHONY: checks-$(GRADE_NAME) check-operand-hold-$(GRADE_NAME) check-power-$(GRADE_NAME) \
@@ -39,7 +39,7 @@ checks-$(GRADE_NAME):
 	@$(MAKE) --no-print-directory $(addsuffix -$(GRADE_NAME),$(CHECKS)) $(GRADE_OWN_CHECKS)
 
 # check-slvt-1200mhz and so on: one check of flow/checks.mk on the grade
-check-%-$(GRADE_NAME): symbol-src
+check-%-$(GRADE_NAME): repair-src
 	$(GRADE_CHECK_MAKE) check-$*
 
 # The testbench must have run at the grade's clock.
@@ -47,14 +47,14 @@ check-%-$(GRADE_NAME): symbol-src
 # check fails
 grade_bench_clock = for log in $(1); do grep -q "^run .*, core clock $(GRADE_PERIOD_NS) ns," $$log || \
     { for check in $(2); do echo "CHECK $$check FAIL $$log does not run at $(GRADE_PERIOD_NS) ns"; done; exit 1; }; done
-check-operand-hold-$(GRADE_NAME): symbol-src
+check-operand-hold-$(GRADE_NAME): repair-src
 	$(GRADE_CHECK_MAKE) check-operand-hold
 	@$(call grade_bench_clock,$(GRADE_CHECKS_DIR)/operand_hold/run.log,operand_hold)
-check-power-$(GRADE_NAME): symbol-src
+check-power-$(GRADE_NAME): repair-src
 	$(GRADE_CHECK_MAKE) check-power
 	@$(call grade_bench_clock,$(GRADE_CHECKS_DIR)/power/activity/*.log,idle_power partial_load_power)
 
-check-flat-timing-$(GRADE_NAME): symbol-src
+check-flat-timing-$(GRADE_NAME): repair-src
 	@mkdir -p $(GRADE_FLAT_SDC_DIR)
 	@for mode in func shift; do \
 	    base=constraints/rumonge_bfn.$$mode.sdc; \
@@ -105,7 +105,7 @@ COMPARE_LEF := $(PYTHON) scripts/compare_lef.py
 check-lef-tile-$(GRADE_NAME):
 	$(COMPARE_LEF) --level beam_tile $(TILE_DIR)/beam_tile.lef $(GRADE_TILE_DIR)/beam_tile.lef
 check-lef-top-$(GRADE_NAME):
-	$(COMPARE_LEF) --level rumonge_bfn $(SYMBOL_TOP_DIR)/rumonge_bfn.lef $(GRADE_TOP_DIR)/rumonge_bfn.lef
+	$(COMPARE_LEF) --level rumonge_bfn $(REPAIR_TOP_DIR)/rumonge_bfn.lef $(GRADE_TOP_DIR)/rumonge_bfn.lef
 
 # Bad inputs of the new checks
 test-checks-$(GRADE_NAME): test-compare-lef test-check-floorplan-$(GRADE_NAME) test-check-flat-timing-$(GRADE_NAME) \

@@ -16,19 +16,19 @@ LP_UNLISTED = $(filter-out $(LP_PATCHES),$(wildcard eco/lp/*.patch))
 # The copy is release 1.2's copy with the power patches. The patches touch
 # no model, case or testbench file, so release 1.2's cases stand.
 .PHONY: lp-src
-lp-src: symbol-src
+lp-src: repair-src
 	@test -z "$(LP_UNLISTED)" || { echo "lp-src: $(LP_UNLISTED) not in LP_PATCHES"; exit 1; }
-	@$(STAGE) -d $(LP_BUILD) -n src -i "$(RESTART_FROZEN) $(RESTART_PATCHES) $(SYMBOL_PATCHES) $(LP_PATCHES)" \
+	@$(STAGE) -d $(LP_BUILD) -n src -i "$(RESTART_FROZEN) $(RESTART_PATCHES) $(SYMBOL_PATCHES) $(REPAIR_PATCHES) $(LP_PATCHES)" \
 	    -o "$(LP_SRC)/rtl/beam_tile.sv" -- \
 	    sh -c 'rm -rf $(LP_SRC) && mkdir -p $(LP_SRC) && \
-	        cp -r $(SYMBOL_SRC)/rtl $(SYMBOL_SRC)/model $(SYMBOL_SRC)/sim $(SYMBOL_SRC)/tb $(SYMBOL_SRC)/tests \
-	            $(SYMBOL_SRC)/design.json $(LP_SRC)/ && \
+	        cp -r $(REPAIR_SRC)/rtl $(REPAIR_SRC)/model $(REPAIR_SRC)/sim $(REPAIR_SRC)/tb $(REPAIR_SRC)/tests \
+	            $(REPAIR_SRC)/design.json $(LP_SRC)/ && \
 	        for patch in $(LP_PATCHES); do patch -p1 -s -d $(LP_SRC) <$$patch || exit 1; done'
 
 # The top reads release 1.2's patched copy of the sources, and the tile its
 # own files from the copy. Synthesis weighs power at both levels.
 LP_TILE_RTL = $(LP_SRC)/rtl/beam_tile.sv $(LP_SRC)/rtl/bfn_clock_gate.sv
-LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) GRADE=lp TOP_RTL="$(SYMBOL_RTL)" TILE_RTL="$(LP_TILE_RTL)" \
+LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) GRADE=lp TOP_RTL="$(REPAIR_RTL)" TILE_RTL="$(LP_TILE_RTL)" \
     SYNTH_POWER=$(LP_SYNTH_POWER) TILE_HANDOFF_TITLE="beam_tile hand-off, low-power version (release 1.5)"
 LP_SYNTH_POWER ?= 100
 

@@ -58,7 +58,7 @@ check-floorplan-top-lp:
 check-lef-tile-lp:
 	$(COMPARE_LEF) --level beam_tile $(TILE_DIR)/beam_tile.lef $(LP_TILE_DIR)/beam_tile.lef
 check-lef-top-lp:
-	$(COMPARE_LEF) --level rumonge_bfn $(SYMBOL_TOP_DIR)/rumonge_bfn.lef $(LP_TOP_DIR)/rumonge_bfn.lef
+	$(COMPARE_LEF) --level rumonge_bfn $(REPAIR_TOP_DIR)/rumonge_bfn.lef $(LP_TOP_DIR)/rumonge_bfn.lef
 
 # The tile's floorplan check must fail on an outline other than release
 # 1.2's, and on a floor over the utilization that the version's cells give.
@@ -81,7 +81,7 @@ test-check-floorplan-lp:
 # top's with the power check's reports of the version
 .PHONY: handoff-lp
 handoff-lp: lp-tile-handoff lp-top-gds lp-top-abstract
-	@$(LP_CHECK_MAKE) TOP_RTL="$(SYMBOL_RTL)" top-handoff-1.0 \
+	@$(LP_CHECK_MAKE) TOP_RTL="$(REPAIR_RTL)" top-handoff-1.0 \
 	    TOP_HANDOFF_TITLE="rumonge_bfn hand-off, low-power version (release 1.5)" TOP_HANDOFF_POWER_RUN=check-power-lp
 
 TOP_ALL += handoff-lp

@@ -137,4 +137,3 @@ top-handoff-1.1: tile-handoff restart-views check-power-restart
 	    --note "Read as they stand, the mode SDC files give the constraints that sign-off times. The flow sets flow_timing_view to write the Liberty views without port drivers." \
 	    --note "Power figures are estimates: the SRAMs have a typical-only model."
 
-TOP_ALL += restart restart-equivalence

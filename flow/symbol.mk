@@ -144,4 +144,3 @@ top-handoff: tile-handoff symbol-views check-power-symbol
 	    --note "GDS are streamed without timestamps." \
 	    --note "Power figures are estimates: the SRAMs have a typical-only model."
 
-TOP_ALL += symbol symbol-equivalence top-handoff

@@ -70,8 +70,10 @@ top-floorplan-check: top-placed
 
 ci-top: top-checks
 
-TOP_ALL := top
-TOP_CI := top-synth
+# Release 1.0's top stays buildable with make top, but make all and CI build
+# the repaired top of flow/repair.mk, which reads this file's recipes.
+TOP_ALL :=
+TOP_CI :=
 
 # back end: clock tree, routing, ECO, fill, GDS and hand-off views
 TOP_BACK := $(TOP_FLOW) $(TOP_MACRO_LIBS_FF) $(TOP_SHIFT_SDC) flow/top/link_steps.tcl
@@ -155,7 +157,7 @@ top-handoff-1.0: top-gds top-abstract check-power
 	    --note "The kit has one set of extraction rules, so the SPEF of each corner holds the same extraction, written in that corner's session." \
 	    --note "timing/*.sdc are the constraints as the timer held them in each report's session, with the reference pins of the port budgets resolved." \
 	    --note "Read as they stand, the mode SDC files give the constraints that sign-off times. The flow sets flow_timing_view to write the Liberty views without port drivers." \
-	    --note "The top is timed with the tile's Liberty views, $(TILE_DIR)/beam_tile_ss.lib and beam_tile_ff.lib, which are also in the tile's hand-off." \
+	    --note "The top is timed with the tile's Liberty views, $(TOP_TILE_LIB) and $(notdir $(TOP_TILE_LIB_FF)), which are also in the tile's hand-off." \
 	    --note "Power figures are estimates: the SRAMs have a typical-only model."
 
 # sign-off of the routed top's timing and clocks, without the testbench
