@@ -99,6 +99,9 @@ proc flow_read_libs {{corners ss}} {
 
 proc flow_wires {} {
     source $::platform_dir/setRC.tcl
+    if {[info exists ::signal_wire_layer]} {
+        set_wire_rc -signal -layer $::signal_wire_layer
+    }
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
