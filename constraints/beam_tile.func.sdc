@@ -25,7 +25,8 @@ if {![info exists ::flow_timing_view]} {
 set_load 4 [all_outputs]
 
 # Test mode is held off in the functional sign-off. The flow leaves scan_en
-# free so that shift paths get hold repair on this clock.
+# free so that shift paths get hold repair on this clock, and so that the
+# timing views carry its arcs to the top.
 if {![info exists ::flow_scan_free]} {
     set_case_analysis 0 [get_ports scan_en]
 }

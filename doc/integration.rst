@@ -8,12 +8,13 @@ partition ``beam_tile`` (62.802 x 41.850 um) and eight SRAM macros. These
 notes were written for release 1.1, the restart ECO on the released layout
 of 1.0, whose top passed sign-off under the release bars in
 signoff-restart-3 and the tile in signoff-tile-9. Every figure below comes
-from those two runs unless its line names another. Release 1.2, the symbol
-ECO on 1.1's layout, keeps the ports, pins, outline and placement and adds
-21 flops on existing clock leaves. Its top passed in signoff-symbol-2 at
-+24.5 ps of setup and +7.3 ps of hold, and the figures here were not read
-again for it. Release 1.3 adds a 1.2 GHz grade of release 1.2, whose figures
-are given in the section 1.2 GHz grade.
+from those two runs unless its line names another. The current 16-tile top
+is release 1.6's ``rumonge_bfn_repair``, release 1.2's sources with three
+RTL repairs implemented again from synthesis in the same floorplan, pins,
+outline and tile, with ``scan_en`` timed in shift mode. Its own figures are
+in the section Release 1.6, and those below were not read again for it.
+Release 1.3 adds a 1.2 GHz grade of release 1.2, whose figures are given in
+the section 1.2 GHz grade.
 The clock table and the comparison of the timing model with
 the reports were read on release 1.0's layout. These notes give what the chip must provide around
 the block. What the ports do cycle by cycle is in the rumonge-bfn interface
@@ -24,14 +25,13 @@ Hand-off views
 --------------
 
 ``make tile-handoff`` writes the tile's views to ``build/beam_tile/handoff/``
-and ``make top-handoff`` writes the top's views of release 1.2, the symbol
-ECO, to ``build/symbol/rumonge_bfn/handoff/``, building the tile's first.
-The tile is the same in every release. The views of release 1.1 stay
-buildable with ``make top-handoff-1.1`` (``build/restart/rumonge_bfn/handoff/``)
-and those of release 1.0 with ``make top-handoff-1.0``
-(``build/rumonge_bfn/handoff/``). ``runs/manifest-1.0.txt`` and
-``runs/manifest-1.1.txt`` hold the checksums of the netlist, GDS, LEF,
-Liberty and SPEF of both earlier releases. Each folder holds a manifest that lists
+and ``make handoff-repair`` writes the views of the current 16-tile top,
+``rumonge_bfn_repair``, to ``build/repair/rumonge_bfn/handoff/``, building
+the tile's first. The tile is the same in every release of the 16-tile node
+at 1.125 GHz. The views of releases 1.0 to 1.2 are rebuilt at commit de6784d
+(``make top-handoff-1.0``, ``make top-handoff-1.1``, ``make top-handoff``),
+and ``runs/manifest-1.0.txt`` to ``runs/manifest-1.4.txt`` hold the
+checksums of their netlist, GDS, LEF, Liberty and SPEF. Each folder holds a manifest that lists
 every file with its checksum, so a delivery can be checked against its
 build, and the 1.1 manifest also gives the checksums of the tile's GDS,
 Liberty and LEF that it was built with.
@@ -42,7 +42,7 @@ Liberty and LEF that it was built with.
 
    "GDS", "``LEVEL.gds``, the top's with the tile's layout in it", "as routed, rows filled with decap and filler cells, no metal fill"
    "LEF abstract", "``LEVEL.lef``", "pins, supply pins and blockages as below"
-   "Liberty", "``LEVEL_ss.lib`` and ``LEVEL_ff.lib``, and ``beam_tile_tt.lib``", "functional mode, ``scan_en`` at 0"
+   "Liberty", "``LEVEL_ss.lib`` and ``LEVEL_ff.lib``, and ``beam_tile_tt.lib``", "functional mode, ``scan_en`` at 0 in the top's and timed in the tile's"
    "routed netlist", "``LEVEL.v``, scan stitched, taps and fill left out", "the top's names ``beam_tile`` and the SRAMs as cells"
    "SPEF", "``LEVEL_ss.spef`` and ``LEVEL_ff.spef``, and ``beam_tile_tt.spef``", "one extraction, written in each corner's session"
    "SDC", "``LEVEL.func.sdc`` and ``LEVEL.shift.sdc``", "the constraints that sign-off reads, in ps and fF"
@@ -60,10 +60,13 @@ budgets. It is not copied into the hand-off.
 The corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
 (0.77 V, 0 C). The kit has one set of extraction rules, so the SPEF files of
 the corners hold the same parasitics (80.77 pF of wire at the top in every
-corner of signoff-restart-3). The Liberty views leave out the port drivers and
-hold ``scan_en`` at 0, because a timing model cannot carry a constant into
-the block. Shift-mode timing at the chip therefore comes from the routed
-netlists with their SPEF and the ``shift`` constraints. For timing across
+corner of signoff-restart-3). The Liberty views leave out the port drivers.
+The top's view holds ``scan_en`` at 0, because a timing model cannot carry a
+constant into the block, so shift-mode timing at the chip comes from the
+routed netlists with their SPEF and the ``shift`` constraints. The tile's
+view leaves ``scan_en`` free, so that it carries setup and hold arcs from
+``scan_en`` to ``core_clk``, by which the top times and repairs the enable
+up to each tile's pin, and the top's functional mode holds the pin at 0. For timing across
 the hierarchy, the tile's netlist and SPEF go under each of the 16 tile
 instances of the top's netlist.
 
@@ -437,10 +440,10 @@ The change between shift and capture therefore has one shift period: the
 tester changes ``scan_en`` at most 3.0 ns after a clock edge, and the next
 edge, shift or capture, comes one shift period (10 ns) after that edge. The
 hand-off timing reports give the worst ``scan_en`` path of each level in the
-``shift`` mode's port table (group ``scan_en``). The tile's Liberty views hold
-``scan_en`` at 0 (above), so at the top the path into a tile is timed by the
-tile's own sign-off from its pin, with the same 3.0 ns outside, and across
-both levels by the flat timing check. In ``func`` ``scan_en`` is held at 0,
+``shift`` mode's port table (group ``scan_en``). At the top the path into a
+tile ends at the tile's ``scan_en`` arcs, and inside the tile it is timed by
+the tile's own sign-off from its pin, and across both levels by the flat
+timing check. In ``func`` ``scan_en`` is held at 0,
 the scan inputs are timed for hold only, and nothing samples the scan
 outputs.
 

@@ -109,12 +109,11 @@ proc flow_wires {} {
 # checks can fail on it. The timer itself only warns.
 set unmatched_queries {}
 proc flow_read_sdc {} {
-    # scan_en stays free in the flow, so that shift paths get hold repair. A
-    # timing view holds it off, as the functional mode does, because the
-    # parent cannot carry a constant on a model's pin into the model.
-    if {![info exists ::flow_timing_view]} {
-        set ::flow_scan_free 1
-    }
+    # scan_en stays free in the flow, so that shift paths get hold repair, and
+    # in the tile's timing views, whose scan_en arcs let the top time and
+    # repair the enable up to the tiles' pins in shift mode. The top's own
+    # functional constraints hold it low whatever this says.
+    set ::flow_scan_free 1
     foreach query {get_ports get_pins get_cells get_nets get_clocks} {
         rename ::$query ::flow_sta_$query
         proc ::$query {args} [string map [list QUERY $query] {

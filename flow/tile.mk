@@ -110,7 +110,7 @@ tile-handoff: tile-gds tile-abstract
 	    --committed $(TILE_MODE_SDC) \
 	    --note "The kit has one set of extraction rules, so the SPEF of each corner holds the same extraction, written in that corner's session." \
 	    --note "timing/*.sdc are the constraints as the timer held them in each report's session, with the reference pins of the port budgets resolved." \
-	    --note "Read as they stand, the mode SDC files give the constraints that sign-off times. The flow sets flow_timing_view to write the Liberty views without port drivers, and flow_scan_free to leave scan_en free in layout."
+	    --note "Read as they stand, the mode SDC files give the constraints that sign-off times. The flow sets flow_timing_view to write the Liberty views without port drivers, and flow_scan_free to leave scan_en free in layout and in the Liberty views."
 
 # sign-off of the routed tile's layout and timing, without the testbench
 tile-signoff-layout: tile-gds

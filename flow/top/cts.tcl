@@ -25,6 +25,18 @@ top_report_port_registers core_clk $port_register_ports
 top_report_macro_clocks core_clk $sram_masters
 flow_report_timing
 
+# The scan enable reaches the tiles' registers behind their own clock trees,
+# some 90 ps after the top's registers at SS, and has microseconds of setup
+# to spare in shift mode. A chain of delay cells at its root gives every
+# tile's pin that hold at once, where hold repair at each pin crowded the
+# spine.
+set enable_net [get_nets -of_objects [get_ports scan_en]]
+for {set index 0} {$index < $scan_enable_delay_count} {incr index} {
+    insert_buffer -buffer_cell $scan_enable_delay_cell -net $enable_net \
+        -buffer_name scan_enable_delay_$index -net_name scan_enable_delayed_$index
+}
+estimate_parasitics -placement
+
 repair_design
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
