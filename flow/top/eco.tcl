@@ -67,7 +67,7 @@ flow_figure link_hold_stepped_ps $link_hold
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {![llength $stepped] && ![llength $markers] && $setup >= 0 && $hold >= 0 && !$limits} {
+if {![llength $stepped] && ![llength $markers] && $setup >= 0 && $hold >= $eco_hold_aim && !$limits} {
     global_route -end_incremental
     puts "flow: nothing to mend"
     flow_save
@@ -83,7 +83,7 @@ if {$setup < 0} {
     repair_timing -setup -setup_margin 0
 }
 if {$hold < $eco_hold_aim} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
 }
 
 # A cell that a marker names moves a few sites, because routing its nets

@@ -81,6 +81,10 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew_limit 20
 set clock_slew_aim 50
+
+# delay chain at the root of the scan enable (flow/top/cts.tcl)
+set scan_enable_delay_cell HB4xp67_ASAP7_75t_R
+set scan_enable_delay_count 4
 set sram_masters {fakeram7_256x256 fakeram_256x128}
 
 # the link and antenna ports whose registers sign-off holds to the mean arrival
@@ -97,8 +101,12 @@ set link_setup_aim 25.0
 set link_hold_floor 9.5
 
 # The ECO repairs hold on the routed wires when the worst endpoint lies under
-# this aim (ps), and then to the hold margin.
-set eco_hold_aim 0.0
+# this aim (ps), and then to its own margin. Sign-off takes the port budgets'
+# reference register at each corner, where this timer takes one for both, and
+# read the link inputs' hold at FF up to 4.3 ps under this timer. Nearly all
+# endpoints under 10 ps are link and antenna inputs.
+set eco_hold_aim 9.5
+set eco_hold_margin 10
 
 # Global route: capacity kept back for the detailed router on each layer.
 # M2 and M3 keep 15% for the ways into cell pins, and the upper layers

@@ -17,3 +17,13 @@ set link_hold_floor 6.0
 # size step, and run three passes.
 set link_step_flavours {R L}
 set link_step_passes 3
+
+# The link inputs have no setup to give for a hold margin on the routed
+# wires, so the ECO repairs hold only where it misses.
+set eco_hold_aim 0.0
+set eco_hold_margin $hold_margin
+
+# The gate to detailed routing. On the repaired sources the link inputs
+# came out 22 ps better routed than at global route (-12.0 to +10.2 ps), as
+# the ECO's hold-cell steps take back what the placement wires' pads cost.
+set route_start_wns -25.0
