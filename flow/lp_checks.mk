@@ -102,18 +102,18 @@ power_breakdown = mkdir -p $(4) && \
     $(PYTHON) scripts/power_breakdown.py $(4)/tile.tsv --level tile --scale 16 --title "$(5): beam_tile, mean of 16 instances, mW" >$(4)/tile.txt && \
     $(PYTHON) scripts/power_breakdown.py $(4)/top.tsv --level top --title "$(5): rumonge_bfn's own cells, mW" >$(4)/top.txt && \
     cat $(4)/tile.txt $(4)/top.txt
-# The breakdown must fail on release 1.2's top with the cone and driver
+# The breakdown must fail on the version's top with the cone and driver
 # columns emptied, which leaves most of its power with no unit, and on a
 # table without its header.
 BREAKDOWN_TEST := $(LP_CHECKS_DIR)/tests/breakdown
-test-power-breakdown: lp-analysis-1.2
+test-power-breakdown: lp-analysis
 	@rm -rf $(BREAKDOWN_TEST) && mkdir -p $(BREAKDOWN_TEST)
-	awk -F'\t' -v OFS='\t' 'NR > 1 { $$6 = ""; $$7 = "" } { print }' $(LP_BUILD)/analysis/1.2/top.tsv >$(BREAKDOWN_TEST)/no_units.tsv
+	awk -F'\t' -v OFS='\t' 'NR > 1 { $$6 = ""; $$7 = "" } { print }' $(LP_BUILD)/analysis/lp/top.tsv >$(BREAKDOWN_TEST)/no_units.tsv
 	$(EXPECT_FAIL) power_breakdown $(BREAKDOWN_TEST)/no_units.log -- \
 	    $(PYTHON) scripts/power_breakdown.py $(BREAKDOWN_TEST)/no_units.tsv --level top --title test
 	@grep -q '^power_breakdown: .* mW is not attributed to a unit' $(BREAKDOWN_TEST)/no_units.log || \
 	    { echo "test-power-breakdown: $(BREAKDOWN_TEST)/no_units.log does not fail on the unattributed power"; exit 1; }
-	tail -n +2 $(LP_BUILD)/analysis/1.2/top.tsv >$(BREAKDOWN_TEST)/no_header.tsv
+	tail -n +2 $(LP_BUILD)/analysis/lp/top.tsv >$(BREAKDOWN_TEST)/no_header.tsv
 	$(EXPECT_FAIL) power_breakdown $(BREAKDOWN_TEST)/no_header.log -- \
 	    $(PYTHON) scripts/power_breakdown.py $(BREAKDOWN_TEST)/no_header.tsv --level top --title test
 	@grep -q '^power_breakdown: .* has no table of instances' $(BREAKDOWN_TEST)/no_header.log || \
