@@ -1120,6 +1120,40 @@ longer tick while a tile's root gate is closed. At sign-off the tile draws
 the top and 0.04% in the tile. As for release 1.2, every figure is an
 estimate (Power).
 
+Release 1.6
+-----------
+
+Release 1.6 repairs release 1.2's sources and builds every top again from
+them, in the same outlines, pins, floorplans and bump grids, so that a chip
+takes each level in its earlier place. The repaired 16-tile top is
+``rumonge_bfn_repair`` (its views are named ``rumonge_bfn`` as before). What
+changes for the chip:
+
+- A restart at SYMBOL_LEN under 128 with aligned streams now costs at most
+  symbol 0, as the interface specification's Cost of a restart states.
+- An AHB transfer addressed at the first or second ``fabric_clk`` edge after
+  ``fabric_rst_n`` rises gets the two-cycle ERROR also with the core in
+  reset, and the pending-transfer flop takes its first value at the first
+  edge with ``ahb_hready`` high, so the bus must drive ``ahb_hready`` high at
+  one edge at least during the power-up reset.
+- A downstream receiver may return its first credit in the cycle in which
+  its online level rises.
+- ``scan_en`` is timed in shift mode with 3.0 ns outside (Scan), and the
+  tile's Liberty views carry its arcs.
+
+The repaired top signed off in signoff-repair-2 with +15.5 ps of setup at SS
+and +6.5 ps of hold at FF, against release 1.2's +24.5 ps and +7.3 ps; the
+link inputs gave some of their setup to a hold margin that the ECO now
+repairs to on the routed wires. Static drop is 2.06% on VDD and 1.20% on
+VSS. Across the hierarchy (``make checks-repair``) the port paths hold +13.1
+ps of setup and +9.6 ps of hold in the functional mode, and ``scan_en``
++4,923.9 ps of setup at SS and +158.8 ps of hold at FF in shift mode. The
+power check reads 104.76 mW of standard cells at full load, 6.2% of it idle
+and 25.5% with the SRAMs at partial load. The figures of the grade, the
+derivative and the low-power top on the repaired sources are in the
+releases document (Release 1.6); the sections above give those of their
+first builds.
+
 Known limits
 ------------
 

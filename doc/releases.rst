@@ -1,11 +1,108 @@
 rumonge-bfn releases
 ====================
 
-Each release of rumonge-bfn is named by its commit. Release 1.2 is the
-current release of the 16-tile node at 1.125 GHz, and the README gives its
-targets and results. Release 1.3 implements it again at 1.2 GHz, and release
-1.4 derives a 12-beam top from it, and release 1.5 builds it again for
-power. Releases are given newest first.
+Each release of rumonge-bfn is named by its commit. Release 1.6 is the
+current release of every build: it repairs release 1.2's sources and
+implements the 16-tile top again from them, and the grade, the derivative
+and the low-power version are built again on the repaired sources. The
+README gives the 16-tile node's targets and results. Releases are given
+newest first, and the sections of releases 1.2 to 1.5 describe those
+builds as they were made at their commits.
+
+Release 1.6, the repair
+-----------------------
+
+Release 1.6 mends three RTL faults of release 1.2's sources, which every
+later build carried, and times ``scan_en`` in shift mode. The RTL and bench
+changes are ``eco/repair`` (its README gives each change), and the record of
+the runs is runs/repair.rst.
+
+- The pairing pairs a raced upstream start late, or drops it alone, when the
+  receiver synchronizes on it, so a restart costs at most one symbol also at
+  SYMBOL_LEN under 128 with aligned streams.
+- The AHB slave's pending-transfer flag is cleared by no reset, so a
+  transfer addressed at the first fabric edges after the fabric reset gets
+  the two-cycle ERROR whatever the core's state.
+- The link sender counts a credit pulse that comes with the rising
+  ``dn_rx_online``.
+- ``scan_en`` is timed in shift mode with 3.0 ns outside, from its pin to
+  every SE and clock-gate test pin at SS and FF. The tile's Liberty views
+  carry its arcs, and a chain of four delay cells at its root gives the
+  tiles' pins their hold.
+
+The tiles' RTL did not change, and their layouts are those of releases 1.2
+(``beam_tile``, also the derivative's), 1.3 and 1.5, signed off again under
+the new shift constraints. Each top was implemented again from synthesis
+with its release's floorplan and settings, and with two flow changes that
+every top shares: the ECO repairs hold on the routed wires to 10 ps when the
+worst endpoint is under 9.5 ps (the grade keeps repairing only misses, as
+its link inputs have no setup to give), and the low-power top estimates
+long signal wires with M7's figures (runs/repair.rst, Low-power top
+trials).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - level
+     - sign-off (``--record``)
+     - setup at SS, hold at FF
+     - own checks
+   * - ``beam_tile``
+     - SIGNOFF PASS, 27 passed (signoff-tile-11)
+     - +32.4, +12.2 ps
+     - with the top's
+   * - ``rumonge_bfn_repair``
+     - SIGNOFF PASS, 30 passed (signoff-repair-2)
+     - +15.5, +6.5 ps
+     - ``make checks-repair``, all pass
+   * - ``beam_tile_1200mhz``
+     - SIGNOFF PASS, 27 passed
+     - +37.2, +12.2 ps
+     - with the top's
+   * - ``rumonge_bfn_1200mhz``
+     - SIGNOFF PASS, 30 passed (signoff-1200mhz-r2)
+     - +17.9, +0.9 ps (1.3: +17.3, +0.2)
+     - ``make checks-1200mhz``, all pass
+   * - ``rumonge_bfn_b12``
+     - SIGNOFF PASS, 30 passed (rumonge_bfn_b12)
+     - +34.5, +9.6 ps (1.4: +29.4, +5.0)
+     - ``make checks-b12``, all pass
+   * - ``beam_tile_lp``
+     - SIGNOFF PASS, 27 passed (beam_tile_lp), 3.119 mW
+     - +31.2, +11.7 ps
+     - with the top's
+   * - ``rumonge_bfn_lp``
+     - SIGNOFF OPEN, 29 passed, open on its goal of 9.4 mW of its own cells alone (9.692 mW; 1.5: 10.151 mW)
+     - +28.9, +2.4 ps
+     - ``make checks-lp``, all pass; 93.75 mW of standard cells at full load (goal 94.2 mW, met)
+
+Builds of releases 1.2 to 1.5 that this release supersedes, with the
+restart and symbol ECOs and the release manifests' comparisons, are rebuilt
+at commit de6784d. Their targets stay in the Makefile but leave ``make
+all``, ``make signoff`` and CI.
+
+Make targets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``make repair-src``
+     - release 1.2's copy of the sources with the repair patches, under
+       ``build/repair/src``; the grade, the derivative and the low-power
+       version copy it in turn
+   * - ``make repair``, ``make handoff-repair``, ``make repair-equivalence``
+     - the repaired top under ``build/repair/`` (``make repair-top-STAGE``
+       for one stage and those before it), its hand-off views, and the
+       equivalence of its routed netlist with the repaired RTL
+   * - ``make signoff-repair``, ``make checks-repair``
+     - the sign-off command and the project's own checks on the repaired top
+   * - ``make ci-function-repair``, ``make ci-early-repair``
+     - the function group on the repaired sources and the early checks on
+       the top's synthesized netlist (part of ``make ci``)
 
 Release 1.5, the low-power version
 ----------------------------------
@@ -613,11 +710,22 @@ Make targets
 Open items
 ----------
 
-- The derivative holds its link inputs by 5.0 ps at FF at sign-off
-  (``up_data[11]``), 2.3 ps less than release 1.2, though its insertion is
-  38 ps lower at SS. The flow's timer reads the worst of those paths 4.7 ps
-  above sign-off, so its floor of 9.5 ps left about 5. It passes, and
-  nothing was done to raise it (runs/derivative-b12.rst).
+- Release 1.6 has not been signed off under the release bars from a clean
+  clone: its verdicts come from sign-off runs with ``--record`` on one build
+  folder (runs/repair.rst).
+- A raced upstream start whose last word reaches the ports more than eight
+  cycles after the admission is dropped alone, so that its local subcarrier
+  adds zero and the rest of its symbol pairs. No testbench run drives so
+  slow a sender, and the pairing's branch for it
+  (rtl/bfn_align_pairing.sv:331 in the repaired sources) is not covered.
+- The AHB slave's pending-transfer flag takes its first value at the first
+  fabric edge with ``ahb_hready`` high. A bus that holds ``hready`` low
+  from power-on through the fabric reset may see one two-cycle ERROR for
+  no transfer.
+- The unit testbenches of ``make unit`` and ``make checks`` read release
+  1.0's RTL and top, for which they were written, so they do not reach the
+  repaired units; ``make checks-repair`` runs the own checks on the
+  repaired top.
 - The derivative's bench lets two expectations follow the words per
   subcarrier. At 16 tiles the held-start lag window equals release 1.2's
   only while no upstream subcarrier is missing from the plan; in the
@@ -642,17 +750,20 @@ Open items
   sitting on a strap that crosses it, which the bump grid's phase decides;
   a chip that places the bumps otherwise must run the ir check again.
 
-- The grade's top holds its link inputs by 0.2 ps at FF at sign-off
-  (``up_data[64]`` into ``u_chain.u_link_rx.data_q[64]``), and by 2.5 ps in
-  the flat timing check, against 7.3 ps in release 1.2. The input budget
-  counts from the reference register's late clock and the capture from an
-  early one, with no common-path credit, so the 5% derate on some 460 ps of
-  insertion at SS and 275 ps at FF falls on these ports whole. Two ECO
-  attempts to buy more hold on routed wires (hold repair under 4 ps, and
-  slower cells where hold is under 5 ps) each took 3 to 9 ps of setup and
-  left this endpoint where it was, because its path (one hold cell, a
-  wire-length buffer and the port buffer, all RVT) has no slower step that
-  keeps its setup. Both were taken back (runs/grade-1200mhz.rst).
+- The grade's top holds its link inputs by 0.9 ps at FF at sign-off in
+  release 1.6 (``up_data[84]`` into ``u_chain.u_link_rx.data_q[84]``,
+  signoff-1200mhz-r2), and by 0.6 ps in the flat timing check, against 0.2
+  ps in release 1.3 and 6.5 ps in the repaired 16-tile top. The input
+  budget counts from the reference register's late clock and the capture
+  from an early one, with no common-path credit, so the 5% derate on some
+  460 ps of insertion at SS and 275 ps at FF falls on these ports whole.
+  In release 1.3 two ECO attempts to buy more hold on routed wires (hold
+  repair under 4 ps, and slower cells where hold is under 5 ps) each took
+  3 to 9 ps of setup and left the worst endpoint where it was, because its
+  path (one hold cell, a wire-length buffer and the port buffer, all RVT)
+  has no slower step that keeps its setup (runs/grade-1200mhz.rst). For the
+  same reason the grade's ECO repairs only hold misses in release 1.6,
+  where the other tops repair to 10 ps.
 
 - Six mutants of the tile survive sign-off, all in the clock-gate wrapper's
   term that opens a gate while reset is asserted, in front of registers that

@@ -455,6 +455,129 @@ the paths, the diagnosis and the fix that followed.
      - 0
      - 0 on 286 of 1,426 windows
      - 3,846.8 um2 of top-level cells, 10.151 mW of own cells
+   * - repair-top-1
+     - 163953d (eco/repair), flow of 7b2745d
+     - rumonge_bfn_repair
+     - whole sign-off run with ``--record`` (signoff-repair-1), SIGNOFF
+       FAIL on slack and crossings (28 passed)
+     - 0 (worst +29.0; sign-off +33.6)
+     - 0
+     - +4.1 (sign-off -0.2 at ``up_data[31]``)
+     - 0
+     - 0 on 286 of 1,426 windows
+     - flat timing in shift: ``scan_en`` hold -64.9 ps into the tiles
+   * - repair-top-2
+     - 163953d, tile views with ``scan_en`` arcs
+     - rumonge_bfn_repair
+     - global route, stopped by the gate
+     - -
+     - -
+     - -
+     - 51 on one gcell edge
+     - not routed
+     - hold buffers at the tiles' ``scan_en`` pins in the spine
+   * - repair-top-3
+     - 163953d, four delay cells at the ``scan_en`` root
+     - rumonge_bfn_repair
+     - final
+     - 0 (worst +31.1)
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - the ECO skipped itself at positive hold
+   * - repair-top-4
+     - 163953d, flow of 624dad9
+     - rumonge_bfn_repair
+     - whole sign-off run with ``--record`` (signoff-repair-2), SIGNOFF
+       PASS (30 passed)
+     - 0 (worst +11.4; sign-off +15.5)
+     - 0
+     - +9.9 (sign-off +6.5)
+     - 0
+     - 0 on 286 of 1,426 windows
+     - 3,867.8 um2 of top-level cells, 31,234 cells
+   * - lpx base, M4 to M7, M7 margin 5
+     - 163953d with eco/lp, flow of 7b2745d with trial settings
+     - rumonge_bfn_lp
+     - routed trial tops judged by sign-off's power and slack checks
+       (repair.rst, Low-power top trials)
+     - 0 (sign-off +22.2 to +29.4)
+     - 0
+     - sign-off +3.4 to +5.9
+     - 0
+     - not run
+     - 9.534 to 10.296 mW of own cells
+   * - grade-top-r1
+     - 163953d, the grade's settings, flow of 7b2745d
+     - rumonge_bfn_1200mhz
+     - final, built before the tile's ``scan_en`` arcs
+     - 0 (worst +10.2)
+     - 0
+     - +1.5
+     - 0
+     - not run
+     - not signed off
+   * - grade-top-r2
+     - 163953d, tile views with ``scan_en`` arcs and the root chain
+     - rumonge_bfn_1200mhz
+     - global route, stopped by the gate of -15 ps
+     - -19.9
+     - -
+     - -
+     - -
+     - not routed
+     - link inputs after the hold cells of the ``scan_en`` change
+   * - grade-top-r3
+     - 163953d, gate of -25 ps (flow of 624dad9)
+     - rumonge_bfn_1200mhz
+     - whole sign-off runs with ``--record``: signoff-1200mhz-r1 FAIL on levels alone (29 passed), signoff-1200mhz-r2 SIGNOFF PASS (30 passed)
+     - 0 (worst +12.0; sign-off +17.9)
+     - 0
+     - +2.9 (sign-off +0.9)
+     - 0
+     - 0 on 286 of 1,426 windows
+     - 3,822.3 um2 of top-level cells
+   * - b12-r1
+     - 163953d with eco/b12, flow of 7b2745d
+     - rumonge_bfn_b12
+     - final, built before the tile's ``scan_en`` arcs
+     - 0 (worst +33.8)
+     - 0
+     - +7.9
+     - 0
+     - not run
+     - not signed off
+   * - b12-r2
+     - 163953d with eco/b12, flow of 624dad9
+     - rumonge_bfn_b12
+     - whole sign-off run with ``--record`` (rumonge_bfn_b12), SIGNOFF PASS (30 passed)
+     - 0 (worst +36.8; sign-off +34.5)
+     - 0
+     - +10.8 (sign-off +9.6)
+     - 0
+     - 0 on a sample of windows
+     - 3,598.6 um2 of top-level cells
+   * - lp-r1
+     - 163953d with eco/lp, M7 wire estimate, flow of 1f4ae2c
+     - rumonge_bfn_lp
+     - final, built before the tile's ``scan_en`` arcs
+     - 0 (worst +26.5)
+     - 0
+     - +5.7
+     - 0
+     - not run
+     - not signed off
+   * - lp-r2
+     - 163953d with eco/lp, flow of 624dad9
+     - rumonge_bfn_lp
+     - whole sign-off run with ``--record`` (rumonge_bfn_lp), SIGNOFF OPEN on the cell-power goal (29 passed)
+     - 0 (worst +15.0; sign-off +28.9)
+     - 0
+     - +10.5 (sign-off +2.4)
+     - 0
+     - 0 on a sample of windows
+     - 3,519.0 um2 of top-level cells, 9.692 mW of own cells
 
 The top's runs 4 to 7 were built from a working tree that held a change to
 the collection unit's hand-over from the alignment buffer before it was
@@ -529,3 +652,13 @@ that the synthesis tool's own clock gates broke, the whole sign-off runs
 group, unit and class before and after, timing by class beside release 1.2,
 the ratios, and what went unchecked. ``low-power-tile.png`` and
 ``low-power-top.png`` draw both routed levels (``make lp-pictures``).
+
+``repair.rst`` records release 1.6, the repair of release 1.2's sources: the
+testbench runs that fail on release 1.2's RTL and pass on the repaired one,
+the layout runs repair-top-1 to repair-top-4 and those of the grade, the
+derivative and the low-power top on the repaired sources, the failures of
+signoff-repair-1 and of the flat timing check that led to the scan enable's
+arcs and root chain and to the ECO's hold aim, the low-power top's trials
+of the wire estimate, and the sign-off runs of every level with
+``--record``. ``repair-top.png`` draws the routed repair-top-4 (``make
+repair-top-final-picture``).
