@@ -113,9 +113,11 @@ include flow/checks.mk
 -include flow/b12_checks.mk
 
 # Release manifests: the checksums of the netlist, GDS, LEF, Liberty and SPEF
-# of releases 1.0 to 1.4, committed under runs/. make manifest-R writes one
-# from the build folder, and make compare-R rebuilds that release's views and
-# fails on any view that differs from the record or is missing.
+# of releases 1.0 to 1.4 and 1.6, committed under runs/. make manifest-R
+# writes one from the build folder, and make compare-R rebuilds that
+# release's views and fails on any view that differs from the record or is
+# missing. Release 1.6 holds every build, so the views of the grade, the
+# derivative and the low-power version carry their folder's name.
 manifest_tile = beam_tile.v=$(1)/final.v beam_tile.gds=$(1)/final.gds beam_tile.lef=$(1)/beam_tile.lef \
     $(foreach corner,ss ff tt,beam_tile_$(corner).lib=$(1)/beam_tile_$(corner).lib beam_tile_$(corner).spef=$(1)/abstract_$(corner).spef)
 manifest_top = rumonge_bfn.v=$(1)/final.v rumonge_bfn.gds=$(1)/final.gds rumonge_bfn.lef=$(1)/rumonge_bfn.lef \
@@ -128,26 +130,33 @@ MANIFEST_VIEWS_1.1 = $(call manifest_tile,$(TILE_DIR)) $(call manifest_top,$(RES
 MANIFEST_VIEWS_1.2 = $(call manifest_tile,$(TILE_DIR)) $(call manifest_top,$(SYMBOL_TOP_DIR))
 MANIFEST_VIEWS_1.3 = $(call manifest_tile,$(GRADE_TILE_DIR)) $(call manifest_top,$(GRADE_TOP_DIR))
 MANIFEST_VIEWS_1.4 = $(call manifest_tile,$(TILE_DIR)) $(call manifest_b12,$(B12_TOP_DIR))
+MANIFEST_VIEWS_1.6 = $(call manifest_tile,$(TILE_DIR)) $(call manifest_top,$(REPAIR_TOP_DIR)) \
+    $(addprefix 1200mhz/,$(call manifest_tile,$(GRADE_TILE_DIR)) $(call manifest_top,$(GRADE_TOP_DIR))) \
+    $(addprefix b12/,$(call manifest_b12,$(B12_TOP_DIR))) \
+    $(addprefix lp/,$(call manifest_tile,$(LP_TILE_DIR)) $(call manifest_top,$(LP_TOP_DIR)))
 MANIFEST_TITLE_1.0 := rumonge_bfn release 1.0, the tile and the top as released
 MANIFEST_TITLE_1.1 := rumonge_bfn release 1.1, the tile as released and the restart ECO
 MANIFEST_TITLE_1.2 := rumonge_bfn release 1.2, the tile as released and the symbol ECO
 MANIFEST_TITLE_1.3 := rumonge_bfn release 1.3, both levels of the 1.2 GHz grade
 MANIFEST_TITLE_1.4 := rumonge_bfn release 1.4, the tile as released and the 12-beam derivative's top
+MANIFEST_TITLE_1.6 := rumonge_bfn release 1.6, the tile, the repaired top, both grade levels, the derivative's top and both low-power levels
 RELEASE_MANIFEST := $(PYTHON) scripts/release_manifest.py
 
-.PHONY: views-1.0 views-1.1 views-1.2 views-1.3 views-1.4 \
-        manifest-1.0 manifest-1.1 manifest-1.2 manifest-1.3 manifest-1.4 \
-        compare-1.0 compare-1.1 compare-1.2 compare-1.3 compare-1.4 \
+.PHONY: views-1.0 views-1.1 views-1.2 views-1.3 views-1.4 views-1.6 \
+        manifest-1.0 manifest-1.1 manifest-1.2 manifest-1.3 manifest-1.4 manifest-1.6 \
+        compare-1.0 compare-1.1 compare-1.2 compare-1.3 compare-1.4 compare-1.6 \
         test-release-manifest
 views-1.0: tile-gds tile-abstract top-gds top-abstract
 views-1.1: tile-gds tile-abstract restart-gds restart-abstract
 views-1.2: tile-gds tile-abstract symbol-gds symbol-abstract
 views-1.3: grade-tile-gds grade-tile-abstract grade-top-gds grade-top-abstract
 views-1.4: tile-gds tile-abstract b12-top-gds b12-top-abstract
-manifest-1.0 manifest-1.1 manifest-1.2 manifest-1.3 manifest-1.4: manifest-%: views-%
+views-1.6: tile-gds tile-abstract repair-top-gds repair-top-abstract grade-tile-gds grade-tile-abstract \
+    grade-top-gds grade-top-abstract b12-top-gds b12-top-abstract lp-tile-gds lp-tile-abstract lp-top-gds lp-top-abstract
+manifest-1.0 manifest-1.1 manifest-1.2 manifest-1.3 manifest-1.4 manifest-1.6: manifest-%: views-%
 	$(RELEASE_MANIFEST) write --release $* --title "$(MANIFEST_TITLE_$*)" --build $(BUILD) \
 	    --out runs/manifest-$*.txt $(MANIFEST_VIEWS_$*)
-compare-1.0 compare-1.1 compare-1.2 compare-1.3 compare-1.4: compare-%: views-%
+compare-1.0 compare-1.1 compare-1.2 compare-1.3 compare-1.4 compare-1.6: compare-%: views-%
 	$(RELEASE_MANIFEST) compare --release $* --build $(BUILD) runs/manifest-$*.txt
 
 # The comparison must fail on a record with one checksum altered, one that
@@ -216,17 +225,14 @@ ci: ci-model unit ci-function ci-tile $(TOP_CI) ci-early ci-1200mhz ci-early-b12
 test-checks: test-check-floorplan test-flow-checks test-timing-classes test-checks-1200mhz \
     test-checks-b12 test-checks-lp $(TOP_TEST_CHECKS)
 
-# Every level from the committed sources: releases 1.0, 1.1 and 1.2, the
-# 1.2 GHz grade of both levels (1.3), the 12-beam derivative (1.4) and the
-# low-power version of both levels (1.5); the views of 1.0 to 1.4 against
-# their manifests; the sign-off command on the tile, on the symbol ECO of
-# 1.2, on both grade levels, on the derivative and on both low-power levels;
-# and the project's own checks on the layouts of 1.2, the grade, the
-# derivative and the low-power version. The sign-off runs go one after another, and the comparisons and
-# own checks run beside them. Every step runs, and make fails if any did.
-# SIGNOFF_FLAGS=--release holds the runs to the release bars. The sign-off
-# command runs on the top of 1.0 and on the restart ECO of 1.1 as signoff-top
-# and signoff-restart.
+# Every level of release 1.6 from the committed sources: the tile, the
+# repaired 16-tile top, both levels of the 1.2 GHz grade, the 12-beam
+# derivative and both low-power levels; the sign-off command on each of
+# them; and the project's own checks on the four tops. The sign-off runs go
+# one after another, and the own checks run beside them. Every step runs, and
+# make fails if any did. SIGNOFF_FLAGS=--release holds the runs to the
+# release bars. The sign-off command runs on the tops of releases 1.0, 1.1
+# and 1.2 as signoff-top, signoff-restart and signoff-symbol.
 SIGNOFF_FLAGS  ?=
 SIGNOFF_RUNS   := signoff-tile signoff-repair signoff-tile-1200mhz signoff-1200mhz signoff-b12 signoff-tile-lp signoff-lp
 SIGNOFF_BESIDE := checks-repair checks-1200mhz checks-b12 checks-lp
