@@ -40,7 +40,9 @@ Credits at link-up (``bfn_link_tx.sv``)
 
 ``tb.patch`` adds the testbench runs that judge these at the ports:
 ``sync_race`` (aligned streams restarting at short symbol lengths and at
-each place where the receiver synchronizes), ``reset_edges`` and
+each place where the receiver synchronizes), ``sync_race_gaps`` (the same
+races with the words of the raced upstream start sent one every four cycles,
+so that it is whole too late to pair and is dropped alone), ``reset_edges`` and
 ``reset_pending`` (AHB transfers addressed at the edges around the end of
 the resets, and under way as both resets assert) and ``credit_linkup``
 (credit pulses that start with the rising online level). They run inside

@@ -34,6 +34,38 @@ diff -ru a/tb/bench_pkg.sv b/tb/bench_pkg.sv
      int expect_up;
      longint start_cycle;
      // cycles between which the first subcarrier was admitted
+@@ -138,6 +139,8 @@
+     // first word at up_* whatever the link state, and the completion of a first subcarrier of another
+     // index than 0 before the restart's first admission
+     longint port_cycle;
++    // last word of the first subcarrier at up_*
++    longint port_end_cycle;
+     longint prestart_cycle;
+     int prestart_epoch;
+     // a start that the receiver may or may not have kept, because it came with the first admission
+@@ -145,6 +148,8 @@
+     // cycles for which the upstream node holds subcarrier late_at back, as a node that lags there
+     int late;
+     int late_at;
++    // idle cycles between the words of the first subcarrier, as from a sender with gaps
++    int spread;
+     // up_sym_index on the words without up_sym, where it is undefined; -1 for a random one
+     int blind_index;
+   } upstream_symbol_t;
+@@ -477,11 +482,13 @@
+     ups[g].start_epoch = -1;
+     ups[g].start_cycle = -1;
+     ups[g].port_cycle = -1;
++    ups[g].port_end_cycle = -1;
+     ups[g].prestart_cycle = -1;
+     ups[g].prestart_epoch = -1;
+     ups[g].start_unsure = 1'b0;
+     ups[g].late = 0;
+     ups[g].late_at = 0;
++    ups[g].spread = 0;
+     ups[g].blind_index = -1;
+     plan_index = (plan_index + 1) % 16;
+     loc_count = g + 1;
 diff -ru a/tb/bench_scoreboard.sv b/tb/bench_scoreboard.sv
 --- a/tb/bench_scoreboard.sv
 +++ b/tb/bench_scoreboard.sv
@@ -48,10 +80,59 @@ diff -ru a/tb/bench_scoreboard.sv b/tb/bench_scoreboard.sv
      end
  
      // Candidates that are not allowed are still worked out, to class the outcome, but their
+diff -ru a/tb/bench_upstream_node.sv b/tb/bench_upstream_node.sv
+--- a/tb/bench_upstream_node.sv
++++ b/tb/bench_upstream_node.sv
+@@ -32,6 +32,8 @@
+   // the first word of one symbol held back for a number of cycles, as from a node that lags there
+   int late_symbol = -1;
+   int late_cycles = 0;
++  // idle cycles still due before the next word of a spread first subcarrier
++  int spread_wait = 0;
+ 
+   // up_sym on a word that does not start a subcarrier
+   int stray_g = -1;
+@@ -233,6 +235,11 @@
+       if (view_up) begin
+         ups[g].late--;
+       end
++    end else if (!raw_mode && g < ups_count && k == 0 && p > 0 && spread_wait > 0) begin
++      late = 1'b1;
++      if (view_up) begin
++        spread_wait--;
++      end
+     end
+     w = '0;
+     w.online = level;
+@@ -262,6 +269,7 @@
+       wg = g;
+       wk = k;
+       wp = p;
++      spread_wait = (k == 0) ? ups[g].spread : 0;
+       credits--;
+       words_sent++;
+       advance();
 diff -ru a/tb/rumonge_bfn_tb.sv b/tb/rumonge_bfn_tb.sv
 --- a/tb/rumonge_bfn_tb.sv
 +++ b/tb/rumonge_bfn_tb.sv
-@@ -3399,6 +3399,566 @@
+@@ -269,11 +269,15 @@
+     end
+   end
+ 
+-  // cycle in which the first word of each planned upstream symbol reached up_*, whatever the link state
++  // cycles in which the first word of each planned upstream symbol, and the last word of its first
++  // subcarrier, reached up_*, whatever the link state
+   always @(posedge core_clk) begin
+     if (up_valid === 1'b1 && up_meta_g >= 0 && up_meta_k == 0 && up_meta_p == 0) begin
+       ups[up_meta_g].port_cycle = cycle;
+     end
++    if (up_valid === 1'b1 && up_meta_g >= 0 && up_meta_k == 0 && up_meta_p == num_pairs - 1) begin
++      ups[up_meta_g].port_end_cycle = cycle;
++    end
+   end
+ 
+   // ---------------------------------------------------------------------------------------------
+@@ -3399,6 +3403,640 @@
      $display("vectors: %0d cases, %0d words compared", cases, u_scoreboard.words);
    endtask
  
@@ -135,6 +216,11 @@ diff -ru a/tb/rumonge_bfn_tb.sv b/tb/rumonge_bfn_tb.sv
 +  localparam int RACE_EARLIEST = -2;
 +  localparam int RACE_LATEST = 0;
 +  int race_hits[RACE_PLACES][RACE_LATEST - RACE_EARLIEST + 1];
++  // raced local starts that added zero alone, counted by place
++  int race_drops[RACE_PLACES];
++
++  // a raced start pairs late only if its last word reaches up_* by this cycle after the admission
++  localparam int RACE_LATE_PAIR_CYCLES = 8;
 +
 +  // The receiver synchronized on the upstream start of symbol raced, or may have. That start reached
 +  // up_* offset cycles after the local start was taken. At 0 or less it came no later than the local
@@ -177,17 +263,30 @@ diff -ru a/tb/rumonge_bfn_tb.sv b/tb/rumonge_bfn_tb.sv
 +    if (offset >= RACE_EARLIEST && offset <= RACE_LATEST) begin
 +      race_hits[place][offset - RACE_EARLIEST]++;
 +    end
++
++    // A local start that alone added zero met a raced upstream start, whatever the offset, which the
++    // order of events within a cycle can shift by one. It counts when that start was too late to pair.
++    if (zero == 1 && u_scoreboard.symbol_first_outcome[raced] == OUT_ZERO) begin
++      if (ups[raced].spread > 0) begin
++        $display("%s: last word of the upstream start at up_* %0d cycles after the local start was admitted at the latest",
++                 what, ups[raced].port_end_cycle - loc[raced].admit_max);
++      end
++      if (ups[raced].spread == 0 || ups[raced].port_end_cycle > loc[raced].admit_max + RACE_LATE_PAIR_CYCLES) begin
++        race_drops[place]++;
++      end
++    end
 +  endfunction
 +
 +  // A core reset with both streams at a slot start. SYMBOL_LEN is under 128, so the receiver keeps
 +  // nothing before the first admission, symbol 0 may add zero, and the upstream start of symbol 1 is
 +  // the first it keeps. With head set, chain-head mode then runs from symbol 3 and ends at symbol 4,
 +  // which may add zero, so that the receiver synchronizes again on the start of symbol 5.
-+  task automatic race_after_core_reset(int length, int lead, int delay, bit head);
++  task automatic race_after_core_reset(int length, int lead, int delay, bit head, int spread = 0);
 +    int restart;
 +    int g;
 +    string what;
-+    what = $sformatf("core reset, SYMBOL_LEN %0d, upstream lead %0d, link delay %0d", length, lead, delay);
++    what = $sformatf("core reset, SYMBOL_LEN %0d, upstream lead %0d, link delay %0d%s", length, lead, delay,
++                     (spread > 0) ? ", upstream start with gaps" : "");
 +    $display("[cycle %0d] sync race: %s", cycle, what);
 +    u_source.hold = 1'b1;
 +    u_upstream.lead = 0;
@@ -201,6 +300,10 @@ diff -ru a/tb/rumonge_bfn_tb.sv b/tb/rumonge_bfn_tb.sv
 +    end
 +    for (int i = restart; i <= g; i++) begin
 +      loc[i].expect_up = 2;
++    end
++    ups[restart + 1].spread = spread;
++    if (head) begin
++      ups[restart + 5].spread = spread;
 +    end
 +
 +    core_reset(40);
@@ -227,7 +330,7 @@ diff -ru a/tb/rumonge_bfn_tb.sv b/tb/rumonge_bfn_tb.sv
 +  // The upstream neighbour restarts in the first symbol of a slot and comes back at the next slot
 +  // start, the first upstream start after the link-up. The upstream node's lead and the link delay are
 +  // those of the part before.
-+  task automatic race_after_link_up(int length, string setting);
++  task automatic race_after_link_up(int length, string setting, int spread = 0);
 +    int first;
 +    int next;
 +    int g;
@@ -240,6 +343,7 @@ diff -ru a/tb/rumonge_bfn_tb.sv b/tb/rumonge_bfn_tb.sv
 +    for (int i = first; i <= g; i++) begin
 +      loc[i].expect_up = 2;
 +    end
++    ups[next].spread = spread;
 +    wait_source_at(first, 5);
 +    $display("[cycle %0d] %s: upstream neighbour reset", cycle, what);
 +    u_upstream.online_request = 1'b0;
@@ -325,6 +429,57 @@ diff -ru a/tb/rumonge_bfn_tb.sv b/tb/rumonge_bfn_tb.sv
 +    end
 +    if (missing_hits != 0) begin
 +      fail($sformatf("bench: the sweep missed %0d offsets from %0d to %0d", missing_hits, RACE_EARLIEST, RACE_LATEST));
++    end
++  endtask
++
++  // ---------------------------------------------------------------------------------------------
++  // synchronization races with an upstream sender that has gaps
++
++  // The sweep of sync_race once more, with the upstream node sending the words of the raced start's
++  // first subcarrier one every four cycles. Its last word then reaches up_* about 28 cycles after its
++  // first, too late to be paired late with the local start, so a raced start is dropped alone and the
++  // local start adds zero. The rest of that symbol and the next ones must still pair.
++  localparam int RACE_SPREAD = 3;
++
++  task automatic run_sync_race_gaps();
++    int leads[6] = '{1, 1, 1, 1, 0, 0};
++    int delays[6] = '{8, 9, 10, 11, 1, 2};
++    int missing_drops;
++    watchdog_cycles = cycle + 200000;
++    for (int place = 0; place < RACE_PLACES; place++) begin
++      race_drops[place] = 0;
++    end
++
++    // node up with the source at one subcarrier in ten cycles
++    if (brought_up) begin
++      reset_both();
++    end
++    reset_models(1, 1);
++    u_source.subcarrier_idle = 2;
++    bring_up();
++    if (!weights_known(0, 0)) begin
++      write_weights(0, 0, STYLE_RANDOM);
++    end
++    set_ctrl(1'b0, 1'b1, 1'b0);
++    wait_links(1'b1);
++
++    foreach (leads[i]) begin
++      race_after_core_reset(40, leads[i], delays[i], 1'b1, RACE_SPREAD);
++      race_after_link_up(40, $sformatf("upstream lead %0d, link delay %0d, upstream start with gaps", leads[i],
++                                       delays[i]), RACE_SPREAD);
++    end
++
++    // each place dropped a raced start at least once
++    missing_drops = 0;
++    for (int place = 0; place < RACE_PLACES; place++) begin
++      $display("sync race with gaps: %0d raced starts dropped alone after %s", race_drops[place],
++               RACE_PLACE_NAMES[place]);
++      if (race_drops[place] == 0) begin
++        missing_drops++;
++      end
++    end
++    if (missing_drops != 0) begin
++      fail($sformatf("bench: the sweep dropped no raced start at %0d of the %0d places", missing_drops, RACE_PLACES));
 +    end
 +  endtask
 +
@@ -618,11 +773,12 @@ diff -ru a/tb/rumonge_bfn_tb.sv b/tb/rumonge_bfn_tb.sv
    // A run may list several parts (+test=registers,symbol_len), which follow one another on the
    // running node.
    initial begin
-@@ -3434,6 +3994,10 @@
+@@ -3434,6 +4072,11 @@
        "vectors": run_vectors();
        "symbol_len": run_symbol_len();
        "lost_marker": run_lost_marker();
 +      "sync_race": run_sync_race();
++      "sync_race_gaps": run_sync_race_gaps();
 +      "reset_edges": run_reset_edges();
 +      "reset_pending": run_reset_pending();
 +      "credit_linkup": run_credit_linkup();
