@@ -17,6 +17,7 @@ B12_UNLISTED = $(filter-out $(B12_PATCHES),$(wildcard eco/b12/*.patch))
 # the 12-tile cases come in the tests patch.
 b12-src: repair-src
 	@test -z "$(B12_UNLISTED)" || { echo "b12-src: $(B12_UNLISTED) not in B12_PATCHES"; exit 1; }
+	@for patch in $(B12_PATCHES); do test -s $$patch || { echo "b12-src: $$patch is empty"; exit 1; }; done
 	@$(STAGE) -d $(B12_DIR) -n src -i "$(RESTART_FROZEN) $(RESTART_PATCHES) $(SYMBOL_PATCHES) $(REPAIR_PATCHES) $(B12_PATCHES) $(B12_DESIGN)" -o "$(B12_SRC)/cases.ok" -- \
 	    sh -c 'rm -rf $(B12_SRC) && mkdir -p $(B12_SRC)/tests && \
 	        cp -r $(REPAIR_SRC)/rtl $(REPAIR_SRC)/model $(REPAIR_SRC)/sim $(REPAIR_SRC)/tb $(REPAIR_SRC)/design.json $(B12_SRC)/ && \

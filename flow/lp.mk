@@ -18,6 +18,7 @@ LP_UNLISTED = $(filter-out $(LP_PATCHES),$(wildcard eco/lp/*.patch))
 .PHONY: lp-src
 lp-src: repair-src
 	@test -z "$(LP_UNLISTED)" || { echo "lp-src: $(LP_UNLISTED) not in LP_PATCHES"; exit 1; }
+	@for patch in $(LP_PATCHES); do test -s $$patch || { echo "lp-src: $$patch is empty"; exit 1; }; done
 	@$(STAGE) -d $(LP_BUILD) -n src -i "$(RESTART_FROZEN) $(RESTART_PATCHES) $(SYMBOL_PATCHES) $(REPAIR_PATCHES) $(LP_PATCHES)" \
 	    -o "$(LP_SRC)/rtl/beam_tile.sv" -- \
 	    sh -c 'rm -rf $(LP_SRC) && mkdir -p $(LP_SRC) && \

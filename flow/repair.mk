@@ -20,6 +20,7 @@ REPAIR_UNLISTED = $(filter-out $(REPAIR_PATCHES),$(wildcard eco/repair/*.patch))
 repair-src: symbol-src
 	@test -z "$(REPAIR_UNLISTED)" || { echo "repair-src: $(REPAIR_UNLISTED) not in REPAIR_PATCHES"; exit 1; }
 	@test -n "$(filter %/rtl.patch,$(REPAIR_PATCHES))" || { echo "repair-src: no rtl.patch in eco/repair"; exit 1; }
+	@for patch in $(REPAIR_PATCHES); do test -s $$patch || { echo "repair-src: $$patch is empty"; exit 1; }; done
 	@$(STAGE) -d $(REPAIR_DIR) -n src -i "$(RESTART_FROZEN) $(RESTART_PATCHES) $(SYMBOL_PATCHES) $(REPAIR_PATCHES)" -o "$(REPAIR_SRC)/cases.ok" -- \
 	    sh -c 'rm -rf $(REPAIR_SRC) && mkdir -p $(REPAIR_SRC)/tests && \
 	        cp -r $(SYMBOL_SRC)/rtl $(SYMBOL_SRC)/model $(SYMBOL_SRC)/sim $(SYMBOL_SRC)/tb $(SYMBOL_SRC)/design.json $(REPAIR_SRC)/ && \

@@ -14,6 +14,7 @@ RESTART_FROZEN  := rtl model sim tb tests/test_model.py tests/cases design.json
 # regenerates the fixed cases, which must equal the committed ones, because
 # the testbench reads those.
 restart-src:
+	@for patch in $(RESTART_PATCHES); do test -s $$patch || { echo "restart-src: $$patch is empty"; exit 1; }; done
 	@$(STAGE) -d $(RESTART_DIR) -n src -i "$(RESTART_FROZEN) $(RESTART_PATCHES) $(RESTART_DESIGN)" -o "$(RESTART_SRC)/cases.ok" -- \
 	    sh -c 'rm -rf $(RESTART_SRC) && mkdir -p $(RESTART_SRC)/tests && \
 	        cp -r rtl model sim tb design.json $(RESTART_SRC)/ && cp tests/test_model.py $(RESTART_SRC)/tests/ && \

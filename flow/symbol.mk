@@ -15,6 +15,7 @@ SYMBOL_DESIGN  := eco/symbol/design.json
 # that a case that the model changes comes in the tests patch.
 symbol-src: restart-src
 	@test -n "$(filter %/rtl.patch,$(SYMBOL_PATCHES))" || { echo "symbol-src: no rtl.patch in $(SYMBOL_PATCHES) eco/symbol"; exit 1; }
+	@for patch in $(SYMBOL_PATCHES); do test -s $$patch || { echo "symbol-src: $$patch is empty"; exit 1; }; done
 	@$(STAGE) -d $(SYMBOL_DIR) -n src -i "$(RESTART_FROZEN) $(RESTART_PATCHES) $(SYMBOL_PATCHES) $(SYMBOL_DESIGN)" -o "$(SYMBOL_SRC)/cases.ok" -- \
 	    sh -c 'rm -rf $(SYMBOL_SRC) && mkdir -p $(SYMBOL_SRC)/tests && \
 	        cp -r $(RESTART_SRC)/rtl $(RESTART_SRC)/model $(RESTART_SRC)/sim $(RESTART_SRC)/tb $(RESTART_SRC)/design.json $(SYMBOL_SRC)/ && \
