@@ -76,7 +76,7 @@
       "+test=gaps +period_ns=0.833",
       "+test=skew +period_ns=0.833",
       "+test=slip,lost_marker +period_ns=0.833",
-      "+test=core_reset,sync_race +period_ns=0.833",
+      "+test=core_reset,sync_race,sync_race_gaps +period_ns=0.833",
       "+test=fabric_reset +period_ns=0.833",
       "+test=neighbour_reset,credit_linkup +period_ns=0.833",
       "+test=reset_edges,reset_pending,head_saturate +period_ns=0.833",

@@ -76,7 +76,7 @@
       "+test=gaps",
       "+test=skew",
       "+test=slip,lost_marker",
-      "+test=core_reset,sync_race",
+      "+test=core_reset,sync_race,sync_race_gaps",
       "+test=fabric_reset",
       "+test=neighbour_reset,credit_linkup",
       "+test=reset_edges,reset_pending,head_saturate",

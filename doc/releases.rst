@@ -713,11 +713,9 @@ Open items
 - Release 1.6 has not been signed off under the release bars from a clean
   clone: its verdicts come from sign-off runs with ``--record`` on one build
   folder (runs/repair.rst).
-- A raced upstream start whose last word reaches the ports more than eight
-  cycles after the admission is dropped alone, so that its local subcarrier
-  adds zero and the rest of its symbol pairs. No testbench run drives so
-  slow a sender, and the pairing's branch for it
-  (rtl/bfn_align_pairing.sv:331 in the repaired sources) is not covered.
+- The sequencer's branch for a read pointer of 3
+  (rtl/bfn_sequencer.sv:497 in the repaired sources) is not covered, since
+  the pointer never takes that value. It is not excluded.
 - The AHB slave's pending-transfer flag takes its first value at the first
   fabric edge with ``ahb_hready`` high. A bus that holds ``hready`` low
   from power-on through the fabric reset may see one two-cycle ERROR for

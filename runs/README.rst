@@ -654,7 +654,9 @@ the ratios, and what went unchecked. ``low-power-tile.png`` and
 ``low-power-top.png`` draw both routed levels (``make lp-pictures``).
 
 ``repair.rst`` records release 1.6, the repair of release 1.2's sources: the
-testbench runs that fail on release 1.2's RTL and pass on the repaired one,
+testbench runs that fail on release 1.2's RTL and pass on the repaired one
+(with the bench, coverage and mutant runs of ``sync_race_gaps`` on each
+top's design file, gaps-rumonge_bfn_repair and the like),
 the layout runs repair-top-1 to repair-top-4 and those of the grade, the
 derivative and the low-power top on the repaired sources, the failures of
 signoff-repair-1 and of the flat timing check that led to the scan enable's

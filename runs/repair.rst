@@ -45,15 +45,60 @@ design,bench``), and on the repaired sources with
      - ``0 downstream words within 600 cycles of a subcarrier on offer, on a
        link-up of 8 credits``
      - pass, 8 words 28 cycles after the offer
+   * - ``sync_race_gaps``
+     - 6 error lines, five symbols that added zero on all 40 subcarriers
+       and ``the sweep dropped no raced start at 3 of the 3 places``
+     - pass, 2, 3 and 3 raced starts dropped alone after a core reset, at
+       the end of chain-head mode and after a link-up, and every other
+       subcarrier paired
 
 With the repair, ``--only design,bench`` gave 14 of 14 and 16 of 16 items,
 and ``--only coverage`` 100% of 1,031 lines and 99.4% of 335 branches. The
 grade's, the derivative's and the low-power version's design files ran the
-same runs in scratch configurations (7 of 7 items each). One new branch of
-the pairing (``bfn_align_pairing.sv`` line 331, the else of the late-pair
-wait) is not reached, and no run was written for it. A raced start whose
-last word reaches the ports more than eight cycles after the admission is
-dropped alone; no run drives a sender that slow.
+same runs in scratch configurations (7 of 7 items each).
+
+That coverage left the pairing's branch for a raced start that is not whole
+by the tenth cycle after the admission (``bfn_align_pairing.sv`` line 331,
+the else of the late-pair wait) unreached, so ``sync_race_gaps`` was added
+to the bench patch. It repeats the sweep of ``sync_race`` with the raced
+start's words sent one every four cycles, so its last word reaches the
+ports 25 or 26 cycles after the admission and the start is dropped alone.
+The run must see at least one such drop at each place where the receiver
+synchronizes. A scratch pairing whose raced start never times out passed
+``sync_race`` and failed this run on 8 credits per raced start that never
+came back. With it, ``signoff run --only design,bench,coverage,mutants`` on
+each top's design file gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 30 30
+
+   * - design file
+     - bench
+     - coverage
+     - mutants
+   * - ``rumonge_bfn_repair``
+     - 16 of 16
+     - 100% of 1,031 lines, 334 of 335 branches
+     - 30 of 30, control 20 of 20
+   * - ``rumonge_bfn_1200mhz``
+     - 16 of 16
+     - 100% of 1,031 lines, 334 of 335 branches
+     - 30 of 30, control 20 of 20
+   * - ``rumonge_bfn_b12``
+     - 16 of 16
+     - 100% of 1,031 lines, 334 of 335 branches
+     - 30 of 30, control 20 of 20
+   * - ``rumonge_bfn_lp``
+     - 16 of 16
+     - 100% of 1,031 lines, 334 of 335 branches
+     - 30 of 30, control 20 of 20
+
+The one branch left is ``bfn_sequencer.sv`` line 497, the pointer value 3,
+which the sequencer's read pointer never takes: it leaves reset at 0 and
+steps 0, 1, 2, 0. The branch stays uncovered and is not excluded. These
+runs came after the sign-off runs below and the release run, which ran the
+bench without ``sync_race_gaps``.
 
 Layout runs
 -----------
