@@ -14,15 +14,20 @@ LP_LIMITS     := signoff/rumonge_bfn_lp.limits.toml
 LP_FLAT_SDC_DIR := $(LP_CHECKS_DIR)/constraints
 LP_FLAT_SDC = $(foreach mode,func shift,$(LP_FLAT_SDC_DIR)/rumonge_bfn_lp.$(mode).sdc)
 
-LP_CHECK_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) GRADE=lp \
+# The checks' make takes the version's own RTL and synthesis settings from
+# LP_MAKE. A check or hand-off target that reaches a stage of either level
+# with other settings would build that level again without the power patch
+# or the price on power.
+LP_CHECK_MAKE = $(LP_MAKE) \
     CHECKS_DIR=$(LP_CHECKS_DIR) CHECK_TOP_DIR=$(LP_TOP_DIR) CHECK_DESIGN=$(LP_DESIGN) \
     CHECK_BENCH_DIR=$(LP_SRC)/tb CHECK_LIMITS=$(LP_LIMITS) \
     FLAT_SDC_func=$(word 1,$(LP_FLAT_SDC)) FLAT_SDC_shift=$(word 2,$(LP_FLAT_SDC))
 
-LP_OWN_CHECKS := check-floorplan-tile-lp check-floorplan-top-lp check-lef-tile-lp check-lef-top-lp
+LP_OWN_CHECKS := check-floorplan-tile-lp check-floorplan-top-lp check-lef-tile-lp check-lef-top-lp check-load-gate-lp
 
 .PHONY: checks-lp check-floorplan-tile-lp check-floorplan-top-lp check-lef-tile-lp check-lef-top-lp \
-        check-flat-timing-lp test-checks-lp test-check-floorplan-lp test-power-breakdown lp-analysis lp-analysis-1.2
+        check-flat-timing-lp test-checks-lp test-check-floorplan-lp test-power-breakdown lp-analysis lp-analysis-1.2 \
+        check-load-gate-lp test-check-load-gate-lp
 
 checks-lp:
 	@$(MAKE) --no-print-directory check-cells-lp
@@ -60,10 +65,25 @@ check-lef-tile-lp:
 check-lef-top-lp:
 	$(COMPARE_LEF) --level rumonge_bfn $(REPAIR_TOP_DIR)/rumonge_bfn.lef $(LP_TOP_DIR)/rumonge_bfn.lef
 
+# The routed tile must hold the weight load register's gate of eco/lp, the
+# one cell that only the version's RTL gives.
+LOAD_GATE_NETLIST ?= $(LP_TILE_DIR)/final.v
+check-load-gate-lp:
+	@test -s $(LOAD_GATE_NETLIST) || { echo "CHECK load_gate_lp FAIL no netlist $(LOAD_GATE_NETLIST)"; exit 1; }
+	@gates=$$(grep -c 'u_load_gate\.' $(LOAD_GATE_NETLIST)); \
+	if [ "$$gates" -ge 1 ]; then echo "CHECK load_gate_lp PASS $(LOAD_GATE_NETLIST) holds the weight load gate"; \
+	else echo "CHECK load_gate_lp FAIL $(LOAD_GATE_NETLIST) has no weight load gate (u_load_gate), so it was built without eco/lp"; exit 1; fi
+
 # The tile's floorplan check must fail on an outline other than release
 # 1.2's, and on a floor over the utilization that the version's cells give.
 LP_FLOORPLAN_TEST := $(LP_CHECKS_DIR)/tests/floorplan
-test-checks-lp: test-check-floorplan-lp test-power-breakdown
+test-checks-lp: test-check-floorplan-lp test-power-breakdown test-check-load-gate-lp
+LOAD_GATE_TEST := $(LP_CHECKS_DIR)/tests/load_gate
+test-check-load-gate-lp:
+	@rm -rf $(LOAD_GATE_TEST) && mkdir -p $(LOAD_GATE_TEST)
+	grep -v 'u_load_gate\.' $(LP_TILE_DIR)/final.v >$(LOAD_GATE_TEST)/no_gate.v
+	$(EXPECT_FAIL) load_gate_lp $(LOAD_GATE_TEST)/no_gate.log -- \
+	    $(MAKE) --no-print-directory check-load-gate-lp LOAD_GATE_NETLIST=$(LOAD_GATE_TEST)/no_gate.v
 test-check-floorplan-lp:
 	@rm -rf $(LP_FLOORPLAN_TEST) && mkdir -p $(LP_FLOORPLAN_TEST)/outline $(LP_FLOORPLAN_TEST)/floor
 	@sed 's/^set fixed_outline {62.802 41.850}$$/set fixed_outline {62.802 42.120}/' $(call level_settings,tile) \
