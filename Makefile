@@ -228,14 +228,15 @@ test-checks: test-check-floorplan test-flow-checks test-timing-classes test-chec
 # Every level of release 1.6 from the committed sources: the tile, the
 # repaired 16-tile top, both levels of the 1.2 GHz grade, the 12-beam
 # derivative and both low-power levels; the sign-off command on each of
-# them; and the project's own checks on the four tops. The sign-off runs go
-# one after another, and the own checks run beside them. Every step runs, and
+# them; the project's own checks on the four tops; and the release's views
+# against runs/manifest-1.6.txt. The sign-off runs go one after another, and
+# the own checks and the comparison run beside them. Every step runs, and
 # make fails if any did. SIGNOFF_FLAGS=--release holds the runs to the
 # release bars. The sign-off command runs on the tops of releases 1.0, 1.1
 # and 1.2 as signoff-top, signoff-restart and signoff-symbol.
 SIGNOFF_FLAGS  ?=
 SIGNOFF_RUNS   := signoff-tile signoff-repair signoff-tile-1200mhz signoff-1200mhz signoff-b12 signoff-tile-lp signoff-lp
-SIGNOFF_BESIDE := checks-repair checks-1200mhz checks-b12 checks-lp
+SIGNOFF_BESIDE := checks-repair checks-1200mhz checks-b12 checks-lp compare-1.6
 SIGNOFF_STEPS  := $(SIGNOFF_RUNS) $(SIGNOFF_BESIDE)
 .PHONY: signoff signoff-runs signoff-beside signoff-tile signoff-top signoff-restart signoff-symbol
 signoff: all

@@ -77,6 +77,13 @@ trials).
      - +28.9, +2.4 ps
      - ``make checks-lp``, all pass; 93.75 mW of standard cells at full load (goal 94.2 mW, met)
 
+The verdicts above come from whole sign-off runs with ``--record``. Under
+the release bars from a clean clone (runs/release-1.6.rst) every level gave
+the same figures, the first six with SIGNOFF PASS and ``rumonge_bfn_lp``
+with SIGNOFF FAIL on its power goal alone, since the release bars fail a
+goal that is listed as open. Release 1.6's 55 views are recorded in
+runs/manifest-1.6.txt.
+
 Builds of releases 1.2 to 1.5 that this release supersedes, with the
 restart and symbol ECOs and the release manifests' comparisons, are rebuilt
 at commit de6784d. Their targets stay in the Makefile but leave ``make
@@ -193,7 +200,8 @@ Make targets
    * - ``make signoff-tile-lp``, ``make signoff-lp``
      - the sign-off command on both levels
    * - ``make checks-lp``, ``make test-checks-lp``
-     - the project's own checks on both routed levels, and their bad inputs
+     - the project's own checks on both routed levels, with the weight load
+       gate in the tile's netlist, and their bad inputs
    * - ``make lp-analysis-1.2``, ``make lp-analysis``
      - power by unit and cell class of release 1.2's and the version's
        routed levels, on the power check's workload window
@@ -710,9 +718,12 @@ Make targets
 Open items
 ----------
 
-- Release 1.6 has not been signed off under the release bars from a clean
-  clone: its verdicts come from sign-off runs with ``--record`` on one build
-  folder (runs/repair.rst).
+- ``make signoff`` of release 1.6 under the release bars has not run from
+  start to end on one commit. The tile, the repaired top, both grade levels
+  and the derivative passed in a clean clone of 834bba8, and the low-power
+  levels' runs were made again in that build folder at fa3aaea, after the
+  hand-off target had built them without the version's settings
+  (runs/release-1.6.rst).
 - The sequencer's branch for a read pointer of 3
   (rtl/bfn_sequencer.sv:497 in the repaired sources) is not covered, since
   the pointer never takes that value. It is not excluded.

@@ -664,3 +664,10 @@ arcs and root chain and to the ECO's hold aim, the low-power top's trials
 of the wire estimate, and the sign-off runs of every level with
 ``--record``. ``repair-top.png`` draws the routed repair-top-4 (``make
 repair-top-final-picture``).
+
+``release-1.6.rst`` records ``make signoff`` of release 1.6 from a clean
+clone of 834bba8: the release verdicts of the tile, the repaired top, both
+grade levels and the derivative, the hand-off fault that built the
+low-power levels again without their settings, the low-power runs made
+again at fa3aaea, and the own checks. ``manifest-1.6.txt`` is release 1.6's
+manifest (``make manifest-1.6``), written from that build folder.
