@@ -107,7 +107,9 @@ derivative (idle 7.0%, partial load 28.3%, flat port paths +37.3 ps and
 ``make manifest-1.6`` then wrote runs/manifest-1.6.txt from this build
 folder (55 views of every level, the low-power ones after the second
 build), and ``make compare-1.6`` found all 55 equal (``CHECK manifest_1.6
-PASS 55 views equal runs/manifest-1.6.txt``).
+PASS 55 views equal runs/manifest-1.6.txt``). ``make compare-1.6
+THREADS=8`` in a second, empty build folder at f4b2cc4 rebuilt every level
+and found the same 55 views equal.
 
 Not run here: ``make test-checks`` and ``make test-project-checks`` other
 than ``make test-check-load-gate-lp``; the sign-off command on releases 1.0,
