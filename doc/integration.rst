@@ -1173,8 +1173,9 @@ The README's Open items list what this release leaves open. In short:
   link cannot tell them apart, so software must read PARAM on every node.
 - The derivative's spare cells have not been used in a metal-only change,
   and the floorplan check fails on a cluster that has been used.
-- The low-power top draws 10.15 mW of its own cells at sign-off against a
-  goal of 9.4 mW, and its sign-off fails on that goal alone.
+- The low-power top draws 9.692 mW of its own cells at sign-off against a
+  goal of 9.4 mW, and its sign-off fails on that goal alone (releases
+  document, Release 1.6).
 
 Three more limits come from the kit. The SRAMs are abstract macros without
 a layout, so the top's GDS holds them as empty cells, which the chip must

@@ -326,7 +326,8 @@ slot start). Software should therefore clear it one symbol after the first
 slot start that follows the link-up. Discards in the background (before
 synchronization, in chain-head mode, inside a skipped symbol and before the
 first admission) never set it, and neither do the discards of stale heads
-that decide the restart's slot start.
+that decide the restart's slot start, or of a raced upstream start that is
+discarded alone (Requests that meet).
 
 Before the first admission after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
