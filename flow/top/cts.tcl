@@ -38,7 +38,8 @@ for {set index 0} {$index < $scan_enable_delay_count} {incr index} {
 estimate_parasitics -placement
 
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    {*}[flow_setting repair_timing_args] {*}[flow_options repair_timing]
 detailed_placement
 check_placement -verbose
 

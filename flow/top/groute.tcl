@@ -21,7 +21,8 @@ flow_report_timing
 # which setup repair then could not take back. Limits on the routed wires
 # are the ECO's.
 global_route -start_incremental
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    {*}[flow_setting repair_timing_args] {*}[flow_options repair_timing]
 if {[info exists link_steps_at_groute] && $link_steps_at_groute} {
     source flow/top/link_steps.tcl
     set link_ports [get_ports -filter "direction == input" {up_* dn_credit dn_rx_online}]

@@ -18,7 +18,7 @@ detailed_placement
 # the placed timing tells anything about the logic. Logic cones stay as
 # synthesized, so that the netlist still pairs with the RTL register by register.
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap {*}[flow_setting repair_timing_args]
 detailed_placement
 check_placement -verbose
 
