@@ -1173,7 +1173,7 @@ The README's Open items list what this release leaves open. In short:
   link cannot tell them apart, so software must read PARAM on every node.
 - The derivative's spare cells have not been used in a metal-only change,
   and the floorplan check fails on a cluster that has been used.
-- The low-power top draws 9.692 mW of its own cells at sign-off against a
+- The low-power top draws 9.425 mW of its own cells at sign-off against a
   goal of 9.4 mW, and its sign-off fails on that goal alone (releases
   document, Release 1.6).
 

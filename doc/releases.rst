@@ -38,7 +38,9 @@ every top shares: the ECO repairs hold on the routed wires to 10 ps when the
 worst endpoint is under 9.5 ps (the grade keeps repairing only misses, as
 its link inputs have no setup to give), and the low-power top estimates
 long signal wires with M7's figures (runs/repair.rst, Low-power top
-trials).
+trials). From f94f650 the low-power top's timing repair also keeps each
+cell's threshold voltage and, behind the clock tree and on global routes,
+changes only the cells of failing paths (runs/low-power-repair-steps.rst).
 
 .. list-table::
    :header-rows: 1
@@ -73,16 +75,18 @@ trials).
      - +31.2, +11.7 ps
      - with the top's
    * - ``rumonge_bfn_lp``
-     - SIGNOFF OPEN, 29 passed, open on its goal of 9.4 mW of its own cells alone (9.692 mW; 1.5: 10.151 mW)
-     - +28.9, +2.4 ps
-     - ``make checks-lp``, all pass; 93.75 mW of standard cells at full load (goal 94.2 mW, met)
+     - SIGNOFF OPEN, 29 passed (lp-r3, f94f650), open on its goal of 9.4 mW of its own cells alone (9.425 mW; lp-r2: 9.692 mW; 1.5: 10.151 mW)
+     - +35.2, +3.3 ps (lp-r2: +28.9, +2.4)
+     - ``make checks-lp``, all pass; 93.41 mW of standard cells at full load (goal 94.2 mW, met)
 
 The verdicts above come from whole sign-off runs with ``--record``. Under
 the release bars from a clean clone (runs/release-1.6.rst) every level gave
 the same figures, the first six with SIGNOFF PASS and ``rumonge_bfn_lp``
 with SIGNOFF FAIL on its power goal alone, since the release bars fail a
-goal that is listed as open. Release 1.6's 55 views are recorded in
-runs/manifest-1.6.txt.
+goal that is listed as open. That clean clone built lp-r2; lp-r3, the
+low-power top of f94f650, has run the whole sign-off command with
+``--record`` only. Release 1.6's 55 views are recorded in
+runs/manifest-1.6.txt, the low-power top's six changed views as lp-r3's.
 
 Builds of releases 1.2 to 1.5 that this release supersedes, with the
 restart and symbol ECOs and the release manifests' comparisons, are rebuilt
@@ -723,7 +727,16 @@ Open items
   and the derivative passed in a clean clone of 834bba8, and the low-power
   levels' runs were made again in that build folder at fa3aaea, after the
   hand-off target had built them without the version's settings
-  (runs/release-1.6.rst).
+  (runs/release-1.6.rst). The low-power top was then built again at
+  f94f650 (lp-r3), and only its whole run with ``--record`` has read it.
+- The low-power top misses its goal of at most 9.4 mW of its own cells:
+  9.425 mW at sign-off (lp-r3), after 10.151 mW in its first build and
+  9.692 mW in lp-r2. The flops (2.97 mW) and the clock tree (2.26 mW) are
+  set by the function and the floorplan, and of the measures tried on the
+  flow only the repairs' own changes moved the figure by more than the
+  spread of one layout against the next (runs/low-power-repair-steps.rst).
+  The goal is a pending row, so the top's sign-off ends OPEN with
+  ``--record`` and FAIL under the release bars.
 - The sequencer's branch for a read pointer of 3
   (rtl/bfn_sequencer.sv:497 in the repaired sources) is not covered, since
   the pointer never takes that value. It is not excluded.

@@ -578,6 +578,26 @@ the paths, the diagnosis and the fix that followed.
      - 0
      - 0 on a sample of windows
      - 3,519.0 um2 of top-level cells, 9.692 mW of own cells
+   * - lpx-A, lpx-B, lpx-C (20 trials)
+     - 163953d with eco/lp, flow of 4dee6ca with trial settings
+     - rumonge_bfn_lp
+     - final and sign-off's power check, or global route where stopped
+     - from -42.1 to 0 (worst up to +39.7)
+     - 0
+     - +9.3 to +11.8
+     - 0, or 1 gcell edge in two trials
+     - not run
+     - 9.425 to 9.868 mW of own cells (low-power-repair-steps.rst)
+   * - lp-r3
+     - 163953d with eco/lp, flow of f94f650
+     - rumonge_bfn_lp
+     - whole sign-off run with ``--record`` (rumonge_bfn_lp), SIGNOFF OPEN on the cell-power goal (29 passed)
+     - 0 (worst +25.3; sign-off +35.2)
+     - 0
+     - +10.3 (sign-off +3.3)
+     - 0
+     - 0 on a sample of windows
+     - 3,368.8 um2 of top-level cells, 9.425 mW of own cells
 
 The top's runs 4 to 7 were built from a working tree that held a change to
 the collection unit's hand-over from the alignment buffer before it was
@@ -670,4 +690,11 @@ clone of 834bba8: the release verdicts of the tile, the repaired top, both
 grade levels and the derivative, the hand-off fault that built the
 low-power levels again without their settings, the low-power runs made
 again at fa3aaea, and the own checks. ``manifest-1.6.txt`` is release 1.6's
-manifest (``make manifest-1.6``), written from that build folder.
+manifest (``make manifest-1.6``), written from that build folder, with the
+low-power top's six views written again from lp-r3 at f94f650.
+
+``low-power-repair-steps.rst`` records the low-power top's trials against
+its power goal on the repaired sources (lpx-A to lpx-C), the finding that
+timing repair behind the clock tree sized thousands of cells for a few
+failing ends, the build lp-r3 that changes only failing paths there, and
+its whole sign-off run. ``low-power-top.png`` draws lp-r3 since then.

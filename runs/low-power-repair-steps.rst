@@ -10,8 +10,8 @@ Method
 ------
 
 Each trial was the committed low-power top with one change, built from its
-placement stage on in a work tree of its own (``build/lpx-NAME``, four
-threads), and judged by the sign-off command's power check alone
+placement stage on in a work tree of its own (lpx-A, lpx-B and lpx-C, each
+with a build folder of its own, four threads), and judged by the sign-off command's power check alone
 (``signoff run signoff/rumonge_bfn_lp.toml --only power``) on that folder.
 The same check on the unchanged build gave 9.6923 mW, the figure of the
 whole lp-r2 run to the last digit, so the trials read the goal's own
@@ -181,3 +181,61 @@ lp-r3
 in the tools folder. ``make lp-top-final THREADS=8`` built the top byte for
 byte as trial v2. Every other level runs the same commands as before, and
 ``make compare-1.6`` found their views equal to release 1.6's manifest.
+
+``make signoff-tile-lp THREADS=8`` gave the unchanged tile SIGNOFF PASS (28
+passed, 3.119 mW) in the same build folder, for the top's levels check.
+``make signoff-lp THREADS=8 SIGNOFF_FLAGS=--record`` then ran the whole
+sign-off command on lp-r3 and wrote its row in runs/signoff.csv. Its first
+run failed only the rebuilt check, since that build folder lacked the
+bump model (``make lp-top-bumps``, equal to the committed one); the run
+again after it gave::
+
+    PASS  equiv        6 of 6 items passed, 90 s
+    PASS  slack        39 of 39 items passed, 135 s
+    PASS  bench        16 of 16 items passed, 224 s
+    PASS  clocks       16 of 16 items passed, 261 s
+    PASS  power        4 of 4 items passed, 312 s
+    PASS  ir           2 of 2 items passed, 618 s
+    PASS  mutants      2 of 2 items passed, 1052 s
+    PASS  drc          3 of 3 items passed, 1401 s
+            note: the deck ran on 286 of the die's 1426 windows; --seed draws others
+    OPEN  goals        3 of 4 items passed, 0 s
+            fail cell_power_mw: 9.4247 (at most 9.4) [open: the top's own cells draw 9.42 mW ...]
+    SIGNOFF OPEN rumonge_bfn_lp (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - lp-r2
+     - lp-r3
+   * - own cells (``cell_power_mw``)
+     - 9.692 mW
+     - 9.425 mW
+   * - clock, flops, other
+     - 2.234, 2.972, 4.486 mW
+     - 2.261, 2.969, 4.194 mW
+   * - setup at SS, hold at FF
+     - +28.9, +2.4 ps
+     - +35.2, +3.3 ps
+   * - top-level cell area
+     - 3,519.0 um2
+     - 3,368.8 um2
+   * - static drop, VDD and VSS
+     - 2.05%, 1.09%
+     - 2.05%, 0.99%
+   * - clock slew at TT, port skew
+     - 37.0 ps, 13.9 ps
+     - 40.8 ps, 18.4 ps
+
+``make checks-lp THREADS=4`` passed every own check on lp-r3: 93.406 mW of
+standard cells at full load (goal 94.2 mW; lp-r2: 93.753 mW), idle 3.8% and
+partial load 24.7% with the SRAMs, flat port paths +34.2 ps of setup at SS
+and +6.2 ps of hold at FF, all 22 chains flush, and 83.1% of the top's flops
+behind clock gates.
+
+What stays open: the goal, by 0.025 mW. The flops and the clock tree, 5.23
+mW together, were moved by no measure beyond the spread, and the rest is
+mostly the repair buffers that the floorplan's wire lengths ask for. No RTL
+change was tried. Sign-off under the release bars has not yet read lp-r3.

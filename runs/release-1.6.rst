@@ -118,3 +118,19 @@ signoff-symbol``); the comparison of releases 1.0 to 1.4 with their
 manifests. The first five sign-off runs read the bench of 834bba8, without
 ``sync_race_gaps``, and the two low-power runs the bench of fa3aaea, with
 it. ``make signoff`` has not run from start to end on one commit.
+
+The low-power top built again at f94f650
+----------------------------------------
+
+After this run the low-power top was built again at f94f650 (lp-r3, runs
+low-power-repair-steps.rst), with timing repair that keeps each cell's
+threshold voltage and, behind the clock tree and on global routes, changes
+only failing paths. ``make compare-1.6 THREADS=8`` in the development
+build folder, after the change, rebuilt every level and found 49 of the 55
+views equal and the low-power top's netlist, GDS, Liberty views and
+parasitics different, as the change intended; its LEF was equal. ``make
+manifest-1.6`` wrote those six views again from that build. lp-r3 ran the
+whole sign-off command with ``--record`` (SIGNOFF OPEN, 29 passed, 9.425
+mW of own cells) and ``make checks-lp`` passed, but no run under the
+release bars has read it, and ``make signoff`` has still not run from
+start to end on one commit.

@@ -109,20 +109,20 @@ rumonge_bfn_lp,bench_latency_cycles,19
 rumonge_bfn_lp,bench_steady_end_ns,6019
 rumonge_bfn_lp,bench_steady_start_ns,2726.1
 rumonge_bfn_lp,bench_subcarriers_per_us,140.61
-rumonge_bfn_lp,cell_area_um2,3519
-rumonge_bfn_lp,cell_power_mw,9.69231
+rumonge_bfn_lp,cell_area_um2,3368.75
+rumonge_bfn_lp,cell_power_mw,9.42471
 rumonge_bfn_lp,core_area_um2,134907
 rumonge_bfn_lp,die_area_um2,138167
 rumonge_bfn_lp,excepted_endpoints,1356
 rumonge_bfn_lp,exceptions,18
-rumonge_bfn_lp,hold_slack_ns,0.00244
+rumonge_bfn_lp,hold_slack_ns,0.003273
 rumonge_bfn_lp,max_delays_ns,0.889
 rumonge_bfn_lp,period_ns,0.889
-rumonge_bfn_lp,power_mw,136.922
-rumonge_bfn_lp,setup_slack_ns,0.028904
+rumonge_bfn_lp,power_mw,136.655
+rumonge_bfn_lp,setup_slack_ns,0.035166
 rumonge_bfn_lp,synth_cells,14342
 rumonge_bfn_lp,timed_endpoints,29749
-rumonge_bfn_lp,wire_length_um,475667
+rumonge_bfn_lp,wire_length_um,477497
 rumonge_bfn_repair,bench_cycles,7779
 rumonge_bfn_repair,bench_latency_cycles,19
 rumonge_bfn_repair,bench_steady_end_ns,6019
