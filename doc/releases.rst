@@ -728,7 +728,10 @@ Open items
   levels' runs were made again in that build folder at fa3aaea, after the
   hand-off target had built them without the version's settings
   (runs/release-1.6.rst). The low-power top was then built again at
-  f94f650 (lp-r3), and only its whole run with ``--record`` has read it.
+  f94f650 (lp-r3). ``make signoff`` then ran from start to end on a clean
+  clone of 18a7edc. Every level gave SIGNOFF PASS with its recorded figures,
+  except ``rumonge_bfn_lp``, which failed its power goal alone, so the
+  release is not signed off whole.
 - The low-power top misses its goal of at most 9.4 mW of its own cells:
   9.425 mW at sign-off (lp-r3), after 10.151 mW in its first build and
   9.692 mW in lp-r2. The flops (2.97 mW) and the clock tree (2.26 mW) are

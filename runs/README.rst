@@ -691,7 +691,9 @@ grade levels and the derivative, the hand-off fault that built the
 low-power levels again without their settings, the low-power runs made
 again at fa3aaea, and the own checks. ``manifest-1.6.txt`` is release 1.6's
 manifest (``make manifest-1.6``), written from that build folder, with the
-low-power top's six views written again from lp-r3 at f94f650.
+low-power top's six views written again from lp-r3 at f94f650, and
+``make signoff`` from start to end on a clean clone of 18a7edc, with every
+level passing except the low-power top, which failed its power goal alone.
 
 ``low-power-repair-steps.rst`` records the low-power top's trials against
 its power goal on the repaired sources (lpx-A to lpx-C), the finding that

@@ -134,3 +134,48 @@ whole sign-off command with ``--record`` (SIGNOFF OPEN, 29 passed, 9.425
 mW of own cells) and ``make checks-lp`` passed, but no run under the
 release bars has read it, and ``make signoff`` has still not run from
 start to end on one commit.
+
+make signoff on one commit, 18a7edc
+-----------------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran from start to end
+on a clean clone of 18a7edc, which was placed beside the lock folder and
+had an empty build folder and an empty HOME. It started at 18:01 and built
+every level from the committed sources. This build includes lp-r3. The run
+then ran the sign-off command under the release bars, one level after
+another, with the own checks and the manifest comparison beside it::
+
+    SIGNOFF PASS beam_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rumonge_bfn_repair: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS beam_tile_1200mhz: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rumonge_bfn_1200mhz: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS rumonge_bfn_b12: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS beam_tile_lp: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL rumonge_bfn_lp (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, faults
+        fail cell_power_mw: 9.4247 (at most 9.4) [open: the top's own cells draw 9.42 mW ...]
+
+Each record check passed, so every figure lay within 2% of its row in
+runs/signoff.csv. The setup at SS and hold at FF of each level were:
+
+- the tile: +32.4 and +12.2 ps
+- the repaired top: +15.5 and +6.5 ps
+- the grade's tile: +37.2 and +12.2 ps
+- the grade's top: +17.9 and +0.9 ps
+- the derivative: +34.5 and +9.6 ps
+- the low-power tile: +31.2 and +11.7 ps
+- the low-power top: +35.2 and +3.3 ps, failing its power goal alone, which the release bars fail because it is listed as open
+
+The run ended at 21:14 after 11,593 s, and make exited with 2 on signoff-lp alone.
+
+The own checks passed on all four tops (``make checks-repair``,
+``checks-1200mhz``, ``checks-b12`` and ``checks-lp``), with the figures of
+the ``--record`` builds. The low-power top read 93.406 mW of standard cells
+at full load, and its flat port paths gave +34.2 ps of setup and +6.2 ps of
+hold. ``make compare-1.6`` gave ``CHECK manifest_1.6 PASS 55 views equal
+runs/manifest-1.6.txt``.
+
+Not run here:
+
+- ``make test-checks`` and ``make test-project-checks``.
+- The sign-off command on releases 1.0, 1.1 and 1.2.
+- The comparison of releases 1.0 to 1.4 with their manifests.
