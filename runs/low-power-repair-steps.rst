@@ -238,4 +238,5 @@ behind clock gates.
 What stays open: the goal, by 0.025 mW. The flops and the clock tree, 5.23
 mW together, were moved by no measure beyond the spread, and the rest is
 mostly the repair buffers that the floorplan's wire lengths ask for. No RTL
-change was tried. Sign-off under the release bars has not yet read lp-r3.
+change was tried. Under the release bars, in ``make signoff`` on a clean clone of 18a7edc,
+lp-r3 failed its power goal alone (runs/release-1.6.rst).
